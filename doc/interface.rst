@@ -1,0 +1,356 @@
+Sheepshead-TDMR interface
+=========================
+
+This page gives what an integrator and a testbench see at the block's pins
+and registers. The behaviour behind it is in the specification
+(``specification.rst``). Every time is at the block's pins.
+
+Ports
+-----
+
+Every input is driven by a ``sg13g2_buf_4`` cell. Outputs are loaded with
+20 fF, and with 50 fF on the AHB side (``h*`` ports and ``irq``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 10 56
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     -
+     - west
+     - core clock, 103 MHz (9.708 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - west
+     - core reset, active low
+   * - ``adc_clk``
+     - in
+     -
+     - notch
+     - tuner ADC clock, 14.72 MHz (67.93 ns), asynchronous to ``clk``
+   * - ``adc_rst_n``
+     - in
+     - async
+     - west
+     - ADC domain reset, active low
+   * - ``adc_i[9:0]``
+     - in
+     - ``adc_clk``
+     - notch
+     - in-phase sample, two's complement, valid 30 ns after the rising edge of ``adc_clk`` at the pin
+   * - ``adc_q[9:0]``
+     - in
+     - ``adc_clk``
+     - notch
+     - quadrature sample, as ``adc_i``
+   * - ``out_data[31:0]``
+     - out
+     - ``clk``
+     - south
+     - output word (see `Output stream`_)
+   * - ``out_valid``
+     - out
+     - ``clk``
+     - south
+     - ``out_data`` holds a word
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - south
+     - the decoder takes the word in this cycle
+   * - ``hclk``
+     - in
+     -
+     - west
+     - AHB clock, 50 MHz (20 ns), asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - west
+     - AHB reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - west
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     - ``hclk``
+     - west
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - ``hclk``
+     - west
+     - interrupt, active high level
+   * - ``test_mode``
+     - in
+     - static
+     - west
+     - 1 in every test mode
+   * - ``scan_en``
+     - in
+     - static
+     - west
+     - 1 while the scan chains shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - per chain
+     - west
+     - scan chains 0 to 7 (see `Scan`_)
+
+Port timing in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - input delay (ns)
+     - output delay (ns)
+   * - ``adc_i``, ``adc_q``
+     - ``adc_clk`` at the pin
+     - 30.0
+     -
+   * - ``out_ready``, ``out_valid``, ``out_data``
+     - ``clk`` at the registers' mean arrival
+     - 4.4
+     - 3.9
+   * - AHB ports, ``irq``
+     - ``hclk`` at the registers' mean arrival
+     - 10.0
+     - 9.0
+
+In scan shift every clock port carries the 20 MHz tester clock (50 ns) and
+every data port has 20 ns of input and output delay.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``haddr[11:0]`` when ``hsel`` is high. It takes 32-bit
+transfers only (``hsize`` = 2) at word-aligned addresses. A transfer of another
+size, or an unaligned one, gets an ERROR response and changes nothing. Every
+transfer crosses into the core through a toggle handshake, so the slave holds
+``hreadyout`` low for several ``hclk`` cycles (typically 5 to 7) before it
+completes. An OKAY read returns the register's value at the core cycle in
+which the request was taken. Addresses that hold no register read as zero and
+ignore writes, with an OKAY response.
+
+ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
+then ``hresp`` high with ``hreadyout`` high. The slave answers ERROR, and does
+nothing, while either half of its bridge is in reset or not yet known to be
+out of it. After any reset the first transfers may therefore end in ERROR. They
+stop doing so within 12 ``hclk`` cycles of the end of the last reset, and a
+transfer that gets OKAY has been done exactly once.
+
+Registers
+---------
+
+Fields not listed read as zero. RW registers reset to zero unless a value is
+given. The frame settings (marked F) take effect through ``COMMIT``, as the
+specification describes. Other RW fields act at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 6 20 50
+
+   * - address
+     - name
+     - type
+     - field
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x5444_4D52
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0 ``ENABLE``
+     - 1 starts acquisition; 0 stops it, clears the search and sync state and holds the carrier NCO at zero, while a frame already in the drain is still delivered
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0 ``LOCKED``, 2:1 ``SYNC_STATE``, 3 ``SEARCHING``, 7:4 ``BEST_BIN``, 9:8 ``AMBIGUITY``, 10 ``DRAINING``, 11 ``COMMIT_PENDING``
+     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO
+   * - 0x00C
+     - ``COMMIT``
+     - WO
+     - 0 ``COMMIT``
+     - writing 1 copies the frame settings at the next frame start
+   * - 0x010
+     - ``FRAME``
+     - RW F
+     - 6:0 ``PREAMBLE_LENGTH``, 27:16 ``SLOT_LENGTH``
+     - P (8 to 96, reset 96) and S (5 to 2,560, a multiple of 5, reset 2,560)
+   * - 0x014
+     - ``INTERLEAVE``
+     - RW F
+     - 9:0 ``ROWS``, 25:16 ``COLUMNS``
+     - R and C (1 to 512 each, reset 16 and 32), ``R * C`` = S / 5
+   * - 0x018
+     - ``QUANT``
+     - RW F
+     - 3:0 ``QUANT_SHIFT``
+     - soft-bit scale, reset 2
+   * - 0x020 + 4k
+     - ``CHANNEL0`` to ``CHANNEL7``
+     - RW F
+     - 6:0 ``NUMBER``, 8 ``ENABLE``
+     - channel of selection entry k (0 to 95)
+   * - 0x040 + 4j
+     - ``PREAMBLE0`` to ``PREAMBLE5``
+     - RW F
+     - 31:0
+     - preamble symbol m in register m / 16, bits 2(m mod 16)+1:2(m mod 16); bit 0 set means I = -1, bit 1 set means Q = -1
+   * - 0x060
+     - ``SYNC``
+     - RW
+     - 15:0 ``SYNC_THRESHOLD``
+     - candidate and flywheel threshold on the bin 0 metric M, reset 0x0400
+   * - 0x064
+     - ``SYNC_WINDOW``
+     - RW
+     - 10:0 ``WINDOW``, 19:16 ``MISS_LIMIT``
+     - confirmation window in symbols (capped at 2,032, reset 256) and missed preambles before sync is lost (reset 3)
+   * - 0x068
+     - ``SEARCH``
+     - RW
+     - 15:0 ``BIN_STEP``
+     - frequency step between bins, in NCO units of 2^-20 turn per symbol, reset 0x1555
+   * - 0x06C
+     - ``LOCK``
+     - RW
+     - 5:0 ``LOCK_ON``, 13:8 ``LOCK_OFF``, 19:16 ``LOCK_WINDOW``
+     - thresholds in 1/64 of a window (reset 26 and 22), window 2^LOCK_WINDOW symbols (6 to 10, reset 10)
+   * - 0x070
+     - ``LOCK_TIMEOUT``
+     - RW
+     - 19:0
+     - symbols without lock before the search restarts, 0 = never (reset 16,384)
+   * - 0x074
+     - ``CARRIER_GAINS``
+     - RW
+     - 4:0 ``CARRIER_KP``, 12:8 ``CARRIER_KI``
+     - loop filter shifts (reset 6 and 1)
+   * - 0x078
+     - ``TIMING_GAINS``
+     - RW
+     - 4:0 ``TIMING_KP``, 12:8 ``TIMING_KI``
+     - timing loop filter shifts (reset values in the specification)
+   * - 0x07C
+     - ``INPUT``
+     - RW
+     - 3:0 ``DC_SHIFT``
+     - DC removal time constant, 0 = off
+   * - 0x080
+     - ``IQ_CORRECTION``
+     - RW
+     - 9:0 ``IQ_GAIN``, 25:16 ``IQ_PHASE``
+     - signed Q gain and phase corrections in 2^-10
+   * - 0x090
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0 ``OVERRUN``, 1 ``LOCK``, 2 ``SYNC``, 3 ``SYNC_LOST``, 4 ``SEARCH_RESTART``
+     - set by the event, cleared by writing 1
+   * - 0x094
+     - ``IRQ_ENABLE``
+     - RW
+     - 4:0
+     - ``irq`` is high while any enabled status bit is set
+   * - 0x098
+     - ``OVERRUN_COUNT``
+     - RO
+     - 15:0
+     - dropped frames, saturating; a write of any value clears it
+   * - 0x09C
+     - ``FRAME_COUNT``
+     - RO
+     - 15:0
+     - frames drained, wrapping
+   * - 0x0A0
+     - ``CARRIER_FREQUENCY``
+     - RO
+     - 19:0
+     - the carrier NCO's frequency word, signed
+   * - 0x0A4
+     - ``PEAK``
+     - RO
+     - 15:0
+     - the bin 0 metric of the last flywheel or candidate peak
+
+Output stream
+-------------
+
+A word is transferred on each rising edge of ``clk`` at which ``out_valid``
+and ``out_ready`` are both high. ``out_valid`` and ``out_data`` come from
+registers and hold until the transfer. ``out_valid`` never falls without a
+transfer. ``out_ready`` may change in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 29:0
+     - ten 3-bit soft bits, symbol t's I in 6t+2:6t and its Q in 6t+5:6t+3
+   * - 30
+     - first word of a channel
+   * - 31
+     - last word of the frame
+
+A frame's words leave in selection-entry order, and within an entry column by
+column. With ``out_ready`` high the drain gives one word a cycle. The
+latency from the drain's address register to ``out_data`` is four cycles, and
+``out_valid`` follows ``out_ready`` with the cycle timing of the original
+banking: when ``out_ready`` falls, the words already in flight fill the
+five-entry queue, and when it rises again the queue empties first at one word
+a cycle while new reads refill it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - AHB write to ``IRQ_STATUS`` in the cycle an event sets the same bit
+     - the bit stays set
+   * - write to ``OVERRUN_COUNT`` in the cycle a frame is dropped
+     - the count becomes 1
+   * - write to a live frame setting between ``COMMIT`` and the frame start
+     - the new value is part of the copy
+   * - a second ``COMMIT`` before the frame start
+     - one copy is made, of the values at the frame start
+   * - ``COMMIT`` while not in sync
+     - the copy is made at once
+   * - writer and drain on one strip
+     - cannot happen: they always use different frame buffers
+   * - a frame completes while the other buffer still drains
+     - the frame is dropped and counted, and the overrun interrupt is raised
+   * - ``out_ready`` low while words are in flight
+     - the words wait in the queue, none is lost or repeated
+   * - two selection entries name the same channel
+     - the lower entry takes it, the higher one gives no words
+   * - an AHB transfer during a reset of either bridge half
+     - ERROR, and nothing is written or read
+   * - ADC samples while either FIFO half is in reset
+     - dropped
+
+Scan
+----
+
+In ``shift`` mode (``test_mode`` and ``scan_en`` at 1) chains 0 to 5 shift on
+``clk``, chain 6 on ``adc_clk`` and chain 7 on ``hclk``, each from
+``scan_in[n]`` to ``scan_out[n]``. In functional mode ``scan_out`` is low in the
+RTL, and the chains are stitched in the layout.

@@ -1,0 +1,479 @@
+Sheepshead-TDMR specification
+=============================
+
+Sheepshead-TDMR is the QPSK TDM demodulator and service deinterleaver of a
+portable satellite radio receiver. It takes 10-bit I and Q samples from the
+tuner's ADC at 14.72 MS/s (eight samples per symbol of the 1.84 Msym/s
+downlink), recovers symbol timing and carrier, finds the frame, selects up to
+eight of the frame's 96 prime-rate channels and hands their deinterleaved 3-bit
+soft bits to the Viterbi and Reed-Solomon decoder as a 32-bit valid/ready
+stream. It is one flat block, ``tdmr``, on IHP SG13G2 with six SRAM macros,
+closed at 103 MHz at the slow corner. Ports, registers and what is seen at
+them are in ``interface.rst``. The banking of the deinterleaver is drawn in
+``banking.rst``.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - source
+   * - core
+     - ``clk``
+     - 9.708 ns (103.0 MHz)
+     - chip clock generator
+   * - ADC
+     - ``adc_clk``
+     - 67.93 ns (14.72 MHz)
+     - tuner ADC
+   * - AHB
+     - ``hclk``
+     - 20.0 ns (50 MHz)
+     - system fabric
+
+The three clocks are asynchronous. 103 MHz is 0.04% below seven times
+14.72 MHz, so the core sees 6.997 cycles per sample on average, and with
+crystal tolerance one sample can follow the previous one after six cycles.
+Every sample-rate unit accepts a new sample every 6 cycles, and every
+symbol-rate unit a new symbol every 42 cycles (seven samples, when the
+interpolator slips). A symbol arrives every 55.98 cycles on average.
+
+A register-to-register path at the slow corner has about 8.3 ns for logic,
+after 0.3 ns of uncertainty, about 0.3 ns of scan flop setup, 0.4 ns of clock
+to output and the 5% derate. The library has no full-adder cell, so a carry
+chain costs about 0.3 ns a bit in xor2 cells, and the RTL is pipelined to
+that budget.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - rate
+   * - input stage: ADC register, clock-crossing FIFO, DC removal, I/Q correction
+     - ``tdmr_input``, ``tdmr_adc_fifo``
+     - sample
+   * - polyphase RRC matched filter and interpolator, Gardner timing loop
+     - ``tdmr_matched_filter``, ``tdmr_timing``
+     - sample, two outputs a symbol
+   * - carrier recovery: derotator, phase detector, loop filter, NCO, lock detector, search control
+     - ``tdmr_carrier``, ``tdmr_search``
+     - symbol
+   * - preamble correlator, ``CORR_BINS`` frequency bins, peak search
+     - ``tdmr_correlator``, ``tdmr_correlator_bin``
+     - symbol
+   * - frame sync: threshold, confirmation window, flywheel, phase ambiguity
+     - ``tdmr_frame_sync``
+     - symbol
+   * - soft-symbol buffer controller (two 512x32)
+     - ``tdmr_symbol_buffer``
+     - symbol
+   * - demultiplexer: channel select, 3-bit quantizer, word packer
+     - ``tdmr_demux``
+     - symbol
+   * - deinterleaver: frame buffers, stride address generator, four strips, output queue
+     - ``tdmr_deinterleaver``, ``tdmr_strip``, ``tdmr_output_queue``
+     - word a cycle
+   * - AHB-Lite slave, clock-crossing bridge, register file, interrupt
+     - ``tdmr_ahb``, ``tdmr_registers``
+     - AHB
+   * - wrappers: SRAM, clock gate, synchronizer, reset synchronizer
+     - ``tdmr_sram_1024x64``, ``tdmr_sram_512x32``, ``tdmr_clock_gate``, ``tdmr_sync``, ``tdmr_reset_sync``
+     -
+
+A valid bit travels with the data through every pipeline stage. The ADC
+register and the write half of the FIFO run on ``adc_clk``, the AHB slave and
+the bridge's hclk half on ``hclk``, and everything else on ``clk``.
+
+Input stage
+~~~~~~~~~~~
+
+``adc_i`` and ``adc_q`` are two's complement and are registered on every
+rising edge of ``adc_clk``. Each sample is written into an 8-entry FIFO of
+20-bit words. Its pointers are 4-bit Gray counts, and each crosses through a
+three-stage synchronizer. The core reads a word once the synchronized write
+pointer shows it, straight from the write side's registers. A sample that finds
+the FIFO full is dropped. It cannot fill in normal operation, because the core
+reads a word in the cycle after it becomes visible.
+
+DC removal keeps one estimate per rail with 8 fraction bits,
+``dc <= dc + ((x << 8) - dc) >>> k``, and gives ``y = x - (dc >>> 8)``,
+saturated to 10 bits. ``k`` is ``DC_SHIFT`` (1 to 15). ``DC_SHIFT`` = 0 turns
+DC removal off (``y = x``, estimate held at zero).
+
+I/Q correction leaves I alone and corrects Q:
+``q' = sat10(yq + ((yq * IQ_GAIN) >>> 10) - ((yi * IQ_PHASE) >>> 10))``, where
+``IQ_GAIN`` and ``IQ_PHASE`` are signed 10-bit register fields. Both reset to
+zero, which is the identity.
+
+Matched filter and timing recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matched filter is a root-raised-cosine filter with a roll-off of 0.35 and a
+span of 6 symbols, 48 taps at 8 samples a symbol. It is built as a polyphase
+interpolator. Its coefficient table holds the filter at 8 fractional phases
+between input samples (1/64 symbol), and each output is computed only when the
+timing loop asks for it, as the 48-tap sum over the last 48 samples with the
+coefficients of the requested phase. A 48-sample delay line per rail feeds
+three multiply-accumulate units per rail, so an output takes 16 cycles, which
+fits the shortest output interval of three samples (18 cycles).
+
+The timing loop asks for two outputs a symbol, the on-time and the mid-symbol
+point. Its NCO holds the next output position in samples with 16 fraction bits
+and advances by four samples plus the loop's correction. The Gardner detector
+gives ``e = Im(mid) * (Im(prev) - Im(on)) + Re(mid) * (Re(prev) - Re(on))`` on
+every on-time output. A proportional-integral loop filter with shift gains
+(``TIMING_KP``, ``TIMING_KI``) steers the NCO. The filter's coefficients are
+generated by ``scripts/gen_rrc.py``, which also writes the table into the RTL.
+
+The on-time output is the symbol, 10 bits per rail, that goes to the carrier
+loop. With an ADC input whose constellation points have a peak amplitude of
+about 200 LSB per rail, a symbol's rails come out at about 100 to 150 LSB.
+
+Carrier recovery
+~~~~~~~~~~~~~~~~
+
+The carrier loop derotates each symbol by the NCO's phase, measures the phase
+error of the decision-directed detector, filters it in a second-order loop and
+advances the NCO. The loop was designed for a delay of six cycles from the
+derotator back to the derotator, and its gain margin at low Es/N0 rests on
+that delay. It holds exactly these six registers, and no registered multiplier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - contents
+   * - 1
+     - derotator output
+     - ``I' = (I cos + Q sin) >>> 9``, ``Q' = (Q cos - I sin) >>> 9``, one merged product-and-sum stage
+   * - 2
+     - phase detector
+     - ``e = sgn(I') Q' - sgn(Q') I'``
+   * - 3
+     - loop filter
+     - ``integral <= integral + (e << KI)``, ``frequency = integral + (e << KI) + (e << KP)``, one three-input add
+   * - 4
+     - NCO
+     - ``phase <= phase + frequency``
+   * - 5
+     - sine table
+     - ``cos(phase)``, ``sin(phase)``, 10-bit signed, amplitude 511
+   * - 6
+     - spare
+     - the phasor, registered beside the derotator
+
+The phase is a 20-bit fraction of a turn, and the frequency a 20-bit signed
+fraction of a turn per symbol. The sine table is indexed by the phase's top 10
+bits. ``sgn`` is +1 for zero and positive values. KP and KI are the register
+fields ``CARRIER_KP`` and ``CARRIER_KI``. A symbol enters stage 1 once the
+phasor of the previous symbol has passed stage 6, so the loop applies each
+symbol's error to the next one.
+
+The lock detector counts, over a window of ``2^LOCK_WINDOW`` symbols, the
+symbols whose phase error lies within about 14 degrees
+(``|e| < (|I'| + |Q'|) >> 2``). The loop is locked once a window's count
+reaches ``LOCK_ON / 64`` of the window, and unlocked once a window's count falls
+below ``LOCK_OFF / 64`` of it. Random data (an unlocked loop) gives about 31%,
+and a locked loop at the lowest specified Es/N0 of 4 dB about 43%.
+
+Frequency search
+~~~~~~~~~~~~~~~~
+
+Acquisition tests 16 frequency offsets, ``f(k) = (k - 8) * BIN_STEP`` for
+``k = 0`` to 15, in units of the NCO frequency. The correlator holds
+``CORR_BINS`` = N bins side by side, so the search runs in 16/N passes, and bin
+b tests ``k = pass * N + b``. N is 2, 4 or 8, since another value adds bins that
+shorten no search. During the search the carrier NCO stands at zero frequency
+and phase, and the loop is open.
+
+A pass lasts one frame plus ``P - 1`` symbols, and its first ``P - 1``
+correlator outputs are ignored, because the bins' delay lines still hold
+symbols turned by the previous pass's offsets. A pass therefore sees every
+preamble position once with clean delay lines. After the last pass the offset
+of the largest metric seeds the NCO, both as the loop integral and as the
+frequency, and the loop closes in decision-directed mode. Ties go to the lower
+k.
+
+If the loop does not lock within ``LOCK_TIMEOUT`` symbols of closing, or stays
+unlocked for ``LOCK_TIMEOUT`` symbols after losing lock, the search restarts
+from pass 0 with the NCO at zero and every bin clocked. This covers a start
+with no signal, and a signal that returns at another offset. ``LOCK_TIMEOUT``
+= 0 turns the restart off.
+
+Preamble correlator
+~~~~~~~~~~~~~~~~~~~
+
+Each bin derotates the carrier loop's output by its own offset with an NCO and
+a sine table of its own, keeps the last P symbols in a delay line (4 bits per
+rail, ``sat4(x >>> 5)``), and computes
+``C = sum(conj(p[m]) * x[n - P + 1 + m])`` over the preamble symbols ``p[m]``
+(``m = 0`` to ``P - 1``), whose rails are +1 or -1. The metric is
+``M = |Re C| + |Im C|``. The sum is formed over several cycles within the
+symbol interval. A peak of M sits at the preamble's last symbol.
+
+During tracking, bin 0 runs at zero offset on the carrier loop's output and
+never stops. It gives frame sync its candidates, its flywheel checks and the
+phase of each peak. Bins 1 to N-1 are stopped by their clock gates.
+
+Frame sync
+~~~~~~~~~~
+
+Frame sync waits for the lock detector. It then takes a bin 0 metric of at
+least ``SYNC_THRESHOLD`` as a candidate and starts the soft-symbol buffer at
+the next symbol. A larger metric within ``SYNC_WINDOW`` symbols replaces the
+candidate and restarts the buffer. When ``SYNC_WINDOW`` symbols pass without a
+larger metric, sync is confirmed, and the symbol after the candidate's peak is
+symbol 0 of slot 0. ``SYNC_WINDOW`` is capped at 2,032 symbols (larger values
+act as 2,032), so the 2,048-symbol buffer keeps 16 symbols of margin for the
+decision latency.
+
+The phase of C at the peak resolves the carrier loop's 90-degree ambiguity.
+The quadrant q is 0 where ``|Re C| >= |Im C|`` and ``Re C >= 0``, 1 where
+``|Im C| > |Re C|`` and ``Im C >= 0``, 2 where ``|Re C| >= |Im C|`` and
+``Re C < 0``, and 3 otherwise. The demux turns each symbol by ``-q * 90``
+degrees.
+
+Once in sync, the flywheel expects a peak every ``P + 96 * S`` symbols. A
+metric of at least ``SYNC_THRESHOLD`` at the expected symbol is a hit and
+updates q for the frame that follows. A miss leaves q as it was. After
+``MISS_LIMIT`` consecutive misses, or on loss of lock, sync is lost and frame
+sync hunts again.
+
+Soft-symbol buffer
+~~~~~~~~~~~~~~~~~~
+
+The buffer holds 2,048 symbols of 16 bits (8-bit I and Q, ``sat8(x >>> 2)`` of
+the carrier loop's output), two symbols a 32-bit word, in two 512x32 macros.
+Symbol s is in word ``s / 2``, bits 15:0 for even s, and the word's bit 9
+selects the macro. A symbol is written on arrival with the half's bit mask.
+After a candidate, symbols from the one after the peak on are written from
+entry 0, and a new candidate starts again at entry 0. After confirmation the
+buffer is a 2,048-symbol FIFO. The demux reads it from entry 0, at up to one
+symbol a cycle until it has caught up, and then at the arrival rate. A write
+takes the macro when a read wants it in the same cycle, and the read waits one
+cycle.
+
+Demultiplexer
+~~~~~~~~~~~~~
+
+A frame is P preamble symbols followed by 96 slots of S symbols, both
+programmable (P from 8 to 96, S a multiple of 5 from 5 to 2,560). The demux
+follows the frame from slot 0, skips the P preamble symbols that precede every
+later frame, and latches q at the start of each frame.
+
+Eight selection entries name the channels to keep. Entry k (``CHANNEL0`` to
+``CHANNEL7``) has an enable and a channel number (0 to 95). Where two enabled
+entries name the same channel, only the lower entry takes it, and the higher
+one is handled as disabled.
+
+Each symbol of a selected slot gives two soft bits, I first, after the
+ambiguity rotation. A rail value x becomes ``v = 3 - clamp(x >>> QUANT_SHIFT,
+-4, 3)``, so 0 is a confident 0 bit (a positive rail) and 7 a confident 1 bit.
+Five symbols fill one 30-bit word, symbol t's I bit in bits ``6t+2:6t`` and its
+Q bit in bits ``6t+5:6t+3``. An entry's channel has ``L = S / 5`` words. Word w
+of entry k is written to frame buffer word ``k * L + w``, row by row, so entries
+keep their own regions whether or not the others are enabled.
+
+A frame buffer is complete when the demux has finished slot 95. It goes to the
+drain if the drain is idle, and the writer moves to the other frame buffer.
+Otherwise the frame is dropped, ``OVERRUN_COUNT`` counts it, the overrun
+interrupt is raised, and the writer fills the same buffer again with the next
+frame. A frame in progress when sync is lost is discarded.
+
+Deinterleaver
+~~~~~~~~~~~~~
+
+There are two frame buffers of 4,096 words of 32 bits. Each is split over two
+1024x64 macros (strips) by word address bit 1. Word w of frame buffer f is in
+strip ``2f + w[1]``, at macro word ``w[11:2]``, in half ``w[0]`` (half 1 is bits
+63:32). The original banking put word w at word ``w[11:1]`` and half ``w[0]``
+of one 2048x64 macro per frame buffer. A write goes to one half of one strip,
+with its bit mask decoded at the strip and the 32-bit data duplicated there.
+The writer fills one frame buffer while the drain empties the other, so a read
+and a write never meet on one strip.
+
+The drain reads each frame column by column. For every enabled entry k in
+order, for column c from 0 to C-1 and row r from 0 to R-1, it reads word
+``k * L + r * C + c``. The address generator steps by the stride C every cycle
+and wraps to the next column after R steps, with adds only. R and C come from
+the frame buffer's own copy of the settings, and ``R * C`` should equal L. The
+drain always reads ``R * C`` words an entry.
+
+Bit 30 of an output word marks the first word of a channel (r = 0, c = 0), and
+bit 31 the last word of the frame (the last enabled entry's r = R-1, c = C-1).
+The flags are added by the drain. A frame with no enabled entry gives no
+words.
+
+The drain pipeline has exactly four cycles from the address register to the
+output register, as the original banking had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - 0
+     - address generator
+     - address, frame buffer and strip select in registers
+   * - 1
+     - strip channel
+     - address, enables and half select registered beside the macro
+   * - 2
+     - macro
+     - read, about 7.4 ns clock to output at the slow corner
+   * - 3
+     - strip channel
+     - all 64 output bits captured beside the pins, half selected
+   * - 4
+     - output
+     - strip mux, output register drives ``out_data``
+
+The 1024x64's clock to output leaves about 1.4 ns for the capture after
+derate and uncertainty, and its outputs may drive 64 fF at most, so the
+capture registers sit within a few tens of microns of the pins. The withdrawn
+2048x64 needs about 9.0 ns, which could not close.
+
+Flow control is a credit count over a five-entry output queue whose head is
+the output register. A read is issued only while the words in flight and in
+the queue are fewer than five. Five entries cover the five cycles from issue
+to the return of a credit, so with ``out_ready`` high the drain gives one word
+a cycle, and each word goes straight into the output register.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+The frame settings (``FRAME``, ``INTERLEAVE``, ``QUANT``, ``CHANNEL0`` to
+``CHANNEL7``, ``PREAMBLE0`` to ``PREAMBLE5``) are written into live registers
+and take effect together. A write of 1 to ``COMMIT`` copies every live frame
+setting into the active set at the next frame start, which is the first symbol
+of slot 0 of a frame the demux begins, or at once while frame sync is not in
+sync. Each frame buffer keeps its own copy of R, C, L and the entries until its
+drain ends. A write to a live register between the commit and the frame start
+is part of that copy.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage reset synchronizer on its own clock. The domain leaves
+reset on the second rising edge of its clock after its reset pin rises. A
+reset of either domain of a crossing resets both halves of that crossing,
+because a half left running would replay a stale request or count a false FIFO
+fill. The other half is reset through a two-stage synchronizer on its own
+clock, so that the assertion is synchronous there and disturbs no register of
+that domain that stays out of reset. The data synchronizers of a crossing have
+three stages, so the far half is always in reset before the near half's
+cleared toggle or pointer reaches it. Holding registers for AHB address, write
+data and read data have no reset, so a reset of the other domain does not
+change them while they are sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - what keeps running
+   * - ``rst_n``
+     - 4 periods of ``adc_clk`` (272 ns)
+     - the whole core, register file included, both halves of the bridge and of the FIFO
+     - the AHB slave answers ERROR; ADC samples are dropped
+   * - ``adc_rst_n``
+     - 4 periods of ``adc_clk`` (272 ns)
+     - the ADC register and both halves of the FIFO
+     - the core, which sees no samples, loses lock and searches again
+   * - ``hresetn``
+     - 4 periods of ``hclk`` (80 ns)
+     - the AHB slave, both halves of the bridge, the interrupt synchronizer
+     - the core and its registers, which keep their values
+
+The minimum lengths leave at least two edges of every clock that a reset must
+reach through a synchronizer. No port accepts a transfer while the logic
+behind it is in reset. The AHB slave answers ERROR until both halves of the
+bridge are out of reset, ``out_valid`` stays low during a core reset, and ADC
+samples are dropped until both halves of the FIFO are out of reset.
+
+An AHB transfer in progress when its bridge is reset ends with ERROR, and a
+write in it has been done either whole or not at all. Software must keep
+``htrans`` idle while ``hresetn`` is low and for the two ``hclk`` edges after it
+rises, as AHB asks of a master in reset.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - ADC samples to core
+     - asynchronous FIFO, Gray pointers through three-stage synchronizers, words read from the write side's registers
+   * - AHB to core and back
+     - toggle request and acknowledge through three-stage synchronizers, address, write data and read data held for the whole handshake
+   * - interrupt
+     - core level through a two-stage synchronizer into ``hclk``
+   * - bridge and FIFO ready and reset requests
+     - levels through two-stage synchronizers
+   * - resets
+     - reset synchronizers
+
+The constraints bound every crossing with ``set_max_delay
+-ignore_clock_latency`` of one core period and ``set_false_path -hold``, and
+use no clock groups, because groups would remove the bound.
+
+Test and clock gating
+---------------------
+
+Full scan replaces every flop with ``sg13g2_sdfrbp``. The eight chains are
+stitched by placement, six in the core domain (chains 0 to 5), one in the ADC
+domain (chain 6) and one in the hclk domain (chain 7), so no chain crosses a
+clock and none needs a lockup latch. No chain ends on a synchronizer's first
+stage. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` drives
+the test enable of every clock gate.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``tdmr_clock_gate``. A gate opens
+while any stage it clocks holds valid data (the OR of those stages' valid
+bits), never on the strobe alone, so the six-stage carrier loop still takes six
+cycles and the demux can catch up at a symbol a cycle. Explicit gates stop
+correlator bins 1 to N-1 after acquisition, and clock each strip's cycle-1 and
+cycle-3 registers separately. Synthesis infers more gates where an enable
+covers at least eight flops.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, the three
+functional clocks) and ``shift`` (both at 1, every clock at 50 ns). Each mode
+has its own SDC file.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - soft-symbol buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - 2,048 symbols of 16 bits, two a word
+   * - frame buffers
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - two per frame buffer, 4,096 words of 32 bits per frame buffer
+
+The memory release withdrew the 2048x64 single-port macro. The kit set-up
+script makes a run-time copy of the SRAM views for the two macros above only,
+and every flow step reads that copy, so a stray reference to the withdrawn
+macro fails the build. Each macro sits behind a wrapper that ties its BIST
+inputs inactive and ``A_DLY`` high.
