@@ -138,8 +138,8 @@ The slave decodes ``haddr[11:0]`` when ``hsel`` is high. It takes 32-bit
 transfers only (``hsize`` = 2) at word-aligned addresses. A transfer of another
 size, or an unaligned one, gets an ERROR response and changes nothing. Every
 transfer crosses into the core through a toggle handshake, so the slave holds
-``hreadyout`` low for several ``hclk`` cycles (typically 5 to 7) before it
-completes. An OKAY read returns the register's value at the core cycle in
+``hreadyout`` low for 5 ``hclk`` cycles on a read and 6 on a write, and for one
+cycle more when a synchronizer resolves late. An OKAY read returns the register's value at the core cycle in
 which the request was taken. Addresses that hold no register read as zero and
 ignore writes, with an OKAY response.
 
@@ -155,7 +155,7 @@ Registers
 
 Fields not listed read as zero. RW registers reset to zero unless a value is
 given. The frame settings (marked F) take effect through ``COMMIT``, as the
-specification describes. Other RW fields act at once.
+specification describes, and a read of one returns its live value. Other RW fields act at once.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ specification describes. Other RW fields act at once.
      - ``STATUS``
      - RO
      - 0 ``LOCKED``, 2:1 ``SYNC_STATE``, 3 ``SEARCHING``, 7:4 ``BEST_BIN``, 9:8 ``AMBIGUITY``, 10 ``DRAINING``, 11 ``COMMIT_PENDING``
-     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO
+     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO; ``DRAINING`` is 1 from the hand-off of a frame until its last read is issued
    * - 0x00C
      - ``COMMIT``
      - WO
@@ -220,7 +220,7 @@ specification describes. Other RW fields act at once.
      - ``SYNC_WINDOW``
      - RW
      - 10:0 ``WINDOW``, 19:16 ``MISS_LIMIT``
-     - confirmation window in symbols (capped at 2,032, reset 256) and missed preambles before sync is lost (reset 3)
+     - confirmation window in symbols (reset 256; reads back as written, and frame sync takes any value above 2,032 as 2,032) and missed preambles before sync is lost (reset 3)
    * - 0x068
      - ``SEARCH``
      - RW
@@ -245,7 +245,7 @@ specification describes. Other RW fields act at once.
      - ``TIMING_GAINS``
      - RW
      - 4:0 ``TIMING_KP``, 12:8 ``TIMING_KI``
-     - timing loop filter shifts (reset values in the specification)
+     - timing loop filter shifts (reset 4 and 10)
    * - 0x07C
      - ``INPUT``
      - RW
@@ -275,12 +275,12 @@ specification describes. Other RW fields act at once.
      - ``FRAME_COUNT``
      - RO
      - 15:0
-     - frames drained, wrapping
+     - frames drained, counted when the last read is issued, wrapping
    * - 0x0A0
      - ``CARRIER_FREQUENCY``
      - RO
      - 19:0
-     - the carrier NCO's frequency word, signed
+     - the carrier NCO's frequency word, signed, bits 31:20 read as zero
    * - 0x0A4
      - ``PEAK``
      - RO
