@@ -1,0 +1,4 @@
+rtl/tdmr_sync.sv
+rtl/tdmr_adc_fifo.sv
+rtl/tdmr_input.sv
+tests/unit/tdmr_input_tb.sv

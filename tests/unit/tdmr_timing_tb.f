@@ -1,0 +1,7 @@
+rtl/tdmr_sync.sv
+rtl/tdmr_adc_fifo.sv
+rtl/tdmr_input.sv
+rtl/tdmr_rrc_coefficients.sv
+rtl/tdmr_matched_filter.sv
+rtl/tdmr_timing.sv
+tests/unit/tdmr_timing_tb.sv
