@@ -1,0 +1,262 @@
+// AHB-Lite slave and host interface
+//
+// We take a word transfer in the address phase, hold it in the bridge's hclk half and
+// toggle a request to the core half, which does the register access on one core edge and
+// toggles the acknowledge back. The data phase is stalled until the acknowledge arrives.
+// Anything but an aligned word transfer, and every transfer while the bridge is not
+// known to be out of reset, gets the two-cycle ERROR response and is never forwarded.
+module tdmr_ahb (
+    // AHB-Lite slave
+    input  logic         hclk,
+    input  logic         hrst_n,
+    input  logic         hsel,
+    input  logic [11:0]  haddr,
+    input  logic [1:0]   htrans,
+    input  logic         hwrite,
+    input  logic [2:0]   hsize,
+    input  logic [31:0]  hwdata,
+    input  logic         hready,
+    output logic         hreadyout,
+    output logic         hresp,
+    output logic [31:0]  hrdata,
+    output logic         irq,
+
+    // Core clock and reset
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+
+    // Fields that act at once
+    output logic         enable,
+    output logic [4:0]   carrier_kp,
+    output logic [4:0]   carrier_ki,
+    output logic [5:0]   lock_on,
+    output logic [5:0]   lock_off,
+    output logic [3:0]   lock_window,
+    output logic [19:0]  lock_timeout,
+    output logic [15:0]  bin_step,
+    output logic [15:0]  sync_threshold,
+    output logic [10:0]  sync_window,
+    output logic [3:0]   miss_limit,
+    output logic [4:0]   timing_kp,
+    output logic [4:0]   timing_ki,
+    output logic [3:0]   dc_shift,
+    output logic [9:0]   iq_gain,
+    output logic [9:0]   iq_phase,
+
+    // Active frame settings
+    output logic [6:0]   preamble_length,
+    output logic [11:0]  slot_length,
+    output logic [191:0] preamble,
+    output logic [9:0]   rows,
+    output logic [9:0]   columns,
+    output logic [3:0]   quant_shift,
+    output logic [55:0]  channel_number,
+    output logic [7:0]   channel_enable,
+    output logic         resync,
+
+    // Status and events
+    input  logic         locked,
+    input  logic         searching,
+    input  logic [3:0]   best_bin,
+    input  logic [1:0]   sync_state,
+    input  logic [1:0]   ambiguity,
+    input  logic         draining,
+    input  logic         in_sync,
+    input  logic [19:0]  carrier_frequency,
+    input  logic [15:0]  peak_metric,
+    input  logic         lock_event,
+    input  logic         sync_event,
+    input  logic         sync_lost_event,
+    input  logic         search_restart_event,
+    input  logic         overrun_event,
+    input  logic         frame_drained_event,
+    input  logic         frame_start
+);
+
+    // Data phase states, coded as {hresp, stall, write data due}
+    typedef enum logic [2:0] {
+        IDLE        = 3'b000,
+        WRITE_DATA  = 3'b011,
+        WAIT_CORE   = 3'b010,
+        ERROR_FIRST = 3'b110,
+        ERROR_LAST  = 3'b100
+    } state_t;
+
+    state_t state;
+
+    logic bridge_ready;
+    logic bridge_done;
+    logic request;
+    logic acknowledge;
+    logic core_ready;
+    logic [11:2] address;
+    logic held_write;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    logic [31:0] held_read_data;
+    logic write_enable;
+    logic irq_request;
+
+    // Address phase
+    logic selected;
+    logic legal;
+    logic accepting;
+    logic take_address;
+    logic send_write;
+    logic send;
+
+    assign selected = hsel & htrans[1] & hready;
+    assign legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+    assign accepting = (state == IDLE) | (state == ERROR_LAST);
+    assign take_address = accepting & selected & legal & bridge_ready;
+    assign send_write = (state == WRITE_DATA) & bridge_ready;
+    assign send = (take_address & ~hwrite) | send_write;
+
+    always_ff @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            state <= IDLE;
+        end else begin
+            case (state)
+                IDLE, ERROR_LAST: begin
+                    if (take_address) begin
+                        state <= hwrite ? WRITE_DATA : WAIT_CORE;
+                    end else if (selected) begin
+                        state <= ERROR_FIRST;
+                    end else begin
+                        state <= IDLE;
+                    end
+                end
+                WRITE_DATA: begin
+                    state <= bridge_ready ? WAIT_CORE : ERROR_FIRST;
+                end
+                WAIT_CORE: begin
+                    if (!bridge_ready) begin
+                        state <= ERROR_FIRST;
+                    end else if (bridge_done) begin
+                        state <= IDLE;
+                    end
+                end
+                ERROR_FIRST: begin
+                    state <= ERROR_LAST;
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign hresp = state[2];
+    assign hreadyout = ~state[1];
+
+    // Read data
+    always_ff @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            hrdata <= 32'd0;
+        end else if ((state == WAIT_CORE) & bridge_ready & bridge_done & ~held_write) begin
+            hrdata <= held_read_data;
+        end
+    end
+
+    // Bridge
+    tdmr_bridge_hclk u_bridge_hclk (
+        .hclk        (hclk),
+        .hrst_n      (hrst_n),
+        .test_mode   (test_mode),
+        .core_rst_n  (rst_n),
+        .core_ready  (core_ready),
+        .acknowledge (acknowledge),
+        .take_address(take_address),
+        .take_data   (send_write),
+        .send        (send),
+        .haddr       (haddr[11:2]),
+        .hwrite      (hwrite),
+        .hwdata      (hwdata),
+        .ready       (bridge_ready),
+        .done        (bridge_done),
+        .request     (request),
+        .address     (address),
+        .write       (held_write),
+        .write_data  (write_data)
+    );
+
+    tdmr_bridge_core u_bridge_core (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .hclk_rst_n    (hrst_n),
+        .request       (request),
+        .write         (held_write),
+        .read_data     (read_data),
+        .ready         (core_ready),
+        .acknowledge   (acknowledge),
+        .write_enable  (write_enable),
+        .held_read_data(held_read_data)
+    );
+
+    // Register file
+    tdmr_registers u_registers (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .write_enable        (write_enable),
+        .address             (address),
+        .write_data          (write_data),
+        .read_data           (read_data),
+        .enable              (enable),
+        .carrier_kp          (carrier_kp),
+        .carrier_ki          (carrier_ki),
+        .lock_on             (lock_on),
+        .lock_off            (lock_off),
+        .lock_window         (lock_window),
+        .lock_timeout        (lock_timeout),
+        .bin_step            (bin_step),
+        .sync_threshold      (sync_threshold),
+        .sync_window         (sync_window),
+        .miss_limit          (miss_limit),
+        .timing_kp           (timing_kp),
+        .timing_ki           (timing_ki),
+        .dc_shift            (dc_shift),
+        .iq_gain             (iq_gain),
+        .iq_phase            (iq_phase),
+        .preamble_length     (preamble_length),
+        .slot_length         (slot_length),
+        .preamble            (preamble),
+        .rows                (rows),
+        .columns             (columns),
+        .quant_shift         (quant_shift),
+        .channel_number      (channel_number),
+        .channel_enable      (channel_enable),
+        .resync              (resync),
+        .locked              (locked),
+        .searching           (searching),
+        .best_bin            (best_bin),
+        .sync_state          (sync_state),
+        .ambiguity           (ambiguity),
+        .draining            (draining),
+        .in_sync             (in_sync),
+        .carrier_frequency   (carrier_frequency),
+        .peak_metric         (peak_metric),
+        .lock_event          (lock_event),
+        .sync_event          (sync_event),
+        .sync_lost_event     (sync_lost_event),
+        .search_restart_event(search_restart_event),
+        .overrun_event       (overrun_event),
+        .frame_drained_event (frame_drained_event),
+        .frame_start         (frame_start),
+        .irq_request         (irq_request)
+    );
+
+    // Interrupt into hclk
+    tdmr_sync #(
+        .WIDTH      (1),
+        .STAGES     (2),
+        .RESET_VALUE(1'b0)
+    ) u_irq_sync (
+        .clk  (hclk),
+        .rst_n(hrst_n),
+        .d    (irq_request),
+        .q    (irq)
+    );
+
+endmodule

@@ -1,0 +1,91 @@
+// AHB bridge, hclk half: request toggle and the held transfer
+module tdmr_bridge_hclk (
+    input  logic        hclk,
+    input  logic        hrst_n,
+    input  logic        test_mode,
+    input  logic        core_rst_n,
+    input  logic        core_ready,
+    input  logic        acknowledge,
+    input  logic        take_address,
+    input  logic        take_data,
+    input  logic        send,
+    input  logic [11:2] haddr,
+    input  logic        hwrite,
+    input  logic [31:0] hwdata,
+    output logic        ready,
+    output logic        done,
+    output logic        request,
+    output logic [11:2] address,
+    output logic        write,
+    output logic [31:0] write_data
+);
+
+    // Half reset, joined with the core reset
+    logic core_out_of_reset;
+    logic half_rst_n;
+
+    tdmr_sync #(
+        .WIDTH      (1),
+        .STAGES     (2),
+        .RESET_VALUE(1'b0)
+    ) u_core_reset_sync (
+        .clk  (hclk),
+        .rst_n(hrst_n),
+        .d    (core_rst_n),
+        .q    (core_out_of_reset)
+    );
+
+    // Written as AND and OR to keep a multiplexer out of the reset net. With test_mode
+    // high the half takes its own reset alone, as scan needs.
+    assign half_rst_n = hrst_n & (test_mode | core_out_of_reset);
+
+    // Core half out of reset
+    tdmr_sync #(
+        .WIDTH      (1),
+        .STAGES     (2),
+        .RESET_VALUE(1'b0)
+    ) u_ready_sync (
+        .clk  (hclk),
+        .rst_n(half_rst_n),
+        .d    (core_ready),
+        .q    (ready)
+    );
+
+    // Request and acknowledge toggles
+    logic acknowledge_sync;
+
+    tdmr_sync #(
+        .WIDTH      (1),
+        .STAGES     (3),
+        .RESET_VALUE(1'b0)
+    ) u_acknowledge_sync (
+        .clk  (hclk),
+        .rst_n(half_rst_n),
+        .d    (acknowledge),
+        .q    (acknowledge_sync)
+    );
+
+    always_ff @(posedge hclk or negedge half_rst_n) begin
+        if (!half_rst_n) begin
+            request <= 1'b0;
+        end else if (send) begin
+            request <= ~request;
+        end
+    end
+
+    assign done = (request == acknowledge_sync);
+
+    // Held transfer
+    // These registers have no reset. The core half may still be reading them in the
+    // cycles between a reset of either domain and the reset of the core half.
+    always_ff @(posedge hclk) begin
+        if (take_address) begin
+            address <= haddr;
+            write <= hwrite;
+        end
+        if (take_data) begin
+            write_data <= hwdata;
+        end
+    end
+
+endmodule

@@ -1,0 +1,7 @@
+rtl/tdmr_sync.sv
+rtl/tdmr_reset_sync.sv
+rtl/tdmr_bridge_hclk.sv
+rtl/tdmr_bridge_core.sv
+rtl/tdmr_registers.sv
+rtl/tdmr_ahb.sv
+tests/unit/tdmr_ahb_tb.sv
