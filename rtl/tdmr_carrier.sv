@@ -1,0 +1,269 @@
+// Carrier recovery loop and lock detector.
+// Each symbol is derotated by the NCO phasor, and its decision-directed phase
+// error goes through the PI loop filter and the NCO back to the phasor in six
+// registered stages, so the next symbol already sees the correction. While the
+// loop is open the NCO is held at zero, and a seed loads the search result.
+module tdmr_carrier (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        symbol_valid,
+    input  logic [9:0]  symbol_i,
+    input  logic [9:0]  symbol_q,
+    input  logic [4:0]  carrier_kp,
+    input  logic [4:0]  carrier_ki,
+    input  logic [5:0]  lock_on,
+    input  logic [5:0]  lock_off,
+    input  logic [3:0]  lock_window,
+    input  logic        loop_closed,
+    input  logic        seed,
+    input  logic [19:0] seed_frequency,
+    output logic        carrier_valid,
+    output logic [9:0]  carrier_i,
+    output logic [9:0]  carrier_q,
+    output logic [19:0] carrier_frequency,
+    output logic        locked,
+    output logic        lock_event
+);
+
+    logic               valid1;
+    logic               valid2;
+    logic               valid3;
+    logic               valid4;
+    logic               valid5;
+    logic signed [10:0] derotated_i;
+    logic signed [10:0] derotated_q;
+    logic signed [11:0] error;
+    logic signed [19:0] integral;
+    logic signed [19:0] frequency;
+    logic        [19:0] phase;
+    logic signed [9:0]  table_cos;
+    logic signed [9:0]  table_sin;
+    logic signed [9:0]  phasor_cos;
+    logic signed [9:0]  phasor_sin;
+
+    // Stage 1: derotator
+    logic signed [20:0] product_sum_i;
+    logic signed [20:0] product_sum_q;
+
+    assign product_sum_i = $signed(symbol_i) * phasor_cos + $signed(symbol_q) * phasor_sin;
+    assign product_sum_q = $signed(symbol_q) * phasor_cos - $signed(symbol_i) * phasor_sin;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid1 <= 1'b0;
+        end else begin
+            valid1 <= symbol_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (symbol_valid) begin
+            derotated_i <= product_sum_i[19:9];
+            derotated_q <= product_sum_q[19:9];
+        end
+    end
+
+    // Stage 2: phase detector
+    logic signed [11:0] decided_q;
+    logic signed [11:0] decided_i;
+
+    assign decided_q = derotated_i[10] ? -12'(derotated_q) : 12'(derotated_q);
+    assign decided_i = derotated_q[10] ? -12'(derotated_i) : 12'(derotated_i);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid2 <= 1'b0;
+        end else begin
+            valid2 <= valid1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid1) begin
+            error <= decided_q - decided_i;
+        end
+    end
+
+    // Stage 3: loop filter
+    logic signed [19:0] error_wide;
+    logic signed [19:0] integral_step;
+    logic signed [19:0] proportional_step;
+
+    assign error_wide = 20'(error);
+    assign integral_step = error_wide <<< carrier_ki;
+    assign proportional_step = error_wide <<< carrier_kp;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid3 <= 1'b0;
+            integral <= '0;
+            frequency <= '0;
+        end else begin
+            valid3 <= valid2;
+            if (seed) begin
+                integral <= $signed(seed_frequency);
+                frequency <= $signed(seed_frequency);
+            end else if (!loop_closed) begin
+                integral <= '0;
+                frequency <= '0;
+            end else if (valid2) begin
+                integral <= integral + integral_step;
+                frequency <= integral + integral_step + proportional_step;
+            end
+        end
+    end
+
+    // Stage 4: NCO
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid4 <= 1'b0;
+            phase <= '0;
+        end else begin
+            valid4 <= valid3;
+            if (!loop_closed) begin
+                phase <= '0;
+            end else if (valid3) begin
+                phase <= phase + frequency;
+            end
+        end
+    end
+
+    // Stage 5: sine table
+    logic [8:0] sine_magnitude;
+    logic [8:0] cosine_magnitude;
+    logic [9:0] sin_magnitude;
+    logic [9:0] cos_magnitude;
+    logic       sin_negative;
+    logic       cos_negative;
+
+    tdmr_sine_table u_table (
+        .angle (phase[17:10]),
+        .sine  (sine_magnitude),
+        .cosine(cosine_magnitude)
+    );
+
+    assign sin_magnitude = {1'b0, phase[18] ? cosine_magnitude : sine_magnitude};
+    assign cos_magnitude = {1'b0, phase[18] ? sine_magnitude : cosine_magnitude};
+    assign sin_negative = phase[19];
+    assign cos_negative = phase[19] ^ phase[18];
+
+    // The open loop refreshes stages 5 and 6 every cycle, so the phasor settles
+    // at zero phase within two cycles of the NCO being cleared.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid5 <= 1'b0;
+            table_cos <= 10'sd511;
+            table_sin <= '0;
+        end else begin
+            valid5 <= valid4;
+            if (valid4 || !loop_closed) begin
+                table_cos <= cos_negative ? -$signed(cos_magnitude) : $signed(cos_magnitude);
+                table_sin <= sin_negative ? -$signed(sin_magnitude) : $signed(sin_magnitude);
+            end
+        end
+    end
+
+    // Stage 6: phasor beside the derotator
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phasor_cos <= 10'sd511;
+            phasor_sin <= '0;
+        end else if (valid5 || !loop_closed) begin
+            phasor_cos <= table_cos;
+            phasor_sin <= table_sin;
+        end
+    end
+
+    // Derotated output
+    function automatic logic [9:0] saturate10(input logic signed [10:0] value);
+        if (value > 11'sd511) begin
+            return 10'h1ff;
+        end else if (value < -11'sd512) begin
+            return 10'h200;
+        end else begin
+            return value[9:0];
+        end
+    endfunction
+
+    assign carrier_valid = valid1;
+    assign carrier_i = saturate10(derotated_i);
+    assign carrier_q = saturate10(derotated_q);
+    assign carrier_frequency = frequency;
+
+    // Lock detector: error against a quarter of the rail sum
+    logic        [10:0] magnitude_i;
+    logic        [10:0] magnitude_q;
+    logic        [11:0] rail_sum;
+    logic        [9:0]  error_bound;
+    logic        [11:0] error_magnitude;
+    logic               hit;
+
+    assign magnitude_i = derotated_i[10] ? 11'(-derotated_i) : 11'(derotated_i);
+    assign magnitude_q = derotated_q[10] ? 11'(-derotated_q) : 11'(derotated_q);
+    assign rail_sum = magnitude_i + magnitude_q;
+    assign error_magnitude = error[11] ? 12'(-error) : 12'(error);
+
+    always_ff @(posedge clk) begin
+        if (valid1) begin
+            error_bound <= rail_sum[11:2];
+        end
+        if (valid2) begin
+            hit <= error_magnitude < 12'(error_bound);
+        end
+    end
+
+    // Window of 2^lock_window symbols, limited to 6 to 10
+    logic [2:0]  window_shift;
+    logic [9:0]  window_last;
+    logic [10:0] on_threshold;
+    logic [10:0] off_threshold;
+    logic [9:0]  window_count;
+    logic [10:0] hit_count;
+    logic [10:0] window_hits;
+
+    always_comb begin
+        if (lock_window < 4'd6) begin
+            window_shift = 3'd0;
+        end else if (lock_window > 4'd10) begin
+            window_shift = 3'd4;
+        end else begin
+            window_shift = 3'(lock_window - 4'd6);
+        end
+    end
+
+    assign window_last = 10'((11'd64 << window_shift) - 11'd1);
+    assign on_threshold = 11'(lock_on) << window_shift;
+    assign off_threshold = 11'(lock_off) << window_shift;
+    assign window_hits = hit_count + 11'(hit);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_count <= '0;
+            hit_count <= '0;
+            locked <= 1'b0;
+            lock_event <= 1'b0;
+        end else begin
+            lock_event <= 1'b0;
+            if (!loop_closed) begin
+                window_count <= '0;
+                hit_count <= '0;
+                locked <= 1'b0;
+            end else if (valid3) begin
+                if (window_count >= window_last) begin
+                    window_count <= '0;
+                    hit_count <= '0;
+                    if (!locked && window_hits >= on_threshold) begin
+                        locked <= 1'b1;
+                        lock_event <= 1'b1;
+                    end else if (locked && window_hits < off_threshold) begin
+                        locked <= 1'b0;
+                    end
+                end else begin
+                    window_count <= window_count + 10'd1;
+                    hit_count <= window_hits;
+                end
+            end
+        end
+    end
+
+endmodule

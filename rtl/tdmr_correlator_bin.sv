@@ -1,0 +1,190 @@
+// One frequency bin of the preamble correlator.
+// The bin derotates the carrier output with its own NCO, quantizes each symbol to
+// 4-bit rails and keeps the last 96 in four banks by symbol index modulo 4.
+// After each new symbol the banks turn once around in 24 steps while the four
+// bank tails are correlated with the preamble symbols from the controller.
+module tdmr_correlator_bin #(
+    parameter int BIN = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        derotate,
+    input  logic [9:0]  carrier_i,
+    input  logic [9:0]  carrier_q,
+    input  logic        insert,
+    input  logic [1:0]  insert_bank,
+    input  logic        rotate,
+    input  logic        first_step,
+    input  logic        second_step,
+    input  logic        finish,
+    input  logic        phase_clear,
+    input  logic [19:0] base_frequency,
+    input  logic [15:0] bin_step,
+    input  logic [3:0]  preamble_valid,
+    input  logic [7:0]  preamble_sign,
+    output logic [11:0] metric,
+    output logic [11:0] correlation_re,
+    output logic [11:0] correlation_im
+);
+
+    // Bin offset
+    logic [19:0] offset;
+
+    if (BIN == 0) begin : gen_base
+        assign offset = base_frequency;
+    end else begin : gen_offset
+        logic [19:0] offset_register;
+
+        always_ff @(posedge clk) begin
+            offset_register <= base_frequency + 20'(BIN) * {4'd0, bin_step};
+        end
+
+        assign offset = offset_register;
+    end
+
+    // NCO
+    logic [19:0] phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+        end else if (phase_clear) begin
+            phase <= '0;
+        end else if (derotate) begin
+            phase <= phase + offset;
+        end
+    end
+
+    // Sine table, sine then cosine after each phase step
+    logic [9:0]  angle;
+    logic [8:0]  table_index;
+    logic        table_negative;
+    logic [8:0]  sine_magnitude;
+    logic [9:0]  table_magnitude;
+    logic signed [9:0] table_value;
+    logic signed [9:0] bin_sin;
+    logic signed [9:0] bin_cos;
+
+    assign angle = insert ? phase[19:10] : phase[19:10] + 10'd256;
+
+    tdmr_sine_table u_table (
+        .angle (table_index[7:0]),
+        .sine  (sine_magnitude),
+        .cosine()
+    );
+
+    assign table_magnitude = table_index[8] ? 10'd511 : {1'b0, sine_magnitude};
+    assign table_value = table_negative ? -$signed(table_magnitude) : $signed(table_magnitude);
+
+    always_ff @(posedge clk) begin
+        if (insert || first_step) begin
+            table_index <= angle[8] ? 9'd256 - 9'(angle[7:0]) : 9'(angle[7:0]);
+            table_negative <= angle[9];
+        end
+        if (first_step) begin
+            bin_sin <= table_value;
+        end
+        if (second_step) begin
+            bin_cos <= table_value;
+        end
+    end
+
+    // Derotator, scaled to the rails
+    logic signed [20:0] product_sum_i;
+    logic signed [20:0] product_sum_q;
+    logic signed [6:0]  rail_i;
+    logic signed [6:0]  rail_q;
+
+    assign product_sum_i = $signed(carrier_i) * bin_cos + $signed(carrier_q) * bin_sin;
+    assign product_sum_q = $signed(carrier_q) * bin_cos - $signed(carrier_i) * bin_sin;
+
+    always_ff @(posedge clk) begin
+        if (derotate) begin
+            rail_i <= product_sum_i[20:14];
+            rail_q <= product_sum_q[20:14];
+        end
+    end
+
+    function automatic logic [3:0] saturate4(input logic signed [6:0] value);
+        if (value > 7'sd7) begin
+            return 4'h7;
+        end else if (value < -7'sd8) begin
+            return 4'h8;
+        end else begin
+            return value[3:0];
+        end
+    endfunction
+
+    // Delay line in four banks
+    logic [7:0] line [4][24];
+    logic [7:0] head;
+
+    assign head = {saturate4(rail_i), saturate4(rail_q)};
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 4; bank++) begin
+            if (rotate || (insert && insert_bank == 2'(bank))) begin
+                line[bank][0] <= rotate ? line[bank][23] : head;
+                for (int position = 1; position < 24; position++) begin
+                    line[bank][position] <= line[bank][position-1];
+                end
+            end
+        end
+    end
+
+    // Preamble terms at the bank tails
+    logic signed [5:0] term_re [4];
+    logic signed [5:0] term_im [4];
+    logic signed [7:0] step_re;
+    logic signed [7:0] step_im;
+
+    always_comb begin
+        step_re = '0;
+        step_im = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+            logic signed [5:0] tail_i;
+            logic signed [5:0] tail_q;
+            logic signed [5:0] signed_i;
+            logic signed [5:0] signed_q;
+            logic signed [5:0] crossed_i;
+            logic signed [5:0] crossed_q;
+
+            tail_i = preamble_valid[bank] ? 6'($signed(line[bank][23][7:4])) : 6'sd0;
+            tail_q = preamble_valid[bank] ? 6'($signed(line[bank][23][3:0])) : 6'sd0;
+            signed_i = preamble_sign[2*bank] ? -tail_i : tail_i;
+            signed_q = preamble_sign[2*bank+1] ? -tail_q : tail_q;
+            crossed_i = preamble_sign[2*bank+1] ? -tail_i : tail_i;
+            crossed_q = preamble_sign[2*bank] ? -tail_q : tail_q;
+            term_re[bank] = signed_i + signed_q;
+            term_im[bank] = crossed_q - crossed_i;
+            step_re = step_re + 8'(term_re[bank]);
+            step_im = step_im + 8'(term_im[bank]);
+        end
+    end
+
+    // Accumulator and metric
+    logic signed [11:0] accumulator_re;
+    logic signed [11:0] accumulator_im;
+    logic        [11:0] magnitude_re;
+    logic        [11:0] magnitude_im;
+
+    always_ff @(posedge clk) begin
+        if (rotate) begin
+            accumulator_re <= (first_step ? 12'sd0 : accumulator_re) + 12'(step_re);
+            accumulator_im <= (first_step ? 12'sd0 : accumulator_im) + 12'(step_im);
+        end
+    end
+
+    assign magnitude_re = accumulator_re[11] ? 12'(-accumulator_re) : 12'(accumulator_re);
+    assign magnitude_im = accumulator_im[11] ? 12'(-accumulator_im) : 12'(accumulator_im);
+
+    always_ff @(posedge clk) begin
+        if (finish) begin
+            metric <= magnitude_re + magnitude_im;
+        end
+    end
+
+    assign correlation_re = accumulator_re;
+    assign correlation_im = accumulator_im;
+
+endmodule

@@ -1,0 +1,147 @@
+// Frame sync on the bin 0 correlator metric.
+// Once the carrier loop is locked, a metric at or above the threshold becomes the
+// candidate, a larger one inside the window replaces it, and a full window without
+// one confirms it. In sync, the flywheel checks the metric once a frame, takes the
+// quadrant on a hit and drops sync after miss_limit misses in a row.
+module tdmr_frame_sync (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        enable,
+    input  logic        locked,
+    input  logic        metric_valid,
+    input  logic [11:0] metric,
+    input  logic [11:0] correlation_re,
+    input  logic [11:0] correlation_im,
+    input  logic [15:0] sync_threshold,
+    input  logic [10:0] sync_window,
+    input  logic [3:0]  miss_limit,
+    input  logic [6:0]  preamble_length,
+    input  logic [11:0] slot_length,
+    input  logic        resync,
+    output logic        candidate,
+    output logic        confirm,
+    output logic        in_sync,
+    output logic        sync_lost,
+    output logic [1:0]  ambiguity,
+    output logic [1:0]  sync_state,
+    output logic [15:0] peak_metric,
+    output logic        sync_event,
+    output logic        sync_lost_event
+);
+
+    typedef enum logic [1:0] {
+        WAIT_LOCK = 2'd0,
+        HUNT      = 2'd1,
+        CANDIDATE = 2'd2,
+        SYNCED    = 2'd3
+    } state_t;
+
+    state_t state;
+
+    assign sync_state = state;
+    assign in_sync = state == SYNCED;
+    assign sync_event = confirm;
+    assign sync_lost_event = sync_lost;
+
+    // Frame length and window
+    logic [18:0] frame_last;
+    logic [10:0] window_length;
+    logic [3:0]  miss_bound;
+
+    always_ff @(posedge clk) begin
+        frame_last <= 19'(slot_length) * 19'd96 + 19'(preamble_length) - 19'd1;
+    end
+
+    assign window_length = sync_window > 11'd2032 ? 11'd2032 : sync_window;
+    assign miss_bound = miss_limit == 4'd0 ? 4'd1 : miss_limit;
+
+    // Peak quadrant
+    logic [11:0] magnitude_re;
+    logic [11:0] magnitude_im;
+    logic [1:0]  quadrant;
+
+    assign magnitude_re = correlation_re[11] ? 12'(-correlation_re) : correlation_re;
+    assign magnitude_im = correlation_im[11] ? 12'(-correlation_im) : correlation_im;
+
+    always_comb begin
+        if (magnitude_re >= magnitude_im) begin
+            quadrant = correlation_re[11] ? 2'd2 : 2'd0;
+        end else begin
+            quadrant = correlation_im[11] ? 2'd3 : 2'd1;
+        end
+    end
+
+    // Decisions
+    logic        above;
+    logic        larger;
+    logic [11:0] candidate_metric;
+    logic [1:0]  candidate_quadrant;
+    logic [10:0] window_count;
+    logic [18:0] position;
+    logic [18:0] next_position;
+    logic [3:0]  misses;
+
+    assign above = 16'(metric) >= sync_threshold;
+    assign larger = metric > candidate_metric;
+    assign next_position = position == frame_last ? 19'd0 : position + 19'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= WAIT_LOCK;
+            candidate <= 1'b0;
+            confirm <= 1'b0;
+            sync_lost <= 1'b0;
+            ambiguity <= '0;
+            peak_metric <= '0;
+            candidate_metric <= '0;
+            candidate_quadrant <= '0;
+            window_count <= '0;
+            position <= '0;
+            misses <= '0;
+        end else begin
+            candidate <= 1'b0;
+            confirm <= 1'b0;
+            sync_lost <= 1'b0;
+            if (!enable || !locked) begin
+                state <= WAIT_LOCK;
+                sync_lost <= state == SYNCED;
+            end else if (resync) begin
+                state <= HUNT;
+                sync_lost <= state == SYNCED;
+            end else if (state == WAIT_LOCK) begin
+                state <= HUNT;
+            end else if (metric_valid) begin
+                position <= next_position;
+                if ((state == HUNT && above) || (state == CANDIDATE && larger)) begin
+                    state <= CANDIDATE;
+                    candidate <= 1'b1;
+                    candidate_metric <= metric;
+                    candidate_quadrant <= quadrant;
+                    peak_metric <= 16'(metric);
+                    window_count <= '0;
+                    position <= '0;
+                end else if (state == CANDIDATE) begin
+                    window_count <= window_count + 11'd1;
+                    if (window_count + 11'd1 >= window_length) begin
+                        state <= SYNCED;
+                        confirm <= 1'b1;
+                        ambiguity <= candidate_quadrant;
+                        misses <= '0;
+                    end
+                end else if (state == SYNCED && next_position == 19'd0) begin
+                    peak_metric <= 16'(metric);
+                    if (above) begin
+                        ambiguity <= quadrant;
+                        misses <= '0;
+                    end else if (misses + 4'd1 >= miss_bound) begin
+                        state <= HUNT;
+                        sync_lost <= 1'b1;
+                    end else begin
+                        misses <= misses + 4'd1;
+                    end
+                end
+            end
+        end
+    end
+
+endmodule
