@@ -215,7 +215,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``SYNC``
      - RW
      - 15:0 ``SYNC_THRESHOLD``
-     - candidate and flywheel threshold on the bin 0 metric M, reset 0x0400
+     - candidate and flywheel threshold on the bin 0 metric M, reset 0x01C0 (for P = 96)
    * - 0x064
      - ``SYNC_WINDOW``
      - RW
@@ -230,7 +230,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``LOCK``
      - RW
      - 5:0 ``LOCK_ON``, 13:8 ``LOCK_OFF``, 19:16 ``LOCK_WINDOW``
-     - thresholds in 1/64 of a window (reset 26 and 22), window 2^LOCK_WINDOW symbols (6 to 10, reset 10)
+     - thresholds in 1/64 of a window (reset 24 and 21), window 2^LOCK_WINDOW symbols (values below 6 act as 6, above 10 as 10, reset 10)
    * - 0x070
      - ``LOCK_TIMEOUT``
      - RW
@@ -240,7 +240,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``CARRIER_GAINS``
      - RW
      - 4:0 ``CARRIER_KP``, 12:8 ``CARRIER_KI``
-     - loop filter shifts (reset 6 and 1)
+     - loop filter shifts (reset 6 and 0)
    * - 0x078
      - ``TIMING_GAINS``
      - RW
@@ -285,7 +285,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``PEAK``
      - RO
      - 15:0
-     - the bin 0 metric of the last flywheel or candidate peak
+     - the bin 0 metric of the last candidate or flywheel check, hit or miss
 
 Output stream
 -------------

@@ -199,8 +199,11 @@ The lock detector counts, over a window of ``2^LOCK_WINDOW`` symbols, the
 symbols whose phase error lies within about 14 degrees
 (``|e| < (|I'| + |Q'|) >> 2``). The loop is locked once a window's count
 reaches ``LOCK_ON / 64`` of the window, and unlocked once a window's count falls
-below ``LOCK_OFF / 64`` of it. Random data (an unlocked loop) gives about 31%,
-and a locked loop at the lowest specified Es/N0 of 4 dB about 43%.
+below ``LOCK_OFF / 64`` of it. ``LOCK_WINDOW`` values below 6 act as 6, and
+above 10 as 10. Random data (an unlocked loop) gives about 31%, and a locked
+loop at the lowest specified Es/N0 of 4 dB about 39 to 40% with the loop's own
+jitter (43% with a perfect phase), so the thresholds reset to 24/64 and 21/64
+with a window of 1,024 symbols.
 
 Frequency search
 ~~~~~~~~~~~~~~~~
@@ -209,7 +212,9 @@ Acquisition tests 16 frequency offsets, ``f(k) = (k - 8) * BIN_STEP`` for
 ``k = 0`` to 15, in units of the NCO frequency. The correlator holds
 ``CORR_BINS`` = N bins side by side, so the search runs in 16/N passes, and bin
 b tests ``k = pass * N + b``. N is 2, 4 or 8, since another value adds bins that
-shorten no search. During the search the carrier NCO stands at zero frequency
+shorten no search. The block is built with N = 2, the value nearest the planned
+31,000 logic cells at the first synthesis (36,552 cells, against 47,108 for
+N = 4), so a search takes 8 passes. During the search the carrier NCO stands at zero frequency
 and phase, and the loop is open.
 
 A pass lasts one frame plus ``P - 1`` symbols, and its first ``P - 1``
@@ -218,7 +223,11 @@ symbols turned by the previous pass's offsets. A pass therefore sees every
 preamble position once with clean delay lines. After the last pass the offset
 of the largest metric seeds the NCO, both as the loop integral and as the
 frequency, and the loop closes in decision-directed mode. Ties go to the lower
-k.
+k. The metric varies by up to 3 dB with the phase of C, so the search may pick
+the neighbouring bin, from which the loop pulls in. ``16 * BIN_STEP`` must stay
+below 2^18, because offsets a quarter turn apart look the same to the
+decision-directed loop, and about ``2^19 / P`` is a good step (0x1555 for
+P = 96).
 
 If the loop does not lock within ``LOCK_TIMEOUT`` symbols of closing, or stays
 unlocked for ``LOCK_TIMEOUT`` symbols after losing lock, the search restarts
@@ -235,7 +244,11 @@ rail, ``sat4(x >>> 5)``), and computes
 ``C = sum(conj(p[m]) * x[n - P + 1 + m])`` over the preamble symbols ``p[m]``
 (``m = 0`` to ``P - 1``), whose rails are +1 or -1. The metric is
 ``M = |Re C| + |Im C|``. The sum is formed over several cycles within the
-symbol interval. A peak of M sits at the preamble's last symbol.
+symbol interval. A peak of M sits at the preamble's last symbol. In tracking
+the peak is about 7P for rails of 120 LSB, so ``SYNC_THRESHOLD`` resets to 448
+(0x01C0) for P = 96. A ``PREAMBLE_LENGTH`` above 96 acts as 96. Each bin keeps
+its delay line in four banks by symbol index modulo 4, and turns all banks once
+in 24 steps to form the sum, so the metric is ready 27 cycles after the symbol.
 
 During tracking, bin 0 runs at zero offset on the carrier loop's output and
 never stops. It gives frame sync its candidates, its flywheel checks and the
@@ -251,7 +264,7 @@ candidate and restarts the buffer. When ``SYNC_WINDOW`` symbols pass without a
 larger metric, sync is confirmed, and the symbol after the candidate's peak is
 symbol 0 of slot 0. ``SYNC_WINDOW`` is capped at 2,032 symbols (larger values
 act as 2,032), so the 2,048-symbol buffer keeps 16 symbols of margin for the
-decision latency.
+decision latency. ``SYNC_WINDOW`` = 0 and ``MISS_LIMIT`` = 0 act as 1.
 
 The phase of C at the peak resolves the carrier loop's 90-degree ambiguity.
 The quadrant q is 0 where ``|Re C| >= |Im C|`` and ``Re C >= 0``, 1 where

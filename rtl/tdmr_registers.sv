@@ -117,16 +117,16 @@ module tdmr_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            sync_threshold <= 16'h0400;
+            sync_threshold <= 16'h01C0;
             sync_window <= 11'd256;
             miss_limit <= 4'd3;
             bin_step <= 16'h1555;
-            lock_on <= 6'd26;
-            lock_off <= 6'd22;
+            lock_on <= 6'd24;
+            lock_off <= 6'd21;
             lock_window <= 4'd10;
             lock_timeout <= 20'd16384;
             carrier_kp <= 5'd6;
-            carrier_ki <= 5'd1;
+            carrier_ki <= 5'd0;
             timing_kp <= 5'd4;
             timing_ki <= 5'd10;
             dc_shift <= 4'd0;

@@ -231,12 +231,12 @@ module tdmr_ahb_tb;
             FRAME_ADDRESS: return 32'h0A00_0060;
             INTERLEAVE_ADDRESS: return 32'h0020_0010;
             QUANT_ADDRESS: return 32'h0000_0002;
-            SYNC_ADDRESS: return 32'h0000_0400;
+            SYNC_ADDRESS: return 32'h0000_01C0;
             SYNC_WINDOW_ADDRESS: return 32'h0003_0100;
             SEARCH_ADDRESS: return 32'h0000_1555;
-            LOCK_ADDRESS: return 32'h000A_161A;
+            LOCK_ADDRESS: return 32'h000A_1518;
             LOCK_TIMEOUT_ADDRESS: return 32'h0000_4000;
-            CARRIER_GAINS_ADDRESS: return 32'h0000_0106;
+            CARRIER_GAINS_ADDRESS: return 32'h0000_0006;
             TIMING_GAINS_ADDRESS: return 32'h0000_0A04;
             default: return 32'd0;
         endcase
