@@ -1,0 +1,40 @@
+# Command lines of the synthesis, layout and equivalence tools
+
+THREADS ?= 4
+
+# synthesis: output folder, source list, kit folder
+synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# layout step: script, log
+layout = laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# Constraint lines that matched nothing, from a layout log
+constraints_matched = if grep -E "\[WARNING STA-(0351|0352|0363|0366|0367|0368|0369|0471)\]" $(1); then \
+	echo "$(1): a constraint matches nothing"; exit 1; fi
+
+# Unconstrained endpoints, from check_setup's report
+endpoints_constrained = if grep -E "unconstrained endpoints|unclocked register" $(1); then \
+	echo "$(1): unconstrained endpoints"; exit 1; fi
+
+# Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder
+EQUIVALENCE_JOB = tools/eqcheck.yaml
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down. Scan outputs are
+# taken off both sides and scan_en is held low.
+prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/inputs \
+	&& cp $(4)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(4)/sram/lib/*_slow_1p08V_125C.lib $$work/inputs/ \
+	&& cp -r $(3)/hints $$work/inputs/hints \
+	&& gatesyn ref --top tdmr --lib $$work/inputs/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lib $$work/inputs/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+		--lib $$work/inputs/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+		--remove-port scan_out -o $$work/inputs/reference.v --findings $$work/reference.findings \
+		$$(cat $(3)/sources.txt) > $$work/reference.log 2>&1 \
+	&& $(PYTHON) scripts/netlist_without_ports.py $(2) $$work/inputs/netlist.v scan_out \
+	&& cp $(EQUIVALENCE_JOB) $$work/job.yaml \
+	&& cd $$work && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -5 $$work/eqcheck.log; exit $$status
+
+# Every tool of this file on PATH
+check_tools = for tool in gatesyn laypnr eqcheck; do \
+	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
