@@ -27,3 +27,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the floorplan"
+
+# The locked limits budget the scan ports in shift mode only. In functional
+# mode the chains carry no data, but every port still needs a delay, so they
+# get half a core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.854]
+output_ns = [0.0, 4.854]
