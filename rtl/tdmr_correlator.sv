@@ -94,7 +94,8 @@ module tdmr_correlator #(
     // Preamble rows by symbol index modulo 4
     // Bank b holds the symbols whose age is (n - b) mod 4 plus a multiple of 4,
     // so in step t it meets preamble class (b + bank_rotation) mod 4 at row
-    // t + row_start. A negative row lies before the preamble and adds nothing.
+    // t + row_start. A row outside 0 to 23 lies outside the preamble and adds
+    // nothing.
     logic [6:0]        symbols;
     logic signed [5:0] row_start [4];
     logic signed [5:0] row [4];
@@ -109,7 +110,7 @@ module tdmr_correlator #(
     always_comb begin
         for (int class_index = 0; class_index < 4; class_index++) begin
             row_start[class_index] = $signed(6'((symbols + 7'd3 - 7'(class_index)) >> 2)) - 6'sd24;
-            class_valid[class_index] = !row[class_index][5];
+            class_valid[class_index] = !row[class_index][5] && row[class_index][4:0] < 5'd24;
             class_symbol[class_index] = class_valid[class_index] ? preamble[8*row[class_index][4:0] + 2*class_index +: 2] : 2'b00;
         end
     end
