@@ -1,0 +1,2040 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of tdmr
+module tdmr_tb;
+
+    import tdmr_tb_pkg::*;
+    import tdmr_model_pkg::*;
+
+    // Register map
+    localparam logic [11:0] ID                = 12'h000;
+    localparam logic [11:0] CONTROL           = 12'h004;
+    localparam logic [11:0] STATUS            = 12'h008;
+    localparam logic [11:0] COMMIT            = 12'h00C;
+    localparam logic [11:0] FRAME             = 12'h010;
+    localparam logic [11:0] INTERLEAVE        = 12'h014;
+    localparam logic [11:0] QUANT             = 12'h018;
+    localparam logic [11:0] CHANNEL0          = 12'h020;
+    localparam logic [11:0] PREAMBLE0         = 12'h040;
+    localparam logic [11:0] SYNC              = 12'h060;
+    localparam logic [11:0] SYNC_WINDOW       = 12'h064;
+    localparam logic [11:0] SEARCH            = 12'h068;
+    localparam logic [11:0] LOCK              = 12'h06C;
+    localparam logic [11:0] LOCK_TIMEOUT      = 12'h070;
+    localparam logic [11:0] CARRIER_GAINS     = 12'h074;
+    localparam logic [11:0] TIMING_GAINS      = 12'h078;
+    localparam logic [11:0] INPUT             = 12'h07C;
+    localparam logic [11:0] IQ_CORRECTION     = 12'h080;
+    localparam logic [11:0] IRQ_STATUS        = 12'h090;
+    localparam logic [11:0] IRQ_ENABLE        = 12'h094;
+    localparam logic [11:0] OVERRUN_COUNT     = 12'h098;
+    localparam logic [11:0] FRAME_COUNT       = 12'h09C;
+    localparam logic [11:0] CARRIER_FREQUENCY = 12'h0A0;
+    localparam logic [11:0] PEAK              = 12'h0A4;
+
+    localparam logic [31:0] ID_VALUE = 32'h5444_4D52;
+
+    // Scratch register of the reset checks. A live frame setting would not do: a COMMIT that copies
+    // a changed preamble register drops sync. LOCK_TIMEOUT acts only while the loop is unlocked.
+    localparam logic [11:0] SCRATCH = LOCK_TIMEOUT;
+
+    localparam int IRQ_OVERRUN = 0;
+    localparam int IRQ_SYNC_LOST = 3;
+    localparam int IRQ_SEARCH_RESTART = 4;
+
+    localparam int LAG = 6;
+
+    // The block is built with two correlator bins, so a search takes eight passes
+    localparam int SEARCH_PASSES = 8;
+    localparam int MAX_WORDS = 4096;
+    localparam int MAX_EPOCHS = 16;
+
+    // Clocks
+    real clk_period = 9.708;
+    real adc_period = 67.93;
+    real hclk_period = 20.0;
+
+    logic clk = 1'b0;
+    logic adc_clk = 1'b0;
+    logic hclk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period)) begin
+            clk_period = 9.708;
+        end
+        #1.3;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #7.1;
+        forever #(adc_period / 2.0) adc_clk = ~adc_clk;
+    end
+
+    initial begin
+        #3.7;
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+    end
+
+    longint hclk_count = 0;
+
+    always @(posedge hclk) begin
+        hclk_count <= hclk_count + 1;
+    end
+
+    // Device under test
+    logic        rst_n = 1'b1;
+    logic        adc_rst_n = 1'b1;
+    logic        hresetn = 1'b1;
+
+    // Power-on reset: a falling edge, so that asynchronous resets act from the start
+    initial begin
+        #0.2;
+        rst_n = 1'b0;
+        adc_rst_n = 1'b0;
+        hresetn = 1'b0;
+    end
+    logic [9:0]  adc_i;
+    logic [9:0]  adc_q;
+    logic [31:0] out_data;
+    logic        out_valid;
+    logic        out_ready = 1'b0;
+    logic        hsel;
+    logic [11:0] haddr;
+    logic [1:0]  htrans;
+    logic        hwrite;
+    logic [2:0]  hsize;
+    logic [31:0] hwdata;
+    logic        hreadyout;
+    logic        hresp;
+    logic [31:0] hrdata;
+    logic        irq;
+    logic [7:0]  scan_out;
+
+    tdmr dut (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .adc_clk  (adc_clk),
+        .adc_rst_n(adc_rst_n),
+        .adc_i    (adc_i),
+        .adc_q    (adc_q),
+        .out_data (out_data),
+        .out_valid(out_valid),
+        .out_ready(out_ready),
+        .hclk     (hclk),
+        .hresetn  (hresetn),
+        .hsel     (hsel),
+        .haddr    (haddr),
+        .htrans   (htrans),
+        .hwrite   (hwrite),
+        .hsize    (hsize),
+        .hwdata   (hwdata),
+        .hready   (hreadyout),
+        .hreadyout(hreadyout),
+        .hresp    (hresp),
+        .hrdata   (hrdata),
+        .irq      (irq),
+        .test_mode(1'b0),
+        .scan_en  (1'b0),
+        .scan_in  (8'h00),
+        .scan_out (scan_out)
+    );
+
+    tdmr_tb_source source (
+        .adc_clk(adc_clk),
+        .adc_i  (adc_i),
+        .adc_q  (adc_q)
+    );
+
+    tdmr_tb_ahb ahb (
+        .hclk     (hclk),
+        .hresetn  (hresetn),
+        .hsel     (hsel),
+        .haddr    (haddr),
+        .htrans   (htrans),
+        .hwrite   (hwrite),
+        .hsize    (hsize),
+        .hwdata   (hwdata),
+        .hreadyout(hreadyout),
+        .hresp    (hresp),
+        .hrdata   (hrdata)
+    );
+
+    // Reference drain, LAG cycles behind the device
+    logic        model_rst_n;
+    logic        model_start = 1'b0;
+    logic        model_buffer = 1'b0;
+    logic [7:0]  model_active = '0;
+    logic [9:0]  model_rows = 10'd1;
+    logic [9:0]  model_columns = 10'd1;
+    logic [9:0]  model_length = 10'd1;
+    logic        model_ready;
+    logic        model_valid;
+    logic [31:0] model_data;
+    logic        model_busy;
+
+    logic        history_valid [LAG];
+    logic        history_ready [LAG];
+    logic [31:0] history_data [LAG];
+    logic        history_reset [LAG];
+    logic        history_check [LAG];
+    logic        history_compare [LAG];
+
+    initial begin
+        for (int i = 0; i < LAG; i++) begin
+            history_valid[i] = 1'b0;
+            history_ready[i] = 1'b0;
+            history_data[i] = '0;
+            history_reset[i] = 1'b0;
+            history_check[i] = 1'b0;
+            history_compare[i] = 1'b1;
+        end
+    end
+
+    assign model_rst_n = history_reset[LAG-1];
+    assign model_ready = history_ready[LAG-1];
+
+    tdmr_drain_model model (
+        .clk         (clk),
+        .rst_n       (model_rst_n),
+        .start       (model_start),
+        .start_buffer(model_buffer),
+        .active      (model_active),
+        .rows        (model_rows),
+        .columns     (model_columns),
+        .length      (model_length),
+        .out_ready   (model_ready),
+        .out_valid   (model_valid),
+        .out_data    (model_data),
+        .busy        (model_busy)
+    );
+
+    // Results
+    int    failures = 0;
+    string test = "workload";
+
+    task automatic fail(input string message);
+        failures++;
+        if (failures <= 40) begin
+            $display("BENCH FAIL %s (at %0.1f us)", message, $realtime / 1000.0);
+        end
+    endtask
+
+    task automatic note(input string message);
+        $display("[%9.2f us] %s", $realtime / 1000.0, message);
+    endtask
+
+    // Bench random numbers, independent of the simulator's seed
+    logic [63:0] bench_seed = 64'd7;
+    logic [63:0] bench_draws = 64'd0;
+
+    function automatic int unsigned draw();
+        bench_draws = bench_draws + 1;
+        return mix64(bench_seed ^ (bench_draws * 64'h2545_F491_4F6C_DD1D))[31:0];
+    endfunction
+
+    function automatic int draw_range(input int low, input int high);
+        return low + int'(draw() % (high - low + 1));
+    endfunction
+
+    // Register shadow of what the bench wrote, in words
+    logic [31:0] shadow [64];
+    logic        shadow_known [64];
+
+    // Register tables, indexed by word address; a lookup keeps the inlined accesses small
+    localparam int RW_REGISTERS = 28;
+
+    logic [31:0] mask_table [64];
+    logic [31:0] reset_table [64];
+    logic [11:0] rw_table [RW_REGISTERS];
+
+    task automatic fill_register_tables();
+        for (int i = 0; i < 64; i++) begin
+            mask_table[i] = 32'h0;
+            reset_table[i] = 32'h0;
+        end
+        mask_table[CONTROL >> 2] = 32'h0000_0001;
+        mask_table[FRAME >> 2] = 32'h0FFF_007F;
+        mask_table[INTERLEAVE >> 2] = 32'h03FF_03FF;
+        mask_table[QUANT >> 2] = 32'h0000_000F;
+        mask_table[SYNC >> 2] = 32'h0000_FFFF;
+        mask_table[SYNC_WINDOW >> 2] = 32'h000F_07FF;
+        mask_table[SEARCH >> 2] = 32'h0000_FFFF;
+        mask_table[LOCK >> 2] = 32'h000F_3F3F;
+        mask_table[LOCK_TIMEOUT >> 2] = 32'h000F_FFFF;
+        mask_table[CARRIER_GAINS >> 2] = 32'h0000_1F1F;
+        mask_table[TIMING_GAINS >> 2] = 32'h0000_1F1F;
+        mask_table[INPUT >> 2] = 32'h0000_000F;
+        mask_table[IQ_CORRECTION >> 2] = 32'h03FF_03FF;
+        mask_table[IRQ_ENABLE >> 2] = 32'h0000_001F;
+        for (int k = 0; k < 8; k++) begin
+            mask_table[(CHANNEL0 >> 2) + k] = 32'h0000_017F;
+        end
+        for (int j = 0; j < 6; j++) begin
+            mask_table[(PREAMBLE0 >> 2) + j] = 32'hFFFF_FFFF;
+        end
+        reset_table[FRAME >> 2] = 32'h0A00_0060;
+        reset_table[INTERLEAVE >> 2] = 32'h0020_0010;
+        reset_table[QUANT >> 2] = 32'h0000_0002;
+        reset_table[SYNC >> 2] = 32'h0000_01C0;
+        reset_table[SYNC_WINDOW >> 2] = 32'h0003_0100;
+        reset_table[SEARCH >> 2] = 32'h0000_1555;
+        reset_table[LOCK >> 2] = 32'h000A_1518;
+        reset_table[LOCK_TIMEOUT >> 2] = 32'h0000_4000;
+        reset_table[CARRIER_GAINS >> 2] = 32'h0000_0006;
+        reset_table[TIMING_GAINS >> 2] = 32'h0000_0A04;
+
+        // Every RW register
+        rw_table[0] = CONTROL;
+        rw_table[1] = FRAME;
+        rw_table[2] = INTERLEAVE;
+        rw_table[3] = QUANT;
+        rw_table[4] = SYNC;
+        rw_table[5] = SYNC_WINDOW;
+        rw_table[6] = SEARCH;
+        rw_table[7] = LOCK;
+        rw_table[8] = LOCK_TIMEOUT;
+        rw_table[9] = CARRIER_GAINS;
+        rw_table[10] = INPUT;
+        rw_table[11] = IQ_CORRECTION;
+        rw_table[12] = IRQ_ENABLE;
+        rw_table[13] = TIMING_GAINS;
+        for (int k = 0; k < 8; k++) begin
+            rw_table[14 + k] = CHANNEL0 + 12'(4 * k);
+        end
+        for (int j = 0; j < 6; j++) begin
+            rw_table[22 + j] = PREAMBLE0 + 12'(4 * j);
+        end
+    endtask
+
+    function automatic logic [31:0] field_mask(input logic [11:0] address);
+        return mask_table[address[7:2]];
+    endfunction
+
+    function automatic logic [31:0] reset_value(input logic [11:0] address);
+        return reset_table[address[7:2]];
+    endfunction
+
+    function automatic logic [11:0] rw_register(input int index);
+        return rw_table[index];
+    endfunction
+
+    // Register agent: one process makes every checked access, so that callers stay small
+    typedef enum int {OP_WRITE, OP_READ, OP_EXPECT, OP_RESET_VALUES, OP_SHADOW} operation_t;
+
+    logic [31:0] read_value = '0;
+    logic        read_error = 1'b0;
+    operation_t  operation = OP_READ;
+    logic [11:0] operation_address = '0;
+    logic [31:0] operation_data = '0;
+    string       operation_what = "";
+    int          operations = 0;
+    int          operations_done = 0;
+    int          rw_count = RW_REGISTERS;
+    event        operation_posted;
+    event        operation_finished;
+
+    task automatic agent(input operation_t code, input logic [11:0] address, input logic [31:0] data, input string what);
+        operation = code;
+        operation_address = address;
+        operation_data = data;
+        operation_what = what;
+        operations++;
+        -> operation_posted;
+        while (operations_done != operations) begin
+            @(operation_finished);
+        end
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+        agent(OP_WRITE, address, data, "");
+    endtask
+
+    task automatic reg_read(input logic [11:0] address);
+        agent(OP_READ, address, 32'h0, "");
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+        agent(OP_EXPECT, address, expected, what);
+    endtask
+
+    // Every register at its reset value; the shadow then holds the reset values
+    task automatic check_reset_values(input string what);
+        agent(OP_RESET_VALUES, 12'h0, 32'h0, what);
+    endtask
+
+    task automatic check_shadow(input string what);
+        agent(OP_SHADOW, 12'h0, 32'h0, what);
+    endtask
+
+    task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data);
+        @(posedge hclk);
+        if (write) begin
+            ahb.write(address, data);
+        end else begin
+            ahb.read(address);
+        end
+        read_value = ahb.read_data;
+        read_error = ahb.error;
+        if (!read_error && (ahb.waits < (write ? 6 : 5) || ahb.waits > (write ? 7 : 6))) begin
+            fail($sformatf("%s of 0x%03h held hreadyout low for %0d cycles", write ? "write" : "read", address, ahb.waits));
+        end
+        if (read_error) begin
+            fail($sformatf("%s of 0x%03h ended with ERROR", write ? "write" : "read", address));
+        end else if (write && field_mask(address) != 0) begin
+            shadow[address >> 2] = data & field_mask(address);
+            shadow_known[address >> 2] = 1'b1;
+        end
+    endtask
+
+    task automatic expect_value(input logic [11:0] address, input logic [31:0] expected, input string what);
+        access(1'b0, address, 32'h0);
+        if (!read_error && read_value !== expected) begin
+            fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, read_value, expected));
+        end
+    endtask
+
+    initial begin
+        forever begin
+            if (operations == operations_done) begin
+                @(operation_posted);
+            end
+            case (operation)
+                OP_WRITE: access(1'b1, operation_address, operation_data);
+                OP_READ: access(1'b0, operation_address, 32'h0);
+                OP_EXPECT: expect_value(operation_address, operation_data, operation_what);
+                OP_RESET_VALUES: begin
+                    expect_value(ID, ID_VALUE, operation_what);
+                    for (int i = 0; i < rw_count; i++) begin
+                        expect_value(rw_register(i), reset_value(rw_register(i)), operation_what);
+                    end
+                    for (int i = 0; i < 5; i++) begin
+                        logic [11:0] address;
+                        address = i == 0 ? IRQ_STATUS : i == 1 ? OVERRUN_COUNT : i == 2 ? FRAME_COUNT
+                                : i == 3 ? CARRIER_FREQUENCY : PEAK;
+                        expect_value(address, 32'h0, operation_what);
+                    end
+                    access(1'b0, STATUS, 32'h0);
+                    if ((read_value & 32'h0000_0C0F) != 0) begin
+                        fail($sformatf("%s: STATUS reads 0x%08h after reset", operation_what, read_value));
+                    end
+                    for (int i = 0; i < 64; i++) begin
+                        shadow[i] = reset_value(12'(4 * i));
+                        shadow_known[i] = 1'b1;
+                    end
+                end
+                OP_SHADOW: begin
+                    for (int i = 0; i < rw_count; i++) begin
+                        if (shadow_known[rw_register(i) >> 2]) begin
+                            expect_value(rw_register(i), shadow[rw_register(i) >> 2], operation_what);
+                        end
+                    end
+                end
+                default: ;
+            endcase
+            operations_done++;
+            -> operation_finished;
+        end
+    end
+
+    // Run settings
+    int          preamble_length = 32;
+    int          slot_length = 5;
+    int          rows = 1;
+    int          columns = 1;
+    int          quant_shift = 2;
+    logic [7:0]  channel_enable = 8'hFF;
+    logic [6:0]  channel_number [8];
+    logic [191:0] preamble_pattern = '0;
+    int          sync_threshold = 185;
+    int          sync_window = 0;
+    int          miss_limit = 3;
+    int          bin_step = 16'h4000;
+    int          lock_on = 26;
+    int          lock_off = 22;
+    int          lock_window = 7;
+    int          lock_timeout = 16384;
+    int          carrier_kp = 6;
+    int          carrier_ki = 1;
+    int          dc_shift = 0;
+    logic [31:0] timing_gains = '0;
+    int          expected_bin = 8;
+    int          run_frames = 6;
+
+    function automatic settings_t live_settings();
+        settings_t settings;
+        settings.preamble_length = 7'(preamble_length);
+        settings.slot_length = 12'(slot_length);
+        settings.rows = 10'(rows);
+        settings.columns = 10'(columns);
+        settings.quant_shift = 4'(quant_shift);
+        settings.enable = channel_enable;
+        for (int k = 0; k < 8; k++) begin
+            settings.number[k] = channel_number[k];
+        end
+        return settings;
+    endfunction
+
+    // Settings epochs: epoch e applies to tx frames from epoch_first[e] on
+    settings_t epoch_settings [MAX_EPOCHS];
+    int        epoch_first [MAX_EPOCHS];
+    int        epochs = 0;
+
+    function automatic settings_t frame_settings(input int frame);
+        int chosen;
+        chosen = 0;
+        for (int e = 0; e < epochs; e++) begin
+            if (epoch_first[e] <= frame) begin
+                chosen = e;
+            end
+        end
+        return epoch_settings[chosen];
+    endfunction
+
+    // Tx symbol now leaving the device's matched filter
+    function automatic longint arriving_symbol();
+        return (source.sample - longint'($rtoi(8.0 * source.timing)) - 40) / 8;
+    endfunction
+
+    task automatic program_frame_settings();
+        reg_write(FRAME, 32'(slot_length) << 16 | 32'(preamble_length));
+        reg_write(INTERLEAVE, 32'(columns) << 16 | 32'(rows));
+        reg_write(QUANT, 32'(quant_shift));
+        for (int k = 0; k < 8; k++) begin
+            reg_write(CHANNEL0 + 12'(4 * k), {23'h0, channel_enable[k], 1'b0, channel_number[k]});
+        end
+        for (int j = 0; j < 6; j++) begin
+            reg_write(PREAMBLE0 + 12'(4 * j), preamble_pattern[32 * j +: 32]);
+        end
+    endtask
+
+    // COMMIT, and the tx frame from which the copy applies
+    task automatic commit(input logic in_sync);
+        longint now;
+        int first;
+        reg_write(COMMIT, 32'h1);
+        now = arriving_symbol();
+        first = source.frame_of(now) + 1;
+        if (in_sync) begin
+            if (source.slot_start(first - 1) > now - 16) begin
+                first = first - 1;
+            end
+            if (source.slot_start(first) - now < 16 || now - source.slot_start(first - 1) < 16) begin
+                fail("bench: COMMIT issued too close to a frame start to tell its frame");
+            end
+        end
+        if (epochs < MAX_EPOCHS) begin
+            epoch_settings[epochs] = live_settings();
+            epoch_first[epochs] = in_sync ? first : -1000000;
+            epochs++;
+        end
+        note($sformatf("COMMIT, applies from tx frame %0d", in_sync ? first : -1));
+    endtask
+
+    task automatic program_run_settings();
+        if (sync_window < 0) begin
+            // Shorter than the data of a frame, so the next preamble never falls in it
+            sync_window = 96 * slot_length - 16;
+        end
+        program_frame_settings();
+        reg_write(SYNC, 32'(sync_threshold));
+        reg_write(SYNC_WINDOW, 32'(miss_limit) << 16 | 32'(sync_window));
+        reg_write(SEARCH, 32'(bin_step));
+        reg_write(LOCK, 32'(lock_window) << 16 | 32'(lock_off) << 8 | 32'(lock_on));
+        reg_write(LOCK_TIMEOUT, 32'(lock_timeout));
+        reg_write(CARRIER_GAINS, 32'(carrier_ki) << 8 | 32'(carrier_kp));
+        reg_write(TIMING_GAINS, timing_gains);
+        reg_write(INPUT, 32'(dc_shift));
+        reg_write(IQ_CORRECTION, 32'h0);
+        reg_write(IRQ_ENABLE, 32'h1F);
+        check_shadow("read back after programming");
+        epochs = 0;
+        commit(1'b0);
+    endtask
+
+    // Output ready patterns
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STALLS} ready_mode_t;
+    ready_mode_t ready_mode = READY_HIGH;
+    int          ready_hold = 0;
+
+    always @(posedge clk) begin
+        case (ready_mode)
+            READY_HIGH: out_ready <= 1'b1;
+            READY_LOW: out_ready <= 1'b0;
+            READY_RANDOM: out_ready <= draw() % 100 >= 35;
+            READY_STALLS: begin
+                if (ready_hold > 0) begin
+                    ready_hold <= ready_hold - 1;
+                end else if (out_ready) begin
+                    out_ready <= 1'b0;
+                    ready_hold <= draw_range(0, 5);
+                end else begin
+                    out_ready <= 1'b1;
+                    ready_hold <= draw_range(0, 12);
+                end
+            end
+            default: out_ready <= 1'b1;
+        endcase
+    end
+
+    // Stream bookkeeping
+    logic        in_frame = 1'b0;
+    int          frame_words = 0;
+    int          frame_expected_words = 0;
+    int          frame_index = 0;
+    int          last_frame = -1000;
+    logic        content_checked = 1'b0;
+    logic        low_snr = 1'b0;
+    int          frames_done = 0;
+    int          frames_exact = 0;
+    int          frames_unchecked = 0;
+    int          frames_missing = 0;
+    logic        gaps_allowed = 1'b0;
+    int          overrun_expected = 0;
+    int          dont_care_first = 1000000;
+    int          dont_care_last = -1000000;
+    logic [31:0] expected_words [MAX_WORDS];
+    logic        previous_valid = 1'b0;
+    logic        previous_ready = 1'b0;
+    logic [31:0] previous_data = '0;
+    int          mismatches = 0;
+    longint      cycle = 0;
+    longint      frame_first_cycle = 0;
+    int          frame_ready_low = 0;
+    real         drain_worst = 0.0;
+    int          drains_measured = 0;
+    logic        span_open = 1'b0;
+    longint      span_first_cycle = -1;
+    longint      span_last_cycle = -1;
+    int          span_frames = 0;
+    int          bit_errors = 0;
+    int          bits_counted = 0;
+    int          blocks_rotated = 0;
+    int          blocks_counted = 0;
+    int          frame_errors [8][4];
+    logic        stream_reset_seen = 1'b0;
+    logic        compare_cycles = 1'b1;
+    longint      last_word_cycle = -10;
+
+    // Entry of the n-th active entry
+    function automatic int nth_active(input logic [7:0] mask, input int n);
+        int seen;
+        seen = 0;
+        for (int k = 0; k < 8; k++) begin
+            if (mask[k]) begin
+                if (seen == n) begin
+                    return k;
+                end
+                seen++;
+            end
+        end
+        return 0;
+    endfunction
+
+    // Expected contents of tx frame j in drain order
+    task automatic expect_frame(input int frame, input settings_t settings);
+        logic [7:0] active;
+        int length;
+        int index;
+        int last_entry;
+        active = active_entries(settings);
+        length = words_per_entry(settings);
+        last_entry = -1;
+        for (int k = 0; k < 8; k++) begin
+            if (active[k]) begin
+                last_entry = k;
+            end
+        end
+        index = 0;
+        for (int k = 0; k < 8; k++) begin
+            if (active[k]) begin
+                for (int n = 0; n < int'(settings.rows) * int'(settings.columns); n++) begin
+                    int word;
+                    logic [29:0] soft_bits;
+                    word = drain_word(n, settings);
+                    for (int t = 0; t < 5; t++) begin
+                        soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                            int'(settings.number[k]) * int'(settings.slot_length) + 5 * word + t));
+                    end
+                    if (index < MAX_WORDS) begin
+                        expected_words[index] = {k == last_entry && n == int'(settings.rows) * int'(settings.columns) - 1, n == 0, soft_bits};
+                    end
+                    index++;
+                end
+            end
+        end
+        frame_expected_words = index;
+    endtask
+
+    // Original-banking contents of tx frame j, for the reference drain
+    task automatic load_model(input int frame, input settings_t settings, input logic buffer);
+        logic [7:0] active;
+        int length;
+        active = active_entries(settings);
+        length = words_per_entry(settings);
+        for (int k = 0; k < 8; k++) begin
+            if (active[k]) begin
+                for (int word = 0; word < length; word++) begin
+                    logic [29:0] soft_bits;
+                    for (int t = 0; t < 5; t++) begin
+                        soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                            int'(settings.number[k]) * int'(settings.slot_length) + 5 * word + t));
+                    end
+                    model.write_word(int'(buffer), buffer_word(k, word, length), {2'b00, soft_bits});
+                end
+            end
+        end
+    endtask
+
+    // Shift in whole symbols between the first word on the output and tx frame j, 99 for none
+    function automatic int slip_of(input int frame, input settings_t settings);
+        logic [7:0] active;
+        int entry;
+        logic [29:0] soft_bits;
+        active = active_entries(settings);
+        entry = nth_active(active, 0);
+        for (int shift = -3; shift <= 3; shift++) begin
+            for (int t = 0; t < 5; t++) begin
+                soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                    int'(settings.number[entry]) * int'(settings.slot_length) + t + shift));
+            end
+            if (soft_bits == out_data[29:0]) begin
+                return shift;
+            end
+        end
+        return 99;
+    endfunction
+
+    // Frame start: name the tx frame by timing, confirm it by the first word. A frame whose first
+    // word follows the last word of the one before without a gap was handed to the drain while
+    // those words waited, so its reads are not aligned to its first out_valid: it is named by its
+    // first word among the frames since the last one, and checked word by word only.
+    task automatic start_frame();
+        longint now;
+        int position;
+        int candidate;
+        settings_t settings;
+        logic matched;
+        logic queued_behind;
+
+        queued_behind = last_word_cycle == cycle - 1;
+        // The frame that ended last, or the one about to end where the estimate runs late
+        now = arriving_symbol();
+        position = source.position_of(now);
+        if (position > source.length_of(now) / 2) begin
+            candidate = source.frame_of(now);
+            position -= source.length_of(now);
+        end else begin
+            candidate = source.frame_of(now - longint'(position) - 1);
+        end
+        if (!queued_behind && (position < -24 || position > source.preamble_length + 40)) begin
+            fail($sformatf("a drain starts at symbol %0d of a tx frame, not after slot 95", position));
+        end
+        if (queued_behind && !low_snr) begin
+            for (int j = candidate; j > last_frame && j > candidate - 8; j--) begin
+                expect_frame(j, frame_settings(j));
+                if (frame_expected_words > 0 && out_data[29:0] == expected_words[0][29:0]) begin
+                    candidate = j;
+                end
+            end
+            note($sformatf("tx frame %0d follows the last word of the frame before without a gap", candidate));
+            // The drain is idle once its last read is issued, so the frame handed over behind the
+            // waiting words is the first to end after that
+            if (last_frame > -1000 && candidate != last_frame + 1) begin
+                fail($sformatf("tx frame %0d is handed to the drain behind tx frame %0d, not tx frame %0d",
+                               candidate, last_frame, last_frame + 1));
+            end
+        end
+        settings = frame_settings(candidate);
+        expect_frame(candidate, settings);
+        matched = frame_expected_words > 0 && out_data[29:0] == expected_words[0][29:0];
+        frame_index = candidate;
+        content_checked = !low_snr;
+        if (candidate >= dont_care_first && candidate <= dont_care_last) begin
+            content_checked = 1'b0;
+            if (!low_snr) begin
+                int shift;
+                shift = slip_of(candidate, settings);
+                if (shift == 99) begin
+                    note($sformatf("tx frame %0d is not checked; its first word matches no shift of it", candidate));
+                end else begin
+                    note($sformatf("tx frame %0d is not checked; its first word matches it shifted by %0d symbols", candidate, shift));
+                end
+                // A symbol from earlier than its place can only come from a sample read twice
+                if (shift < 0) begin
+                    fail($sformatf("tx frame %0d is delivered %0d symbols late: a stale or repeated sample", candidate, -shift));
+                end
+            end
+        end else if (!low_snr && !matched) begin
+            int other;
+            other = -1000;
+            for (int j = candidate - 6; j <= candidate + 1; j++) begin
+                expect_frame(j, frame_settings(j));
+                if (frame_expected_words > 0 && out_data[29:0] == expected_words[0][29:0]) begin
+                    other = j;
+                end
+            end
+            expect_frame(candidate, settings);
+            if (other > -1000) begin
+                fail($sformatf("the drain gives tx frame %0d where tx frame %0d had just ended", other, candidate));
+            end else begin
+                fail($sformatf("first word 0x%08h of the drain is not tx frame %0d's 0x%08h, nor that of a frame near it",
+                               out_data, candidate, expected_words[0]));
+            end
+            content_checked = 1'b0;
+        end
+
+        if (last_frame > -1000 && candidate - last_frame - 1 > 0) begin
+            if (overrun_expected > 0) begin
+                frames_missing += candidate - last_frame - 1;
+            end else if (!gaps_allowed) begin
+                fail($sformatf("tx frames %0d to %0d never drained", last_frame + 1, candidate - 1));
+            end
+        end
+        if (candidate <= last_frame) begin
+            fail($sformatf("tx frame %0d drains again", candidate));
+        end
+        last_frame = candidate;
+
+        compare_cycles = !queued_behind;
+        if (!queued_behind) begin
+            load_model(candidate, settings, model_buffer ^ 1'b1);
+            model_buffer <= model_buffer ^ 1'b1;
+            model_active <= active_entries(settings);
+            model_rows <= settings.rows;
+            model_columns <= settings.columns;
+            model_length <= 10'(words_per_entry(settings));
+            model_start <= 1'b1;
+        end
+        frame_words = 0;
+        frame_first_cycle = cycle;
+        frame_ready_low = 0;
+        for (int k = 0; k < 8; k++) begin
+            for (int q = 0; q < 4; q++) begin
+                frame_errors[k][q] = 0;
+            end
+        end
+    endtask
+
+
+    // Hard-decision errors of one word against tx bits turned by q quarter turns
+    function automatic int word_errors(input logic [29:0] got, input logic [29:0] sent, input int quarter);
+        int errors;
+        errors = 0;
+        for (int t = 0; t < 5; t++) begin
+            logic hard_i;
+            logic hard_q;
+            logic bit_i;
+            logic bit_q;
+            logic [1:0] turned;
+            hard_i = got[6 * t + 2];
+            hard_q = got[6 * t + 5];
+            bit_i = sent[6 * t + 2];
+            bit_q = sent[6 * t + 5];
+            // A quarter turn maps (I, Q) to (-Q, I)
+            case (quarter)
+                0: turned = {bit_q, bit_i};
+                1: turned = {bit_i, ~bit_q};
+                2: turned = {~bit_q, ~bit_i};
+                default: turned = {~bit_i, bit_q};
+            endcase
+            errors += int'(hard_i != turned[0]) + int'(hard_q != turned[1]);
+        end
+        return errors;
+    endfunction
+
+    task automatic end_frame();
+        settings_t settings;
+        logic [7:0] active;
+        int entry_words;
+        frames_done++;
+        if (content_checked) begin
+            frames_exact++;
+        end else begin
+            frames_unchecked++;
+        end
+        if (frame_words != frame_expected_words) begin
+            fail($sformatf("tx frame %0d gave %0d words, expected %0d", frame_index, frame_words, frame_expected_words));
+        end
+        if (frame_ready_low == 0 && frame_words > 0) begin
+            real per_word;
+            per_word = real'(cycle - frame_first_cycle + 1) / real'(frame_words);
+            if (per_word > drain_worst) begin
+                drain_worst = per_word;
+            end
+            drains_measured++;
+        end
+        if (span_open) begin
+            if (span_first_cycle < 0) begin
+                span_first_cycle = frame_first_cycle;
+            end else begin
+                span_last_cycle = frame_first_cycle;
+                span_frames++;
+            end
+        end
+
+        // Low Es/N0: count blocks turned by a cycle slip apart
+        if (low_snr) begin
+            settings = frame_settings(frame_index);
+            active = active_entries(settings);
+            entry_words = int'(settings.rows) * int'(settings.columns);
+            for (int k = 0; k < 8; k++) begin
+                if (active[k]) begin
+                    int best;
+                    best = 0;
+                    for (int q = 1; q < 4; q++) begin
+                        if (frame_errors[k][q] + 3 < frame_errors[k][best]) begin
+                            best = q;
+                        end
+                    end
+                    blocks_counted++;
+                    if (best != 0) begin
+                        blocks_rotated++;
+                    end else begin
+                        bit_errors += frame_errors[k][0];
+                        bits_counted += 10 * entry_words;
+                    end
+                end
+            end
+        end
+        if (content_checked) begin
+            note($sformatf("tx frame %0d drained: %0d words, contents exact", frame_index, frame_words));
+        end else begin
+            note($sformatf("tx frame %0d drained: %0d words, contents not checked", frame_index, frame_words));
+        end
+    endtask
+
+    // Stream monitor, on the values of the cycle before each edge
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        model_start <= 1'b0;
+
+        if (rst_n) begin
+            // Protocol
+            if (previous_valid && !previous_ready && stream_reset_seen == 1'b0) begin
+                if (!out_valid) begin
+                    fail("out_valid falls without a transfer");
+                end else if (out_data !== previous_data) begin
+                    fail("out_data changes while out_valid waits for out_ready");
+                end
+            end
+            if (out_valid === 1'bx || (out_valid && ^out_data === 1'bx)) begin
+                fail("out_valid or out_data unknown");
+            end
+
+            // Frames
+            if (out_valid && !in_frame) begin
+                in_frame = 1'b1;
+                start_frame();
+            end
+            if (in_frame && !out_ready) begin
+                frame_ready_low++;
+            end
+            if (out_valid && out_ready && in_frame) begin
+                if (frame_words < frame_expected_words) begin
+                    logic [31:0] expected;
+                    expected = expected_words[frame_words];
+                    if (out_data[31:30] != expected[31:30]) begin
+                        fail($sformatf("tx frame %0d word %0d flags %b, expected %b", frame_index, frame_words, out_data[31:30], expected[31:30]));
+                    end else if (content_checked && out_data[29:0] != expected[29:0]) begin
+                        fail($sformatf("tx frame %0d word %0d is 0x%08h, expected 0x%08h", frame_index, frame_words, out_data, expected));
+                    end
+                    if (low_snr) begin
+                        int k;
+                        k = nth_active(active_entries(frame_settings(frame_index)),
+                                       frame_words / (int'(frame_settings(frame_index).rows) * int'(frame_settings(frame_index).columns)));
+                        for (int q = 0; q < 4; q++) begin
+                            frame_errors[k][q] += word_errors(out_data[29:0], expected[29:0], q);
+                        end
+                    end
+                end
+                frame_words++;
+                if (out_data[31]) begin
+                    in_frame = 1'b0;
+                    last_word_cycle = cycle;
+                    end_frame();
+                end
+            end
+        end else begin
+            // From a random start the reset flops act at the first clock edge, so the first is not judged
+            if (out_valid !== 1'b0 && cycle > 1) begin
+                fail("out_valid is not low during a core reset");
+            end
+            if (in_frame) begin
+                note($sformatf("tx frame %0d cut by a core reset after %0d words", frame_index, frame_words));
+            end
+            in_frame = 1'b0;
+        end
+        stream_reset_seen = !rst_n;
+        previous_valid = out_valid && rst_n;
+        previous_ready = out_ready;
+        previous_data = out_data;
+
+        // History, written after the frame logic so that a frame's first word carries its own check flag
+        for (int i = LAG - 1; i > 0; i--) begin
+            history_valid[i] <= history_valid[i - 1];
+            history_ready[i] <= history_ready[i - 1];
+            history_data[i] <= history_data[i - 1];
+            history_reset[i] <= history_reset[i - 1];
+            history_check[i] <= history_check[i - 1];
+            history_compare[i] <= history_compare[i - 1];
+        end
+        history_valid[0] <= out_valid;
+        history_ready[0] <= out_ready;
+        history_data[0] <= out_data;
+        history_reset[0] <= rst_n;
+        history_check[0] <= content_checked;
+        history_compare[0] <= compare_cycles;
+
+        // Cycle comparison with the reference drain
+        if (history_reset[LAG-1] && model_rst_n && history_compare[LAG-1]) begin
+            if (model_valid !== history_valid[LAG-1]) begin
+                mismatches++;
+                if (mismatches <= 12) begin
+                    fail($sformatf("out_valid is %b, the original banking gives %b (device cycle %0d)",
+                                   history_valid[LAG-1], model_valid, cycle - LAG - 1));
+                end
+            end else if (model_valid) begin
+                logic [31:0] mask;
+                mask = history_check[LAG-1] ? 32'hFFFF_FFFF : 32'hC000_0000;
+                if (((model_data ^ history_data[LAG-1]) & mask) != 0) begin
+                    mismatches++;
+                    if (mismatches <= 12) begin
+                        fail($sformatf("out_data is 0x%08h, the original banking gives 0x%08h (device cycle %0d)",
+                                       history_data[LAG-1], model_data, cycle - LAG - 1));
+                    end
+                end
+            end
+        end
+    end
+
+    always @(negedge rst_n) begin
+        #0.5;
+        if (out_valid !== 1'b0 && $realtime > 100.0) begin
+            fail("out_valid stays high after rst_n falls");
+        end
+    end
+
+    // Clock and sample counts for the figures
+    longint clk_count = 0;
+    longint adc_count = 0;
+    logic   measuring = 1'b0;
+
+    always @(posedge clk) begin
+        if (measuring) begin
+            clk_count <= clk_count + 1;
+        end
+    end
+
+    always @(posedge adc_clk) begin
+        if (measuring) begin
+            adc_count <= adc_count + 1;
+        end
+    end
+
+    // Status polling
+    logic [31:0] status = '0;
+
+    function automatic int sync_state(input logic [31:0] value);
+        return int'(value[2:1]);
+    endfunction
+
+    task automatic read_status();
+        reg_read(STATUS);
+        status = read_value;
+    endtask
+
+    // Poll until locked and in sync, then check the search result
+    task automatic wait_sync(input real limit_us, input logic check_bin = 1'b1);
+        real deadline;
+        deadline = $realtime + limit_us * 1000.0;
+        forever begin
+            read_status();
+            if (status[0] && sync_state(status) == 3) begin
+                break;
+            end
+            if ($realtime > deadline) begin
+                fail($sformatf("no lock and sync within %0.0f us (STATUS 0x%08h)", limit_us, status));
+                return;
+            end
+            ahb.idle(100);
+        end
+        reg_read(PEAK);
+        note($sformatf("in sync: STATUS 0x%08h, best bin %0d, ambiguity %0d, peak metric %0d",
+                       status, status[7:4], status[9:8], read_value));
+        // M = |Re C| + |Im C| varies by up to a factor of 1.41 with the phase of C, so the
+        // neighbour of the nearest bin can seed the loop
+        if (check_bin && (int'(status[7:4]) > expected_bin + 1 || int'(status[7:4]) < expected_bin - 1)) begin
+            fail($sformatf("search seeded bin %0d, the signal is in bin %0d", status[7:4], expected_bin));
+        end else if (check_bin && int'(status[7:4]) != expected_bin) begin
+            note($sformatf("search seeded bin %0d, next to bin %0d of the signal", status[7:4], expected_bin));
+        end
+
+        // In lock the frequency word follows the offset; at high Es/N0 its jitter is well under a bin
+        if (!low_snr) begin
+            int frequency;
+            int wanted;
+            reg_read(CARRIER_FREQUENCY);
+            frequency = int'({{12{read_value[19]}}, read_value[19:0]});
+            wanted = $rtoi(source.offset * 1048576.0);
+            if (frequency - wanted > bin_step / 8 || wanted - frequency > bin_step / 8) begin
+                fail($sformatf("CARRIER_FREQUENCY %0d in lock, the offset is %0d", frequency, wanted));
+            end
+        end
+    endtask
+
+    task automatic wait_frames(input int count, input real limit_us);
+        int target;
+        real deadline;
+        target = frames_done + count;
+        deadline = $realtime + limit_us * 1000.0;
+        while (frames_done < target) begin
+            if ($realtime > deadline) begin
+                fail($sformatf("only %0d of %0d frames drained within %0.0f us", count - (target - frames_done), count, limit_us));
+                return;
+            end
+            ahb.idle(50);
+        end
+    endtask
+
+    // Poll IRQ_STATUS for an event, then clear it
+    task automatic wait_irq_status(input int bit_index, input real limit_us, input string what);
+        real deadline;
+        deadline = $realtime + limit_us * 1000.0;
+        forever begin
+            reg_read(IRQ_STATUS);
+            if (read_value[bit_index]) begin
+                break;
+            end
+            if ($realtime > deadline) begin
+                fail($sformatf("%s not seen within %0.0f us", what, limit_us));
+                break;
+            end
+            ahb.idle(200);
+        end
+        reg_write(IRQ_STATUS, 32'(1) << bit_index);
+    endtask
+
+    task automatic wait_drain_idle();
+        repeat (200) begin
+            @(posedge clk);
+            if (!in_frame && !model_busy && !out_valid) begin
+                break;
+            end
+        end
+        repeat (LAG + 4) @(posedge clk);
+    endtask
+
+    // Reset release and the first register access
+    task automatic release_resets();
+        #300.0;
+        hresetn = 1'b1;
+        adc_rst_n = 1'b1;
+        rst_n = 1'b1;
+        wait_core_out_of_reset();
+        repeat (2) @(posedge hclk);
+        access_after_reset("power-on reset", hclk_count);
+    endtask
+
+    // Start of a run: settings, COMMIT, and ENABLE with a preamble across the first bin change
+    typedef enum int {ACROSS_BIN_CHANGE, SOON_AFTER_LOCK} placement_t;
+
+    task automatic start_up(input placement_t placement = SOON_AFTER_LOCK);
+        longint now;
+        int pass;
+        reg_read(TIMING_GAINS);
+        timing_gains = read_value;
+        program_run_settings();
+        source.reconfigure();
+        @(posedge hclk);
+        ahb.write(CONTROL, 32'h1);
+        shadow[CONTROL >> 2] = 32'h1;
+        now = arriving_symbol();
+        pass = source.frame_length() + preamble_length - 1;
+        if (placement == ACROSS_BIN_CHANGE) begin
+            // Pass 0 starts now, and pass 1 a frame and P - 1 symbols later, in the middle of a preamble
+            source.place(now + longint'(pass) - longint'(preamble_length / 2) - longint'(source.frame_length()));
+        end else begin
+            // A preamble ends a little after the lock that follows the last pass, to save a frame
+            source.place(now + SEARCH_PASSES * longint'(pass) + longint'(3 << lock_window) - longint'(preamble_length)
+                         - SEARCH_PASSES * longint'(source.frame_length()));
+        end
+        measuring = 1'b1;
+        note($sformatf("ENABLE at tx symbol %0d, frame origin %0d, frame %0d symbols", now, source.origin, source.frame_length()));
+    endtask
+
+    // Default settings of a high-SNR run
+    task automatic default_settings();
+        preamble_length = 32;
+        slot_length = 5;
+        rows = 1;
+        columns = 1;
+        channel_enable = 8'hFF;
+        channel_number[0] = 7'd40;
+        channel_number[1] = 7'd7;
+        channel_number[2] = 7'd95;
+        channel_number[3] = 7'd12;
+        channel_number[4] = 7'd0;
+        channel_number[5] = 7'd55;
+        channel_number[6] = 7'd63;
+        channel_number[7] = 7'd31;
+        for (int m = 0; m < 96; m++) begin
+            preamble_pattern[2 * m +: 2] = mix64(64'h5052_4541_4D42_4C45 + 64'(m))[1:0];
+        end
+        sync_threshold = 185;
+        sync_window = -1;
+        miss_limit = 3;
+        bin_step = 32'h4000;
+        lock_on = 24;
+        lock_off = 21;
+        lock_window = 7;
+        lock_timeout = 16384;
+        carrier_kp = 6;
+        carrier_ki = 0;
+        dc_shift = 0;
+        quant_shift = 2;
+        source.amplitude = 200.0;
+        source.es_n0_db = 30.0;
+        source.noise_on = 1'b1;
+        source.signal_on = 1'b1;
+        source.timing = 0.37;
+        source.phase_deg = real'(draw_range(0, 359));
+        random_offset(1, 14);
+    endtask
+
+    // A random offset within a quarter of a bin from the centre of a random bin; the draws are
+    // made one by one, since the order in which a call's arguments are evaluated is not fixed
+    task automatic random_offset(input int low, input int high);
+        int bin;
+        int hundredths;
+        bin = draw_range(low, high);
+        hundredths = draw_range(-25, 25);
+        set_offset(real'(hundredths) / 100.0, bin);
+    endtask
+
+    // Carrier offset as a fraction of a bin away from bin k
+    task automatic set_offset(input real fraction, input int bin = 9);
+        source.offset = (real'(bin - 8) + fraction) * real'(bin_step) / 1048576.0;
+        expected_bin = bin;
+    endtask
+
+    task automatic copy_source_frame();
+        source.preamble_length = preamble_length;
+        source.slot_length = slot_length;
+        source.preamble = preamble_pattern;
+    endtask
+
+    // Final checks and figures
+    task automatic finish_run();
+        wait_drain_idle();
+        reg_read(FRAME_COUNT);
+        note($sformatf("FRAME_COUNT %0d, frames seen %0d (%0d exact, %0d not checked), mismatches with the original banking %0d",
+                       read_value, frames_done, frames_exact, frames_unchecked, mismatches));
+        if (ahb.protocol_errors > 0) begin
+            fail("AHB protocol errors seen");
+        end
+        if (source.clipped > 0) begin
+            note($sformatf("%0d ADC samples clipped", source.clipped));
+        end
+    endtask
+
+    task automatic print_figures();
+        if (adc_count > 0) begin
+            $display("FIGURE sample_cycles %0.4f", real'(clk_count) / real'(adc_count));
+        end
+        if (span_frames > 0) begin
+            $display("FIGURE symbol_cycles %0.3f", real'(span_last_cycle - span_first_cycle)
+                     / (real'(span_frames) * real'(source.frame_length())));
+        end
+        if (drains_measured > 0) begin
+            $display("FIGURE drain_cycles_per_word %0.3f", drain_worst);
+        end
+    endtask
+
+    task automatic finish();
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d checks failed", failures);
+        end
+        $finish;
+    endtask
+
+    // A domain leaves reset on the second rising edge of its clock after its pin rises
+    task automatic wait_core_out_of_reset();
+        repeat (2) @(posedge clk);
+    endtask
+
+    // Accesses from the first cycle after a reset, repeated until OKAY
+    task automatic access_after_reset(input string what, input longint reset_end);
+        longint started;
+        forever begin
+            started = hclk_count;
+            ahb.read(ID);
+            if (!ahb.error) begin
+                if (ahb.read_data !== ID_VALUE) begin
+                    fail($sformatf("%s: ID reads 0x%08h", what, ahb.read_data));
+                end
+                break;
+            end
+            if (started - reset_end >= 12) begin
+                fail($sformatf("%s: a transfer %0d hclk cycles after the reset still ends in ERROR", what, started - reset_end));
+                break;
+            end
+        end
+        note($sformatf("%s: first OKAY from a transfer %0d hclk cycles after the reset", what, started - reset_end));
+    endtask
+
+    // Resets at their minimum lengths; returns when the last domain has left reset
+    task automatic reset_pulse(input logic core, input logic adc, input logic host, output longint reset_end);
+        if (core) rst_n = 1'b0;
+        if (adc) adc_rst_n = 1'b0;
+        if (host) hresetn = 1'b0;
+        fork
+            if (core) begin
+                #(4.0 * adc_period);
+                rst_n = 1'b1;
+                wait_core_out_of_reset();
+            end
+            if (adc) begin
+                #(4.0 * adc_period);
+                adc_rst_n = 1'b1;
+                repeat (2) @(posedge adc_clk);
+            end
+            if (host) begin
+                #(4.0 * hclk_period);
+                hresetn = 1'b1;
+            end
+        join
+        // AHB asks for htrans idle until two hclk edges after hresetn rises
+        if (host) begin
+            repeat (2) @(posedge hclk);
+        end else begin
+            @(posedge hclk);
+        end
+        reset_end = hclk_count;
+    endtask
+
+    // A transfer that a reset meets in one of its cycles, and the access after it
+    task automatic sweep_resets(input logic core, input logic adc, input logic host, input int steps, input string what);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] next_value;
+        for (int step = 0; step < steps; step++) begin
+            logic pending_error;
+            logic [31:0] got;
+            longint reset_end;
+            old_value = 32'h000A_5000 | 32'(step);
+            new_value = 32'h0005_A000 | 32'(step);
+            next_value = 32'h000C_3000 | 32'(step);
+            reg_write(SCRATCH, old_value);
+            @(posedge hclk);
+            fork
+                begin
+                    ahb.write(SCRATCH, new_value);
+                    pending_error = ahb.error;
+                end
+                begin
+                    #(real'(step) * hclk_period / 2.0 + 1.0);
+                    reset_pulse(core, adc, host, reset_end);
+                end
+            join
+            access_after_reset($sformatf("%s sweep step %0d (the write it met ended %0s)", what, step,
+                                         pending_error ? "in ERROR" : "OKAY"), reset_end);
+            if (core) begin
+                check_reset_values($sformatf("%s sweep step %0d", what, step));
+            end
+            reg_read(SCRATCH);
+            got = read_value;
+            if (core) begin
+                if (got !== reset_value(SCRATCH)) begin
+                    fail($sformatf("%s sweep step %0d: LOCK_TIMEOUT reads 0x%08h after rst_n", what, step, got));
+                end
+            end else if (!pending_error && got !== new_value) begin
+                fail($sformatf("%s sweep step %0d: OKAY write lost, LOCK_TIMEOUT reads 0x%08h", what, step, got));
+            end else if (pending_error && got !== new_value && got !== old_value) begin
+                fail($sformatf("%s sweep step %0d: ERROR write left LOCK_TIMEOUT at 0x%08h", what, step, got));
+            end
+            reg_write(SCRATCH, next_value);
+            reg_expect(SCRATCH, next_value, $sformatf("%s sweep step %0d", what, step));
+            ahb.idle(30);
+            reg_expect(SCRATCH, next_value, $sformatf("%s sweep step %0d, later", what, step));
+        end
+        reg_write(SCRATCH, 32'(lock_timeout));
+    endtask
+
+    // Run settings from plusargs
+    task automatic plusarg_settings();
+        int value;
+        if ($value$plusargs("slot=%d", value)) slot_length = value;
+        if ($value$plusargs("preamble=%d", value)) preamble_length = value;
+        if ($value$plusargs("rows=%d", value)) rows = value;
+        if ($value$plusargs("columns=%d", value)) columns = value;
+        if ($value$plusargs("window=%d", value)) sync_window = value;
+        if ($value$plusargs("frames=%d", value)) run_frames = value;
+        if ($value$plusargs("quant=%d", value)) quant_shift = value;
+        if ($value$plusargs("bin=%d", value)) begin
+            int hundredths;
+            hundredths = 0;
+            void'($value$plusargs("fraction=%d", hundredths));
+            set_offset(real'(hundredths) / 100.0, value);
+        end
+    endtask
+
+    // Common opening of a run: source running, resets released, reset values checked
+    task automatic open_run();
+        copy_source_frame();
+        source.reconfigure();
+        source.running = 1'b1;
+        release_resets();
+        check_reset_values("power-on reset");
+    endtask
+
+    function automatic real symbol_us();
+        return 8.0 * adc_period / 1000.0;
+    endfunction
+
+    function automatic real frame_us();
+        return real'(source.frame_length()) * symbol_us();
+    endfunction
+
+    // Lock and sync from ENABLE: the passes, lock windows and up to two frames
+    function automatic real acquisition_us();
+        return frame_us() * real'(SEARCH_PASSES + 3) + real'((low_snr ? 8 : 4) << lock_window) * symbol_us() + 200.0;
+    endfunction
+
+    task automatic wait_frame_count(input int frame, input string what);
+        real deadline;
+        deadline = $realtime + frame_us() * 1000.0 * real'(frame - source.frame_of(arriving_symbol()) + 3);
+        while (last_frame < frame) begin
+            if ($realtime > deadline) begin
+                fail($sformatf("tx frame %0d never drained (%s)", frame, what));
+                return;
+            end
+            ahb.idle(50);
+        end
+    endtask
+
+    // Sustained traffic for the figures and the power activity
+    task automatic test_workload();
+        default_settings();
+        run_frames = 5;
+        plusarg_settings();
+        source.dc_i = 9.0;
+        source.dc_q = -6.0;
+        dc_shift = 10;
+        open_run();
+        start_up(ACROSS_BIN_CHANGE);
+        span_open = 1'b1;
+        wait_sync(acquisition_us());
+        wait_frames(run_frames, frame_us() * (run_frames + 2));
+        span_open = 1'b0;
+        ready_mode = READY_RANDOM;
+        wait_frames(1, frame_us() * 2);
+        ready_mode = READY_HIGH;
+        finish_run();
+        reg_expect(OVERRUN_COUNT, 32'h0, "workload");
+        reg_expect(FRAME_COUNT, 32'(frames_done), "workload");
+        print_figures();
+    endtask
+
+    // A COMMIT in sync that changes P and S, then the column-by-column drain of two rows by two
+    // columns, stalls, and a COMMIT in sync that changes R and C while a drain waits
+    task automatic test_drain_channels();
+        int frame;
+        longint boundary;
+        int base;
+        default_settings();
+        plusarg_settings();
+        open_run();
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+
+        // Frames of S = 20 with P = 64 from the next frame boundary on. The longer preamble
+        // starts with the shorter one, so the last flywheel check of the old format still hits and
+        // the demux begins one more old frame, at whose start the copy is made and sync is dropped.
+        while (source.position_of(arriving_symbol()) < source.frame_length() / 4
+               || source.position_of(arriving_symbol()) > source.frame_length() / 2) begin
+            ahb.idle(50);
+        end
+        boundary = source.slot_start(source.frame_of(arriving_symbol()) + 1) - longint'(preamble_length);
+        preamble_length = 64;
+        slot_length = 20;
+        rows = 2;
+        columns = 2;
+        sync_window = 96 * slot_length - 16;
+        reg_write(SYNC_WINDOW, 32'(miss_limit) << 16 | 32'(sync_window));
+        reg_write(FRAME, 32'(slot_length) << 16 | 32'(preamble_length));
+        reg_write(INTERLEAVE, 32'(columns) << 16 | 32'(rows));
+        source.reformat(boundary, preamble_length, slot_length);
+        base = source.reformat_base();
+        commit(1'b1);
+        epoch_first[epochs - 1] = base;
+        gaps_allowed = 1'b1;
+        wait_irq_status(IRQ_SYNC_LOST, frame_us(), "SYNC_LOST after a COMMIT that changes P and S");
+
+        // The first frame of the new format waits in the queue while R, C and the entries change
+        ready_mode = READY_LOW;
+        while (!in_frame) begin
+            @(posedge clk);
+        end
+        frame = frame_index;
+        gaps_allowed = 1'b0;
+        if (frame != base) begin
+            fail($sformatf("tx frame %0d is the first of the new format to drain, not tx frame %0d", frame, base));
+        end
+        rows = 1;
+        columns = 4;
+        channel_enable[3] = 1'b0;
+        channel_number[5] = 7'd7;
+        channel_number[6] = 7'd100;
+        reg_write(INTERLEAVE, 32'(columns) << 16 | 32'(rows));
+        reg_write(CHANNEL0 + 12'd12, {23'h0, 1'b0, 1'b0, channel_number[3]});
+        reg_write(CHANNEL0 + 12'd20, {23'h0, 1'b1, 1'b0, channel_number[5]});
+        reg_write(CHANNEL0 + 12'd24, {23'h0, 1'b1, 1'b0, channel_number[6]});
+        commit(1'b1);
+        read_status();
+        if (!status[11]) begin
+            fail("STATUS.COMMIT_PENDING is not set after a COMMIT in sync");
+        end
+        // Written after the COMMIT and before the frame start, so part of the copy
+        channel_number[7] = 7'd90;
+        reg_write(CHANNEL0 + 12'd28, {23'h0, 1'b1, 1'b0, channel_number[7]});
+        reg_write(COMMIT, 32'h1);
+        epoch_settings[epochs - 1] = live_settings();
+        ahb.idle(50);
+        ready_mode = READY_STALLS;
+        wait_frames(1, frame_us());
+        if (frame_index != frame) begin
+            fail("the stalled frame is not the one that drained next");
+        end
+        ready_mode = READY_RANDOM;
+        wait_frames(1, frame_us() * 2);
+        read_status();
+        if (status[11]) begin
+            fail("STATUS.COMMIT_PENDING still set after the frame start");
+        end
+        ready_mode = READY_HIGH;
+        finish_run();
+        if (frames_exact < 3 || mismatches != 0) begin
+            fail($sformatf("%0d exact frames, %0d mismatches with the original banking", frames_exact, mismatches));
+        end
+    endtask
+
+
+    // Reset in mid-traffic: a drain waiting on out_ready and an AHB write open
+    task automatic reset_in_traffic(input logic core, input logic adc, input logic host, input string what, output longint reset_end);
+        logic pending_error;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        old_value = shadow[(SCRATCH) >> 2];
+        new_value = 32'h0001_2345;
+        while (!in_frame) begin
+            @(posedge clk);
+        end
+        ready_mode = READY_LOW;
+        repeat (20) @(posedge clk);
+        @(posedge hclk);
+        fork
+            begin
+                ahb.write(SCRATCH, new_value);
+                pending_error = ahb.error;
+
+                // The slave answers ERROR while the core is in reset
+                if (core && !host) begin
+                    @(posedge hclk);
+                    if (!rst_n) begin
+                        ahb.read(ID);
+                        if (!ahb.error) begin
+                            fail($sformatf("%s: a read during the core reset ends OKAY", what));
+                        end else begin
+                            note($sformatf("%s: a read during the core reset ends in ERROR", what));
+                        end
+                    end
+                end
+            end
+            begin
+                ahb.idle(2);
+                #3.0;
+                note($sformatf("%s asserted with a drain waiting and an AHB write open", what));
+                reset_pulse(core, adc, host, reset_end);
+            end
+        join
+        access_after_reset($sformatf("%s in traffic", what), reset_end);
+        reg_read(SCRATCH);
+        if (core) begin
+            if (read_value !== reset_value(SCRATCH)) begin
+                fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h, not its reset value", what, read_value));
+            end
+        end else if (!pending_error && read_value !== new_value) begin
+            fail($sformatf("%s: a write that ended OKAY reads back 0x%08h", what, read_value));
+        end else if (pending_error && read_value !== new_value && read_value !== old_value) begin
+            fail($sformatf("%s: a write that ended in ERROR left 0x%08h", what, read_value));
+        end
+        if (!host && !core && pending_error) begin
+            fail($sformatf("%s: an AHB write ended in ERROR though no bridge half was reset", what));
+        end
+        shadow[(SCRATCH) >> 2] = read_value;
+        ready_mode = READY_HIGH;
+    endtask
+
+    // Transfers that the slave refuses, and addresses without a register
+    task automatic check_refused_transfers();
+        reg_write(SYNC, 32'h0000_0123);
+        for (int i = 0; i < 4; i++) begin
+            logic [11:0] address;
+            logic [2:0] size;
+            address = i == 1 ? SYNC + 12'd2 : i == 3 ? SYNC + 12'd1 : SYNC;
+            size = i == 0 ? 3'd1 : i == 2 ? 3'd0 : 3'd2;
+            @(posedge hclk);
+            ahb.transfer(1'b1, address, 32'h0000_0456, size);
+            if (!ahb.error) begin
+                fail($sformatf("a write of size %0d to 0x%03h ends OKAY", size, address));
+            end
+            @(posedge hclk);
+            ahb.transfer(1'b0, address, 32'h0, size);
+            if (!ahb.error) begin
+                fail($sformatf("a read of size %0d from 0x%03h ends OKAY", size, address));
+            end
+        end
+        reg_expect(SYNC, 32'h0000_0123, "after refused writes");
+        reg_write(12'h0F0, 32'hFFFF_FFFF);
+        reg_expect(12'h0F0, 32'h0, "an address without a register");
+        reg_expect(12'hFFC, 32'h0, "an address without a register");
+        reg_write(SYNC, reset_value(SYNC));
+    endtask
+
+    // rst_n alone in a sweep over a transfer and in traffic, and all three resets in a sweep
+    task automatic test_resets_core();
+        longint reset_end;
+        default_settings();
+        plusarg_settings();
+        open_run();
+        check_refused_transfers();
+        sweep_resets(1'b1, 1'b0, 1'b0, 18, "rst_n");
+        sweep_resets(1'b1, 1'b1, 1'b1, 18, "all resets");
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+
+        reset_in_traffic(1'b1, 1'b0, 1'b0, "rst_n", reset_end);
+        check_reset_values("after rst_n");
+        last_frame = -1000;
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+        finish_run();
+        if (frames_exact < 2) begin
+            fail($sformatf("only %0d exact frames", frames_exact));
+        end
+    endtask
+
+    // adc_rst_n alone in traffic, then all three resets together in traffic
+    task automatic test_reset_adc();
+        longint reset_end;
+        int frame;
+        default_settings();
+        miss_limit = 2;
+        plusarg_settings();
+        open_run();
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+        // The reset falls in the next frame; samples are lost, so that frame and the ones after it
+        // may be cut or slip by a symbol until sync is found again
+        frame = last_frame;
+        dont_care_first = frame + 2;
+        dont_care_last = frame + miss_limit + 2;
+        gaps_allowed = 1'b1;
+        reset_in_traffic(1'b0, 1'b1, 1'b0, "adc_rst_n", reset_end);
+        check_shadow("after adc_rst_n");
+        read_status();
+        note($sformatf("after adc_rst_n: STATUS 0x%08h", status));
+        while (source.frame_of(arriving_symbol()) <= dont_care_last) begin
+            ahb.idle(200);
+        end
+        last_frame = -1000;
+        gaps_allowed = 1'b0;
+        wait_sync(acquisition_us(), 1'b0);
+        wait_frames(2, frame_us() * 4);
+        if (frames_exact < 4) begin
+            fail($sformatf("only %0d exact frames around adc_rst_n", frames_exact));
+        end
+
+        // All three together; the queue must stay empty after them, with ENABLE low
+        reset_in_traffic(1'b1, 1'b1, 1'b1, "all three resets", reset_end);
+        check_reset_values("after all resets");
+        begin
+            int seen;
+            seen = frames_done;
+            ahb.idle(int'(frame_us() * 500.0 / hclk_period));
+            if (frames_done != seen || in_frame) begin
+                fail("words on the output after all three resets, with ENABLE low");
+            end
+        end
+        finish_run();
+    endtask
+
+
+    // Lowest specified Es/N0
+    task automatic test_low_snr();
+        real ber;
+        real bound;
+        default_settings();
+        // With A = 150 the rails are about 94, so the correlator's 4-bit rails average about 2.4
+        // and the peak about 2 x 64 x 2.4 = 310 with a spread of some 25 at 4 dB; random data
+        // stays below 200 over a frame
+        preamble_length = 64;
+        bin_step = 32'h2000;
+        sync_threshold = 240;
+        // Loop gains and lock thresholds stay at their reset values, which are set for 4 dB; a
+        // window of 512 symbols shortens the lock time
+        lock_window = 9;
+        run_frames = 8;
+        random_offset(2, 13);
+        plusarg_settings();
+        source.es_n0_db = 4.0;
+        source.amplitude = 150.0;
+        low_snr = 1'b1;
+        begin
+            int value;
+            if ($value$plusargs("amplitude=%d", value)) source.amplitude = real'(value);
+            if ($value$plusargs("kp=%d", value)) carrier_kp = value;
+            if ($value$plusargs("ki=%d", value)) carrier_ki = value;
+            if ($value$plusargs("es_n0=%d", value)) source.es_n0_db = real'(value);
+        end
+        open_run();
+        start_up(ACROSS_BIN_CHANGE);
+        wait_sync(acquisition_us());
+        reg_write(IRQ_STATUS, 32'h1F);
+        wait_frames(1, frame_us() * 2);
+        bit_errors = 0;
+        bits_counted = 0;
+        blocks_rotated = 0;
+        blocks_counted = 0;
+        wait_frames(run_frames, frame_us() * (run_frames + 2));
+        read_status();
+        reg_read(IRQ_STATUS);
+        if (!status[0] || sync_state(status) != 3 || read_value[IRQ_SYNC_LOST]) begin
+            fail($sformatf("lock or sync not held at 4 dB: STATUS 0x%08h, IRQ_STATUS 0x%08h", status, read_value));
+        end
+        finish_run();
+        ber = real'(bit_errors) / real'(bits_counted > 0 ? bits_counted : 1);
+        // A 1 dB implementation loss gives 0.0786, and three standard deviations of the count are allowed
+        bound = 0.0786 + 3.0 * $sqrt(0.0786 * 0.9214 / real'(bits_counted > 0 ? bits_counted : 1));
+        note($sformatf("4 dB: %0d errors in %0d hard decisions (%0.4f, bound %0.4f), %0d of %0d channel blocks turned by a slip",
+                       bit_errors, bits_counted, ber, bound, blocks_rotated, blocks_counted));
+        if (bits_counted < 5 * 8 * run_frames) begin
+            fail($sformatf("only %0d hard decisions outside blocks turned by slips", bits_counted));
+        end
+        if (ber > bound) begin
+            fail($sformatf("hard-decision error rate %0.4f over %0d decisions, bound %0.4f", ber, bits_counted, bound));
+        end
+        // One slip turns at most the rest of a frame, which is eight blocks here
+        if (blocks_rotated > 8) begin
+            fail($sformatf("%0d channel blocks turned by cycle slips, bound 8", blocks_rotated));
+        end
+    endtask
+
+
+    // Search restarts: no signal at first, then a signal several bins away
+
+    task automatic test_search_restart();
+        real search_us;
+        int returns;
+        default_settings();
+        lock_timeout = 512;
+        plusarg_settings();
+        returns = 0;
+        void'($value$plusargs("returns=%d", returns));
+        source.signal_on = 1'b0;
+        open_run();
+        start_up();
+        search_us = frame_us() * real'(SEARCH_PASSES + 1) + real'(lock_timeout + (4 << lock_window)) * symbol_us() + 100.0;
+        wait_irq_status(IRQ_SEARCH_RESTART, search_us, "a search restart with no signal");
+        begin
+            int bin;
+            int hundredths;
+            bin = 13;
+            hundredths = 20;
+            void'($value$plusargs("restart_bin=%d", bin));
+            void'($value$plusargs("restart_fraction=%d", hundredths));
+            set_offset(real'(hundredths) / 100.0, bin);
+            source.signal_on = 1'b1;
+            note($sformatf("signal on in bin %0d", bin));
+        end
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+
+        // The signal leaves, the loop unlocks, and the signal comes back elsewhere
+        if (returns > 0) begin
+            reg_write(IRQ_STATUS, 32'h1F);
+            source.signal_on = 1'b0;
+            gaps_allowed = 1'b1;
+            note("signal off");
+            wait_irq_status(IRQ_SEARCH_RESTART, search_us * 2.0, "a search restart after the signal left");
+            set_offset(-0.1, 3);
+            source.signal_on = 1'b1;
+            note("signal on in bin 3");
+            wait_sync(acquisition_us());
+            wait_frames(1, frame_us() * 3);
+        end
+        finish_run();
+    endtask
+
+    // Flywheel and the four phase ambiguities, then a frame dropped while the drain waits, hresetn
+    // alone in traffic and over a transfer, a frame with no entry, and ENABLE falling
+    task automatic test_flywheel_overrun();
+        int frame;
+        int quadrant;
+        int count;
+        int missing_before;
+        longint reset_end;
+        logic [31:0] events;
+        default_settings();
+        channel_number[2] = 7'd94;
+        miss_limit = 2;
+        plusarg_settings();
+        open_run();
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+        reg_write(IRQ_STATUS, 32'h1F);
+        read_status();
+        quadrant = int'(status[9:8]);
+
+        // Each quarter turn lands on the first preamble symbol, so every frame stays exact
+        for (int step = 1; step <= 4; step++) begin
+            frame = source.frame_of(source.symbol) + 1;
+            while (source.symbol < source.slot_start(frame) - longint'(preamble_length)) begin
+                @(posedge adc_clk);
+            end
+            source.phase_deg += 90.0;
+            while (arriving_symbol() < source.slot_start(frame) + longint'(source.frame_length() / 2)) begin
+                ahb.idle(20);
+            end
+            read_status();
+            if (int'(status[9:8]) != (quadrant + step) % 4) begin
+                fail($sformatf("ambiguity %0d after %0d quarter turns from %0d", status[9:8], step, quadrant));
+            end
+            note($sformatf("carrier turned by %0d quarters, ambiguity %0d", step, status[9:8]));
+        end
+
+        // Fewer than MISS_LIMIT preambles missing: sync is held
+        frame = source.frame_of(source.symbol) + 1;
+        source.missing_first = frame;
+        source.missing_last = frame + miss_limit - 2;
+        wait_frame_count(source.missing_last + 1, "flywheel");
+        reg_read(IRQ_STATUS);
+        if (read_value[IRQ_SYNC_LOST]) begin
+            fail($sformatf("sync lost after %0d missing preambles", miss_limit - 1));
+        end
+
+        // MISS_LIMIT missing: sync is lost, then found again
+        frame = source.frame_of(source.symbol) + 1;
+        source.missing_first = frame;
+        source.missing_last = frame + miss_limit - 1;
+        gaps_allowed = 1'b1;
+        wait_irq_status(IRQ_SYNC_LOST, frame_us() * (miss_limit + 3), "SYNC_LOST");
+        wait_sync(acquisition_us(), 1'b0);
+        wait_frames(1, frame_us() * 3);
+        gaps_allowed = 1'b0;
+
+        // Frames dropped while the drain waits
+        overrun_expected = 1;
+        reg_write(IRQ_ENABLE, 32'h1);
+        reg_write(IRQ_STATUS, 32'h1F);
+        if (irq) begin
+            fail("irq high with only OVERRUN enabled and nothing dropped");
+        end
+        while (!in_frame) begin
+            @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        ready_mode = READY_LOW;
+        count = 0;
+        while (count < 2) begin
+            ahb.idle(200);
+            reg_read(OVERRUN_COUNT);
+            count = int'(read_value);
+            if (source.frame_of(arriving_symbol()) > frame_index + 5) begin
+                fail("no frame dropped while the drain waits");
+                break;
+            end
+        end
+        reg_read(IRQ_STATUS);
+        if (!read_value[IRQ_OVERRUN]) begin
+            fail($sformatf("IRQ_STATUS.OVERRUN not set after a drop: 0x%08h", read_value));
+        end
+        ahb.idle(4);
+        if (!irq) begin
+            fail("irq low after an overrun with OVERRUN enabled");
+        end
+
+        // The dropped frames show as a gap at the next frame that drains
+        missing_before = frames_missing;
+        ready_mode = READY_RANDOM;
+        reg_read(OVERRUN_COUNT);
+        count = int'(read_value);
+        wait_frames(1, frame_us() * 2);
+        wait_frame_count(frame_index + 1 + count, "after the overrun");
+        if (frames_missing - missing_before != count) begin
+            fail($sformatf("%0d frames never drained, OVERRUN_COUNT %0d", frames_missing - missing_before, count));
+        end
+        reg_expect(OVERRUN_COUNT, 32'(count), "OVERRUN_COUNT with the drain idle again");
+        overrun_expected = 0;
+        ready_mode = READY_HIGH;
+
+        // hresetn alone: the core, its registers, IRQ_STATUS and the output stream go on
+        reg_read(IRQ_STATUS);
+        events = read_value;
+        reset_in_traffic(1'b0, 1'b0, 1'b1, "hresetn", reset_end);
+        check_shadow("after hresetn");
+        reg_read(IRQ_STATUS);
+        if ((read_value & events) != events) begin
+            fail($sformatf("IRQ_STATUS 0x%08h lost bits of 0x%08h over hresetn", read_value, events));
+        end
+        ahb.idle(8);
+        if (!irq) begin
+            fail("irq does not return after hresetn with IRQ_STATUS.OVERRUN set");
+        end
+        reg_write(OVERRUN_COUNT, 32'hFFFF);
+        reg_expect(OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
+        reg_write(IRQ_STATUS, 32'h1);
+        ahb.idle(4);
+        if (irq) begin
+            fail("irq stays high after IRQ_STATUS.OVERRUN is cleared");
+        end
+        reg_write(IRQ_ENABLE, 32'h1F);
+        sweep_resets(1'b0, 1'b0, 1'b1, 18, "hresetn");
+        check_shadow("after the hresetn sweep");
+
+        // A frame with no enabled entry gives no words and still counts as drained
+        begin
+            int drained;
+            int first;
+            int seen;
+            while (source.position_of(arriving_symbol()) < source.frame_length() / 4
+                   || source.position_of(arriving_symbol()) > 3 * source.frame_length() / 4) begin
+                ahb.idle(50);
+            end
+            reg_read(FRAME_COUNT);
+            drained = int'(read_value);
+            channel_enable = 8'h00;
+            for (int k = 0; k < 8; k++) begin
+                reg_write(CHANNEL0 + 12'(4 * k), {23'h0, 1'b0, 1'b0, channel_number[k]});
+            end
+            seen = last_frame;
+            commit(1'b1);
+            first = epoch_first[epochs - 1];
+            while (source.frame_of(arriving_symbol()) < first + 1
+                   || source.position_of(arriving_symbol()) < source.frame_length() / 4) begin
+                ahb.idle(100);
+            end
+            reg_read(FRAME_COUNT);
+            if (int'(read_value) - drained != first - seen) begin
+                fail($sformatf("FRAME_COUNT went from %0d to %0d over tx frames %0d to %0d, the last of them empty",
+                               drained, read_value, seen + 1, first));
+            end
+            if (last_frame != first - 1) begin
+                fail($sformatf("tx frame %0d gave words after a COMMIT from frame %0d with no enabled entry", last_frame, first));
+            end
+
+            // Entries back for the next frame
+            channel_enable = 8'hFF;
+            for (int k = 0; k < 8; k++) begin
+                reg_write(CHANNEL0 + 12'(4 * k), {23'h0, 1'b1, 1'b0, channel_number[k]});
+            end
+            commit(1'b1);
+            gaps_allowed = 1'b1;
+        end
+
+        // ENABLE falls while a frame waits in the drain: that frame is still delivered
+        while (!in_frame) begin
+            @(posedge clk);
+        end
+        gaps_allowed = 1'b0;
+        ready_mode = READY_LOW;
+        reg_write(CONTROL, 32'h0);
+        ahb.idle(10);
+        read_status();
+        if (status[0] || sync_state(status) != 0 || status[3]) begin
+            fail($sformatf("STATUS 0x%08h after ENABLE falls", status));
+        end
+        reg_expect(CARRIER_FREQUENCY, 32'h0, "after ENABLE falls");
+        ready_mode = READY_STALLS;
+        begin
+            int seen;
+            seen = frames_done;
+            wait_frames(1, frame_us());
+            ahb.idle(int'(frame_us() * 1500.0 / hclk_period));
+            if (frames_done != seen + 1) begin
+                fail($sformatf("%0d frames drained after ENABLE fell, not the one in the drain", frames_done - seen));
+            end
+        end
+        finish_run();
+        if (mismatches != 0) begin
+            fail("the output stream differs from the original banking");
+        end
+    endtask
+
+
+    task automatic run_test();
+        case (test)
+            "workload":         test_workload();
+            "drain_channels":   test_drain_channels();
+            "resets_core":      test_resets_core();
+            "reset_adc":        test_reset_adc();
+            "low_snr":          test_low_snr();
+            "flywheel_overrun": test_flywheel_overrun();
+            "search_restart":   test_search_restart();
+            default:            fail($sformatf("no test named %s", test));
+        endcase
+    endtask
+
+    // Watchdog
+    real watchdog_us = 12000.0;
+    int  seed = 1;
+
+    initial begin
+        for (int i = 0; i < 64; i++) begin
+            shadow[i] = '0;
+            shadow_known[i] = 1'b0;
+        end
+        for (int k = 0; k < 8; k++) begin
+            channel_number[k] = '0;
+        end
+        for (int e = 0; e < MAX_EPOCHS; e++) begin
+            epoch_settings[e] = '0;
+            epoch_first[e] = 0;
+        end
+        for (int i = 0; i < MAX_WORDS; i++) begin
+            expected_words[i] = '0;
+        end
+        fill_register_tables();
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "workload";
+        end
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("seed=%d", seed));
+
+        // Each run draws its own offsets, phases, data and noise from the seed and its name
+        bench_seed = 64'(seed);
+        for (int i = 0; i < test.len(); i++) begin
+            bench_seed = mix64(bench_seed ^ 64'(test[i]));
+        end
+        source.data_seed = bench_seed[31:0];
+        source.noise_seed = mix64(bench_seed + 64'h4E4F_4953_45);
+        fork
+            begin
+                #(watchdog_us * 1000.0);
+                $display("BENCH FAIL watchdog: %s still running after %0.0f us", test, watchdog_us);
+                $finish;
+            end
+        join_none
+        run_test();
+        finish();
+    end
+
+endmodule
