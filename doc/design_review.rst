@@ -21,22 +21,22 @@ in ``design.json``) or the flow run that covers the case.
      - After seven AHB transfers both toggles are 1. ``rst_n`` alone clears the acknowledge, and two core cycles later the core replays the transfer still held in the bridge, so a register leaves reset at the written value. With both FIFO pointers at 6, ``adc_rst_n`` alone clears the write pointer and the core sees 10 entries in an 8-entry FIFO.
      - high
      - A reset of either domain resets both halves of every crossing, each half released on its own clock. The AHB slave answers ERROR and samples are dropped until both halves are out of reset.
-     - ``reset_core``, ``reset_adc``, ``reset_host``, ``reset_all``
+     - ``resets_core``, ``reset_adc``, ``flywheel_overrun`` (``hresetn``)
    * - 2
      - Unit clock gates opened on the sample or symbol strobe clock each register once per strobe. The six-stage carrier loop then takes six symbols, the demux never catches up, and a strip's capture registers miss the last reads of a run.
      - high
      - A gate opens while any stage it clocks holds valid data. Strips gate their cycle-1 and cycle-3 registers separately.
-     - carrier loop latency check, ``drain_ready``, ``drain_stall``, ``search_restart`` (catch-up)
+     - carrier loop latency check (``make check-loop``), ``workload`` (drain with ``out_ready`` high and random), ``drain_channels`` (catch-up)
    * - 3
      - The correlator stops after the search, so nothing gives candidates, confirms a window, checks later preambles or resolves the ambiguity after lock. Sync could also confirm before the NCO is seeded.
      - high
      - Bin 0 runs at zero offset on the loop's output and never stops. Frame sync waits for lock and takes only bin 0 peaks.
-     - ``flywheel``, ``low_snr``
+     - ``flywheel_overrun``, ``low_snr``
    * - 4
      - A search pass of exactly one frame puts the bin change at the same frame phase every pass, so a preamble across it is seen mixed in every pass and the search can repeat forever.
      - high
      - A pass lasts one frame plus P - 1 symbols and ignores its first P - 1 outputs.
-     - ``low_snr`` (preamble across a bin change)
+     - ``workload`` and ``low_snr`` (preamble across a bin change)
    * - 5
      - Frame buffer 1 side by side needs 1,568.96 um, wider than the southeast quarter at a small outline. The stacked pair confined to the northwest quarter fails the same way.
      - high
@@ -46,12 +46,12 @@ in ``design.json``) or the flow run that covers the case.
      - With a 2,048-symbol window, the next symbol after confirmation overwrites the first stored one.
      - medium
      - Window capped at 2,032 symbols.
-     - ``search_restart`` (window at the cap)
+     - ``drain_channels`` (a 1,904-symbol window; the cap of 2,032 itself is not run)
    * - 7
      - One operation a stage with registered gain multipliers gives seven or eight loop stages, over the bound of six.
      - medium
      - The loop is listed register by register in six stages, with shift gains and no registered multiplier. The derotator was synthesized alone at the slow corner.
-     - carrier loop latency check, placed slow-corner timing
+     - carrier loop latency check (``make check-loop``), placed slow-corner timing
    * - 8
      - N chosen by cell count alone admits N = 5 or 7, whose extra bins shorten no search.
      - medium
@@ -66,14 +66,14 @@ in ``design.json``) or the flow run that covers the case.
      - A reset of one domain asynchronously clears the half of a crossing that a running domain samples, so a register-file write can load only some bits.
      - high
      - The far half is reset through a two-stage synchronizer, so its reset asserts on its own clock, and the data synchronizers have three stages. Address and data holding registers have no reset.
-     - ``reset_sweep``
+     - ``resets_core`` and ``flywheel_overrun`` (reset sweeps over a transfer), host unit bench
    * - 11
      - The plan did not say when new frame settings take effect, so writer and drain could use different R and C, or a channel change could split a slot.
      - medium
      - Frame settings are copied together at the next frame start after a ``COMMIT`` write, and each frame buffer keeps its own copy until its drain ends.
-     - ``channels``
+     - ``drain_channels``
    * - 12
      - The order of selected channels in the output stream was undefined.
      - medium
      - Channels leave in selection-entry order, entry k stored from its own base, disabled entries skipped.
-     - ``channels``
+     - ``drain_channels``

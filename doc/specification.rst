@@ -312,8 +312,10 @@ one is handled as disabled. An enabled entry whose channel number is above 95 is
 handled as disabled too.
 
 Each symbol of a selected slot gives two soft bits, I first, after the
-ambiguity rotation. A rail value x becomes ``v = 3 - clamp(x >>> QUANT_SHIFT,
--4, 3)``, so 0 is a confident 0 bit (a positive rail) and 7 a confident 1 bit.
+ambiguity rotation. A rail value x, the 8-bit value held in the soft-symbol
+buffer, becomes ``v = 3 - clamp(x >>> QUANT_SHIFT, -4, 3)``, so 0 is a confident
+0 bit (a positive rail) and 7 a confident 1 bit. With rails of about 30 in the
+buffer, soft bits saturate at high SNR for ``QUANT_SHIFT`` of 2 or less.
 Five symbols fill one 30-bit word, symbol t's I bit in bits ``6t+2:6t`` and its
 Q bit in bits ``6t+5:6t+3``. An entry's channel has ``L = S / 5`` words. Word w
 of entry k is written to frame buffer word ``k * L + w``, row by row, so entries
@@ -404,15 +406,29 @@ frame sync is not in sync. Each frame buffer keeps its own copy of R, C, L and
 the entries until its drain ends. A write to a live register up to and
 including the frame start edge is part of that copy. A ``COMMIT`` on that edge
 joins a commit already pending, and otherwise waits for the next frame start. If
-the copy changes P, S or the preamble while frame sync is in sync, frame sync
-drops sync and hunts again with the new settings.
+the copy changes P, S or any preamble register (bits beyond symbol P - 1
+included) while frame sync is in sync, frame sync drops sync and hunts again
+with the new settings.
+
+Receiver performance
+~~~~~~~~~~~~~~~~~~~~
+
+Es/N0 is the symbol energy over the noise density at the matched filter, with
+the noise band-limited to 0.75 of the symbol rate ahead of the ADC. The lowest
+specified Es/N0 is 4 dB. There the block must acquire from any offset inside the
+search range, hold lock and sync, and give hard decisions (soft bit of 4 or
+more read as 1) with an error rate no worse than ideal QPSK with 1 dB of
+implementation loss (7.86%). Carrier cycle slips at 4 dB rotate whole channel
+blocks until the next preamble corrects the quadrant.
 
 Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage reset synchronizer on its own clock. The domain leaves
-reset on the second rising edge of its clock after its reset pin rises. A
+reset on the second rising edge of its clock after its reset pin rises, and
+that edge is the end of the reset wherever this page or the interface counts
+from it. A
 reset of either domain of a crossing resets both halves of that crossing,
 because a half left running would replay a stale request or count a false FIFO
 fill. The other half is reset through a two-stage synchronizer on its own
@@ -437,7 +453,7 @@ change them while they are sampled.
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
      - the ADC register and both halves of the FIFO
-     - the core, which sees no samples, loses lock and searches again
+     - the core, which sees a gap in the samples; after a gap as short as the minimum reset the loops may stay locked and the flywheel may keep sync, and a frame shifted by the lost symbols can be delivered before sync drops
    * - ``hresetn``
      - 4 periods of ``hclk`` (80 ns)
      - the AHB slave, both halves of the bridge, the interrupt synchronizer
@@ -524,3 +540,84 @@ script makes a run-time copy of the SRAM views for the two macros above only,
 and every flow step reads that copy, so a stray reference to the withdrawn
 macro fails the build. Each macro sits behind a wrapper that ties its BIST
 inputs inactive and ``A_DLY`` high.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, W = 2H, with its northeast quarter cut out for
+the tuner ADC and its reference. The block's core is the L that remains, 0.75 W
+H. The notch stays empty on every layer: the die is drawn as the L polygon,
+and a placement blockage and routing obstructions on every layer cover the
+notch as well.
+
+The outline is sized from the synthesized cell area at 52% utilization over the
+L, macros included. With the first full synthesis (run 001, N = 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis
+     - 617,642
+   * - growth from scan flops (6,426 flops)
+     - 93,282
+   * - macros (four 784.48 x 336.46, two 416.64 x 191.34)
+     - 1,215,224
+   * - L at 52%: (617,642 + 93,282 + 1,215,224) / 0.52
+     - 3,704,131
+
+H is rounded up to a multiple of 30.24 um (the least common multiple of the
+site width and two rows), so W/2 and H/2 fall on the placement grid. That gives
+W = 3,144.96 um and H = 1,572.48 um, an L of 3,709,040 um2 (51.9%) inside a
+bounding box of 4,945,387 um2. Each quarter is 1,572.48 x 786.24 um. Two
+1024x64 side by side need 1,568.96 um, so strip 2 reaches west past the
+inner-corner line, as the plan allows. The outline is fixed at RTL freeze.
+
+SRAMs keep their orientation family (R0 or MX, never rotated), and all their
+pins lie on one long edge on Metal2, so each pin edge faces logic. Every SRAM
+has a 10 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - orientation
+   * - frame buffer 0, strips 0 and 1
+     - stacked against the west edge from the top of the west leg down, pins facing each other across a 90 um channel that holds both strips' registers
+     - strip 0 R0, strip 1 MX
+   * - frame buffer 1, strips 2 and 3
+     - side by side along the south edge, strip 3 against the east edge
+     - MX, pins north
+   * - soft-symbol buffer, banks 0 and 1
+     - side by side along the south edge at the southwest corner
+     - MX, pins north
+   * - input stage, ADC pins
+     - at the notch's inner corner, pins within 150 um of it
+     -
+   * - DSP chain, correlator, frame sync
+     - around the inner corner, west and south of it
+     -
+   * - demux, address generator, output register, stream pins
+     - south edge between the soft-symbol buffer and frame buffer 1 (654 um)
+     -
+   * - AHB, clock, reset and test pins
+     - west edge below frame buffer 0 (567 um)
+     -
+
+Each strip's cycle-1 and cycle-3 registers are kept in a 25 um band on its pin
+side by a placement region. Macros block Metal1 to Metal4 and Metal5 runs
+east-west, so a strip is a wall to north-south signals. From the address
+generator to strip 0 is about 2.5 mm, one whole cycle each way.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, TopMetal1 stripes north-south and TopMetal2 stripes
+east-west over the whole L, and Metal5 stripes over every SRAM that cross its
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. There is no core ring. The
+block's supply pins are its TopMetal2 stripes, where the chip grid lands. The
+rows stand one row and eight sites inside every edge, the notch's too, so the
+outer rails lie wholly inside the L. Static IR drop stays within 3% of the
+supply on VDD and on VSS.
