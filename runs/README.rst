@@ -1,0 +1,37 @@
+Layout runs
+===========
+
+One row for each layout run that decided something. Slacks are at the slow
+corner (1.08 V, 125 C) with 5% OCV and 0.3 ns of setup uncertainty, in
+functional mode unless noted. Before the clock tree they use ideal clocks and
+wires estimated from placement. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 001 sizing
+     - synthesis, N = 2, 4, 8
+     - -0.56 (N = 4, synthesis estimate)
+     -
+     -
+     -
+     -
+     - 617,642 (N = 2)
+   * - 002 first placement
+     - global and detailed placement, N = 2
+     - +1.356
+     - 0
+     - -0.688 (SRAM data inputs)
+     - none expected (trial route, 135% at worst spot)
+     -
+     - 742,064
+
+Records: ``001_sizing.rst``, ``002_first_placement.rst``.
