@@ -35,6 +35,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped"
 
+# Clock gates open in shift
+# Synthesis ties the test enable of the gates it infers low, which would stop
+# their registers' chain in shift mode, so every gate's test enable goes to
+# scan_en, as the RTL's own gates have it.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    set old_net [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+
+    # Drop the tie cell left without a load
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "scan_swap: $gates clock gates moved to scan_en"
+
 # No plain flop or latch may be left
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
