@@ -59,6 +59,38 @@ proc is_first_stage {inst} {
     return 1
 }
 
+# A chain ends on a flop that reset clears, so scan_out is known after reset in
+# functional mode, and never on a synchronizer's first stage. Timing-driven
+# placement has already buffered the tie net, so the reset pin is traced back
+# through buffers and inverters.
+proc can_end_chain {inst} {
+    if {[is_first_stage $inst]} {
+        return 0
+    }
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+                set source [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set name [$driver getName]
+        if {[string match sg13g2_tie* $name]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+            return 1
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]
@@ -97,14 +129,14 @@ foreach domain [lsort -unique $chain_domains] {
         set end [expr {($part + 1) * $count / $chains - 1}]
         set members [lrange $ordered $start $end]
 
-        # No chain ends on a synchronizer's first stage
+        # Chain end
         set last [expr {[llength $members] - 1}]
-        if {[is_first_stage [lindex $members $last]]} {
+        if {![can_end_chain [lindex $members $last]]} {
             for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-                if {![is_first_stage [lindex $members $other]]} break
+                if {[can_end_chain [lindex $members $other]]} break
             }
             if {$other < 0} {
-                error "scan_stitch: chain $index holds only synchronizer first stages"
+                error "scan_stitch: chain $index has no flop with a reset to end on"
             }
             set moved [lindex $members $other]
             set members [linsert [lreplace $members $other $other] end $moved]
