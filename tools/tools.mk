@@ -9,6 +9,9 @@ synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl $(1) $(
 # layout step: script, log
 layout = laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# layout step at a given thread count: script, log, threads
+layout_threads = laypnr -threads $(3) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
 # Constraint lines that matched nothing, from a layout log
 constraints_matched = if grep -E "\[WARNING STA-(0351|0352|0363|0366|0367|0368|0369|0471)\]" $(1); then \
 	echo "$(1): a constraint matches nothing"; exit 1; fi
@@ -38,3 +41,13 @@ prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/in
 # Every tool of this file on PATH
 check_tools = for tool in gatesyn laypnr eqcheck; do \
 	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Simulator, four-state: top, file list, plusargs, defines
+simulate = poppy sim --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+
+# Simulator on gate netlists, the cell models without their timing: top, file list, plusargs, defines
+simulate_gates = poppy sim -nospecify --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+
+# Synthesis of one unit alone: output folder, top, source list, kit folder, constraints
+synthesize_unit = gatesyn --run-record $(1)/synth.record.json tools/synth_unit.tcl $(1) $(2) $(3) $(4) $(5) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
