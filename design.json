@@ -87,7 +87,8 @@
       "+test=reset_adc +verilator+rand+reset+2 +verilator+seed+12",
       "+test=low_snr",
       "+test=flywheel_overrun +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=search_restart"
+      "+test=search_restart",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/specification.rst",

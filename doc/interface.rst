@@ -180,7 +180,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``STATUS``
      - RO
      - 0 ``LOCKED``, 2:1 ``SYNC_STATE``, 3 ``SEARCHING``, 7:4 ``BEST_BIN``, 9:8 ``AMBIGUITY``, 10 ``DRAINING``, 11 ``COMMIT_PENDING``
-     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO; ``DRAINING`` is 1 from the hand-off of a frame until its last read is issued
+     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO; ``DRAINING`` is 1 from the hand-off of a frame until its last read is issued; ``SEARCHING`` is 1 from the start of a search until the loop closes at the seeded offset
    * - 0x00C
      - ``COMMIT``
      - WO

@@ -200,7 +200,8 @@ symbols whose phase error lies within about 14 degrees
 (``|e| < (|I'| + |Q'|) >> 2``). The loop is locked once a window's count
 reaches ``LOCK_ON / 64`` of the window, and unlocked once a window's count falls
 below ``LOCK_OFF / 64`` of it. ``LOCK_WINDOW`` values below 6 act as 6, and
-above 10 as 10. Random data (an unlocked loop) gives about 31%, and a locked
+above 10 as 10. The detector's first window starts when the loop closes after a
+search, so at high Es/N0 the loop is locked one window after the search ends. Random data (an unlocked loop) gives about 31%, and a locked
 loop at the lowest specified Es/N0 of 4 dB about 39 to 40% with the loop's own
 jitter (43% with a perfect phase), so the thresholds reset to 24/64 and 21/64
 with a window of 1,024 symbols.
@@ -212,7 +213,9 @@ Acquisition tests 16 frequency offsets, ``f(k) = (k - 8) * BIN_STEP`` for
 ``k = 0`` to 15, in units of the NCO frequency. The correlator holds
 ``CORR_BINS`` = N bins side by side, so the search runs in 16/N passes, and bin
 b tests ``k = pass * N + b``. N is 2, 4 or 8, since another value adds bins that
-shorten no search. The block is built with N = 2, the value nearest the planned
+shorten no search. Each bin's NCO is cleared when the search starts and
+advances by the bin's offset once a symbol until the search ends. The block is
+built with N = 2, the value nearest the planned
 31,000 logic cells at the first synthesis (36,552 cells, against 47,108 for
 N = 4), so a search takes 8 passes. During the search the carrier NCO stands at zero frequency
 and phase, and the loop is open.
@@ -240,7 +243,8 @@ Preamble correlator
 
 Each bin derotates the carrier loop's output by its own offset with an NCO and
 a sine table of its own, keeps the last P symbols in a delay line (4 bits per
-rail, ``sat4(x >>> 5)``), and computes
+rail, ``sat4(x >>> 5)``, where the shift rounds toward minus infinity), and
+computes
 ``C = sum(conj(p[m]) * x[n - P + 1 + m])`` over the preamble symbols ``p[m]``
 (``m = 0`` to ``P - 1``), whose rails are +1 or -1. The metric is
 ``M = |Re C| + |Im C|``. The sum is formed over several cycles within the

@@ -381,7 +381,7 @@ module tdmr_tb;
         end
         if (read_error) begin
             fail($sformatf("%s of 0x%03h ended with ERROR", write ? "write" : "read", address));
-        end else if (write && field_mask(address) != 0) begin
+        end else if (write && address[11:8] == 4'h0 && field_mask(address) != 0) begin
             shadow[address >> 2] = data & field_mask(address);
             shadow_known[address >> 2] = 1'b1;
         end
@@ -1062,6 +1062,9 @@ module tdmr_tb;
         reg_read(PEAK);
         note($sformatf("in sync: STATUS 0x%08h, best bin %0d, ambiguity %0d, peak metric %0d",
                        status, status[7:4], status[9:8], read_value));
+        if (!low_snr && int'(read_value) < sync_threshold) begin
+            fail($sformatf("PEAK %0d in sync, below SYNC_THRESHOLD %0d", read_value, sync_threshold));
+        end
         // M = |Re C| + |Im C| varies by up to a factor of 1.41 with the phase of C, so the
         // neighbour of the nearest bin can seed the loop
         if (check_bin && (int'(status[7:4]) > expected_bin + 1 || int'(status[7:4]) < expected_bin - 1)) begin
@@ -1603,6 +1606,23 @@ module tdmr_tb;
         reg_expect(12'h0F0, 32'h0, "an address without a register");
         reg_expect(12'hFFC, 32'h0, "an address without a register");
         reg_write(SYNC, reset_value(SYNC));
+
+        check_aliases(1'b1);
+    endtask
+
+    // Every register address with one of the upper address bits set holds no register
+    task automatic check_aliases(input logic write);
+        for (int bit_index = 8; bit_index < 12; bit_index++) begin
+            for (int i = 0; i <= PEAK >> 2; i++) begin
+                logic [11:0] alias_address;
+                alias_address = 12'(4 * i) | (12'h1 << bit_index);
+                if (write && field_mask(12'(4 * i)) != 0) begin
+                    reg_write(alias_address, 32'hFFFF_FFFF);
+                end
+                reg_expect(alias_address, 32'h0, "an alias of a register address");
+            end
+        end
+        check_shadow("after accesses to aliases");
     endtask
 
     // rst_n alone in a sweep over a transfer and in traffic, and all three resets in a sweep
@@ -1749,10 +1769,23 @@ module tdmr_tb;
         returns = 0;
         void'($value$plusargs("returns=%d", returns));
         source.signal_on = 1'b0;
+        source.noise_on = 1'b0;
         open_run();
         start_up();
         search_us = frame_us() * real'(SEARCH_PASSES + 1) + real'(lock_timeout + (4 << lock_window)) * symbol_us() + 100.0;
-        wait_irq_status(IRQ_SEARCH_RESTART, search_us, "a search restart with no signal");
+
+        // A silent input gives every bin a metric of zero, and the tie goes to k = 0
+        begin
+            longint ended;
+            poll_status(32'h8, 32'h8, 100.0, "SEARCHING after ENABLE", ended);
+            poll_status(32'h8, 32'h0, search_us, "the end of a search with no signal", ended);
+            if (status[7:4] != 4'd0) begin
+                fail($sformatf("a search over a silent input seeded bin %0d, not bin 0", status[7:4]));
+            end
+        end
+        source.noise_on = 1'b1;
+        wait_irq_status(IRQ_SEARCH_RESTART, real'(lock_timeout + (4 << lock_window)) * symbol_us() + 100.0,
+                        "a search restart with no signal");
         begin
             int bin;
             int hundredths;
@@ -1883,6 +1916,7 @@ module tdmr_tb;
             fail($sformatf("%0d frames never drained, OVERRUN_COUNT %0d", frames_missing - missing_before, count));
         end
         reg_expect(OVERRUN_COUNT, 32'(count), "OVERRUN_COUNT with the drain idle again");
+        check_aliases(1'b0);
         overrun_expected = 0;
         ready_mode = READY_HIGH;
 
@@ -1980,6 +2014,167 @@ module tdmr_tb;
     endtask
 
 
+    // Metric M of a clean preamble whose rails reach the correlator at `rail` LSB, turned by
+    // `quarter` quarter turns. sat4(x >>> 5) rounds toward minus infinity, so a negative rail
+    // counts one more than a positive one of the same size.
+    function automatic int preamble_metric(input int rail, input int quarter);
+        int sum_re;
+        int sum_im;
+        sum_re = 0;
+        sum_im = 0;
+        for (int m = 0; m < preamble_length; m++) begin
+            logic [1:0] bits;
+            int sent_i;
+            int sent_q;
+            int turned_i;
+            int turned_q;
+            int level_i;
+            int level_q;
+            bits = preamble_bits(preamble_pattern, m);
+            sent_i = bits[0] ? -1 : 1;
+            sent_q = bits[1] ? -1 : 1;
+            turned_i = sent_i;
+            turned_q = sent_q;
+            for (int q = 0; q < quarter; q++) begin
+                int previous_i;
+                previous_i = turned_i;
+                turned_i = -turned_q;
+                turned_q = previous_i;
+            end
+            level_i = (turned_i * rail) >>> 5;
+            level_q = (turned_q * rail) >>> 5;
+            level_i = level_i > 7 ? 7 : level_i < -8 ? -8 : level_i;
+            level_q = level_q > 7 ? 7 : level_q < -8 ? -8 : level_q;
+            sum_re += sent_i * level_i + sent_q * level_q;
+            sum_im += sent_i * level_q - sent_q * level_i;
+        end
+        return (sum_re < 0 ? -sum_re : sum_re) + (sum_im < 0 ? -sum_im : sum_im);
+    endfunction
+
+    // Poll STATUS until (STATUS & mask) == value, and return the tx symbol then arriving
+    task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input real limit_us,
+                               input string what, output longint arrived);
+        real deadline;
+        deadline = $realtime + limit_us * 1000.0;
+        forever begin
+            read_status();
+            arrived = arriving_symbol();
+            if ((status & mask) == value) begin
+                break;
+            end
+            if ($realtime > deadline) begin
+                fail($sformatf("%s not seen within %0.0f us (STATUS 0x%08h)", what, limit_us, status));
+                break;
+            end
+        end
+    endtask
+
+    // Search with the signal on an odd bin and its neighbours in a null, lock with a window below
+    // 64 symbols, a weaker decoy ahead of the preamble, the confirmation window, exact peaks, and
+    // loss of lock when the signal leaves
+    task automatic test_acquisition();
+        longint closed;
+        longint locked_at;
+        longint candidate_at;
+        longint confirmed;
+        longint preamble_end;
+        longint decoy_end;
+        longint signal_off;
+        longint unlocked_at;
+        int rail;
+        int frequency;
+        int expected;
+        default_settings();
+        // One turn over the preamble from bin to bin, and 16 steps stay below 2^18. With P = 94 the
+        // frame length is 2 modulo 4, so successive peaks meet two bank rotations of the correlator
+        // and two of its four symbol classes are one row shorter.
+        preamble_length = 94;
+        bin_step = 11155;
+        sync_threshold = 400;
+        sync_window = 300;
+        lock_window = 3;
+        lock_on = 40;
+        lock_off = 32;
+        run_frames = 2;
+        // Rails of 112 LSB sit in the middle of one correlator level (96 to 127)
+        source.amplitude = 180.0;
+        source.noise_on = 1'b0;
+        set_offset(0.0, 9);
+        plusarg_settings();
+        rail = $rtoi(0.625 * source.amplitude);
+        open_run();
+        start_up();
+
+        // Search and lock
+        poll_status(32'h8, 32'h8, 100.0, "SEARCHING after ENABLE", closed);
+        poll_status(32'h8, 32'h0, acquisition_us(), "the end of the search", closed);
+        if (int'(status[7:4]) != expected_bin) begin
+            fail($sformatf("search seeded bin %0d, the signal sits exactly on bin %0d", status[7:4], expected_bin));
+        end
+        poll_status(32'h1, 32'h1, 400.0 * symbol_us(), "LOCKED after the search", locked_at);
+        note($sformatf("search ended at tx symbol %0d, bin %0d, locked %0d symbols later", closed, status[7:4], locked_at - closed));
+        if (locked_at - closed < 62 || locked_at - closed > 70) begin
+            fail($sformatf("LOCKED rises %0d symbols after the search with LOCK_WINDOW %0d, not after one 64-symbol window",
+                           locked_at - closed, lock_window));
+        end
+        reg_read(CARRIER_FREQUENCY);
+        frequency = int'({{12{read_value[19]}}, read_value[19:0]});
+        if (frequency - bin_step > bin_step / 8 || bin_step - frequency > bin_step / 8) begin
+            fail($sformatf("CARRIER_FREQUENCY %0d in lock, the offset is %0d", frequency, bin_step));
+        end
+
+        // Decoy with three symbols inverted, then the preamble 40 symbols after it
+        source.decoy_flips = '0;
+        source.decoy_flips[17] = 1'b1;
+        source.decoy_flips[46] = 1'b1;
+        source.decoy_flips[61] = 1'b1;
+        source.decoy_start = source.symbol + 24;
+        source.place(source.decoy_start + longint'(preamble_length) + 40);
+        decoy_end = source.decoy_start + longint'(preamble_length) - 1;
+        preamble_end = source.origin + longint'(preamble_length) - 1;
+        poll_status(32'h6, 32'h4, 400.0 * symbol_us(), "a candidate", candidate_at);
+        poll_status(32'h6, 32'h6, real'(sync_window + 400) * symbol_us(), "sync", confirmed);
+        note($sformatf("decoy ends at tx symbol %0d, preamble at %0d; candidate seen at %0d, sync at %0d",
+                       decoy_end, preamble_end, candidate_at, confirmed));
+        // The tx symbol estimate and the polling give a few symbols of uncertainty either way
+        if (candidate_at < decoy_end - 4 || candidate_at > decoy_end + 4) begin
+            fail($sformatf("the candidate comes at tx symbol %0d, the decoy ends at %0d", candidate_at, decoy_end));
+        end
+        if (confirmed < preamble_end + sync_window - 4 || confirmed > preamble_end + sync_window + 4) begin
+            fail($sformatf("sync confirmed %0d symbols after the preamble, SYNC_WINDOW is %0d",
+                           confirmed - preamble_end, sync_window));
+        end
+
+        // The candidate is the preamble, and every flywheel check sees the same metric
+        expected = preamble_metric(rail, int'(status[9:8]));
+        for (int frame = 0; frame <= run_frames; frame++) begin
+            if (frame > 0) begin
+                wait_frames(1, frame_us() * 3);
+            end
+            reg_read(PEAK);
+            note($sformatf("PEAK %0d, ambiguity %0d", read_value, status[9:8]));
+            if (int'(read_value) != expected) begin
+                fail($sformatf("PEAK %0d %s, a clean preamble at rails of %0d LSB gives %0d",
+                               read_value, frame == 0 ? "at sync" : "in sync", rail, expected));
+            end
+        end
+
+        // Signal off right after a frame, so the frame in progress is dropped at the loss of lock
+        source.signal_on = 1'b0;
+        gaps_allowed = 1'b1;
+        signal_off = arriving_symbol();
+        poll_status(32'h1, 32'h0, 400.0 * symbol_us(), "loss of LOCKED after the signal leaves", unlocked_at);
+        note($sformatf("signal off at tx symbol %0d, LOCKED falls %0d symbols later", signal_off, unlocked_at - signal_off));
+        if (unlocked_at - signal_off > 140) begin
+            fail($sformatf("LOCKED falls %0d symbols after the signal leaves, more than two 64-symbol windows",
+                           unlocked_at - signal_off));
+        end
+        finish_run();
+        if (frames_exact < run_frames) begin
+            fail($sformatf("only %0d exact frames", frames_exact));
+        end
+    endtask
+
     task automatic run_test();
         case (test)
             "workload":         test_workload();
@@ -1989,6 +2184,7 @@ module tdmr_tb;
             "low_snr":          test_low_snr();
             "flywheel_overrun": test_flywheel_overrun();
             "search_restart":   test_search_restart();
+            "acquisition":      test_acquisition();
             default:            fail($sformatf("no test named %s", test));
         endcase
     endtask

@@ -29,6 +29,10 @@ module tdmr_tb_source
     int           missing_first = -1;
     int           missing_last = -2;
 
+    // A weaker copy of the preamble from tx symbol decoy_start on, with the symbols in decoy_flips inverted
+    longint       decoy_start = -1;
+    logic [95:0]  decoy_flips = '0;
+
     // Frame origin: tx symbol of the first preamble symbol of frame frame_base
     longint       origin = 0;
     int           frame_base = 0;
@@ -223,7 +227,9 @@ module tdmr_tb_source
         if (!signal_on) begin
             return;
         end
-        if (position < preamble_length) begin
+        if (decoy_start >= 0 && n >= decoy_start && n < decoy_start + longint'(preamble_length)) begin
+            bits = preamble_bits(preamble, int'(n - decoy_start)) ^ {2{decoy_flips[int'(n - decoy_start)]}};
+        end else if (position < preamble_length) begin
             if (frame >= missing_first && frame <= missing_last) begin
                 return;
             end
