@@ -180,7 +180,7 @@ clean:
 FORCE:
 
 # Test command of the README, as CI runs it
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/tdmr.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(MAKE) ci-flow
