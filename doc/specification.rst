@@ -576,7 +576,13 @@ site width and two rows), so W/2 and H/2 fall on the placement grid. That gives
 W = 3,144.96 um and H = 1,572.48 um, an L of 3,709,040 um2 (51.9%) inside a
 bounding box of 4,945,387 um2. Each quarter is 1,572.48 x 786.24 um. Two
 1024x64 side by side need 1,568.96 um, so strip 2 reaches west past the
-inner-corner line, as the plan allows. The outline is fixed at RTL freeze.
+inner-corner line, as the plan allows.
+
+The RTL is frozen since the first full sign-off (run 003), and with it the
+outline: W = 3,144.96 um, H = 1,572.48 um, a bounding box of 4,945,387 um2
+(``die_area_um2``), held in ``flow/floorplan.toml``. The macros fit it with
+their halos, as the floorplan check shows on every run. From now on an RTL
+change needs a reason from a report, a review or a failing test.
 
 SRAMs keep their orientation family (R0 or MX, never rotated), and all their
 pins lie on one long edge on Metal2, so each pin edge faces logic. Every SRAM

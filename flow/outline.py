@@ -107,9 +107,16 @@ def main():
     step = settings["grid"]["height_step"]
     steps = max(1, round(height / step))
     height = steps * step
+
+    # The outline is fixed at RTL freeze and never grows
+    frozen = settings.get("frozen_height_um")
+    if frozen is not None:
+        height = frozen
     width = aspect * height
     l_area = 0.75 * width * height
     utilization = (cell_area + scan_area + macro_area) / l_area
+    if frozen is not None and utilization > settings["check"]["utilization_max"]:
+        sys.exit(f"outline: {utilization:.1%} of the frozen L is over the limit")
 
     # Macro origins
     macros = settings["macros"]

@@ -34,4 +34,15 @@ wires estimated from placement. Area is standard-cell area without the macros.
      -
      - 742,064
 
-Records: ``001_sizing.rst``, ``002_first_placement.rst``.
+   * - 003 route and full sign-off
+     - GDS, full sign-off (slow setup, fast hold, extracted)
+     - +1.276
+     - 0
+     - +0.019 (fast corner, SRAM data input)
+     - 339 tracks over the adjusted capacity, none over the real one
+     - 0 router violations, 0 DRC markers
+     - 780,047
+
+Records: ``001_sizing.rst``, ``002_first_placement.rst``,
+``003_route_and_signoff.rst``. ``signoff.csv`` holds the figures of the last
+recorded sign-off run.
