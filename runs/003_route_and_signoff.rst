@@ -89,6 +89,14 @@ states that no reset reaches (two write strobes at once); the netlist is proved
 equal to the RTL from reset by the equivalence checker, and those registers are
 listed as changed by synthesis. ``runs/signoff.csv`` did not exist yet.
 
+Afterwards, on the same layout, the structure, crossings and rtl checks were
+run alone with the new entries and passed (rtl in 11 minutes, with the register
+file's next states resting on random runs where the proof was incomplete), and
+a run of size, placement, routing, slack, clocks, electrical, power and ir with
+``--record`` wrote ``runs/signoff.csv``. That run's goals item reported an
+error only because the testbench was not part of it. A whole run on the final
+configuration has not been repeated.
+
 Still thin: hold into the SRAMs at the fast corner. The 0.1 ns margin holds at
 global route, but 60 to 80 ps go in detailed routing and extraction. Not run:
 the stricter antenna deck on the GDS.
