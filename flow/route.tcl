@@ -47,7 +47,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 35
 repair_timing -setup -setup_margin 0.05
+
+# Hold into the memories
+# Detailed routing and extraction take 60 to 80 ps of hold from the memory
+# data inputs at the fast corner, so their clock pins carry 0.08 ns more hold
+# uncertainty than the clocks' own 0.05 while hold is repaired.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name == A_CLK"]
+set_clock_uncertainty -hold 0.13 $memory_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $memory_clock_pins
 source flow/tie_trees.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
