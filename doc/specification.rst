@@ -520,6 +520,23 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, the three
 functional clocks) and ``shift`` (both at 1, every clock at 50 ns). Each mode
 has its own SDC file.
 
+Clock trees and margins
+-----------------------
+
+Each of ``clk``, ``adc_clk`` and ``hclk`` gets its own tree, with at most eight
+sinks a leaf because the library's fanout limit of 8 holds on clock nets too,
+and skew bounded to 0.15 ns. Every SRAM clock pin must arrive no later than the
+registers that launch into it. A pin that arrives late is moved to an earlier
+net of its own branch, because the memories' hold times (about 0.37 ns at the
+fast corner) leave little room for skew.
+
+The flow repairs setup with 0.05 ns of margin and hold with 0.1 ns, after the
+tree and again on global routes. Detailed routing and extraction then take 60
+to 80 ps of hold from the memory data inputs, so on global routes the memory
+clock pins carry 0.08 ns more hold uncertainty while hold is repaired. With
+that, the extracted fast-corner hold into the memories went from +0.037 ns to
++0.118 ns in the flow's own timing (run 004).
+
 Memories
 --------
 
