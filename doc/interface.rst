@@ -137,11 +137,20 @@ AHB-Lite slave
 The slave decodes ``haddr[11:0]`` when ``hsel`` is high. It takes 32-bit
 transfers only (``hsize`` = 2) at word-aligned addresses. A transfer of another
 size, or an unaligned one, gets an ERROR response and changes nothing. Every
-transfer crosses into the core through a toggle handshake, so the slave holds
-``hreadyout`` low for 5 ``hclk`` cycles on a read and 6 on a write, and for one
-cycle more when a synchronizer resolves late. An OKAY read returns the register's value at the core cycle in
-which the request was taken. Addresses that hold no register read as zero and
-ignore writes, with an OKAY response.
+transfer crosses into the core through a toggle handshake, so with ``hclk`` at
+50 MHz the slave holds ``hreadyout`` low for 5 ``hclk`` cycles on a read and 6
+on a write, and for one cycle more when a synchronizer resolves late. The core
+takes a read on the fourth rising edge of ``clk`` after the ``hclk`` edge that
+ends its address phase, or on the fifth when a synchronizer resolves late. An
+OKAY read returns the register's value in the core cycle that ends at that
+edge, even when the register changes before the data phase ends. ``hrdata``
+holds the data of the last read that ended OKAY until the next one does.
+Addresses that hold no register read as zero and ignore writes, with an OKAY
+response.
+
+``hclk`` may also run slower than 50 MHz, down to 10 MHz, because the bridge is
+a full handshake and assumes no ratio between ``hclk`` and ``clk``. At 10 MHz a
+``rst_n`` of the minimum length still spans two ``hclk`` edges.
 
 ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` high with ``hreadyout`` high. The slave answers ERROR, and does
@@ -149,6 +158,10 @@ nothing, while either half of its bridge is in reset or not yet known to be
 out of it. After any reset the first transfers may therefore end in ERROR. They
 stop doing so within 12 ``hclk`` cycles of the end of the last reset, and a
 transfer that gets OKAY has been done exactly once.
+
+From the fall of ``hresetn`` to the end of its reset the slave drives
+``hreadyout`` high, ``hresp`` low and ``hrdata`` zero, and ``irq`` is low.
+``hrdata`` then stays zero until the first read that ends OKAY.
 
 Registers
 ---------

@@ -553,7 +553,7 @@ module tdmr_tb;
     endtask
 
     // Output ready patterns
-    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STALLS} ready_mode_t;
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STALLS, READY_ONE} ready_mode_t;
     ready_mode_t ready_mode = READY_HIGH;
     int          ready_hold = 0;
 
@@ -562,6 +562,10 @@ module tdmr_tb;
             READY_HIGH: out_ready <= 1'b1;
             READY_LOW: out_ready <= 1'b0;
             READY_RANDOM: out_ready <= draw() % 100 >= 35;
+            READY_ONE: begin
+                out_ready <= 1'b1;
+                ready_mode <= READY_LOW;
+            end
             READY_STALLS: begin
                 if (ready_hold > 0) begin
                     ready_hold <= ready_hold - 1;
@@ -1015,6 +1019,40 @@ module tdmr_tb;
         end
     end
 
+    // AHB slave outputs in every hclk cycle, taken at the falling edge like the master does
+    logic        read_data_phase = 1'b0;
+    logic [31:0] hrdata_held = '0;
+    int          hrdata_reports = 0;
+
+    always @(negedge hclk) begin
+        if (!hresetn) begin
+            read_data_phase = 1'b0;
+            hrdata_held = '0;
+            if (irq !== 1'b0 || hreadyout !== 1'b1 || hresp !== 1'b0) begin
+                fail($sformatf("slave outputs during hresetn: irq %b, hreadyout %b, hresp %b", irq, hreadyout, hresp));
+            end
+        end else if (read_data_phase && hreadyout && !hresp) begin
+            hrdata_held = hrdata;
+        end
+        if (hrdata !== hrdata_held && hrdata_reports < 4) begin
+            hrdata_reports++;
+            fail($sformatf("hrdata is 0x%08h outside a read's last cycle, not 0x%08h from the last OKAY read or hresetn",
+                           hrdata, hrdata_held));
+        end
+        if (hresetn && hreadyout) begin
+            read_data_phase = hsel && htrans[1] && !hwrite;
+        end
+    end
+
+    // The reset of the hclk domain is asserted asynchronously, so the slave and irq are at rest at once
+    always @(negedge hresetn) begin
+        #0.5;
+        if ($realtime > 100.0 && (irq !== 1'b0 || hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)) begin
+            fail($sformatf("half a nanosecond after hresetn falls: irq %b, hreadyout %b, hresp %b, hrdata 0x%08h",
+                           irq, hreadyout, hresp, hrdata));
+        end
+    end
+
     // Clock and sample counts for the figures
     longint clk_count = 0;
     longint adc_count = 0;
@@ -1418,6 +1456,54 @@ module tdmr_tb;
         end
     endtask
 
+    // A register that changes while a read crosses back. The drain is stalled one read short of the
+    // end of a frame, and that read is let go two hclk cycles after the address phase of a read of
+    // FRAME_COUNT. The core took the read by then, so the old count must come back.
+    task automatic check_read_instant();
+        int left;
+        int drained;
+        ready_mode = READY_LOW;
+        while (!in_frame) begin
+            @(posedge clk);
+        end
+        left = frame_expected_words - 6;
+        if (left < 0) begin
+            fail($sformatf("bench: a frame of %0d words is too short to stall before its last read", frame_expected_words));
+            ready_mode = READY_HIGH;
+            return;
+        end
+
+        // Five reads are out when the drain stalls, so each transfer lets one more go
+        repeat (left) begin
+            repeat (10) @(posedge clk);
+            ready_mode = READY_ONE;
+        end
+        repeat (10) @(posedge clk);
+        if (frame_words != left || !out_valid) begin
+            fail($sformatf("bench: %0d words of tx frame %0d taken before the stall, not %0d", frame_words, frame_index, left));
+        end
+        reg_read(FRAME_COUNT);
+        drained = int'(read_value);
+
+        @(posedge hclk);
+        fork
+            ahb.read(FRAME_COUNT);
+            begin
+                wait (htrans == 2'b10);
+                repeat (3) @(posedge hclk);
+                ready_mode = READY_ONE;
+            end
+        join
+        if (ahb.error) begin
+            fail("the read of FRAME_COUNT across the last read issue ended with ERROR");
+        end else if (int'(ahb.read_data) != drained) begin
+            fail($sformatf("FRAME_COUNT reads %0d, not %0d: the last read was issued after the core took the read",
+                           ahb.read_data, drained));
+        end
+        reg_expect(FRAME_COUNT, 32'(drained + 1), "after the last read of a frame");
+        ready_mode = READY_HIGH;
+    endtask
+
     // Sustained traffic for the figures and the power activity
     task automatic test_workload();
         default_settings();
@@ -1432,6 +1518,7 @@ module tdmr_tb;
         wait_sync(acquisition_us());
         wait_frames(run_frames, frame_us() * (run_frames + 2));
         span_open = 1'b0;
+        check_read_instant();
         ready_mode = READY_RANDOM;
         wait_frames(1, frame_us() * 2);
         ready_mode = READY_HIGH;
@@ -1610,6 +1697,38 @@ module tdmr_tb;
         check_aliases(1'b1);
     endtask
 
+    // Writes and read-backs with hclk at 25 MHz. The core takes a write three to four core cycles
+    // after the hclk edge that sends it, which is before the next hclk edge here and after exactly
+    // one at 50 MHz, so the held write data is sampled at both kinds of offset.
+    task automatic check_slow_hclk();
+        logic [31:0] patterns [4];
+        patterns[0] = 32'h0200_0000;
+        patterns[1] = 32'h01FF_03FF;
+        patterns[2] = 32'h03FF_0200;
+        patterns[3] = 32'h0000_0000;
+        @(posedge hclk);
+        hclk_period = 40.0;
+        repeat (2) @(posedge hclk);
+        for (int i = 0; i < 4; i++) begin
+            @(posedge hclk);
+            ahb.write(IQ_CORRECTION, patterns[i]);
+            if (ahb.error) begin
+                fail($sformatf("a write of 0x%08h to IQ_CORRECTION with hclk at 25 MHz ends with ERROR", patterns[i]));
+            end
+            @(posedge hclk);
+            ahb.read(IQ_CORRECTION);
+            if (ahb.error) begin
+                fail("a read of IQ_CORRECTION with hclk at 25 MHz ends with ERROR");
+            end else if (ahb.read_data !== patterns[i]) begin
+                fail($sformatf("IQ_CORRECTION reads 0x%08h after a write of 0x%08h with hclk at 25 MHz",
+                               ahb.read_data, patterns[i]));
+            end
+        end
+        hclk_period = 20.0;
+        repeat (2) @(posedge hclk);
+        reg_expect(IQ_CORRECTION, 32'h0, "with hclk back at 50 MHz");
+    endtask
+
     // Every register address with one of the upper address bits set holds no register
     task automatic check_aliases(input logic write);
         for (int bit_index = 8; bit_index < 12; bit_index++) begin
@@ -1632,6 +1751,7 @@ module tdmr_tb;
         plusarg_settings();
         open_run();
         check_refused_transfers();
+        check_slow_hclk();
         sweep_resets(1'b1, 1'b0, 1'b0, 18, "rst_n");
         sweep_resets(1'b1, 1'b1, 1'b1, 18, "all resets");
         start_up();
