@@ -31,6 +31,8 @@ FINAL_SCRIPTS = flow/corners.tcl flow/final.tcl flow/summary.tcl flow/gds.py
 # The router repeats its result exactly only at a fixed thread count.
 ROUTE_THREADS := 8
 SIGNOFF_SCRIPTS ?=
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
@@ -107,7 +109,7 @@ $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 
 # Every stage from a clean tree to the GDS, then the full sign-off
 signoff: $(BUILD)/final/tdmr.gds
-	signoff run signoff/tdmr.toml --out build/signoff-full
+	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
 
 # Views for the level above: GDS, abstract, Liberty by corner, netlist, parasitics, constraints

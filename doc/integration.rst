@@ -24,6 +24,13 @@ lands on them. There is no core ring. The static IR drop limit of 3% a rail is
 shared with the chip grid, so the chip's own drop from its pads to the block's
 TopMetal2 stripes must be added to the block's figure.
 
+Fill
+----
+
+The rows carry filler cells only. The GDS has no metal or active fill, and
+the block's sign-off does not check density, so the chip's fill step must
+cover the L as well.
+
 Clocks and resets
 -----------------
 
@@ -33,6 +40,12 @@ released inside the block through a reset synchronizer, with the minimum
 lengths given in the specification. ``hresetn`` is timed as an AHB input with
 10 ns of budget. A master must keep ``htrans`` idle while ``hresetn`` is low
 and for the two ``hclk`` edges after it rises.
+
+``hclk`` may run at any rate from 10 to 50 MHz. It must keep running while
+``rst_n`` is low, for two edges at least, because the AHB half of the bridge
+learns of a core reset through a synchronizer on ``hclk``. With ``hclk``
+stopped over a core reset, the bridge would see its old request again once the
+core leaves reset and repeat the last transfer.
 
 Port budgets
 ------------
