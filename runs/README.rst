@@ -42,7 +42,16 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 339 tracks over the adjusted capacity, none over the real one
      - 0 router violations, 0 DRC markers
      - 780,047
+   * - 004 memory hold margin, sign-off from a clean checkout
+     - GDS, full sign-off: SIGNOFF PASS
+     - +1.265
+     - 0
+     - +0.039 (fast corner, scan input port); +0.118 into the SRAMs (flow, extracted)
+     - 62 tracks over the adjusted capacity, none over the real one
+     - 0 router violations, 0 DRC markers
+     - 781,651
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
-``003_route_and_signoff.rst``. ``signoff.csv`` holds the figures of the last
-recorded sign-off run.
+``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 004,
+commit ``d09a38a``).
