@@ -87,3 +87,8 @@ max = 56.0
 [[goal]]
 figure = "bench_drain_cycles_per_word"   # core cycles per output word in a drain with out_ready high
 max = 1.0
+
+# Outline, fixed at RTL freeze: the bounding box of the L, 3,144.96 x 1,572.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 4945387
