@@ -154,13 +154,23 @@ a full handshake and assumes no ratio between ``hclk`` and ``clk``. At 10 MHz a
 
 ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` high with ``hreadyout`` high. The slave answers ERROR, and does
-nothing, while either half of its bridge is in reset or not yet known to be
-out of it. After any reset the first transfers may therefore end in ERROR. They
-stop doing so within 12 ``hclk`` cycles of the end of the last reset, and a
-transfer that gets OKAY has been done exactly once.
+nothing, while it sees the core in reset. That is from the second ``hclk`` edge
+after the core reset begins until the third ``hclk`` edge after it ends.
 
-From the fall of ``hresetn`` to the end of its reset the slave drives
-``hreadyout`` high, ``hresp`` low and ``hrdata`` zero, and ``irq`` is low.
+The slave itself is out of reset at the first rising edge of ``hclk`` after
+``hresetn`` rises, and takes a transfer there. While the bridge behind it comes
+out of a reset (``hresetn`` or the core's), a transfer waits with ``hreadyout``
+low and is then done. At 50 MHz the bridge is ready by the 16th ``hclk`` edge
+after ``hresetn`` rises or after a core reset ends. A transfer that gets OKAY
+has been done exactly once.
+
+``hclk`` may be stopped over a core reset, provided no transfer is in progress
+when it stops. No transfer is repeated after such a reset, and the first
+transfer after ``hclk`` restarts is answered as above: ERROR while the slave
+sees the core in reset, else done once the bridge is ready.
+
+While ``hresetn`` is low the slave drives ``hreadyout`` high, ``hresp`` low and
+``hrdata`` zero, and ``irq`` is low until the end of the ``hclk`` reset.
 ``hrdata`` then stays zero until the first read that ends OKAY.
 
 Registers
@@ -233,7 +243,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``SYNC_WINDOW``
      - RW
      - 10:0 ``WINDOW``, 19:16 ``MISS_LIMIT``
-     - confirmation window in symbols (reset 256; reads back as written, and frame sync takes any value above 2,032 as 2,032) and missed preambles before sync is lost (reset 3)
+     - confirmation window in symbols (reset 256; reads back as written, and frame sync takes any value above 2,032, or above P + 96S - 1, as the lower of the two) and missed preambles before sync is lost (reset 3)
    * - 0x068
      - ``SEARCH``
      - RW
@@ -269,6 +279,11 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - RW
      - 9:0 ``IQ_GAIN``, 25:16 ``IQ_PHASE``
      - signed Q gain and phase corrections in 2^-10
+   * - 0x084
+     - ``SYNC_TIMEOUT``
+     - RW
+     - 19:0
+     - symbols out of sync, after the loop closes, before the search restarts, 0 = never (reset 524,288)
    * - 0x090
      - ``IRQ_STATUS``
      - RW1C
@@ -355,8 +370,12 @@ Where requests meet
      - the words wait in the queue, none is lost or repeated
    * - two selection entries name the same channel
      - the lower entry takes it, the higher one gives no words
-   * - an AHB transfer during a reset of either bridge half
+   * - an AHB transfer while the slave sees the core in reset
      - ERROR, and nothing is written or read
+   * - an AHB transfer while the bridge comes out of a reset, or at the first ``hclk`` edge after ``hresetn`` rises
+     - wait states until the bridge is ready, then done once
+   * - ``hclk`` stopped over a core reset with no transfer in progress
+     - no transfer is repeated
    * - ADC samples while either FIFO half is in reset
      - dropped
 

@@ -236,7 +236,18 @@ If the loop does not lock within ``LOCK_TIMEOUT`` symbols of closing, or stays
 unlocked for ``LOCK_TIMEOUT`` symbols after losing lock, the search restarts
 from pass 0 with the NCO at zero and every bin clocked. This covers a start
 with no signal, and a signal that returns at another offset. ``LOCK_TIMEOUT``
-= 0 turns the restart off.
+= 0 turns this restart off.
+
+A lock is not proof of the right offset. A seed near a quarter-turn alias can
+leave the decision-directed loop locked on a rotating constellation, and a
+locked loop can also lose the frame structure for good. So the search also
+restarts when frame sync has not been in sync for ``SYNC_TIMEOUT`` symbols in a
+row since the loop closed. The count runs on every symbol after the loop closes
+while frame sync is not in sync, locked or not, and is cleared by sync and by
+each search. It must cover lock, one whole frame and the confirmation window,
+with room for a missed preamble, so the reset value of 524,288 symbols (285 ms)
+is 2.1 longest frames. ``SYNC_TIMEOUT`` = 0 turns this restart off. Either
+restart raises the ``SEARCH_RESTART`` interrupt.
 
 Preamble correlator
 ~~~~~~~~~~~~~~~~~~~
@@ -266,9 +277,15 @@ least ``SYNC_THRESHOLD`` as a candidate and starts the soft-symbol buffer at
 the next symbol. A larger metric within ``SYNC_WINDOW`` symbols replaces the
 candidate and restarts the buffer. When ``SYNC_WINDOW`` symbols pass without a
 larger metric, sync is confirmed, and the symbol after the candidate's peak is
-symbol 0 of slot 0. ``SYNC_WINDOW`` is capped at 2,032 symbols (larger values
-act as 2,032), so the 2,048-symbol buffer keeps 16 symbols of margin for the
-decision latency. ``SYNC_WINDOW`` = 0 and ``MISS_LIMIT`` = 0 act as 1.
+symbol 0 of slot 0. ``SYNC_WINDOW`` is capped at 2,032 symbols, so the
+2,048-symbol buffer keeps 16 symbols of margin for the decision latency. It is
+also capped at one symbol less than a frame (``P + 96 * S - 1``), so sync is
+confirmed before the next frame's preamble reaches the flywheel, which then
+checks it and sets q for that frame. Without this cap a window of a frame or
+more lets later preambles pass unchecked while the buffer fills, and the demux,
+which catches up after confirmation, would give every frame in the buffer the
+ambiguity of the first. Larger values act as the cap. ``SYNC_WINDOW`` = 0 and
+``MISS_LIMIT`` = 0 act as 1.
 
 The phase of C at the peak resolves the carrier loop's 90-degree ambiguity.
 The quadrant q is 0 where ``|Re C| >= |Im C|`` and ``Re C >= 0``, 1 where
@@ -432,8 +449,8 @@ Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage reset synchronizer on its own clock. The domain leaves
 reset on the second rising edge of its clock after its reset pin rises, and
 that edge is the end of the reset wherever this page or the interface counts
-from it. A
-reset of either domain of a crossing resets both halves of that crossing,
+from it. The AHB slave's own registers are the one exception, described
+below. A reset of either domain of a crossing resets both halves of that crossing,
 because a half left running would replay a stale request or count a false FIFO
 fill. The other half is reset through a two-stage synchronizer on its own
 clock, so that the assertion is synchronous there and disturbs no register of
@@ -463,17 +480,43 @@ change them while they are sampled.
      - the AHB slave, both halves of the bridge, the interrupt synchronizer
      - the core and its registers, which keep their values
 
-The minimum lengths leave at least two edges of every clock that a reset must
-reach through a synchronizer. No port accepts a transfer while the logic
-behind it is in reset. The AHB slave answers ERROR until both halves of the
-bridge are out of reset, ``out_valid`` stays low during a core reset, and ADC
-samples are dropped until both halves of the FIFO are out of reset.
+The minimum lengths leave at least two edges of every running clock that a
+reset must reach through a synchronizer. No port accepts a transfer while the
+logic behind it is in reset: ``out_valid`` stays low during a core reset, and
+ADC samples are dropped until both halves of the FIFO are out of reset.
 
-An AHB transfer in progress when ``rst_n`` resets its bridge ends with ERROR.
-One in progress when ``hresetn`` is asserted is abandoned with the master. In
-both cases a write in it has been done either whole or not at all. Software must keep
-``htrans`` idle while ``hresetn`` is low and for the two ``hclk`` edges after it
-rises, as AHB asks of a master in reset.
+The AHB slave's data-phase state, ``hreadyout``, ``hresp`` and ``hrdata`` take
+``hresetn`` directly, as AHB-Lite defines that reset: asserted asynchronously
+and released synchronously to ``hclk``. The functional constraints time it as
+an input of the ``hclk`` domain. So the slave is out of reset at the first
+rising edge of ``hclk`` after ``hresetn`` rises, and a master may start a
+transfer there. The bridge behind the slave follows through the ``hclk`` reset
+synchronizer and the core half's own release, and the slave holds a transfer
+that finds the bridge not yet ready in wait states (``hreadyout`` low) until it
+is. A transfer is never completed with OKAY before the register access behind
+it has been done.
+
+The slave tells a bridge that is coming out of reset from a core that is in
+reset by the hclk half's two-stage synchronizer of the core reset. While that
+synchronizer shows the core in reset, a transfer gets ERROR at once and does
+nothing. During ``hresetn`` the synchronizer is held at "out of reset", so
+that a transfer at the first edge waits instead, and turns to ERROR two edges
+later if the core is in reset after all. A transfer whose request has already
+been sent when a core reset reaches the hclk half ends with ERROR, and a write
+in it has been done whole or not at all. One in progress when ``hresetn`` is
+asserted is abandoned with the master, with the same rule for a write.
+
+The core half of the bridge does not rely on ``hclk`` to learn of a core reset.
+For 16 core cycles after its own reset ends it follows the request toggle
+without acting on it, and only then reports ready. A toggle that the hclk half
+left changed before a core reset that it never saw, because ``hclk`` was
+stopped, is then taken as already answered and is not replayed. The 16 cycles
+(155 ns) cover the longest time the hclk half can take to clear its own toggle
+when ``hclk`` restarts just as the core reset ends: one ``hclk`` period at
+10 MHz (100 ns), the core reset synchronizer's two cycles and the request
+synchronizer's three, less the four cycles that the core half itself takes to
+leave reset. ``hclk`` may therefore be stopped over a core reset, provided no
+transfer is in progress when it stops.
 
 Clock-domain crossings
 ----------------------
