@@ -64,6 +64,7 @@ module tdmr #(
     logic [5:0]   lock_off;
     logic [3:0]   lock_window;
     logic [19:0]  lock_timeout;
+    logic [19:0]  sync_timeout;
     logic [15:0]  bin_step;
     logic [15:0]  sync_threshold;
     logic [10:0]  sync_window;
@@ -163,6 +164,7 @@ module tdmr #(
         .lock_off            (lock_off),
         .lock_window         (lock_window),
         .lock_timeout        (lock_timeout),
+        .sync_timeout        (sync_timeout),
         .bin_step            (bin_step),
         .sync_threshold      (sync_threshold),
         .sync_window         (sync_window),
@@ -224,6 +226,7 @@ module tdmr #(
     // Host interface
     tdmr_ahb u_host (
         .hclk                (hclk),
+        .hresetn             (hresetn),
         .hrst_n              (hclk_rst_n),
         .hsel                (hsel),
         .haddr               (haddr),
@@ -246,6 +249,7 @@ module tdmr #(
         .lock_off            (lock_off),
         .lock_window         (lock_window),
         .lock_timeout        (lock_timeout),
+        .sync_timeout        (sync_timeout),
         .bin_step            (bin_step),
         .sync_threshold      (sync_threshold),
         .sync_window         (sync_window),

@@ -2,12 +2,14 @@
 //
 // We take a word transfer in the address phase, hold it in the bridge's hclk half and
 // toggle a request to the core half, which does the register access on one core edge and
-// toggles the acknowledge back. The data phase is stalled until the acknowledge arrives.
-// Anything but an aligned word transfer, and every transfer while the bridge is not
-// known to be out of reset, gets the two-cycle ERROR response and is never forwarded.
+// toggles the acknowledge back. The data phase is stalled until the acknowledge arrives,
+// and also while the bridge comes out of reset. Anything but an aligned word transfer,
+// and every transfer while the core is seen in reset, gets the two-cycle ERROR response
+// and is never forwarded.
 module tdmr_ahb (
     // AHB-Lite slave
     input  logic         hclk,
+    input  logic         hresetn,
     input  logic         hrst_n,
     input  logic         hsel,
     input  logic [11:0]  haddr,
@@ -34,6 +36,7 @@ module tdmr_ahb (
     output logic [5:0]   lock_off,
     output logic [3:0]   lock_window,
     output logic [19:0]  lock_timeout,
+    output logic [19:0]  sync_timeout,
     output logic [15:0]  bin_step,
     output logic [15:0]  sync_threshold,
     output logic [10:0]  sync_window,
@@ -74,18 +77,20 @@ module tdmr_ahb (
     input  logic         frame_start
 );
 
-    // Data phase states, coded as {hresp, stall, write data due}
-    typedef enum logic [2:0] {
-        IDLE        = 3'b000,
-        WRITE_DATA  = 3'b011,
-        WAIT_CORE   = 3'b010,
-        ERROR_FIRST = 3'b110,
-        ERROR_LAST  = 3'b100
+    // Data phase states, coded as {hresp, stall, write data due, not yet sent}
+    typedef enum logic [3:0] {
+        IDLE        = 4'b0000,
+        WRITE_DATA  = 4'b0110,
+        WAIT_BRIDGE = 4'b0101,
+        WAIT_CORE   = 4'b0100,
+        ERROR_FIRST = 4'b1100,
+        ERROR_LAST  = 4'b1000
     } state_t;
 
     state_t state;
 
     logic bridge_ready;
+    logic core_running;
     logic bridge_done;
     logic request;
     logic acknowledge;
@@ -109,26 +114,36 @@ module tdmr_ahb (
     assign selected = hsel & htrans[1] & hready;
     assign legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
     assign accepting = (state == IDLE) | (state == ERROR_LAST);
-    assign take_address = accepting & selected & legal & bridge_ready;
-    assign send_write = (state == WRITE_DATA) & bridge_ready;
-    assign send = (take_address & ~hwrite) | send_write;
+    assign take_address = accepting & selected & legal & core_running;
+    assign send_write = ((state == WRITE_DATA) | (state == WAIT_BRIDGE)) & core_running & bridge_ready;
+    assign send = (take_address & ~hwrite & bridge_ready) | send_write;
 
-    always_ff @(posedge hclk or negedge hrst_n) begin
-        if (!hrst_n) begin
+    // The slave takes hresetn directly, released on hclk as AHB-Lite defines it, so it can
+    // take a transfer at the first edge after reset while the bridge is still in its own.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             state <= IDLE;
         end else begin
             case (state)
                 IDLE, ERROR_LAST: begin
-                    if (take_address) begin
-                        state <= hwrite ? WRITE_DATA : WAIT_CORE;
+                    if (take_address & hwrite) begin
+                        state <= WRITE_DATA;
+                    end else if (take_address) begin
+                        state <= bridge_ready ? WAIT_CORE : WAIT_BRIDGE;
                     end else if (selected) begin
                         state <= ERROR_FIRST;
                     end else begin
                         state <= IDLE;
                     end
                 end
-                WRITE_DATA: begin
-                    state <= bridge_ready ? WAIT_CORE : ERROR_FIRST;
+                WRITE_DATA, WAIT_BRIDGE: begin
+                    if (!core_running) begin
+                        state <= ERROR_FIRST;
+                    end else if (bridge_ready) begin
+                        state <= WAIT_CORE;
+                    end else begin
+                        state <= WAIT_BRIDGE;
+                    end
                 end
                 WAIT_CORE: begin
                     if (!bridge_ready) begin
@@ -147,12 +162,12 @@ module tdmr_ahb (
         end
     end
 
-    assign hresp = state[2];
-    assign hreadyout = ~state[1];
+    assign hresp = state[3];
+    assign hreadyout = ~state[2];
 
     // Read data
-    always_ff @(posedge hclk or negedge hrst_n) begin
-        if (!hrst_n) begin
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             hrdata <= 32'd0;
         end else if ((state == WAIT_CORE) & bridge_ready & bridge_done & ~held_write) begin
             hrdata <= held_read_data;
@@ -168,11 +183,12 @@ module tdmr_ahb (
         .core_ready  (core_ready),
         .acknowledge (acknowledge),
         .take_address(take_address),
-        .take_data   (send_write),
+        .take_data   (state == WRITE_DATA),
         .send        (send),
         .haddr       (haddr[11:2]),
         .hwrite      (hwrite),
         .hwdata      (hwdata),
+        .core_running(core_running),
         .ready       (bridge_ready),
         .done        (bridge_done),
         .request     (request),
@@ -210,6 +226,7 @@ module tdmr_ahb (
         .lock_off            (lock_off),
         .lock_window         (lock_window),
         .lock_timeout        (lock_timeout),
+        .sync_timeout        (sync_timeout),
         .bin_step            (bin_step),
         .sync_threshold      (sync_threshold),
         .sync_window         (sync_window),

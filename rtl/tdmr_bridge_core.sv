@@ -33,11 +33,18 @@ module tdmr_bridge_core (
     assign half_rst_n = rst_n & (test_mode | hclk_out_of_reset);
 
     // Out of reset, for the hclk half
+    // For 16 cycles after reset the acknowledge follows the request without an access. A
+    // toggle left over from before a core reset that hclk never saw (hclk stopped) is then
+    // answered, not replayed. 16 cycles cover the hclk half's own reset at 10 MHz.
+    logic [3:0] settle_count;
+
     always_ff @(posedge clk or negedge half_rst_n) begin
         if (!half_rst_n) begin
+            settle_count <= '0;
             ready <= 1'b0;
-        end else begin
-            ready <= 1'b1;
+        end else if (!ready) begin
+            settle_count <= settle_count + 4'd1;
+            ready <= settle_count == 4'd15;
         end
     end
 
@@ -74,7 +81,7 @@ module tdmr_bridge_core (
     // Held read data has no reset. The hclk half may take it as a read completes just as
     // rst_n falls, and that read still ends OKAY.
     always_ff @(posedge clk) begin
-        if (pending & ~write) begin
+        if (pending & ~write & ready) begin
             held_read_data <= read_data;
         end
     end

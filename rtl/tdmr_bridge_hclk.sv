@@ -12,6 +12,7 @@ module tdmr_bridge_hclk (
     input  logic [11:2] haddr,
     input  logic        hwrite,
     input  logic [31:0] hwdata,
+    output logic        core_running,
     output logic        ready,
     output logic        done,
     output logic        request,
@@ -21,19 +22,23 @@ module tdmr_bridge_hclk (
 );
 
     // Half reset, joined with the core reset
+    // The synchronizer starts at "core out of reset", so that a transfer taken at the first
+    // edge after hresetn waits for the bridge and turns to ERROR only once the core reset shows.
     logic core_out_of_reset;
     logic half_rst_n;
 
     tdmr_sync #(
         .WIDTH      (1),
         .STAGES     (2),
-        .RESET_VALUE(1'b0)
+        .RESET_VALUE(1'b1)
     ) u_core_reset_sync (
         .clk  (hclk),
         .rst_n(hrst_n),
         .d    (core_rst_n),
         .q    (core_out_of_reset)
     );
+
+    assign core_running = core_out_of_reset;
 
     // Written as AND and OR to keep a multiplexer out of the reset net. With test_mode
     // high the half takes its own reset alone, as scan needs.

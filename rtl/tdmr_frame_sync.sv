@@ -52,7 +52,11 @@ module tdmr_frame_sync (
         frame_last <= 19'(slot_length) * 19'd96 + 19'(preamble_length) - 19'd1;
     end
 
-    assign window_length = sync_window > 11'd2032 ? 11'd2032 : sync_window;
+    // The window ends before the next frame's preamble, so the flywheel checks it
+    logic [10:0] window_capped;
+
+    assign window_capped = sync_window > 11'd2032 ? 11'd2032 : sync_window;
+    assign window_length = 19'(window_capped) > frame_last ? frame_last[10:0] : window_capped;
     assign miss_bound = miss_limit == 4'd0 ? 4'd1 : miss_limit;
 
     // Peak quadrant

@@ -23,6 +23,7 @@ module tdmr_registers (
     output logic [5:0]   lock_off,
     output logic [3:0]   lock_window,
     output logic [19:0]  lock_timeout,
+    output logic [19:0]  sync_timeout,
     output logic [15:0]  bin_step,
     output logic [15:0]  sync_threshold,
     output logic [10:0]  sync_window,
@@ -83,6 +84,7 @@ module tdmr_registers (
     localparam logic [11:0] TIMING_GAINS_ADDRESS      = 12'h078;
     localparam logic [11:0] INPUT_ADDRESS             = 12'h07C;
     localparam logic [11:0] IQ_CORRECTION_ADDRESS     = 12'h080;
+    localparam logic [11:0] SYNC_TIMEOUT_ADDRESS      = 12'h084;
     localparam logic [11:0] IRQ_STATUS_ADDRESS        = 12'h090;
     localparam logic [11:0] IRQ_ENABLE_ADDRESS        = 12'h094;
     localparam logic [11:0] OVERRUN_COUNT_ADDRESS     = 12'h098;
@@ -125,6 +127,7 @@ module tdmr_registers (
             lock_off <= 6'd21;
             lock_window <= 4'd10;
             lock_timeout <= 20'd16384;
+            sync_timeout <= 20'd524288;
             carrier_kp <= 5'd6;
             carrier_ki <= 5'd0;
             timing_kp <= 5'd4;
@@ -153,6 +156,9 @@ module tdmr_registers (
             end
             if (written[word(LOCK_TIMEOUT_ADDRESS)]) begin
                 lock_timeout <= write_data[19:0];
+            end
+            if (written[word(SYNC_TIMEOUT_ADDRESS)]) begin
+                sync_timeout <= write_data[19:0];
             end
             if (written[word(CARRIER_GAINS_ADDRESS)]) begin
                 carrier_kp <= write_data[4:0];
@@ -424,6 +430,9 @@ module tdmr_registers (
             IQ_CORRECTION_ADDRESS[11:2]: begin
                 read_data[9:0] = iq_gain;
                 read_data[25:16] = iq_phase;
+            end
+            SYNC_TIMEOUT_ADDRESS[11:2]: begin
+                read_data[19:0] = sync_timeout;
             end
             IRQ_STATUS_ADDRESS[11:2]: begin
                 read_data[4:0] = irq_status;

@@ -2,7 +2,8 @@
 // With the carrier loop open, the search runs 16/CORR_BINS passes of one frame
 // plus P-1 correlator outputs and gives the correlator the base offset of each.
 // It then builds f(k) of the best bin by repeated adds, seeds the NCO and closes
-// the loop, and starts again if the loop stays unlocked for lock_timeout symbols.
+// the loop. It starts again if the loop stays unlocked for lock_timeout symbols,
+// or frame sync stays out of sync for sync_timeout symbols after the loop closes.
 // Every change of state falls on a correlator output, between two symbols.
 module tdmr_search #(
     parameter int CORR_BINS = 4
@@ -12,12 +13,14 @@ module tdmr_search #(
     input  logic        enable,
     input  logic [15:0] bin_step,
     input  logic [19:0] lock_timeout,
+    input  logic [19:0] sync_timeout,
     input  logic [6:0]  preamble_length,
     input  logic [11:0] slot_length,
     input  logic        metric_valid,
     input  logic        peak_busy,
     input  logic [3:0]  best_k,
     input  logic        locked,
+    input  logic        in_sync,
     output logic        searching,
     output logic [19:0] base_frequency,
     output logic [2:0]  pass,
@@ -56,17 +59,20 @@ module tdmr_search #(
     assign searching = state == SEARCH || state == SETTLE || state == SEED;
     assign accept = state == SEARCH && outputs >= ignored;
 
-    // Search, seed and lock timeout
+    // Search, seed, lock and sync timeouts
     logic [19:0] base;
     logic [3:0]  seed_count;
     logic [19:0] unlocked_symbols;
+    logic [19:0] unsynced_symbols;
     logic        start;
-    logic        timed_out;
+    logic        lock_timed_out;
+    logic        sync_timed_out;
 
     assign base_frequency = state == TRACK ? 20'd0 : base;
     assign seed_frequency = base;
-    assign timed_out = lock_timeout != 20'd0 && !locked && unlocked_symbols + 20'd1 >= lock_timeout;
-    assign start = metric_valid && ((state == IDLE) || (state == TRACK && timed_out));
+    assign lock_timed_out = lock_timeout != 20'd0 && !locked && unlocked_symbols + 20'd1 >= lock_timeout;
+    assign sync_timed_out = sync_timeout != 20'd0 && !in_sync && unsynced_symbols + 20'd1 >= sync_timeout;
+    assign start = metric_valid && ((state == IDLE) || (state == TRACK && (lock_timed_out || sync_timed_out)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -76,6 +82,7 @@ module tdmr_search #(
             base <= '0;
             seed_count <= '0;
             unlocked_symbols <= '0;
+            unsynced_symbols <= '0;
             best_bin <= '0;
             loop_closed <= 1'b0;
             seed <= 1'b0;
@@ -129,11 +136,13 @@ module tdmr_search #(
                             loop_closed <= 1'b1;
                             seed <= 1'b1;
                             unlocked_symbols <= '0;
+                            unsynced_symbols <= '0;
                         end
                     end
                     TRACK: begin
                         if (metric_valid) begin
                             unlocked_symbols <= locked ? 20'd0 : unlocked_symbols + 20'd1;
+                            unsynced_symbols <= in_sync ? 20'd0 : unsynced_symbols + 20'd1;
                         end
                     end
                     default: begin
