@@ -499,9 +499,10 @@ it has been done.
 The slave tells a bridge that is coming out of reset from a core that is in
 reset by the hclk half's two-stage synchronizer of the core reset. While that
 synchronizer shows the core in reset, a transfer gets ERROR at once and does
-nothing. During ``hresetn`` the synchronizer is held at "out of reset", so
-that a transfer at the first edge waits instead, and turns to ERROR two edges
-later if the core is in reset after all. A transfer whose request has already
+nothing. Until the synchronizer has sampled the core reset twice after the
+end of the ``hclk`` reset, the core is taken as running, so that a transfer at
+the first edge waits instead, and turns to ERROR a few edges later if the core
+is in reset after all. A transfer whose request has already
 been sent when a core reset reaches the hclk half ends with ERROR, and a write
 in it has been done whole or not at all. One in progress when ``hresetn`` is
 asserted is abandoned with the master, with the same rule for a write.

@@ -22,15 +22,14 @@ module tdmr_bridge_hclk (
 );
 
     // Half reset, joined with the core reset
-    // The synchronizer starts at "core out of reset", so that a transfer taken at the first
-    // edge after hresetn waits for the bridge and turns to ERROR only once the core reset shows.
     logic core_out_of_reset;
+    logic [1:0] core_reset_sampled;
     logic half_rst_n;
 
     tdmr_sync #(
         .WIDTH      (1),
         .STAGES     (2),
-        .RESET_VALUE(1'b1)
+        .RESET_VALUE(1'b0)
     ) u_core_reset_sync (
         .clk  (hclk),
         .rst_n(hrst_n),
@@ -38,7 +37,17 @@ module tdmr_bridge_hclk (
         .q    (core_out_of_reset)
     );
 
-    assign core_running = core_out_of_reset;
+    // Until the synchronizer has sampled the core reset twice after hresetn, the core is taken
+    // as running, so a transfer taken at the first edge waits for the bridge instead of ERROR.
+    always_ff @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            core_reset_sampled <= 2'b00;
+        end else begin
+            core_reset_sampled <= {core_reset_sampled[0], 1'b1};
+        end
+    end
+
+    assign core_running = core_out_of_reset | ~core_reset_sampled[1];
 
     // Written as AND and OR to keep a multiplexer out of the reset net. With test_mode
     // high the half takes its own reset alone, as scan needs.
