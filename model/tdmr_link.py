@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Symbol-rate model of the carrier loop, lock detector and bin 0 correlator, for choosing bench settings."""
+"""Symbol-rate model of the carrier loop, lock detector, bin 0 correlator, frame sync and sync timeout, for choosing bench settings."""
 
 import argparse
 import math
@@ -118,6 +118,78 @@ def metric(out_i, out_q, preamble):
     return full, real, imag
 
 
+def lock_flags(share, size, lock_on, lock_off):
+    """Lock detector state on every symbol, from each window's share of symbols within the bound."""
+    flags = np.zeros(len(share) * size, dtype=bool)
+    locked = False
+    for window, value in enumerate(share):
+        flags[window * size:(window + 1) * size] = locked
+        count = value * size
+        if not locked and count >= lock_on * size / 64:
+            locked = True
+        elif locked and count < lock_off * size / 64:
+            locked = False
+    return flags
+
+
+def quadrant(c):
+    if abs(c.real) >= abs(c.imag):
+        return 0 if c.real >= 0 else 2
+    return 1 if c.imag >= 0 else 3
+
+
+def frame_sync(full, real, imag, locked, args, frame):
+    """Frame sync and the sync timeout as the specification states them.
+
+    Returns the symbol of each confirmation, the quadrant taken for each frame that starts in
+    sync, and the symbols at which the search would restart for want of sync."""
+    window = min(args.sync_window, 2032, frame - 1)
+    miss_bound = max(args.miss_limit, 1)
+    state = "hunt"
+    confirmations = []
+    quadrants = {}
+    restarts = []
+    unsynced = 0
+    best = 0
+    count = 0
+    position = 0
+    misses = 0
+    candidate_quadrant = 0
+    for n in range(len(full)):
+        c = complex(real[n - args.preamble + 1], imag[n - args.preamble + 1]) if n >= args.preamble - 1 else 0j
+        if not locked[n]:
+            state = "hunt"
+        elif state == "hunt" and full[n] >= args.sync_threshold or state == "candidate" and full[n] > best:
+            state = "candidate"
+            best = full[n]
+            candidate_quadrant = quadrant(c)
+            count = 0
+            position = 0
+        elif state == "candidate":
+            count += 1
+            position += 1
+            if count >= window:
+                state = "synced"
+                confirmations.append(n)
+                quadrants[n - position] = candidate_quadrant
+        elif state == "synced":
+            position = 0 if position == frame - 1 else position + 1
+            if position == 0:
+                if full[n] >= args.sync_threshold:
+                    quadrants[n] = quadrant(c)
+                    misses = 0
+                else:
+                    misses += 1
+                    if misses >= miss_bound:
+                        state = "hunt"
+                        misses = 0
+        unsynced = 0 if state == "synced" else unsynced + 1
+        if args.sync_timeout and unsynced >= args.sync_timeout:
+            restarts.append(n)
+            unsynced = 0
+    return confirmations, quadrants, restarts
+
+
 def study(args):
     if args.rail is None:
         args.rail = 0.625 * args.amplitude
@@ -160,6 +232,12 @@ def study(args):
     print(f"lock share: first windows {np.round(share[:4], 3)}, settled mean {share[len(share) // 2:].mean():.3f} min {share[len(share) // 2:].min():.3f}")
     print(f"peak M at the preambles: {[int(full[p]) for p in peaks[:8]]}")
     print(f"largest M away from the preambles: {int(full[data].max())}, 99.99% {np.percentile(full[data], 99.99):.0f}")
+    size = 1 << args.lock_window
+    locked = lock_flags(share, size, args.lock_on, args.lock_off)
+    locked = np.concatenate([locked, np.full(len(full) - len(locked), locked[-1] if len(locked) else False)])
+    confirmations, frame_quadrants, restarts = frame_sync(full, real, imag, locked, args, frame)
+    print(f"sync confirmed at symbols {confirmations[:4]}, quadrants by preamble {list(frame_quadrants.items())[:6]}")
+    print(f"search restarts for want of sync at symbols {restarts[:4]}")
     changes = sum(1 for a, b in zip(quadrants, quadrants[1:]) if a != b)
     print(f"quadrants {quadrants[:8]}, {changes} changes between preambles, "
           f"hard-decision errors {errors}/{counted} = {errors / max(counted, 1):.4f}")
@@ -180,6 +258,12 @@ def main():
     parser.add_argument("--kp", type=int, default=6)
     parser.add_argument("--ki", type=int, default=0)
     parser.add_argument("--lock-window", type=int, default=10)
+    parser.add_argument("--lock-on", type=int, default=24)
+    parser.add_argument("--lock-off", type=int, default=21)
+    parser.add_argument("--sync-threshold", type=int, default=448)
+    parser.add_argument("--sync-window", type=int, default=256)
+    parser.add_argument("--miss-limit", type=int, default=3)
+    parser.add_argument("--sync-timeout", type=int, default=524288, help="symbols out of sync before a restart, 0 = never")
     parser.add_argument("--seed", type=int, default=1)
     study(parser.parse_args())
 
