@@ -161,13 +161,17 @@ The slave itself is out of reset at the first rising edge of ``hclk`` after
 ``hresetn`` rises, and takes a transfer there. While the bridge behind it comes
 out of a reset (``hresetn`` or the core's), a transfer waits with ``hreadyout``
 low and is then done. At 50 MHz the bridge is ready by the 16th ``hclk`` edge
-after ``hresetn`` rises or after a core reset ends. A transfer that gets OKAY
-has been done exactly once.
+after ``hresetn`` rises or after a core reset ends. A transfer whose request
+has been sent when a core reset reaches the slave ends with ERROR, and a write
+in it has been done whole or not at all. A transfer that gets OKAY has been
+done exactly once.
 
 ``hclk`` may be stopped over a core reset, provided no transfer is in progress
-when it stops. No transfer is repeated after such a reset, and the first
-transfer after ``hclk`` restarts is answered as above: ERROR while the slave
-sees the core in reset, else done once the bridge is ready.
+when it stops. No transfer is repeated after such a reset. A transfer that
+starts within two ``hclk`` edges of the restart may end with ERROR, because
+the slave's view of the bridge is still the one from before the stop, and a
+write in it has then been done whole or not at all. Later transfers are
+answered as above.
 
 While ``hresetn`` is low the slave drives ``hreadyout`` high, ``hresp`` low and
 ``hrdata`` zero, and ``irq`` is low until the end of the ``hclk`` reset.
@@ -375,7 +379,7 @@ Where requests meet
    * - an AHB transfer while the bridge comes out of a reset, or at the first ``hclk`` edge after ``hresetn`` rises
      - wait states until the bridge is ready, then done once
    * - ``hclk`` stopped over a core reset with no transfer in progress
-     - no transfer is repeated
+     - no transfer is repeated; a transfer in the first two ``hclk`` edges after the restart may end with ERROR, a write in it done whole or not at all
    * - ADC samples while either FIFO half is in reset
      - dropped
 

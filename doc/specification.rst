@@ -519,6 +519,16 @@ synchronizer's three, less the four cycles that the core half itself takes to
 leave reset. ``hclk`` may therefore be stopped over a core reset, provided no
 transfer is in progress when it stops.
 
+When ``hclk`` restarts, the hclk half's synchronizers still hold what they
+held when it stopped, so for two edges the slave can take the bridge as ready
+while the core half is still in reset or settling. The slave checks the
+bridge's ready level before the acknowledge in every cycle of the data phase.
+The ready level falls at the second edge after the restart, and the
+acknowledge takes at least three, so such a transfer ends with ERROR rather
+than OKAY. Its request may still reach the core half just as it becomes ready,
+so a write in it has been done whole or not at all, as for a transfer that
+meets a core reset with ``hclk`` running.
+
 Clock-domain crossings
 ----------------------
 
