@@ -160,8 +160,10 @@ after the core reset begins until the third ``hclk`` edge after it ends.
 The slave itself is out of reset at the first rising edge of ``hclk`` after
 ``hresetn`` rises, and takes a transfer there. While the bridge behind it comes
 out of a reset (``hresetn`` or the core's), a transfer waits with ``hreadyout``
-low and is then done. At 50 MHz the bridge is ready by the 16th ``hclk`` edge
-after ``hresetn`` rises or after a core reset ends. A transfer whose request
+low and is then done, unless the core turns out to be in reset, which gives
+ERROR from the fifth ``hclk`` edge after ``hresetn`` rises. At 50 MHz the
+bridge is ready by the 16th ``hclk`` edge after ``hresetn`` rises or after a
+core reset ends. A transfer whose request
 has been sent when a core reset reaches the slave ends with ERROR, and a write
 in it has been done whole or not at all. A transfer that gets OKAY has been
 done exactly once.
@@ -287,7 +289,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``SYNC_TIMEOUT``
      - RW
      - 19:0
-     - symbols out of sync, after the loop closes, before the search restarts, 0 = never (reset 524,288)
+     - symbols out of sync, after the loop closes, before the search restarts, 0 = never (reset 524,288); the search restarts once the count reaches the value, so a value at or below the count restarts it at the next symbol
    * - 0x090
      - ``IRQ_STATUS``
      - RW1C
@@ -377,7 +379,7 @@ Where requests meet
    * - an AHB transfer while the slave sees the core in reset
      - ERROR, and nothing is written or read
    * - an AHB transfer while the bridge comes out of a reset, or at the first ``hclk`` edge after ``hresetn`` rises
-     - wait states until the bridge is ready, then done once
+     - wait states until the bridge is ready, then done once; if the core is in reset, ERROR from the fifth ``hclk`` edge after ``hresetn`` rises
    * - ``hclk`` stopped over a core reset with no transfer in progress
      - no transfer is repeated; a transfer in the first two ``hclk`` edges after the restart may end with ERROR, a write in it done whole or not at all
    * - ADC samples while either FIFO half is in reset

@@ -244,7 +244,10 @@ locked loop can also lose the frame structure for good. So the search also
 restarts when frame sync has not been in sync for ``SYNC_TIMEOUT`` symbols in a
 row since the loop closed. The count runs on every symbol after the loop closes
 while frame sync is not in sync, locked or not, and is cleared by sync and by
-each search. It must cover lock, one whole frame and the confirmation window,
+each search. The search restarts at the first symbol at which the count
+reaches ``SYNC_TIMEOUT``, so a value written at or below the current count
+restarts it at the next symbol. The count, like the lock timeout's, wraps
+at 2^20. The timeout must cover lock, one whole frame and the confirmation window,
 with room for a missed preamble, so the reset value of 524,288 symbols (285 ms)
 is 2.1 longest frames. ``SYNC_TIMEOUT`` = 0 turns this restart off. Either
 restart raises the ``SEARCH_RESTART`` interrupt.
@@ -279,7 +282,8 @@ candidate and restarts the buffer. When ``SYNC_WINDOW`` symbols pass without a
 larger metric, sync is confirmed, and the symbol after the candidate's peak is
 symbol 0 of slot 0. ``SYNC_WINDOW`` is capped at 2,032 symbols, so the
 2,048-symbol buffer keeps 16 symbols of margin for the decision latency. It is
-also capped at one symbol less than a frame (``P + 96 * S - 1``), so sync is
+also capped at one symbol less than a frame (``P + 96 * S - 1``, from the
+active settings), so sync is
 confirmed before the next frame's preamble reaches the flywheel, which then
 checks it and sets q for that frame. Without this cap a window of a frame or
 more lets later preambles pass unchecked while the buffer fills, and the demux,
@@ -450,15 +454,17 @@ through a two-stage reset synchronizer on its own clock. The domain leaves
 reset on the second rising edge of its clock after its reset pin rises, and
 that edge is the end of the reset wherever this page or the interface counts
 from it. The AHB slave's own registers are the one exception, described
-below. A reset of either domain of a crossing resets both halves of that crossing,
-because a half left running would replay a stale request or count a false FIFO
-fill. The other half is reset through a two-stage synchronizer on its own
-clock, so that the assertion is synchronous there and disturbs no register of
-that domain that stays out of reset. The data synchronizers of a crossing have
-three stages, so the far half is always in reset before the near half's
-cleared toggle or pointer reaches it. Holding registers for AHB address, write
-data and read data have no reset, so a reset of the other domain does not
-change them while they are sampled.
+below. A reset of either domain of the FIFO resets both of its halves, and
+``hresetn`` resets both halves of the AHB bridge, because a half left running
+would replay a stale request or count a false FIFO fill. The other half is
+reset through a two-stage synchronizer on its own clock, so that the assertion
+is synchronous there and disturbs no register of that domain that stays out of
+reset. The data synchronizers of a crossing have three stages, so the far half
+is always in reset before the near half's cleared toggle or pointer reaches it.
+A core reset resets only the core half of the bridge, which then takes up the
+hclk half's request level as described below. Holding registers for AHB
+address, write data and read data have no reset, so a reset of the other
+domain does not change them while they are sampled.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +475,7 @@ change them while they are sampled.
      - what keeps running
    * - ``rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
-     - the whole core, register file included, both halves of the bridge and of the FIFO
+     - the whole core, register file included, the core half of the bridge and both halves of the FIFO
      - the AHB slave answers ERROR; ADC samples are dropped
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
@@ -498,36 +504,38 @@ it has been done.
 
 The slave tells a bridge that is coming out of reset from a core that is in
 reset by the hclk half's two-stage synchronizer of the core reset. While that
-synchronizer shows the core in reset, a transfer gets ERROR at once and does
-nothing. Until the synchronizer has sampled the core reset twice after the
-end of the ``hclk`` reset, the core is taken as running, so that a transfer at
-the first edge waits instead, and turns to ERROR a few edges later if the core
-is in reset after all. A transfer whose request has already
-been sent when a core reset reaches the hclk half ends with ERROR, and a write
-in it has been done whole or not at all. One in progress when ``hresetn`` is
-asserted is abandoned with the master, with the same rule for a write.
+synchronizer shows the core in reset, a transfer gets ERROR and does nothing.
+The synchronizer is reset with the hclk half and samples at the third and
+fourth ``hclk`` edges after ``hresetn`` rises, and until the fourth edge the
+core is taken as running. So a transfer taken at the first edges waits, and if
+the core is in reset after all, it turns to ERROR at the fifth edge (``hresp``
+high from then on).
 
-The core half of the bridge does not rely on ``hclk`` to learn of a core reset.
-For 16 core cycles after its own reset ends it follows the request toggle
-without acting on it, and only then reports ready. A toggle that the hclk half
-left changed before a core reset that it never saw, because ``hclk`` was
-stopped, is then taken as already answered and is not replayed. The 16 cycles
-(155 ns) cover the longest time the hclk half can take to clear its own toggle
-when ``hclk`` restarts just as the core reset ends: one ``hclk`` period at
-10 MHz (100 ns), the core reset synchronizer's two cycles and the request
-synchronizer's three, less the four cycles that the core half itself takes to
-leave reset. ``hclk`` may therefore be stopped over a core reset, provided no
-transfer is in progress when it stops.
+The core half of the bridge does not rely on ``hclk`` to learn of a core reset,
+and a core reset leaves the hclk half alone. For 16 core cycles after its own
+reset ends, the core half's acknowledge follows the synchronized request
+without a register access, and only then does it report ready. A request level
+that the hclk half left before the reset is thereby answered, not replayed,
+whether ``hclk`` ran or not. The three-stage request synchronizer shows that
+level within four cycles, so 16 cycles leave a wide margin. The hclk half sends
+a request only while it sees the core half ready and the acknowledge equal to
+its request, because the acknowledge falls with the core reset and takes a few
+``hclk`` edges to come back.
 
-When ``hclk`` restarts, the hclk half's synchronizers still hold what they
-held when it stopped, so for two edges the slave can take the bridge as ready
-while the core half is still in reset or settling. The slave checks the
-bridge's ready level before the acknowledge in every cycle of the data phase.
-The ready level falls at the second edge after the restart, and the
-acknowledge takes at least three, so such a transfer ends with ERROR rather
-than OKAY. Its request may still reach the core half just as it becomes ready,
-so a write in it has been done whole or not at all, as for a transfer that
-meets a core reset with ``hclk`` running.
+A transfer whose request is in flight when a core reset begins ends with
+ERROR, since the hclk half sees the ready level fall (two stages) before the
+acknowledge that the reset clears (three stages), and the slave checks the
+ready level first in every cycle of the data phase. A write in it has been
+done whole or not at all. One in progress when ``hresetn`` is asserted is
+abandoned with the master, with the same rule for a write.
+
+``hclk`` may be stopped over a core reset, provided no transfer is in progress
+when it stops. When it restarts, the hclk half's synchronizers still hold what
+they held when it stopped, so for two edges the slave can take the bridge as
+ready while the core half is still in reset or settling. The ready level then
+falls at the second edge after the restart, before any acknowledge can return,
+so a transfer started in those two edges ends with ERROR, and a write in it
+has been done whole or not at all. No transfer is ever repeated.
 
 Clock-domain crossings
 ----------------------

@@ -90,6 +90,7 @@ module tdmr_ahb (
     state_t state;
 
     logic bridge_ready;
+    logic bridge_idle;
     logic core_running;
     logic bridge_done;
     logic request;
@@ -115,8 +116,11 @@ module tdmr_ahb (
     assign legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
     assign accepting = (state == IDLE) | (state == ERROR_LAST);
     assign take_address = accepting & selected & legal & core_running;
-    assign send_write = ((state == WRITE_DATA) | (state == WAIT_BRIDGE)) & core_running & bridge_ready;
-    assign send = (take_address & ~hwrite & bridge_ready) | send_write;
+    // A request goes out only while the core half is ready and has answered the last one,
+    // since after a core reset its acknowledge takes a while to come back to the request.
+    assign bridge_idle = bridge_ready & bridge_done;
+    assign send_write = ((state == WRITE_DATA) | (state == WAIT_BRIDGE)) & core_running & bridge_idle;
+    assign send = (take_address & ~hwrite & bridge_idle) | send_write;
 
     // The slave takes hresetn directly, released on hclk as AHB-Lite defines it, so it can
     // take a transfer at the first edge after reset while the bridge is still in its own.
@@ -129,7 +133,7 @@ module tdmr_ahb (
                     if (take_address & hwrite) begin
                         state <= WRITE_DATA;
                     end else if (take_address) begin
-                        state <= bridge_ready ? WAIT_CORE : WAIT_BRIDGE;
+                        state <= bridge_idle ? WAIT_CORE : WAIT_BRIDGE;
                     end else if (selected) begin
                         state <= ERROR_FIRST;
                     end else begin
@@ -139,7 +143,7 @@ module tdmr_ahb (
                 WRITE_DATA, WAIT_BRIDGE: begin
                     if (!core_running) begin
                         state <= ERROR_FIRST;
-                    end else if (bridge_ready) begin
+                    end else if (bridge_idle) begin
                         state <= WAIT_CORE;
                     end else begin
                         state <= WAIT_BRIDGE;
@@ -178,7 +182,6 @@ module tdmr_ahb (
     tdmr_bridge_hclk u_bridge_hclk (
         .hclk        (hclk),
         .hrst_n      (hrst_n),
-        .test_mode   (test_mode),
         .core_rst_n  (rst_n),
         .core_ready  (core_ready),
         .acknowledge (acknowledge),

@@ -33,9 +33,9 @@ module tdmr_bridge_core (
     assign half_rst_n = rst_n & (test_mode | hclk_out_of_reset);
 
     // Out of reset, for the hclk half
-    // For 16 cycles after reset the acknowledge follows the request without an access. A
-    // toggle left over from before a core reset that hclk never saw (hclk stopped) is then
-    // answered, not replayed. 16 cycles cover the hclk half's own reset at 10 MHz.
+    // For 16 cycles after reset the acknowledge follows the request without an access. The
+    // hclk half keeps its toggle over a core reset, so the level found here is answered, not
+    // replayed; the three-stage request synchronizer shows it within four cycles.
     logic [3:0] settle_count;
 
     always_ff @(posedge clk or negedge half_rst_n) begin

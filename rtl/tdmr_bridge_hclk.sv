@@ -1,8 +1,9 @@
 // AHB bridge, hclk half: request toggle and the held transfer
+// Only hresetn resets this half. After a core reset the core half takes up the request
+// level it finds, so this half keeps its toggle and needs no hclk during the core reset.
 module tdmr_bridge_hclk (
     input  logic        hclk,
     input  logic        hrst_n,
-    input  logic        test_mode,
     input  logic        core_rst_n,
     input  logic        core_ready,
     input  logic        acknowledge,
@@ -21,10 +22,9 @@ module tdmr_bridge_hclk (
     output logic [31:0] write_data
 );
 
-    // Half reset, joined with the core reset
+    // Core reset as seen here
     logic core_out_of_reset;
     logic [1:0] core_reset_sampled;
-    logic half_rst_n;
 
     tdmr_sync #(
         .WIDTH      (1),
@@ -49,10 +49,6 @@ module tdmr_bridge_hclk (
 
     assign core_running = core_out_of_reset | ~core_reset_sampled[1];
 
-    // Written as AND and OR to keep a multiplexer out of the reset net. With test_mode
-    // high the half takes its own reset alone, as scan needs.
-    assign half_rst_n = hrst_n & (test_mode | core_out_of_reset);
-
     // Core half out of reset
     tdmr_sync #(
         .WIDTH      (1),
@@ -60,7 +56,7 @@ module tdmr_bridge_hclk (
         .RESET_VALUE(1'b0)
     ) u_ready_sync (
         .clk  (hclk),
-        .rst_n(half_rst_n),
+        .rst_n(hrst_n),
         .d    (core_ready),
         .q    (ready)
     );
@@ -74,13 +70,13 @@ module tdmr_bridge_hclk (
         .RESET_VALUE(1'b0)
     ) u_acknowledge_sync (
         .clk  (hclk),
-        .rst_n(half_rst_n),
+        .rst_n(hrst_n),
         .d    (acknowledge),
         .q    (acknowledge_sync)
     );
 
-    always_ff @(posedge hclk or negedge half_rst_n) begin
-        if (!half_rst_n) begin
+    always_ff @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
             request <= 1'b0;
         end else if (send) begin
             request <= ~request;
