@@ -281,3 +281,24 @@ check-loop-selftest:
 	@grep -F "over 6" $(CHECKS)/selftest/loop.txt \
 		|| { echo "the loop check failed for another reason:"; cat $(CHECKS)/selftest/loop.txt; exit 1; }
 	@echo "the loop check rejects a loop of 7 cycles"
+
+# Carrier cycle slips at Es/N0 4 dB, with the reset gains of CARRIER_GAINS
+# unless SLIP_GAINS names others. The first two cases seed the loop exactly,
+# the other two one BIN_STEP off. With -j4 the four run side by side.
+SLIPS := build/slips
+SLIP_GAINS ?= +kp=6 +ki=0
+SLIP_CASES := zero_offset three_bins one_bin_above one_bin_below
+slip_zero_offset := +seed=1 +offset=0 +symbols=10000000
+slip_three_bins := +seed=2 +offset=16383 +symbols=10000000
+slip_one_bin_above := +seed=3 +offset=16383 +seed_error=5461 +trials=200 +symbols=50000
+slip_one_bin_below := +seed=4 +offset=16383 +seed_error=-5461 +trials=200 +symbols=50000
+
+.PHONY: measure-slips
+measure-slips: $(foreach case,$(SLIP_CASES),$(SLIPS)/$(case).figures)
+	@for case in $(SLIP_CASES); do echo "$$case:"; sed 's/^/  /' $(SLIPS)/$$case.figures; done
+
+$(SLIPS)/%.figures: FORCE
+	@mkdir -p $(SLIPS)
+	$(PYTHON) scripts/run_bench.py --name "carrier slips, $*" --timeout 7200 --log $(SLIPS)/$*.log \
+		-- $(call simulate,carrier_slips_tb,tests/unit/carrier_slips.f,$(SLIP_GAINS) $(slip_$*))
+	@grep -E '^(setup|pull-in|lock share|slips|phase check):|^target ' $(SLIPS)/$*.log > $@
