@@ -286,7 +286,7 @@ check-loop-selftest:
 # unless SLIP_GAINS names others. The first two cases seed the loop exactly,
 # the other two one BIN_STEP off. With -j4 the four run side by side.
 SLIPS := build/slips
-SLIP_GAINS ?= +kp=6 +ki=0
+SLIP_GAINS ?= +kp=6 +ki=2 +track_kp=4 +track_ki=0
 SLIP_CASES := zero_offset three_bins one_bin_above one_bin_below
 slip_zero_offset := +seed=1 +offset=0 +symbols=10000000
 slip_three_bins := +seed=2 +offset=16383 +symbols=10000000

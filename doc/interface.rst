@@ -268,8 +268,8 @@ specification describes, and a read of one returns its live value. Other RW fiel
    * - 0x074
      - ``CARRIER_GAINS``
      - RW
-     - 4:0 ``CARRIER_KP``, 12:8 ``CARRIER_KI``
-     - loop filter shifts (reset 6 and 0)
+     - 4:0 ``CARRIER_KP``, 12:8 ``CARRIER_KI``, 20:16 ``TRACK_KP``, 28:24 ``TRACK_KI``
+     - carrier loop gains, 2^KP and 2^(KI - 4), for acquisition until lock (reset 6 and 2) and for tracking while locked (reset 4 and 0)
    * - 0x078
      - ``TIMING_GAINS``
      - RW

@@ -177,7 +177,7 @@ that delay. It holds exactly these six registers, and no registered multiplier:
      - ``e = sgn(I') Q' - sgn(Q') I'``
    * - 3
      - loop filter
-     - ``integral <= integral + (e << KI)``, ``frequency = integral + (e << KI) + (e << KP)``, one three-input add
+     - ``integral <= integral + (e << KI)``, ``frequency = ((integral + (e << KI)) >>> 4) + (e << KP)``
    * - 4
      - NCO
      - ``phase <= phase + frequency``
@@ -189,11 +189,24 @@ that delay. It holds exactly these six registers, and no registered multiplier:
      - the phasor, registered beside the derotator
 
 The phase is a 20-bit fraction of a turn, and the frequency a 20-bit signed
-fraction of a turn per symbol. The sine table is indexed by the phase's top 10
-bits. ``sgn`` is +1 for zero and positive values. KP and KI are the register
-fields ``CARRIER_KP`` and ``CARRIER_KI``. A symbol enters stage 1 once the
-phasor of the previous symbol has passed stage 6, so the loop applies each
-symbol's error to the next one.
+fraction of a turn per symbol. The integral has 24 bits, four of them below the
+frequency's LSB, so the integral gain is 2^(KI - 4) and the proportional gain
+2^KP. The sine table is indexed by the phase's top 10 bits. ``sgn`` is +1 for
+zero and positive values. A symbol enters stage 1 once the phasor of the
+previous symbol has passed stage 6, so the loop applies each symbol's error to
+the next one.
+
+The loop has two sets of gains. Until the lock detector reports lock it uses
+the acquisition gains ``CARRIER_KP`` and ``CARRIER_KI`` (reset 6 and 2, an
+integral gain of 1/4), which pull in from a seed one bin off. While locked it
+uses the tracking gains ``TRACK_KP`` and ``TRACK_KI`` (reset 4 and 0, an
+integral gain of 1/16), whose noise bandwidth is narrow enough to hold lock at
+4 dB without slipping (see `Receiver performance`_). A loss of lock returns
+the loop to the acquisition gains. A single gain set cannot do both: with an
+integral gain of 1 and KP = 6, the set the loop first had, the natural
+frequency stays near 0.04 rad a symbol whatever KP is, and the loop slipped
+every 2,700 symbols at 4 dB, while gains narrow enough for tracking missed
+pull-in from one bin off in about one trial in twelve.
 
 The lock detector counts, over a window of ``2^LOCK_WINDOW`` symbols, the
 symbols whose phase error lies within about 14 degrees
@@ -443,8 +456,22 @@ the noise band-limited to 0.75 of the symbol rate ahead of the ADC. The lowest
 specified Es/N0 is 4 dB. There the block must acquire from any offset inside the
 search range, hold lock and sync, and give hard decisions (soft bit of 4 or
 more read as 1) with an error rate no worse than ideal QPSK with 1 dB of
-implementation loss (7.86%). Carrier cycle slips at 4 dB rotate whole channel
-blocks until the next preamble corrects the quadrant.
+implementation loss (7.86%). A carrier cycle slip rotates whole channel
+blocks until the next preamble corrects the quadrant, so slips must be rare
+against the longest frame, 96 x 2,560 + 96 = 245,856 symbols (134 ms). The
+target is a mean of at least ten longest frames (2,458,560 symbols) between
+slips.
+
+The slip rate was measured on the RTL loop alone (``make measure-slips``, and
+eight runs of 25 million symbols of the same bench), fed with symbols of rails
+of 125 LSB and independent white noise at 4 dB (78.9 LSB a rail), with no
+timing jitter. A slip is a move of the loop's phase error, averaged over 64
+symbols, to within 1/16 turn of another quarter turn. With the reset gains no
+slip was seen in 200 million symbols from exact seeds at zero and at three bins
+of offset, so the mean interval is above 67 million symbols (95%), about 270
+longest frames. Pulled in from a seed one bin off, 400 trials of 50,000
+symbols gave 5 slips in 20 million symbols. The lowest lock share in any
+window after lock was 22.1/64, above ``LOCK_OFF``.
 
 Resets
 ------

@@ -79,14 +79,20 @@ def wrap(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def carrier(rail_i, rail_q, seed_frequency, kp, ki, lock_window):
-    """The specification's loop: derotate, detect, filter, advance. Returns outputs, errors and lock flags."""
-    integral = seed_frequency
+def carrier(rail_i, rail_q, seed_frequency, gains, lock_window, lock_on, lock_off):
+    """The specification's loop: derotate, detect, filter, advance, with the acquisition gains
+    until lock and the tracking gains while locked. Returns outputs, window shares and lock flags."""
+    kp, ki, track_kp, track_ki = gains
+    integral = seed_frequency << 4
     frequency = seed_frequency
     phase = 0
+    size = 1 << lock_window
+    locked = False
+    hits = 0
     out_i = np.zeros(len(rail_i), dtype=int)
     out_q = np.zeros(len(rail_i), dtype=int)
     within = np.zeros(len(rail_i), dtype=bool)
+    flags = np.zeros(len(rail_i), dtype=bool)
     for n in range(len(rail_i)):
         index = (phase >> 10) & 1023
         c, s = COS[index], SIN[index]
@@ -94,14 +100,22 @@ def carrier(rail_i, rail_q, seed_frequency, kp, ki, lock_window):
         q_value = (int(rail_q[n]) * c - int(rail_i[n]) * s) >> 9
         error = (q_value if i_value >= 0 else -q_value) - (i_value if q_value >= 0 else -i_value)
         within[n] = abs(error) < ((abs(i_value) + abs(q_value)) >> 2)
-        frequency = wrap(integral + (error << ki) + (error << kp), 20)
-        integral = wrap(integral + (error << ki), 20)
+        flags[n] = locked
+        gain_p, gain_i = (track_kp, track_ki) if locked else (kp, ki)
+        integral = wrap(integral + (error << gain_i), 24)
+        frequency = wrap((integral >> 4) + (error << gain_p), 20)
         phase = (phase + frequency) & 0xFFFFF
         out_i[n], out_q[n] = i_value, q_value
-    size = 1 << lock_window
+        hits += int(within[n])
+        if n % size == size - 1:
+            if not locked and hits >= lock_on * size // 64:
+                locked = True
+            elif locked and hits < lock_off * size // 64:
+                locked = False
+            hits = 0
     windows = len(rail_i) // size
     share = within[: windows * size].reshape(windows, size).mean(axis=1)
-    return out_i, out_q, share
+    return out_i, out_q, share, flags
 
 
 def metric(out_i, out_q, preamble):
@@ -116,20 +130,6 @@ def metric(out_i, out_q, preamble):
     full = np.zeros(len(out_i), dtype=int)
     full[length - 1:] = np.abs(real) + np.abs(imag)
     return full, real, imag
-
-
-def lock_flags(share, size, lock_on, lock_off):
-    """Lock detector state on every symbol, from each window's share of symbols within the bound."""
-    flags = np.zeros(len(share) * size, dtype=bool)
-    locked = False
-    for window, value in enumerate(share):
-        flags[window * size:(window + 1) * size] = locked
-        count = value * size
-        if not locked and count >= lock_on * size / 64:
-            locked = True
-        elif locked and count < lock_off * size / 64:
-            locked = False
-    return flags
 
 
 def quadrant(c):
@@ -204,7 +204,8 @@ def study(args):
     step = args.bin_step / 2 ** 20
     best = int(round(args.offset / step)) if step else 0
     seed = int(round((args.offset if args.exact else best * step) * 2 ** 20))
-    out_i, out_q, share = carrier(rail_i, rail_q, seed, args.kp, args.ki, args.lock_window)
+    gains = (args.kp, args.ki, args.track_kp, args.track_ki)
+    out_i, out_q, share, locked = carrier(rail_i, rail_q, seed, gains, args.lock_window, args.lock_on, args.lock_off)
     full, real, imag = metric(out_i, out_q, preamble)
     settle = 4 * frame // 2
     decided = np.stack([out_i < 0, out_q < 0], axis=1).astype(int)
@@ -232,9 +233,6 @@ def study(args):
     print(f"lock share: first windows {np.round(share[:4], 3)}, settled mean {share[len(share) // 2:].mean():.3f} min {share[len(share) // 2:].min():.3f}")
     print(f"peak M at the preambles: {[int(full[p]) for p in peaks[:8]]}")
     print(f"largest M away from the preambles: {int(full[data].max())}, 99.99% {np.percentile(full[data], 99.99):.0f}")
-    size = 1 << args.lock_window
-    locked = lock_flags(share, size, args.lock_on, args.lock_off)
-    locked = np.concatenate([locked, np.full(len(full) - len(locked), locked[-1] if len(locked) else False)])
     confirmations, frame_quadrants, restarts = frame_sync(full, real, imag, locked, args, frame)
     print(f"sync confirmed at symbols {confirmations[:4]}, quadrants by preamble {list(frame_quadrants.items())[:6]}")
     print(f"search restarts for want of sync at symbols {restarts[:4]}")
@@ -256,7 +254,9 @@ def main():
     parser.add_argument("--bin-step", type=lambda text: int(text, 0), default=0x4000)
     parser.add_argument("--exact", action="store_true", help="seed the loop with the true offset")
     parser.add_argument("--kp", type=int, default=6)
-    parser.add_argument("--ki", type=int, default=0)
+    parser.add_argument("--ki", type=int, default=2)
+    parser.add_argument("--track-kp", type=int, default=4)
+    parser.add_argument("--track-ki", type=int, default=0)
     parser.add_argument("--lock-window", type=int, default=10)
     parser.add_argument("--lock-on", type=int, default=24)
     parser.add_argument("--lock-off", type=int, default=21)

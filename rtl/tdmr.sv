@@ -60,6 +60,8 @@ module tdmr #(
     logic         enable;
     logic [4:0]   carrier_kp;
     logic [4:0]   carrier_ki;
+    logic [4:0]   track_kp;
+    logic [4:0]   track_ki;
     logic [5:0]   lock_on;
     logic [5:0]   lock_off;
     logic [3:0]   lock_window;
@@ -160,6 +162,8 @@ module tdmr #(
         .enable              (enable),
         .carrier_kp          (carrier_kp),
         .carrier_ki          (carrier_ki),
+        .track_kp            (track_kp),
+        .track_ki            (track_ki),
         .lock_on             (lock_on),
         .lock_off            (lock_off),
         .lock_window         (lock_window),
@@ -245,6 +249,8 @@ module tdmr #(
         .enable              (enable),
         .carrier_kp          (carrier_kp),
         .carrier_ki          (carrier_ki),
+        .track_kp            (track_kp),
+        .track_ki            (track_ki),
         .lock_on             (lock_on),
         .lock_off            (lock_off),
         .lock_window         (lock_window),

@@ -3,6 +3,8 @@
 // error goes through the PI loop filter and the NCO back to the phasor in six
 // registered stages, so the next symbol already sees the correction. While the
 // loop is open the NCO is held at zero, and a seed loads the search result.
+// The filter uses the acquisition gains until the lock detector reports lock,
+// and the narrower tracking gains while it does.
 module tdmr_carrier (
     input  logic        clk,
     input  logic        rst_n,
@@ -11,6 +13,8 @@ module tdmr_carrier (
     input  logic [9:0]  symbol_q,
     input  logic [4:0]  carrier_kp,
     input  logic [4:0]  carrier_ki,
+    input  logic [4:0]  track_kp,
+    input  logic [4:0]  track_ki,
     input  logic [5:0]  lock_on,
     input  logic [5:0]  lock_off,
     input  logic [3:0]  lock_window,
@@ -33,7 +37,7 @@ module tdmr_carrier (
     logic signed [10:0] derotated_i;
     logic signed [10:0] derotated_q;
     logic signed [11:0] error;
-    logic signed [19:0] integral;
+    logic signed [23:0] integral;
     logic signed [19:0] frequency;
     logic        [19:0] phase;
     logic signed [9:0]  table_cos;
@@ -85,13 +89,19 @@ module tdmr_carrier (
     end
 
     // Stage 3: loop filter
-    logic signed [19:0] error_wide;
-    logic signed [19:0] integral_step;
+    // The integral keeps four fraction bits, so its gain is 2^(KI - 4) and the
+    // tracking loop can be narrow enough not to slip at 4 dB.
+    logic        [4:0]  gain_kp;
+    logic        [4:0]  gain_ki;
+    logic signed [23:0] integral_step;
+    logic signed [23:0] integral_next;
     logic signed [19:0] proportional_step;
 
-    assign error_wide = 20'(error);
-    assign integral_step = error_wide <<< carrier_ki;
-    assign proportional_step = error_wide <<< carrier_kp;
+    assign gain_kp = locked ? track_kp : carrier_kp;
+    assign gain_ki = locked ? track_ki : carrier_ki;
+    assign integral_step = 24'(error) <<< gain_ki;
+    assign integral_next = integral + integral_step;
+    assign proportional_step = 20'(error) <<< gain_kp;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -101,14 +111,14 @@ module tdmr_carrier (
         end else begin
             valid3 <= valid2;
             if (seed) begin
-                integral <= $signed(seed_frequency);
+                integral <= {$signed(seed_frequency), 4'b0000};
                 frequency <= $signed(seed_frequency);
             end else if (!loop_closed) begin
                 integral <= '0;
                 frequency <= '0;
             end else if (valid2) begin
-                integral <= integral + integral_step;
-                frequency <= integral + integral_step + proportional_step;
+                integral <= integral_next;
+                frequency <= integral_next[23:4] + proportional_step;
             end
         end
     end

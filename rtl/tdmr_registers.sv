@@ -19,6 +19,8 @@ module tdmr_registers (
     output logic         enable,
     output logic [4:0]   carrier_kp,
     output logic [4:0]   carrier_ki,
+    output logic [4:0]   track_kp,
+    output logic [4:0]   track_ki,
     output logic [5:0]   lock_on,
     output logic [5:0]   lock_off,
     output logic [3:0]   lock_window,
@@ -129,7 +131,9 @@ module tdmr_registers (
             lock_timeout <= 20'd16384;
             sync_timeout <= 20'd524288;
             carrier_kp <= 5'd6;
-            carrier_ki <= 5'd0;
+            carrier_ki <= 5'd2;
+            track_kp <= 5'd4;
+            track_ki <= 5'd0;
             timing_kp <= 5'd4;
             timing_ki <= 5'd10;
             dc_shift <= 4'd0;
@@ -163,6 +167,8 @@ module tdmr_registers (
             if (written[word(CARRIER_GAINS_ADDRESS)]) begin
                 carrier_kp <= write_data[4:0];
                 carrier_ki <= write_data[12:8];
+                track_kp <= write_data[20:16];
+                track_ki <= write_data[28:24];
             end
             if (written[word(TIMING_GAINS_ADDRESS)]) begin
                 timing_kp <= write_data[4:0];
@@ -419,6 +425,8 @@ module tdmr_registers (
             CARRIER_GAINS_ADDRESS[11:2]: begin
                 read_data[4:0] = carrier_kp;
                 read_data[12:8] = carrier_ki;
+                read_data[20:16] = track_kp;
+                read_data[28:24] = track_ki;
             end
             TIMING_GAINS_ADDRESS[11:2]: begin
                 read_data[4:0] = timing_kp;

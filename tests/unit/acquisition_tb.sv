@@ -65,6 +65,8 @@ module acquisition_tb #(
         .enable              (enable),
         .carrier_kp          (carrier_kp),
         .carrier_ki          (carrier_ki),
+        .track_kp            (carrier_kp),
+        .track_ki            (carrier_ki),
         .lock_on             (lock_on),
         .lock_off            (lock_off),
         .lock_window         (lock_window),

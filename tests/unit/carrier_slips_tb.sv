@@ -16,6 +16,8 @@ module carrier_slips_tb;
     logic [9:0]  symbol_q = '0;
     logic [4:0]  carrier_kp;
     logic [4:0]  carrier_ki;
+    logic [4:0]  track_kp;
+    logic [4:0]  track_ki;
     logic [5:0]  lock_on = 6'd24;
     logic [5:0]  lock_off = 6'(LOCK_OFF);
     logic [3:0]  lock_window = 4'd10;
@@ -37,6 +39,8 @@ module carrier_slips_tb;
         .symbol_q         (symbol_q),
         .carrier_kp       (carrier_kp),
         .carrier_ki       (carrier_ki),
+        .track_kp         (track_kp),
+        .track_ki         (track_ki),
         .lock_on          (lock_on),
         .lock_off         (lock_off),
         .lock_window      (lock_window),
@@ -55,7 +59,9 @@ module carrier_slips_tb;
 
     // Run settings
     int  kp = 6;
-    int  ki = 0;
+    int  ki = 2;
+    int  kp_track = 4;
+    int  ki_track = 0;
     real es_n0_db = 4.0;
     real rail = 125.0;
     int  offset = 0;
@@ -323,6 +329,8 @@ module carrier_slips_tb;
         end
         void'($value$plusargs("kp=%d", kp));
         void'($value$plusargs("ki=%d", ki));
+        void'($value$plusargs("track_kp=%d", kp_track));
+        void'($value$plusargs("track_ki=%d", ki_track));
         void'($value$plusargs("es_n0=%f", es_n0_db));
         void'($value$plusargs("rail=%f", rail));
         void'($value$plusargs("offset=%d", offset));
@@ -334,6 +342,8 @@ module carrier_slips_tb;
         verbose = $test$plusargs("verbose");
         carrier_kp = 5'(kp);
         carrier_ki = 5'(ki);
+        track_kp = 5'(kp_track);
+        track_ki = 5'(ki_track);
 
         // Es = 2 rail^2 and the noise is N0 / 2 a rail, so sigma = rail / sqrt(Es/N0)
         noise_sigma = rail / $sqrt($pow(10.0, es_n0_db / 10.0));
@@ -344,8 +354,8 @@ module carrier_slips_tb;
 
         // Figures
         residual = 360.0 / TWO_PI * residual_sum / real'(residual_count);
-        $display("setup: KP %0d, KI %0d, Es/N0 %0.1f dB, rail %0.1f, sigma %0.2f, offset %0d, seed error %0d, dwell %0d",
-                 kp, ki, es_n0_db, rail, noise_sigma, offset, seed_error, dwell);
+        $display("setup: KP %0d, KI %0d, tracking KP %0d, KI %0d, Es/N0 %0.1f dB, rail %0.1f, sigma %0.2f, offset %0d, seed error %0d, dwell %0d",
+                 kp, ki, kp_track, ki_track, es_n0_db, rail, noise_sigma, offset, seed_error, dwell);
         $display("pull-in: %0d of %0d trials locked within %0d symbols, after %0d at least, %0.0f on average, %0d at most",
                  locked_trials, trials, LOCK_TIMEOUT, locked_trials > 0 ? lock_time_min : 0,
                  locked_trials > 0 ? real'(lock_time_sum) / real'(locked_trials) : 0.0, lock_time_max);
