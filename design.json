@@ -83,8 +83,8 @@
     "plusargs": [
       "+test=workload",
       "+test=drain_channels",
-      "+test=resets_core +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_adc +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets_core +verilator+rand+reset+2 +verilator+seed+11 +power_on=1",
+      "+test=reset_adc +verilator+rand+reset+2 +verilator+seed+12 +power_on=2",
       "+test=low_snr",
       "+test=flywheel_overrun +verilator+rand+reset+2 +verilator+seed+13",
       "+test=search_restart",

@@ -25,6 +25,7 @@ module tdmr_tb;
     localparam logic [11:0] TIMING_GAINS      = 12'h078;
     localparam logic [11:0] INPUT             = 12'h07C;
     localparam logic [11:0] IQ_CORRECTION     = 12'h080;
+    localparam logic [11:0] SYNC_TIMEOUT      = 12'h084;
     localparam logic [11:0] IRQ_STATUS        = 12'h090;
     localparam logic [11:0] IRQ_ENABLE        = 12'h094;
     localparam logic [11:0] OVERRUN_COUNT     = 12'h098;
@@ -71,9 +72,18 @@ module tdmr_tb;
         forever #(adc_period / 2.0) adc_clk = ~adc_clk;
     end
 
+    // hclk stops low once hclk_running falls, and its first edge on a restart is a rising one
+    logic hclk_running = 1'b1;
+
     initial begin
         #3.7;
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+        forever begin
+            #(hclk_period / 2.0) hclk = ~hclk;
+            if (!hclk && !hclk_running) begin
+                wait (hclk_running);
+                hclk = 1'b1;
+            end
+        end
     end
 
     longint hclk_count = 0;
@@ -242,7 +252,7 @@ module tdmr_tb;
     logic        shadow_known [64];
 
     // Register tables, indexed by word address; a lookup keeps the inlined accesses small
-    localparam int RW_REGISTERS = 28;
+    localparam int RW_REGISTERS = 29;
 
     logic [31:0] mask_table [64];
     logic [31:0] reset_table [64];
@@ -262,10 +272,11 @@ module tdmr_tb;
         mask_table[SEARCH >> 2] = 32'h0000_FFFF;
         mask_table[LOCK >> 2] = 32'h000F_3F3F;
         mask_table[LOCK_TIMEOUT >> 2] = 32'h000F_FFFF;
-        mask_table[CARRIER_GAINS >> 2] = 32'h0000_1F1F;
+        mask_table[CARRIER_GAINS >> 2] = 32'h1F1F_1F1F;
         mask_table[TIMING_GAINS >> 2] = 32'h0000_1F1F;
         mask_table[INPUT >> 2] = 32'h0000_000F;
         mask_table[IQ_CORRECTION >> 2] = 32'h03FF_03FF;
+        mask_table[SYNC_TIMEOUT >> 2] = 32'h000F_FFFF;
         mask_table[IRQ_ENABLE >> 2] = 32'h0000_001F;
         for (int k = 0; k < 8; k++) begin
             mask_table[(CHANNEL0 >> 2) + k] = 32'h0000_017F;
@@ -281,8 +292,9 @@ module tdmr_tb;
         reset_table[SEARCH >> 2] = 32'h0000_1555;
         reset_table[LOCK >> 2] = 32'h000A_1518;
         reset_table[LOCK_TIMEOUT >> 2] = 32'h0000_4000;
-        reset_table[CARRIER_GAINS >> 2] = 32'h0000_0006;
+        reset_table[CARRIER_GAINS >> 2] = 32'h0004_0206;
         reset_table[TIMING_GAINS >> 2] = 32'h0000_0A04;
+        reset_table[SYNC_TIMEOUT >> 2] = 32'h0008_0000;
 
         // Every RW register
         rw_table[0] = CONTROL;
@@ -305,6 +317,7 @@ module tdmr_tb;
         for (int j = 0; j < 6; j++) begin
             rw_table[22 + j] = PREAMBLE0 + 12'(4 * j);
         end
+        rw_table[28] = SYNC_TIMEOUT;
     endtask
 
     function automatic logic [31:0] field_mask(input logic [11:0] address);
@@ -454,8 +467,11 @@ module tdmr_tb;
     int          lock_off = 22;
     int          lock_window = 7;
     int          lock_timeout = 16384;
+    int          sync_timeout = 524288;
     int          carrier_kp = 6;
-    int          carrier_ki = 1;
+    int          carrier_ki = 2;
+    int          track_kp = 4;
+    int          track_ki = 0;
     int          dc_shift = 0;
     logic [31:0] timing_gains = '0;
     int          expected_bin = 8;
@@ -542,7 +558,8 @@ module tdmr_tb;
         reg_write(SEARCH, 32'(bin_step));
         reg_write(LOCK, 32'(lock_window) << 16 | 32'(lock_off) << 8 | 32'(lock_on));
         reg_write(LOCK_TIMEOUT, 32'(lock_timeout));
-        reg_write(CARRIER_GAINS, 32'(carrier_ki) << 8 | 32'(carrier_kp));
+        reg_write(SYNC_TIMEOUT, 32'(sync_timeout));
+        reg_write(CARRIER_GAINS, 32'(track_ki) << 24 | 32'(track_kp) << 16 | 32'(carrier_ki) << 8 | 32'(carrier_kp));
         reg_write(TIMING_GAINS, timing_gains);
         reg_write(INPUT, 32'(dc_shift));
         reg_write(IQ_CORRECTION, 32'h0);
@@ -1039,6 +1056,10 @@ module tdmr_tb;
             fail($sformatf("hrdata is 0x%08h outside a read's last cycle, not 0x%08h from the last OKAY read or hresetn",
                            hrdata, hrdata_held));
         end
+    end
+
+    // A data phase starts at each edge that ends a cycle with hreadyout high
+    always @(posedge hclk) begin
         if (hresetn && hreadyout) begin
             read_data_phase = hsel && htrans[1] && !hwrite;
         end
@@ -1166,15 +1187,36 @@ module tdmr_tb;
         repeat (LAG + 4) @(posedge clk);
     endtask
 
-    // Reset release and the first register access
+    // Power-on release. rst_n and adc_rst_n rise at 300 ns. hresetn rises 0.5 ns after an hclk
+    // edge: with them (0), after 80 ns while the core is still in reset (1), or 80 ns after the
+    // core has left reset (2). The first access is at the first hclk edge after hresetn rises.
+    int power_on = 0;
+
     task automatic release_resets();
-        #300.0;
-        hresetn = 1'b1;
-        adc_rst_n = 1'b1;
-        rst_n = 1'b1;
-        wait_core_out_of_reset();
-        repeat (2) @(posedge hclk);
-        access_after_reset("power-on reset", hclk_count);
+        fork
+            begin
+                #300.0;
+                adc_rst_n = 1'b1;
+                rst_n = 1'b1;
+                wait_core_out_of_reset();
+            end
+            begin
+                case (power_on)
+                    1: #(4.0 * hclk_period - 0.5);
+                    2: begin
+                        #300.0;
+                        wait_core_out_of_reset();
+                        #(4.0 * hclk_period);
+                    end
+                    default: #299.5;
+                endcase
+                @(posedge hclk);
+                #0.5;
+                hresetn = 1'b1;
+                after_reset("power-on reset", 1'b1, 32'h000B_0000);
+            end
+        join
+        reg_write(SCRATCH, reset_value(SCRATCH));
     endtask
 
     // Start of a run: settings, COMMIT, and ENABLE with a preamble across the first bin change
@@ -1231,7 +1273,9 @@ module tdmr_tb;
         lock_window = 7;
         lock_timeout = 16384;
         carrier_kp = 6;
-        carrier_ki = 0;
+        carrier_ki = 2;
+        track_kp = 4;
+        track_ki = 0;
         dc_shift = 0;
         quant_shift = 2;
         source.amplitude = 200.0;
@@ -1306,28 +1350,240 @@ module tdmr_tb;
         repeat (2) @(posedge clk);
     endtask
 
-    // Accesses from the first cycle after a reset, repeated until OKAY
-    task automatic access_after_reset(input string what, input longint reset_end);
-        longint started;
-        forever begin
-            started = hclk_count;
-            ahb.read(ID);
-            if (!ahb.error) begin
-                if (ahb.read_data !== ID_VALUE) begin
-                    fail($sformatf("%s: ID reads 0x%08h", what, ahb.read_data));
-                end
-                break;
-            end
-            if (started - reset_end >= 12) begin
-                fail($sformatf("%s: a transfer %0d hclk cycles after the reset still ends in ERROR", what, started - reset_end));
-                break;
+    // Reset timeline in hclk edges, as counted by the master. While rst_n is low the core reset
+    // has no end yet.
+    localparam longint NEVER = 64'd1 << 40;
+
+    longint core_reset_begin = -1000;
+    longint core_reset_end = -1000;
+    longint host_reset_end = -1000;
+    logic   core_domain_reset = 1'b0;
+
+    always @(negedge rst_n) begin
+        core_reset_begin = ahb.edges;
+        core_reset_end = NEVER;
+        core_domain_reset = 1'b1;
+    end
+
+    always @(posedge rst_n) begin
+        wait_core_out_of_reset();
+        if (rst_n) begin
+            core_reset_end = ahb.edges;
+            core_domain_reset = 1'b0;
+        end
+    end
+
+    always @(posedge hresetn) begin
+        host_reset_end = ahb.edges;
+    end
+
+    // The slave's view of the core reset: a two-stage synchronizer on hclk, held at "out of
+    // reset" until the hclk domain leaves reset at the second edge after hresetn rises. It
+    // keeps its value while hclk is stopped. The view after each edge is kept by edge number.
+    localparam int VIEW_EDGES = 4096;
+
+    logic [1:0] core_view = 2'b11;
+    int         host_settle = 0;
+    logic       view_shows_reset [VIEW_EDGES];
+
+    initial begin
+        for (int i = 0; i < VIEW_EDGES; i++) begin
+            view_shows_reset[i] = 1'b0;
+        end
+    end
+
+    always @(posedge hclk) begin
+        logic core_running;
+        core_running = !core_domain_reset;
+        #0.1;
+        if (!hresetn) begin
+            host_settle = 0;
+            core_view = 2'b11;
+        end else if (host_settle < 2) begin
+            host_settle++;
+            core_view = 2'b11;
+        end else begin
+            core_view = {core_view[0], core_running};
+        end
+        view_shows_reset[ahb.edges % VIEW_EDGES] = !core_view[1];
+    end
+
+    // A core reset met while hclk was stopped, and the edge count at the restart
+    logic   reset_while_stopped = 1'b0;
+    longint hclk_restart = -1000;
+
+    always @(negedge rst_n) begin
+        if (!hclk_running) begin
+            reset_while_stopped = 1'b1;
+        end
+    end
+
+    always @(posedge hclk_running) begin
+        hclk_restart = ahb.edges;
+    end
+
+    always @(negedge hclk_running) begin
+        reset_while_stopped = 1'b0;
+    end
+
+    function automatic logic shows_reset(input longint edge_number);
+        return view_shows_reset[edge_number % VIEW_EDGES];
+    endfunction
+
+    // Answer to a transfer near a reset. The slave answers ERROR at once while its view shows
+    // the core in reset; where the view changes at the address phase's edge either answer is
+    // taken. With hclk running the view shows the reset from the second edge after rst_n falls
+    // to the third after the core reset ends. A transfer under way when the view turns to reset
+    // may end in ERROR too, and one that waits from the first edges after hresetn with the core
+    // in reset gets ERROR from the fifth edge. After hclk restarts over a core reset, a transfer
+    // at the first two edges may end in ERROR. Any other transfer ends OKAY, at the latest a
+    // handshake after the 16th edge that follows the end of the last reset.
+    function automatic string judge_response(input logic write, input longint address_edge,
+                                             input longint end_edge, input logic error);
+        logic seen_before;
+        logic seen_after;
+        logic turned;
+        logic restarted;
+        longint ready_edge;
+        longint last_edge;
+        seen_before = shows_reset(address_edge - 1);
+        seen_after = shows_reset(address_edge);
+        turned = 1'b0;
+        for (int k = 1; k <= int'(end_edge - address_edge) && k < 200; k++) begin
+            if (shows_reset(address_edge + k) && !shows_reset(address_edge + k - 1)) begin
+                turned = 1'b1;
             end
         end
-        note($sformatf("%s: first OKAY from a transfer %0d hclk cycles after the reset", what, started - reset_end));
+        restarted = reset_while_stopped && address_edge > hclk_restart && address_edge <= hclk_restart + 2;
+        if (error && !seen_before && !seen_after && !turned && !restarted) begin
+            return "ends in ERROR, though the slave's view of the core reset shows it out of reset";
+        end
+        if (seen_before && seen_after && !error) begin
+            return "ends OKAY while the slave sees the core in reset";
+        end
+        if (seen_before && seen_after && end_edge != address_edge + 2) begin
+            return $sformatf("gets its ERROR %0d edges after the address phase, not at once", end_edge - address_edge);
+        end
+        if (address_edge > host_reset_end && address_edge <= host_reset_end + 4 && shows_reset(host_reset_end + 4)
+            && (!error || end_edge != host_reset_end + 7)) begin
+            return $sformatf("waits from the first edges after hresetn with the core in reset and ends %s at edge %0d, not in ERROR at edge %0d",
+                             error ? "in ERROR" : "OKAY", end_edge - host_reset_end, 7);
+        end
+        if (!error) begin
+            ready_edge = (core_reset_end > host_reset_end ? core_reset_end : host_reset_end) + 16;
+            last_edge = (address_edge > ready_edge ? address_edge : ready_edge) + (write ? 8 : 7);
+            if (end_edge > last_edge) begin
+                return $sformatf("ends OKAY at edge %0d, later than edge %0d", end_edge, last_edge);
+            end
+        end
+        return "";
+    endfunction
+
+    // One transfer at the next hclk edge, judged against the reset timeline
+    logic [31:0] after_value = '0;
+    logic        after_error = 1'b0;
+
+    string after_trace = "";
+
+    task automatic judged_transfer(input string what, input logic write, input logic [31:0] data);
+        string verdict;
+        string kind;
+        longint core_begin;
+        longint host_end;
+        kind = "read";
+        if (write) begin
+            kind = "write";
+        end
+        ahb.transfer(write, SCRATCH, data);
+        after_value = ahb.read_data;
+        after_error = ahb.error;
+        core_begin = core_reset_begin;
+        host_end = host_reset_end;
+        verdict = judge_response(write, ahb.address_edge, ahb.end_edge, ahb.error);
+        after_trace = {after_trace, $sformatf(" %s%0d-%0d%s", write ? "W" : "R", ahb.address_edge - host_end,
+                                              ahb.end_edge - host_end, ahb.error ? "E" : "")};
+        if (verdict != "") begin
+            fail($sformatf("%s: a %s of LOCK_TIMEOUT at hclk edge %0d after hresetn and %0d after the core reset began %s",
+                           what, kind, ahb.address_edge - host_end, ahb.address_edge - core_begin,
+                           verdict));
+        end
     endtask
 
-    // Resets at their minimum lengths; returns when the last domain has left reset
-    task automatic reset_pulse(input logic core, input logic adc, input logic host, output longint reset_end);
+    // First accesses after a reset, from the next hclk edge on, each at the edge after the one
+    // before: a read of SCRATCH (unless write_first), a write of a fresh value repeated until it
+    // ends OKAY with reads after each ERROR, its read-back, and another read 30 cycles later.
+    // A write that got ERROR at once must leave no trace.
+    logic [31:0] after_read_value = '0;
+    logic        after_read_done = 1'b0;
+
+    task automatic after_reset(input string what, input logic write_first, input logic [31:0] fresh);
+        logic [31:0] value;
+        logic [31:0] traceless [$];
+        longint first_edge;
+        int attempts;
+        while (ahb.requests != ahb.served) begin
+            @(ahb.finished);
+        end
+        first_edge = ahb.edges + 1;
+        after_trace = "";
+        after_read_done = 1'b0;
+        traceless.delete();
+        attempts = 0;
+        if (!write_first) begin
+            do begin
+                judged_transfer(what, 1'b0, 32'h0);
+                attempts++;
+            end while (after_error && attempts < 40);
+            after_read_value = after_value;
+            after_read_done = !after_error;
+        end
+        forever begin
+            value = fresh + 32'(attempts);
+            judged_transfer(what, 1'b1, value);
+            attempts++;
+            if (!after_error || attempts >= 40) begin
+                break;
+            end
+            if (ahb.address_edge >= core_reset_begin + 2) begin
+                traceless.push_back(value);
+            end
+            do begin
+                judged_transfer(what, 1'b0, 32'h0);
+                attempts++;
+            end while (after_error && attempts < 40);
+            if (!after_read_done) begin
+                after_read_value = after_value;
+                after_read_done = !after_error;
+            end
+            foreach (traceless[i]) begin
+                if (after_value === traceless[i]) begin
+                    fail($sformatf("%s: a write of 0x%08h that ended in ERROR at once was done", what, traceless[i]));
+                end
+            end
+        end
+        if (after_error) begin
+            fail($sformatf("%s: no write ends OKAY in %0d transfers", what, attempts));
+            return;
+        end
+        judged_transfer(what, 1'b0, 32'h0);
+        if (after_error || after_value !== value) begin
+            fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h right after a write of 0x%08h ended OKAY", what, after_value, value));
+        end
+        ahb.idle(30);
+        judged_transfer(what, 1'b0, 32'h0);
+        if (after_error || after_value !== value) begin
+            fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h 30 cycles after a write of 0x%08h", what, after_value, value));
+        end
+        note($sformatf("%s: hclk edges of the transfers from hresetn:%s; the core reset from %0d to %0d", what,
+                       after_trace, core_reset_begin - host_reset_end, core_reset_end - host_reset_end));
+        shadow[SCRATCH >> 2] = value;
+    endtask
+
+    // Resets at their minimum lengths. hresetn rises 0.5 ns after an hclk edge, at least 80 ns
+    // after it fell, and the first accesses start at the next edge; without hresetn they start
+    // when the last reset ends. Returns when every domain has left reset and the accesses are done.
+    task automatic reset_pulse(input logic core, input logic adc, input logic host, input string what,
+                               input logic write_first, input logic [31:0] fresh);
         if (core) rst_n = 1'b0;
         if (adc) adc_rst_n = 1'b0;
         if (host) hresetn = 1'b0;
@@ -1343,31 +1599,29 @@ module tdmr_tb;
                 repeat (2) @(posedge adc_clk);
             end
             if (host) begin
-                #(4.0 * hclk_period);
+                #(4.0 * hclk_period - 0.5);
+                @(posedge hclk);
+                #0.5;
                 hresetn = 1'b1;
+                after_reset(what, write_first, fresh);
             end
         join
-        // AHB asks for htrans idle until two hclk edges after hresetn rises
-        if (host) begin
-            repeat (2) @(posedge hclk);
-        end else begin
-            @(posedge hclk);
+        if (!host) begin
+            after_reset(what, write_first, fresh);
         end
-        reset_end = hclk_count;
     endtask
 
-    // A transfer that a reset meets in one of its cycles, and the access after it
+    // A transfer that a reset meets in one of its cycles, and the accesses after it. The first
+    // access after the reset is a read on even steps and a write on odd ones.
     task automatic sweep_resets(input logic core, input logic adc, input logic host, input int steps, input string what);
         logic [31:0] old_value;
         logic [31:0] new_value;
-        logic [31:0] next_value;
         for (int step = 0; step < steps; step++) begin
             logic pending_error;
-            logic [31:0] got;
-            longint reset_end;
+            string name;
             old_value = 32'h000A_5000 | 32'(step);
             new_value = 32'h0005_A000 | 32'(step);
-            next_value = 32'h000C_3000 | 32'(step);
+            name = $sformatf("%s sweep step %0d", what, step);
             reg_write(SCRATCH, old_value);
             @(posedge hclk);
             fork
@@ -1377,31 +1631,104 @@ module tdmr_tb;
                 end
                 begin
                     #(real'(step) * hclk_period / 2.0 + 1.0);
-                    reset_pulse(core, adc, host, reset_end);
+                    reset_pulse(core, adc, host, name, step % 2 == 1, 32'h000C_3000 | 32'(step << 4));
                 end
             join
-            access_after_reset($sformatf("%s sweep step %0d (the write it met ended %0s)", what, step,
-                                         pending_error ? "in ERROR" : "OKAY"), reset_end);
-            if (core) begin
-                check_reset_values($sformatf("%s sweep step %0d", what, step));
-            end
-            reg_read(SCRATCH);
-            got = read_value;
-            if (core) begin
-                if (got !== reset_value(SCRATCH)) begin
-                    fail($sformatf("%s sweep step %0d: LOCK_TIMEOUT reads 0x%08h after rst_n", what, step, got));
+            note($sformatf("%s: the write it met ended %s", name, pending_error ? "in ERROR" : "OKAY"));
+            if (step % 2 == 0) begin
+                if (core) begin
+                    if (after_read_value !== reset_value(SCRATCH)) begin
+                        fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h after rst_n", name, after_read_value));
+                    end
+                end else if (!pending_error && after_read_value !== new_value) begin
+                    fail($sformatf("%s: OKAY write lost, LOCK_TIMEOUT reads 0x%08h", name, after_read_value));
+                end else if (pending_error && after_read_value !== new_value && after_read_value !== old_value) begin
+                    fail($sformatf("%s: ERROR write left LOCK_TIMEOUT at 0x%08h", name, after_read_value));
                 end
-            end else if (!pending_error && got !== new_value) begin
-                fail($sformatf("%s sweep step %0d: OKAY write lost, LOCK_TIMEOUT reads 0x%08h", what, step, got));
-            end else if (pending_error && got !== new_value && got !== old_value) begin
-                fail($sformatf("%s sweep step %0d: ERROR write left LOCK_TIMEOUT at 0x%08h", what, step, got));
             end
-            reg_write(SCRATCH, next_value);
-            reg_expect(SCRATCH, next_value, $sformatf("%s sweep step %0d", what, step));
-            ahb.idle(30);
-            reg_expect(SCRATCH, next_value, $sformatf("%s sweep step %0d, later", what, step));
+            if (core) begin
+                reg_write(SCRATCH, reset_value(SCRATCH));
+                check_reset_values(name);
+            end
         end
         reg_write(SCRATCH, 32'(lock_timeout));
+    endtask
+
+    // hresetn at its minimum length with no transfer open, and a first transfer at each of the
+    // first eight hclk edges after it rises
+    task automatic check_host_reset_edges();
+        for (int step = 0; step < 16; step++) begin
+            logic [31:0] earlier;
+            string name;
+            int delay;
+            earlier = 32'h0003_3000 | 32'(step);
+            name = $sformatf("hresetn with a first transfer at edge %0d", step / 2 + 1);
+            delay = step / 2;
+            reg_write(SCRATCH, earlier);
+            @(posedge hclk);
+            #0.5;
+            hresetn = 1'b0;
+            #(4.0 * hclk_period);
+            hresetn = 1'b1;
+            repeat (delay) begin
+                @(posedge hclk);
+                #0.1;
+            end
+            after_reset(name, step % 2 == 1, 32'h0004_4000 | 32'(step << 4));
+            if (step % 2 == 0 && after_read_value !== earlier) begin
+                fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h, not 0x%08h from before hresetn", name, after_read_value, earlier));
+            end
+        end
+        reg_write(SCRATCH, 32'(lock_timeout));
+    endtask
+
+    // A completed write, hclk stopped, rst_n at its minimum length, and hclk restarted before,
+    // at or after the end of the core reset. The first transfer is at the first edge after the
+    // restart. A replayed write would show in place of the reset value.
+    task automatic check_hclk_stopped();
+        real offsets [$] = '{-150.0, -30.0, 0.0, 6.0, 14.0, 30.0, 100.0, 400.0};
+        real chosen;
+        if ($value$plusargs("restart_ns=%f", chosen)) begin
+            offsets = '{chosen};
+        end
+        for (int step = 0; step < 2 * offsets.size(); step++) begin
+            string name;
+            real offset;
+            offset = offsets[step / 2];
+            name = $sformatf("hclk restarted %0.0f ns after rst_n rises", offset);
+            reg_write(SCRATCH, 32'h0006_6000 | 32'(step));
+            hclk_running = 1'b0;
+            @(negedge hclk);
+            #(hclk_period);
+            rst_n = 1'b0;
+            #(4.0 * adc_period + (offset < 0.0 ? offset : 0.0));
+            if (offset < 0.0) begin
+                fork
+                    begin
+                        #(-offset);
+                        rst_n = 1'b1;
+                    end
+                join_none
+            end else begin
+                rst_n = 1'b1;
+                #(offset);
+            end
+
+            // The first transfer is driven just before the restart, so that its address phase
+            // ends at the first edge
+            fork
+                after_reset(name, step % 2 == 1, 32'h0007_7000 | 32'(step << 4));
+                begin
+                    #1.0;
+                    hclk_running = 1'b1;
+                end
+            join
+            if (step % 2 == 0 && after_read_value !== reset_value(SCRATCH)) begin
+                fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h after the core reset, not its reset value", name, after_read_value));
+            end
+            reg_write(SCRATCH, reset_value(SCRATCH));
+            check_reset_values(name);
+        end
     endtask
 
     // Run settings from plusargs
@@ -1614,7 +1941,7 @@ module tdmr_tb;
 
 
     // Reset in mid-traffic: a drain waiting on out_ready and an AHB write open
-    task automatic reset_in_traffic(input logic core, input logic adc, input logic host, input string what, output longint reset_end);
+    task automatic reset_in_traffic(input logic core, input logic adc, input logic host, input string what);
         logic pending_error;
         logic [31:0] old_value;
         logic [31:0] new_value;
@@ -1648,11 +1975,10 @@ module tdmr_tb;
                 ahb.idle(2);
                 #3.0;
                 note($sformatf("%s asserted with a drain waiting and an AHB write open", what));
-                reset_pulse(core, adc, host, reset_end);
+                reset_pulse(core, adc, host, $sformatf("%s in traffic", what), 1'b0, 32'h0002_2000);
             end
         join
-        access_after_reset($sformatf("%s in traffic", what), reset_end);
-        reg_read(SCRATCH);
+        read_value = after_read_value;
         if (core) begin
             if (read_value !== reset_value(SCRATCH)) begin
                 fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h, not its reset value", what, read_value));
@@ -1665,7 +1991,9 @@ module tdmr_tb;
         if (!host && !core && pending_error) begin
             fail($sformatf("%s: an AHB write ended in ERROR though no bridge half was reset", what));
         end
-        shadow[(SCRATCH) >> 2] = read_value;
+        if (core) begin
+            reg_write(SCRATCH, reset_value(SCRATCH));
+        end
         ready_mode = READY_HIGH;
     endtask
 
@@ -1746,19 +2074,20 @@ module tdmr_tb;
 
     // rst_n alone in a sweep over a transfer and in traffic, and all three resets in a sweep
     task automatic test_resets_core();
-        longint reset_end;
         default_settings();
         plusarg_settings();
         open_run();
         check_refused_transfers();
         check_slow_hclk();
+        check_host_reset_edges();
+        check_hclk_stopped();
         sweep_resets(1'b1, 1'b0, 1'b0, 18, "rst_n");
         sweep_resets(1'b1, 1'b1, 1'b1, 18, "all resets");
         start_up();
         wait_sync(acquisition_us());
         wait_frames(1, frame_us() * 3);
 
-        reset_in_traffic(1'b1, 1'b0, 1'b0, "rst_n", reset_end);
+        reset_in_traffic(1'b1, 1'b0, 1'b0, "rst_n");
         check_reset_values("after rst_n");
         last_frame = -1000;
         start_up();
@@ -1772,7 +2101,6 @@ module tdmr_tb;
 
     // adc_rst_n alone in traffic, then all three resets together in traffic
     task automatic test_reset_adc();
-        longint reset_end;
         int frame;
         default_settings();
         miss_limit = 2;
@@ -1787,7 +2115,7 @@ module tdmr_tb;
         dont_care_first = frame + 2;
         dont_care_last = frame + miss_limit + 2;
         gaps_allowed = 1'b1;
-        reset_in_traffic(1'b0, 1'b1, 1'b0, "adc_rst_n", reset_end);
+        reset_in_traffic(1'b0, 1'b1, 1'b0, "adc_rst_n");
         check_shadow("after adc_rst_n");
         read_status();
         note($sformatf("after adc_rst_n: STATUS 0x%08h", status));
@@ -1803,7 +2131,7 @@ module tdmr_tb;
         end
 
         // All three together; the queue must stay empty after them, with ENABLE low
-        reset_in_traffic(1'b1, 1'b1, 1'b1, "all three resets", reset_end);
+        reset_in_traffic(1'b1, 1'b1, 1'b1, "all three resets");
         check_reset_values("after all resets");
         begin
             int seen;
@@ -1943,7 +2271,6 @@ module tdmr_tb;
         int quadrant;
         int count;
         int missing_before;
-        longint reset_end;
         logic [31:0] events;
         default_settings();
         channel_number[2] = 7'd94;
@@ -2043,7 +2370,7 @@ module tdmr_tb;
         // hresetn alone: the core, its registers, IRQ_STATUS and the output stream go on
         reg_read(IRQ_STATUS);
         events = read_value;
-        reset_in_traffic(1'b0, 1'b0, 1'b1, "hresetn", reset_end);
+        reset_in_traffic(1'b0, 1'b0, 1'b1, "hresetn");
         check_shadow("after hresetn");
         reg_read(IRQ_STATUS);
         if ((read_value & events) != events) begin
@@ -2216,6 +2543,10 @@ module tdmr_tb;
         lock_on = 40;
         lock_off = 32;
         run_frames = 2;
+        // Tracking with the acquisition loop's proportional gain and an integral gain of 1, so
+        // the phase settles before the first preamble after lock and the metrics come out exact
+        track_kp = 6;
+        track_ki = 4;
         // Rails of 112 LSB sit in the middle of one correlator level (96 to 127)
         source.amplitude = 180.0;
         source.noise_on = 1'b0;
@@ -2334,6 +2665,7 @@ module tdmr_tb;
         end
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("power_on=%d", power_on));
 
         // Each run draws its own offsets, phases, data and noise from the seed and its name
         bench_seed = 64'(seed);

@@ -19,9 +19,19 @@ module tdmr_tb_ahb (
 
     // Result of the last transfer
     logic        error = 1'b0;
+    logic        abandoned = 1'b0;
     logic [31:0] read_data = '0;
     int          protocol_errors = 0;
     int          waits = 0;
+
+    // Rising edges of hclk so far, and those that ended the last transfer's two phases
+    longint      edges = 0;
+    longint      address_edge = 0;
+    longint      end_edge = 0;
+
+    always @(posedge hclk) begin
+        edges = edges + 1;
+    end
 
     initial begin
         hsel = 1'b0;
@@ -67,13 +77,17 @@ module tdmr_tb_ahb (
     end
 
     // Slave outputs are taken at the falling edge and the master's outputs change half a
-    // nanosecond after the rising edge, so that no edge races an update in either direction.
+    // nanosecond after the rising edge, or in the low half of a cycle, so that no edge races an
+    // update in either direction.
     logic ready_sampled;
     logic response_sampled;
     logic [31:0] data_sampled;
 
+    // A transfer started in the low half of a cycle takes its first sample at once
     task automatic sample_cycle();
-        @(negedge hclk);
+        if (hclk) begin
+            @(negedge hclk);
+        end
         ready_sampled = hreadyout;
         response_sampled = hresp;
         data_sampled = hrdata;
@@ -99,6 +113,7 @@ module tdmr_tb_ahb (
             end
             address_waits++;
         end
+        address_edge = edges;
         hsel = 1'b0;
         htrans = IDLE;
         hwrite = 1'b0;
@@ -107,14 +122,17 @@ module tdmr_tb_ahb (
         // Data phase; a reset of the master ends the transfer
         waits = 0;
         error = 1'b0;
+        abandoned = 1'b0;
         forever begin
             if (!hresetn) begin
                 error = 1'b1;
+                abandoned = 1'b1;
                 break;
             end
             sample_cycle();
             if (!hresetn) begin
                 error = 1'b1;
+                abandoned = 1'b1;
                 break;
             end
             if (response_sampled && !ready_sampled) begin
@@ -140,6 +158,7 @@ module tdmr_tb_ahb (
                 break;
             end
         end
+        end_edge = edges;
     endtask
 
     task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
