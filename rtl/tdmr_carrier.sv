@@ -90,18 +90,27 @@ module tdmr_carrier (
 
     // Stage 3: loop filter
     // The integral keeps four fraction bits, so its gain is 2^(KI - 4) and the
-    // tracking loop can be narrow enough not to slip at 4 dB.
+    // tracking loop can be narrow enough not to slip at 4 dB. The gains in use
+    // are registered apart from the loop, a cycle after the lock state changes.
     logic        [4:0]  gain_kp;
     logic        [4:0]  gain_ki;
     logic signed [23:0] integral_step;
-    logic signed [23:0] integral_next;
-    logic signed [19:0] proportional_step;
+    logic signed [23:0] proportional_step;
+    logic signed [23:0] frequency_sum;
 
-    assign gain_kp = locked ? track_kp : carrier_kp;
-    assign gain_ki = locked ? track_ki : carrier_ki;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_kp <= '0;
+            gain_ki <= '0;
+        end else begin
+            gain_kp <= locked ? track_kp : carrier_kp;
+            gain_ki <= locked ? track_ki : carrier_ki;
+        end
+    end
+
     assign integral_step = 24'(error) <<< gain_ki;
-    assign integral_next = integral + integral_step;
-    assign proportional_step = 20'(error) <<< gain_kp;
+    assign proportional_step = 24'(error) <<< (6'(gain_kp) + 6'd4);
+    assign frequency_sum = integral + integral_step + proportional_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -117,8 +126,8 @@ module tdmr_carrier (
                 integral <= '0;
                 frequency <= '0;
             end else if (valid2) begin
-                integral <= integral_next;
-                frequency <= integral_next[23:4] + proportional_step;
+                integral <= integral + integral_step;
+                frequency <= frequency_sum[23:4];
             end
         end
     end
