@@ -87,3 +87,28 @@ reason = "an AHB-Lite slave decodes a transfer from htrans[1] alone; SEQ and NON
 [[retimed]]
 registers = ["u_host.u_registers.*", "u_host.u_bridge_core.held_read_data*"]
 reason = "synthesis simplifies the register-file decode for states that cannot follow a reset (one write strobe at a time); the equivalence checker proves the netlist equal to the RTL from reset"
+
+# Faults of this design
+# A drain one cycle slower than the original banking
+[[fault]]
+patch = "tests/faults/drain_latency.patch"
+fails = "bench"
+
+# The withdrawn 2048x64 named again: synthesis finds no such macro in the kit copy
+[[fault]]
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make synth"
+says = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# A seventh register in the carrier loop
+[[fault]]
+patch = "tests/faults/carrier_loop_register.patch"
+command = "make check-loop"
+says = "over 6"
+
+# Strip 3 moved from the south edge into the notch after placement
+[[fault]]
+name = "macro_in_notch"
+build = "python3 tests/faults/macro_into_notch.py build/tdmr/place/tdmr.def"
+command = "make check-floorplan"
+says = "FAIL notch cells"
