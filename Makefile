@@ -112,12 +112,58 @@ signoff: $(BUILD)/final/tdmr.gds
 	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
 
-# Views for the level above: GDS, abstract, Liberty by corner, netlist, parasitics, constraints
+# Views for the level above, from the routed database and its sign-off run
 HANDOFF := $(BUILD)/handoff
+PACKAGE := $(HANDOFF)/package
+SIGNOFF_RUN := build/signoff-full
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff: $(BUILD)/final/tdmr.gds $(HANDOFF)/tdmr.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdmr_$(corner).lib)
-	cp $(BUILD)/final/tdmr.gds $(BUILD)/final/tdmr.v $(BUILD)/final/tdmr.spef $(BUILD)/final/tdmr.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+HANDOFF_MODES := func shift
+TECH_LEF := $(KIT)/platform/lef/sg13g2_tech.lef
+PACKAGE_FILES := tdmr.gds tdmr.lef tdmr.v report.json signoff_summary.txt banking.rst \
+	$(foreach corner,$(HANDOFF_CORNERS),tdmr_$(corner).lib tdmr_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),tdmr_$(mode)_$(corner).sdc))
+OUTPUT_LOADS := '*=0.020' hreadyout=0.050 hresp=0.050 hrdata=0.050 irq=0.050
+
+.PHONY: handoff-readback handoff-selftest
+
+handoff: $(PACKAGE)/manifest.tsv handoff-readback $(HANDOFF)/port_timing.rst
+	@cat $(PACKAGE)/signoff_summary.txt | tail -1
+	@cat $(PACKAGE)/manifest.tsv
+
+# The sign-off run comes first
+$(SIGNOFF_RUN)/report.json:
+	@echo "$@ is missing: run make signoff first"; exit 1
+$(SIGNOFF_RUN)/parasitics/%.spef $(SIGNOFF_RUN)/timing/func/%/effective.sdc $(SIGNOFF_RUN)/timing/shift/%/effective.sdc:
+	@echo "$@ is missing: run make signoff first"; exit 1
+
+# The run must have judged this database and these constraints.
+$(PACKAGE)/signoff_summary.txt: $(SIGNOFF_RUN)/report.json $(BUILD)/final/tdmr.gds scripts/signoff_summary.py
+	mkdir -p $(PACKAGE)
+	$(PYTHON) scripts/signoff_summary.py --report $(SIGNOFF_RUN)/report.json \
+		--judged $(BUILD)/final/tdmr.def $(BUILD)/final/tdmr.gds constraints/func.sdc constraints/shift.sdc --out $@
+
+$(PACKAGE)/report.json: $(SIGNOFF_RUN)/report.json $(PACKAGE)/signoff_summary.txt
+	cp $< $@
+$(PACKAGE)/tdmr.gds: $(BUILD)/final/tdmr.gds $(PACKAGE)/signoff_summary.txt
+	cp $< $@
+$(PACKAGE)/tdmr.v: $(BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
+	cp $< $@
+$(PACKAGE)/tdmr_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
+	cp $< $@
+$(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib
+	cp $< $@
+$(PACKAGE)/tdmr.lef: $(HANDOFF)/tdmr.lef
+	cp $< $@
+$(PACKAGE)/banking.rst: doc/banking.rst
+	mkdir -p $(PACKAGE)
+	cp $< $@
+$(PACKAGE)/tdmr_func_%.sdc: $(SIGNOFF_RUN)/timing/func/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+	$(PYTHON) flow/flatten_sdc.py --sdc constraints/func.sdc --effective $< --corner $* --out $@
+$(PACKAGE)/tdmr_shift_%.sdc: $(SIGNOFF_RUN)/timing/shift/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+	$(PYTHON) flow/flatten_sdc.py --sdc constraints/shift.sdc --effective $< --corner $* --out $@
+
+$(PACKAGE)/manifest.tsv: $(addprefix $(PACKAGE)/,$(PACKAGE_FILES)) flow/manifest.py
+	$(PYTHON) flow/manifest.py --folder $(PACKAGE) --out $@ $(PACKAGE_FILES)
 
 # The models are written without the slow library's driving cell on the
 # inputs, which would otherwise be counted into every arc.
@@ -126,11 +172,71 @@ $(HANDOFF)/constraints/func.sdc: $(CONSTRAINTS)
 	grep -v set_driving_cell constraints/common.sdc > $(HANDOFF)/constraints/common.sdc
 	sed 's|source constraints/common.sdc|source $(HANDOFF)/constraints/common.sdc|' constraints/func.sdc > $@
 
-$(HANDOFF)/tdmr_%.lib: $(BUILD)/final/tdmr.def $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
-	TDMR_CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+$(HANDOFF)/tdmr_%.lib: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
+	TDMR_CORNER=$(firstword $(subst _, ,$*)) TDMR_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef \
+		$(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
 
-$(HANDOFF)/tdmr.lef: $(HANDOFF)/tdmr_slow_1p08V_125C.lib flow/abstract.py
-	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json --out $@
+$(HANDOFF)/tdmr.lef: $(HANDOFF)/tdmr_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
+	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json \
+		--settings flow/floorplan.toml --out $@
+
+# Read-back as a chip team reads the views: the abstract and one Liberty
+# view linked in a top, the GDS in KLayout, and each SDC alone on the netlist
+READBACK := $(HANDOFF)/readback
+readback_views = READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEF=$(1) READBACK_LIBERTY=$(2) \
+	READBACK_TOP=$(READBACK)/chip.v READBACK_PORTS=$(READBACK)/ports.txt \
+	openroad -no_init -no_splash -threads 1 -exit scripts/readback_views.tcl > $(3) 2>&1
+readback_gds = klayout -zz -r scripts/readback_gds.py -rd gds=$(1) -rd design=$(BUILD)/final/tdmr.def \
+	-rd outline=$(BUILD)/floorplan/outline.json > $(2) 2>&1
+readback_sdc = READBACK_KIT=$(KIT) READBACK_NETLIST=$(PACKAGE)/tdmr.v READBACK_CORNER=$(1) READBACK_SDC=$(2) \
+	sta -no_init -no_splash -exit scripts/readback_sdc.tcl > $(3) 2>&1 && ! grep -E "^(Warning|Error)" $(3)
+
+$(READBACK)/chip.v: $(PACKAGE)/tdmr.v scripts/readback_top.py
+	mkdir -p $(READBACK)
+	$(PYTHON) scripts/readback_top.py --netlist $(PACKAGE)/tdmr.v --verilog $@ --ports $(READBACK)/ports.txt
+
+handoff-readback: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call readback_views,$(PACKAGE)/tdmr.lef,$(PACKAGE)/tdmr_$(corner).lib,$(READBACK)/views_$(corner).log) \
+		|| { cat $(READBACK)/views_$(corner).log; exit 1; }; tail -1 $(READBACK)/views_$(corner).log;)
+	@$(call readback_gds,$(PACKAGE)/tdmr.gds,$(READBACK)/gds.log) || { cat $(READBACK)/gds.log; exit 1; }
+	@tail -1 $(READBACK)/gds.log
+	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+		$(call readback_sdc,$(corner),$(PACKAGE)/tdmr_$(mode)_$(corner).sdc,$(READBACK)/sdc_$(mode)_$(corner).log) \
+		|| { cat $(READBACK)/sdc_$(mode)_$(corner).log; exit 1; }; tail -1 $(READBACK)/sdc_$(mode)_$(corner).log;))
+
+# Each read-back check and the abstract's own check must reject a bad view.
+SELFTEST := $(HANDOFF)/selftest
+# A check that must fail on a bad view and print tests/cases/CASE.expect: case, command, log
+expect_failure = if $(2); then echo "the check passed the bad case $(1)"; exit 1; fi; \
+	grep -F "$$(cat tests/cases/$(1).expect)" $(3) || { echo "the check failed $(1) for another reason:"; cat $(3); exit 1; }
+
+handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
+	@mkdir -p $(SELFTEST)
+	$(PYTHON) tests/cases/bad_views.py abstract_pin_off_edge $(HANDOFF)/tdmr.raw.lef $(SELFTEST)/abstract_pin_off_edge.lef
+	$(PYTHON) tests/cases/bad_views.py lef_missing_pin $(PACKAGE)/tdmr.lef $(SELFTEST)/lef_missing_pin.lef
+	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/tdmr_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
+	$(PYTHON) tests/cases/bad_views.py sdc_unknown_pin $(PACKAGE)/tdmr_func_slow_1p08V_125C.sdc $(SELFTEST)/sdc_unknown_pin.sdc
+	$(foreach case,gds_renamed_top gds_notch_shape,klayout -zz -r tests/cases/bad_gds.py -rd edit=$(case) \
+		-rd good=$(PACKAGE)/tdmr.gds -rd bad=$(SELFTEST)/$(case).gds &&) true
+	@$(call expect_failure,abstract_pin_off_edge,$(PYTHON) flow/abstract.py --lef $(SELFTEST)/abstract_pin_off_edge.lef \
+		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml --out $(SELFTEST)/abstract.lef \
+		> $(SELFTEST)/abstract_pin_off_edge.txt 2>&1,$(SELFTEST)/abstract_pin_off_edge.txt)
+	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/tdmr_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
+	@$(call expect_failure,liberty_wrong_direction,$(call readback_views,$(PACKAGE)/tdmr.lef,$(SELFTEST)/liberty_wrong_direction.lib,$(SELFTEST)/liberty_wrong_direction.txt),$(SELFTEST)/liberty_wrong_direction.txt)
+	@$(call expect_failure,sdc_unknown_pin,$(call readback_sdc,slow_1p08V_125C,$(SELFTEST)/sdc_unknown_pin.sdc,$(SELFTEST)/sdc_unknown_pin.txt),$(SELFTEST)/sdc_unknown_pin.txt)
+	@$(foreach case,gds_renamed_top gds_notch_shape,\
+		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
+	@echo "the read-back checks reject all six bad views"
+
+# Liberty against the block's own timing at the stream and AHB ports, slow corner
+$(HANDOFF)/port_paths.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef $(CONSTRAINTS) scripts/port_timing.tcl
+	PORT_TIMING_KIT=$(KIT) PORT_TIMING_DEF=$(BUILD)/final/tdmr.def PORT_TIMING_SDC=constraints/func.sdc \
+		PORT_TIMING_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef PORT_TIMING_OUT=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(HANDOFF)/port_timing.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/port_timing.log; exit 1; }
+$(HANDOFF)/port_timing.rst: $(HANDOFF)/port_paths.txt $(PACKAGE)/tdmr_slow_1p08V_125C.lib scripts/port_timing.py
+	$(PYTHON) scripts/port_timing.py --paths $< --liberty $(PACKAGE)/tdmr_slow_1p08V_125C.lib --loads $(OUTPUT_LOADS) \
+		--source "routed DEF with sha256 $$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $@
 
 picture: $(BUILD)/place/reports/placed.png
 $(BUILD)/place/reports/placed.png: $(BUILD)/place/tdmr.def flow/picture.tcl

@@ -24,8 +24,10 @@ foreach lib [lsort [glob $kit/sram/lib/*_$memory_corner($corner).lib]] {
 read_db $build/final/tdmr.odb
 set ::clock_tree_built 1
 read_sdc $handoff/constraints/func.sdc
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The model is timed on the sign-off run's parasitics of this corner, the
+# same SPEF that goes into the package.
+read_spef $::env(TDMR_SPEF)
 
 write_timing_model -library_name tdmr_$cell_corner($corner) -cell_name tdmr $handoff/tdmr_$cell_corner($corner).lib
 
