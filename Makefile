@@ -118,6 +118,7 @@ PACKAGE := $(HANDOFF)/package
 SIGNOFF_RUN := build/signoff-full
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
+PORT_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 TECH_LEF := $(KIT)/platform/lef/sg13g2_tech.lef
 PACKAGE_FILES := tdmr.gds tdmr.lef tdmr.v report.json signoff_summary.txt banking.rst \
 	$(foreach corner,$(HANDOFF_CORNERS),tdmr_$(corner).lib tdmr_$(corner).spef \
@@ -126,7 +127,7 @@ OUTPUT_LOADS := '*=0.020' hreadyout=0.050 hresp=0.050 hrdata=0.050 irq=0.050
 
 .PHONY: handoff-readback handoff-selftest
 
-handoff: $(PACKAGE)/manifest.tsv handoff-readback $(HANDOFF)/port_timing.rst
+handoff: $(PACKAGE)/manifest.tsv handoff-readback $(foreach corner,$(PORT_TIMING_CORNERS),$(HANDOFF)/port_timing_$(corner).rst)
 	@cat $(PACKAGE)/signoff_summary.txt | tail -1
 	@cat $(PACKAGE)/manifest.tsv
 
@@ -228,15 +229,19 @@ handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
 	@echo "the read-back checks reject all six bad views"
 
-# Liberty against the block's own timing at the stream and AHB ports, slow corner
-$(HANDOFF)/port_paths.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef $(CONSTRAINTS) scripts/port_timing.tcl
-	PORT_TIMING_KIT=$(KIT) PORT_TIMING_DEF=$(BUILD)/final/tdmr.def PORT_TIMING_SDC=constraints/func.sdc \
-		PORT_TIMING_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef PORT_TIMING_OUT=$@ \
-		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(HANDOFF)/port_timing.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/port_timing.log; exit 1; }
-$(HANDOFF)/port_timing.rst: $(HANDOFF)/port_paths.txt $(PACKAGE)/tdmr_slow_1p08V_125C.lib scripts/port_timing.py
-	$(PYTHON) scripts/port_timing.py --paths $< --liberty $(PACKAGE)/tdmr_slow_1p08V_125C.lib --loads $(OUTPUT_LOADS) \
-		--source "routed DEF with sha256 $$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $@
+# Liberty against the block's own timing at the stream and AHB ports, at the
+# slow corner and at the fast one, where hold at the chip binds
+$(HANDOFF)/port_paths_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(CONSTRAINTS) scripts/port_timing.tcl
+	PORT_TIMING_KIT=$(KIT) PORT_TIMING_DEF=$(BUILD)/final/tdmr.def PORT_TIMING_SDC=constraints/func.sdc PORT_TIMING_CORNER=$* \
+		PORT_TIMING_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef PORT_TIMING_OUT=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(HANDOFF)/port_timing_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/port_timing_$*.log; exit 1; }
+# Kept for a closer look at single paths
+.SECONDARY: $(foreach corner,$(PORT_TIMING_CORNERS),$(HANDOFF)/port_paths_$(corner).txt) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdmr_$(corner).lib)
+$(HANDOFF)/port_timing_%.rst: $(HANDOFF)/port_paths_%.txt $(PACKAGE)/tdmr_%.lib scripts/port_timing.py
+	$(PYTHON) scripts/port_timing.py --paths $< --liberty $(PACKAGE)/tdmr_$*.lib --loads $(OUTPUT_LOADS) \
+		--source "$* corner, routed DEF with sha256 $$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $@
 
 picture: $(BUILD)/place/reports/placed.png
 $(BUILD)/place/reports/placed.png: $(BUILD)/place/tdmr.def flow/picture.tcl

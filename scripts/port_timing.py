@@ -77,6 +77,8 @@ def interpolate(axis, value):
 def lookup(table, templates, inputs):
     """A table's value at the given template variables."""
     _, template, attributes, _ = table
+    if template == "scalar":
+        return numbers(attributes["values"])[0]
     variables = [templates[template][key] for key in ("variable_1", "variable_2") if key in templates[template]]
     axes = [numbers(attributes.get(f"index_{number}", templates[template].get(f"index_{number}", [])))
             for number in range(1, len(variables) + 1)]

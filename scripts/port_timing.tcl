@@ -1,9 +1,10 @@
-# Worst paths from and to the stream and AHB ports of the routed block, at the slow corner
+# Worst paths from and to the stream and AHB ports of the routed block, at one corner
 # Run as: openroad -no_init -exit scripts/port_timing.tcl, with PORT_TIMING_KIT, PORT_TIMING_DEF,
-# PORT_TIMING_SPEF, PORT_TIMING_SDC and PORT_TIMING_OUT set
+# PORT_TIMING_CORNER, PORT_TIMING_SPEF, PORT_TIMING_SDC and PORT_TIMING_OUT set
 
 set kit $::env(PORT_TIMING_KIT)
-set corner slow_1p08V_125C
+set corner $::env(PORT_TIMING_CORNER)
+set process [lindex [split $corner _] 0]
 
 if {[catch {
     read_lef $kit/platform/lef/sg13g2_tech.lef
@@ -12,7 +13,7 @@ if {[catch {
         read_lef $lef
     }
     read_liberty $kit/platform/lib/sg13g2_stdcell_$corner.lib
-    foreach lib [lsort [glob $kit/sram/lib/*_$corner.lib]] {
+    foreach lib [lsort [glob $kit/sram/lib/*_${process}_*.lib]] {
         read_liberty $lib
     }
     read_def $::env(PORT_TIMING_DEF)
