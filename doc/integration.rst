@@ -1,65 +1,306 @@
 Integration notes
 =================
 
-Sheepshead-TDMR is delivered as a hard block with its GDS, LEF abstract,
-Liberty views at the slow, typical and fast corners, the final netlist, SPEF
-and the SDC of each mode. ``make handoff`` builds them under
-``build/tdmr/handoff/``.
+Sheepshead-TDMR is one flat hard block, ``tdmr``, on IHP SG13G2. It is an L
+of 3,144.96 x 1,572.48 um with the northeast quarter cut out for the tuner ADC,
+powered from its own TopMetal2 stripes, with three asynchronous clocks and
+three resets. This page gives what the chip needs to place, route, power, time
+and test it. Ports and registers are in ``interface.rst``, and the frame buffer
+banking in ``banking.rst``.
+
+Hand-off package
+----------------
+
+``make handoff`` builds the package in ``build/tdmr/handoff/package/`` from the
+routed database and from the sign-off run that passed on it. It refuses a run
+whose verdict is not PASS, or one that read another DEF, GDS or SDC than the
+ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tdmr.gds``
+     - layout, top cell ``tdmr``, standard cells and SRAMs merged in
+   * - ``tdmr.lef``
+     - abstract of the L (see `Outline and pins`_)
+   * - ``tdmr_slow_1p08V_125C.lib``, ``tdmr_typ_1p20V_25C.lib``, ``tdmr_fast_1p32V_m40C.lib``
+     - timing models in functional mode, one corner each
+   * - ``tdmr.v``
+     - final netlist, without filler cells
+   * - ``tdmr_<corner>.spef``
+     - the sign-off run's parasitics of each corner
+   * - ``tdmr_func_<corner>.sdc``, ``tdmr_shift_<corner>.sdc``
+     - constraints of each mode as sign-off timed them, in one file each
+   * - ``report.json``, ``signoff_summary.txt``
+     - the sign-off report and its verdict lines
+   * - ``banking.rst``
+     - the deinterleaver's memory map
+
+The build also reads every view back as a chip team would. The LEF and each
+Liberty view are linked in a small top with every netlist port and direction,
+the GDS is opened in KLayout and compared with the DEF and the floorplan, and
+each SDC is loaded alone on the netlist. ``make handoff-selftest`` shows each
+of those checks rejecting a bad view.
 
 Outline and pins
 ----------------
 
-The block is an L: a 2:1 rectangle whose northeast quarter is left to the
-tuner ADC and its reference. The notch stays empty on every layer, and the
-LEF abstract describes it with OVERLAP and OBS shapes, so the chip's router and
-placer can use it. ADC samples and ``adc_clk`` enter on the notch's inner edges
-near the inner corner, the decoder stream leaves on the south edge, and AHB,
-clock, reset and test pins are on the west edge.
+The outline is a 2:1 rectangle (W = 3,144.96 um, H = 1,572.48 um) without its
+northeast quarter, so the notch runs from (1,572.48, 786.24) to the top right
+corner. The LEF gives the bounding box as ``SIZE`` and the L itself as an
+``OVERLAP`` polygon, so a placer that reads the polygon can put cells, macros
+and the ADC into the notch.
+
+Signal pins are 0.20 x 0.72 um rectangles that start at the edge and reach
+0.72 um into the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - span (um)
+   * - west (x = 0), bottom up
+     - Metal3
+     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``, ``hwdata``, ``haddr``, ``htrans``, ``hsize``, ``hwrite``, ``hsel``, ``hready``, ``hresetn``, ``hclk``, ``adc_rst_n``, ``rst_n``, ``clk``
+     - y 282.1 to 740.1, 4.2 pitch
+   * - south (y = 0), west to east
+     - Metal2
+     - ``out_data[31:0]``, ``out_valid``, ``out_ready``
+     - x 1,039.6 to 1,372.4, 10.08 pitch
+   * - notch, south side (y = 786.24), from the inner corner east
+     - Metal2
+     - ``adc_clk``, ``adc_i[9:0]``
+     - x 1,592.5 to 1,650.3
+   * - notch, west side (x = 1,572.48), from the inner corner north
+     - Metal3
+     - ``adc_q[9:0]``
+     - y 806.3 to 859.4
+
+Every ADC pin lies within 80 um of the notch's inner corner, so the ADC can
+sit in the notch against that corner.
+
+Using the notch
+---------------
+
+The notch is empty on every layer of the GDS, and the build checks that no
+shape of any layer reaches into it. The chip may place cells and macros there
+and route through it on every layer. Over the L itself the LEF obstructs
+Metal1 to Metal5 and TopMetal1 (which carries the block's north-south supply
+stripes). TopMetal2 is not obstructed. Its only shapes are the supply pins, so
+the chip may route TopMetal2 signals between them at the usual spacing.
+
+The block's signals stay on Metal2 to Metal5, and its pins are on Metal2 and
+Metal3 at the edges, so the chip's nets reach them from outside the L.
 
 Supplies
 --------
 
-The block's supply pins are its TopMetal2 stripes (VDD and VSS). The chip grid
-lands on them. There is no core ring. The static IR drop limit of 3% a rail is
-shared with the chip grid, so the chip's own drop from its pads to the block's
-TopMetal2 stripes must be added to the block's figure.
+The supply pins are the block's TopMetal2 stripes, 21 for ``VDD`` and 21 for
+``VSS``. They run east-west, 2.2 um wide, alternating every 37.8 um (75.6 um
+pitch for each rail), from x = 3.84 um to 1,570.48 um in the west leg and to
+3,141.12 um in the foot. ``VDD`` stripes start at y = 54.08 um and ``VSS``
+stripes at y = 16.28 um. There is no core ring. The chip grid lands on these
+stripes and must reach every one of them, since the block's own figure
+assumes all 21 of each rail held at the supply.
+
+Static IR drop is limited to 3% of the supply on each rail, from the pads to
+the block's cells. Run 004 measured 0.076% (0.91 mV) on each rail at the
+typical corner on the workload, 37.1 mW. The block claims 0.5% of the limit,
+about six times its measured figure, and leaves 2.5% for the chip from its
+pads to the TopMetal2 stripes.
 
 Fill
 ----
 
 The rows carry filler cells only. The GDS has no metal or active fill, and
-the block's sign-off does not check density, so the chip's fill step must
-cover the L as well.
+metal density was not checked at the block's sign-off, so the chip's fill and
+density check must cover the L too. The notch has no shapes, so it needs fill
+like any other free area of the chip.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk``, ``adc_clk`` and ``hclk`` are asynchronous to each other, and no
-timing is assumed between them. Each reset is asserted asynchronously and
-released inside the block through a reset synchronizer, with the minimum
-lengths given in the specification. ``hresetn`` is timed as an AHB input with
-10 ns of budget. A master must keep ``htrans`` idle while ``hresetn`` is low
-and for the two ``hclk`` edges after it rises.
+The three clocks are asynchronous to each other, and no timing is assumed
+between them.
 
-``hclk`` may run at any rate from 10 to 50 MHz. It must keep running while
-``rst_n`` is low, for two edges at least, because the AHB half of the bridge
-learns of a core reset through a synchronizer on ``hclk``. With ``hclk``
-stopped over a core reset, the bridge would see its old request again once the
-core leaves reset and repeat the last transfer.
+.. list-table::
+   :header-rows: 1
 
-Port budgets
+   * - clock
+     - period
+     - Liberty insertion delay, slow / typical / fast (ns)
+     - routed tree at the registers, slow (ns)
+   * - ``clk``
+     - 9.708 ns (103 MHz)
+     - 1.27 to 1.57 / 0.80 to 1.01 / 0.54 to 0.71
+     - 1.21 to 1.65, mean 1.44
+   * - ``adc_clk``
+     - 67.93 ns (14.72 MHz)
+     - 0.38 to 0.39 / 0.25 to 0.26 / 0.18 to 0.19
+     - mean 0.39
+   * - ``hclk``
+     - 20 ns (50 MHz), 10 to 50 MHz allowed
+     - 0.41 to 0.43 / 0.27 / 0.18 to 0.19
+     - 0.39 to 0.45, mean 0.42
+
+The insertion delays are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, read at a sharp clock edge at
+the pin. They grow by about 0.5 ns at 2.5 ns of input slew. The chip's clock
+tree should treat each clock pin as one sink with that insertion delay. The
+timing arcs of the ports count from the block's clock pin and already include
+the internal tree, so the chip needs no other latency figure for them.
+
+The block's own port budgets (in ``interface.rst``) count from the mean clock
+arrival at the block's registers. The packaged SDC files name that point as a
+register clock pin chosen by sign-off at each corner (``-reference_pin``),
+which is why there is one SDC file for each mode and corner.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer on its own clock. A domain leaves reset on the second rising edge
+of its clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - what keeps running
+   * - ``rst_n``
+     - 272 ns (4 periods of ``adc_clk``)
+     - the whole core with its registers, both halves of the AHB bridge and of the ADC FIFO
+     - the AHB slave, which answers ERROR, and the ADC pins, whose samples are dropped
+   * - ``adc_rst_n``
+     - 272 ns (4 periods of ``adc_clk``)
+     - the ADC input register and both halves of the ADC FIFO
+     - the core, which sees a gap in the samples and may stay locked and in sync across a short one
+   * - ``hresetn``
+     - 80 ns (4 periods of ``hclk``)
+     - the AHB slave, both halves of the bridge and the interrupt synchronizer
+     - the core, whose registers keep their values
+
+``hresetn`` is timed as an AHB input with 10 ns of budget. ``rst_n`` and
+``adc_rst_n`` are bounded to one core period of spread and need no timing at
+the chip beyond their minimum length. ``out_valid`` stays low during a core
+reset.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit transfers (``hsize`` = 2) at word-aligned addresses in
+its 4 KB window. Any other size or an unaligned address gets the two-cycle
+ERROR response and changes nothing. ``htrans[0]`` is not read, so SEQ and
+NONSEQ are treated alike. Every transfer crosses into the core through a
+handshake, so at 50 MHz the slave holds ``hreadyout`` low for 5 ``hclk``
+cycles on a read and 6 on a write, one more when a synchronizer resolves late.
+``hclk`` may run at any rate from 10 to 50 MHz, because no ratio to ``clk`` is
+assumed.
+
+While either half of the bridge is in reset, or not yet known to be out of it,
+the slave answers ERROR and does nothing. After any reset the first transfers
+may therefore end in ERROR, and they stop doing so within 12 ``hclk`` cycles of
+the end of the last reset. A transfer that ends OKAY has been done exactly
+once. From the fall of ``hresetn`` to the end of its reset the slave drives
+``hreadyout`` high, ``hresp`` low, ``hrdata`` zero and ``irq`` low.
+
+A master must keep ``htrans`` idle while ``hresetn`` is low and for the two
+``hclk`` edges after it rises.
+
+``hclk`` must keep running while ``rst_n`` is low, for two edges at least,
+because the AHB half of the bridge learns of a core reset only through a
+synchronizer on ``hclk``. With ``hclk`` stopped over a whole core reset, the
+bridge would repeat its last transfer once the core leaves reset. At 10 MHz a
+``rst_n`` of the minimum length spans two ``hclk`` edges.
+
+Timing views
 ------------
 
-The decoder stream and AHB budgets count from the mean clock arrival at the
-block's port registers, so the chip's clock tree must deliver ``clk`` and
-``hclk`` to the block's clock pins with the latency the block's Liberty view
-states. ADC inputs are timed from ``adc_clk`` at the block's pin.
+The Liberty views are written from the routed database with the sign-off
+parasitics of their corner, one corner a session, in functional mode
+(``test_mode`` and ``scan_en`` at 0). They leave out the driving cell that
+the block's own SDC puts on every input, because the chip brings its own.
+``scan_in``, ``scan_out``, ``rst_n`` and ``adc_rst_n`` have arcs too, but shift
+mode has no view of its own.
 
-Test
+The build compares the views with the block's own timing at the stream and
+AHB ports, at the slow and fast corners
+(``build/tdmr/handoff/port_timing_<corner>.rst``, recorded in run 005).
+Setup and hold at the inputs agree within 0.04 ns at the slow corner and
+0.025 ns at the fast one. The view is the more pessimistic on setup and the
+less on hold, by the delay of the driving cell that the block's SDC puts on
+the clock pins and that the chip's own tree replaces. The late
+clock-to-output agrees within 0.03 ns on the worst bit of each bus, but single
+``out_data`` bits come out up to 0.15 ns early at the slow corner, and
+``hreadyout`` 0.09 ns. The early clock-to-output is too late (see
+`Known weaknesses`_).
+
+Scan
 ----
 
-In ``shift`` mode (``test_mode`` and ``scan_en`` high) the eight chains shift
-from ``scan_in[n]`` to ``scan_out[n]`` at 20 MHz. Chains 0 to 5 are clocked by
-``clk``, chain 6 by ``adc_clk`` and chain 7 by ``hclk``, so the tester must
-pulse all three clocks. ``test_mode`` bypasses the reset synchronizers, so the
-reset pins act directly on the flops in every test mode.
+In shift mode (``test_mode`` and ``scan_en`` high) the eight chains shift from
+``scan_in[n]`` to ``scan_out[n]`` at up to 20 MHz, with 20 ns of input and
+output budget at every data port. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins act directly on the flops in every test
+mode, and ``scan_en`` holds every clock gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0, 3
+     - ``clk``
+     - 1,021 each
+   * - 1, 2, 4, 5
+     - ``clk``
+     - 1,022 each
+   * - 6
+     - ``adc_clk``
+     - 206
+   * - 7
+     - ``hclk``
+     - 90
+
+No chain crosses a clock, so the tester must pulse all three clocks. In
+functional mode ``test_mode`` and ``scan_en`` must be tied low, and the
+``scan_in`` pins should be tied too.
+
+Known weaknesses
+----------------
+
+- The Liberty views give an early clock-to-output later than the block's own
+  timing on every output, so hold at the chip is optimistic on paths from
+  them. At the fast corner the gap is up to 0.12 ns on ``out_data``, 0.07 ns
+  on ``out_valid``, 0.06 ns on ``hrdata`` and 0.05 ns on ``hreadyout``,
+  ``hresp`` and ``irq``. At the slow corner it is up to 0.35 ns. Hold checks
+  at the chip from these outputs must keep 0.12 ns of margin at the fast
+  corner.
+- Hold at the fast corner is +0.039 ns on ``scan_in[3]`` with a minimum input
+  delay of 0, so the chip's scan routing must not arrive early.
+- Metal density is not checked and the block has no fill (see `Fill`_).
+- Four of 30 mutants survive the testbench: the ``OVERRUN_COUNT`` alias
+  decode, which shows only after 128 dropped frames, frame buffer 0's half
+  select inverted on write and read alike, a 2 LSB change of the input clip,
+  and strip 3's access clock gate stuck enabled.
+- A carrier seed about 1/16 turn off the signal can give a false lock that the
+  lock timeout does not catch. No restart follows a lock without sync.
+- At 4 dB the carrier loop slips quadrants now and then, and whole channel
+  blocks stay rotated until the next preamble.
+- With P = 16, data sidelobes beat the preamble about once in seven searches,
+  and the lock timeout and the flywheel recover.
+- The timing loop has no AGC, so its gain goes with the square of the input
+  amplitude, and Gardner hang-up gives acquisition a tail with no hard bound.
+- While the demux catches up after confirmation it latches the current
+  ambiguity, which can come from a later preamble than its frame's own.
+- No simulation tells the three-stage synchronizers and the FIFO's read-ready
+  level from two-stage ones.
+- The repeated AHB transfer after a core reset with ``hclk`` stopped (see
+  `AHB-Lite`_) comes from reading the RTL and has not been simulated.
