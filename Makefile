@@ -152,8 +152,10 @@ $(PACKAGE)/tdmr.v: $(BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
 $(PACKAGE)/tdmr_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
 	cp $< $@
 $(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib
+	mkdir -p $(PACKAGE)
 	cp $< $@
 $(PACKAGE)/tdmr.lef: $(HANDOFF)/tdmr.lef
+	mkdir -p $(PACKAGE)
 	cp $< $@
 $(PACKAGE)/banking.rst: doc/banking.rst
 	mkdir -p $(PACKAGE)
