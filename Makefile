@@ -225,11 +225,12 @@ handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml --out $(SELFTEST)/abstract.lef \
 		> $(SELFTEST)/abstract_pin_off_edge.txt 2>&1,$(SELFTEST)/abstract_pin_off_edge.txt)
 	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/tdmr_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
+	@$(call expect_failure,lef_rectangular,$(call readback_views,$(HANDOFF)/tdmr.raw.lef,$(PACKAGE)/tdmr_slow_1p08V_125C.lib,$(SELFTEST)/lef_rectangular.txt),$(SELFTEST)/lef_rectangular.txt)
 	@$(call expect_failure,liberty_wrong_direction,$(call readback_views,$(PACKAGE)/tdmr.lef,$(SELFTEST)/liberty_wrong_direction.lib,$(SELFTEST)/liberty_wrong_direction.txt),$(SELFTEST)/liberty_wrong_direction.txt)
 	@$(call expect_failure,sdc_unknown_pin,$(call readback_sdc,slow_1p08V_125C,$(SELFTEST)/sdc_unknown_pin.sdc,$(SELFTEST)/sdc_unknown_pin.txt),$(SELFTEST)/sdc_unknown_pin.txt)
 	@$(foreach case,gds_renamed_top gds_notch_shape,\
 		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
-	@echo "the read-back checks reject all six bad views"
+	@echo "the read-back checks reject all seven bad views"
 
 # Liberty against the block's own timing at the stream and AHB ports, at the
 # slow corner and at the fast one, where hold at the chip binds

@@ -36,6 +36,31 @@ if {$cell eq "NULL"} {
     exit 1
 }
 
+# The L: obstructions and the overlap cover it, and nothing reaches the notch,
+# the northeast quarter of the bounding box
+set width [$master getWidth]
+set height [$master getHeight]
+set notch [list [expr {$width / 2}] [expr {$height / 2}] $width $height]
+set l_area [expr {$width * $height * 3 / 4}]
+foreach box [$master getObstructions] {
+    set layer [expr {[$box getTechLayer] eq "NULL" ? "OVERLAP" : [[$box getTechLayer] getName]}]
+    set x0 [expr {max([$box xMin], 0)}]
+    set y0 [expr {max([$box yMin], 0)}]
+    set x1 [expr {min([$box xMax], $width)}]
+    set y1 [expr {min([$box yMax], $height)}]
+    if {$x0 < [lindex $notch 2] && $x1 > [lindex $notch 0] && $y0 < [lindex $notch 3] && $y1 > [lindex $notch 1]} {
+        fail "an obstruction on $layer reaches into the notch"
+    }
+    if {$x1 > $x0 && $y1 > $y0} {
+        dict incr covered $layer [expr {($x1 - $x0) * ($y1 - $y0)}]
+    }
+}
+foreach layer {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {![info exists covered] || ![dict exists $covered $layer] || [dict get $covered $layer] < $l_area} {
+        fail "the obstructions on $layer do not cover the L"
+    }
+}
+
 # Port bits of the netlist in LEF and Liberty
 array set lef_direction {INPUT input OUTPUT output INOUT inout}
 set channel [open $::env(READBACK_PORTS)]
@@ -93,4 +118,4 @@ if {$failures} {
     puts "readback: $failures failures in $::env(READBACK_LEF) and $::env(READBACK_LIBERTY)"
     exit 1
 }
-puts "readback: [llength $names] port bits in the netlist, LEF and Liberty alike, linked in a chip top"
+puts "readback: [llength $names] port bits in the netlist, LEF and Liberty alike, linked in a chip top; obstructions over the L, none in the notch"
