@@ -164,7 +164,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage reset
 synchronizer on its own clock. A domain leaves reset on the second rising edge
-of its clock after the pin rises.
+of its clock after the pin rises. The AHB slave's own state is the exception:
+it takes ``hresetn`` directly, as AHB-Lite defines that reset, and is out of
+reset at the first ``hclk`` edge after ``hresetn`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +177,7 @@ of its clock after the pin rises.
      - what keeps running
    * - ``rst_n``
      - 272 ns (4 periods of ``adc_clk``)
-     - the whole core with its registers, both halves of the AHB bridge and of the ADC FIFO
+     - the whole core with its registers, the core half of the AHB bridge and both halves of the ADC FIFO
      - the AHB slave, which answers ERROR, and the ADC pins, whose samples are dropped
    * - ``adc_rst_n``
      - 272 ns (4 periods of ``adc_clk``)
@@ -186,7 +188,8 @@ of its clock after the pin rises.
      - the AHB slave, both halves of the bridge and the interrupt synchronizer
      - the core, whose registers keep their values
 
-``hresetn`` is timed as an AHB input with 10 ns of budget. ``rst_n`` and
+``hresetn`` is timed as an AHB input with 10 ns of budget, so the chip must
+release it synchronously to ``hclk``, as AHB-Lite asks. ``rst_n`` and
 ``adc_rst_n`` are bounded to one core period of spread and need no timing at
 the chip beyond their minimum length. ``out_valid`` stays low during a core
 reset.
@@ -203,21 +206,25 @@ cycles on a read and 6 on a write, one more when a synchronizer resolves late.
 ``hclk`` may run at any rate from 10 to 50 MHz, because no ratio to ``clk`` is
 assumed.
 
-While either half of the bridge is in reset, or not yet known to be out of it,
-the slave answers ERROR and does nothing. After any reset the first transfers
-may therefore end in ERROR, and they stop doing so within 12 ``hclk`` cycles of
-the end of the last reset. A transfer that ends OKAY has been done exactly
-once. From the fall of ``hresetn`` to the end of its reset the slave drives
-``hreadyout`` high, ``hresp`` low, ``hrdata`` zero and ``irq`` low.
+A master may start a transfer at the first ``hclk`` edge after ``hresetn``
+rises. While the bridge behind the slave comes out of a reset, of ``hresetn``
+or of the core, a transfer waits with ``hreadyout`` low and is then done. At
+50 MHz the bridge is ready by the 16th ``hclk`` edge after ``hresetn`` rises or
+after a core reset ends. While the slave sees the core in reset, from the
+second or third ``hclk`` edge after ``rst_n`` falls to the second or third
+after the core reset ends, it answers ERROR and does nothing, and a transfer waiting after
+``hresetn`` turns to ERROR at the fifth edge if the core is in reset. A
+transfer whose request is in flight when a core reset begins ends with ERROR,
+and a write in it has been done whole or not at all. A transfer that ends OKAY
+has been done exactly once. While ``hresetn`` is low the slave drives
+``hreadyout`` high, ``hresp`` low and ``hrdata`` zero, and ``irq`` is low
+until the end of the ``hclk`` reset.
 
-A master must keep ``htrans`` idle while ``hresetn`` is low and for the two
-``hclk`` edges after it rises.
-
-``hclk`` must keep running while ``rst_n`` is low, for two edges at least,
-because the AHB half of the bridge learns of a core reset only through a
-synchronizer on ``hclk``. With ``hclk`` stopped over a whole core reset, the
-bridge would repeat its last transfer once the core leaves reset. At 10 MHz a
-``rst_n`` of the minimum length spans two ``hclk`` edges.
+``hclk`` may be stopped over a core reset, provided no transfer is in progress
+when it stops, and no transfer is repeated after it. A transfer started within
+two ``hclk`` edges of the restart may end with ERROR, with a write in it done
+whole or not at all, because the slave's view of the bridge is still the one
+from before the stop.
 
 Timing views
 ------------

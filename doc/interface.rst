@@ -154,8 +154,9 @@ a full handshake and assumes no ratio between ``hclk`` and ``clk``. At 10 MHz a
 
 ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` high with ``hreadyout`` high. The slave answers ERROR, and does
-nothing, while it sees the core in reset. That is from the second ``hclk`` edge
-after the core reset begins until the third ``hclk`` edge after it ends.
+nothing, while it sees the core in reset. That is from the second or third
+``hclk`` edge after the core reset begins until the second or third ``hclk``
+edge after it ends (the third where a synchronizer resolves late).
 
 The slave itself is out of reset at the first rising edge of ``hclk`` after
 ``hresetn`` rises, and takes a transfer there. While the bridge behind it comes

@@ -202,7 +202,10 @@ integral gain of 1/4), which pull in from a seed one bin off. While locked it
 uses the tracking gains ``TRACK_KP`` and ``TRACK_KI`` (reset 4 and 0, an
 integral gain of 1/16), whose noise bandwidth is narrow enough to hold lock at
 4 dB without slipping (see `Receiver performance`_). A loss of lock returns
-the loop to the acquisition gains. A single gain set cannot do both: with an
+the loop to the acquisition gains, and so does every search, since opening the
+loop clears the lock detector. The gains in use are registered beside the loop
+and change a cycle after the lock state. A seed loads f(k) into the frequency
+and f(k) << 4 into the integral. A single gain set cannot do both: with an
 integral gain of 1 and KP = 6, the set the loop first had, the natural
 frequency stays near 0.04 rad a symbol whatever KP is, and the loop slipped
 every 2,700 symbols at 4 dB, while gains narrow enough for tracking missed
@@ -249,7 +252,9 @@ If the loop does not lock within ``LOCK_TIMEOUT`` symbols of closing, or stays
 unlocked for ``LOCK_TIMEOUT`` symbols after losing lock, the search restarts
 from pass 0 with the NCO at zero and every bin clocked. This covers a start
 with no signal, and a signal that returns at another offset. ``LOCK_TIMEOUT``
-= 0 turns this restart off.
+= 0 turns this restart off. The lock detector decides on a window's last
+symbol before that symbol's correlator output, on which the timeout is counted,
+so a lock on the symbol at which the timeout would end prevents the restart.
 
 A lock is not proof of the right offset. A seed near a quarter-turn alias can
 leave the decision-directed loop locked on a rotating constellation, and a
@@ -532,6 +537,9 @@ it has been done.
 The slave tells a bridge that is coming out of reset from a core that is in
 reset by the hclk half's two-stage synchronizer of the core reset. While that
 synchronizer shows the core in reset, a transfer gets ERROR and does nothing.
+That is from the second or third ``hclk`` edge after ``rst_n`` falls (third if
+the synchronizer resolves late) to the second or third after the core reset
+ends.
 The synchronizer is reset with the hclk half and samples at the third and
 fourth ``hclk`` edges after ``hresetn`` rises, and until the fourth edge the
 core is taken as running. So a transfer taken at the first edges waits, and if
@@ -539,30 +547,38 @@ the core is in reset after all, it turns to ERROR at the fifth edge (``hresp``
 high from then on).
 
 The core half of the bridge does not rely on ``hclk`` to learn of a core reset,
-and a core reset leaves the hclk half alone. For 16 core cycles after its own
-reset ends, the core half's acknowledge follows the synchronized request
-without a register access, and only then does it report ready. A request level
-that the hclk half left before the reset is thereby answered, not replayed,
-whether ``hclk`` ran or not. The three-stage request synchronizer shows that
-level within four cycles, so 16 cycles leave a wide margin. The hclk half sends
-a request only while it sees the core half ready and the acknowledge equal to
-its request, because the acknowledge falls with the core reset and takes a few
-``hclk`` edges to come back.
+and a core reset leaves the request and acknowledge toggles of both halves
+alone. Only ``hresetn`` resets them, in the core domain through a two-stage
+synchronizer that a core reset does not touch, so the two toggles stay equal
+over a core reset whether ``hclk`` runs or not. While the core half is in
+reset, and for 16 core cycles after, its acknowledge follows the synchronized
+request without a register access, and only then does it report ready. So a
+request that the hclk half sent just as a core reset began is answered without
+an access while the hclk half ends that transfer with ERROR. The hclk half can
+still send one for three ``hclk`` edges after the reset begins (its ready
+synchronizer resolving late), so such a request reaches the core at most
+339 ns after the reset begins at 10 MHz (three periods and four core cycles).
+With the minimum ``rst_n`` of 272 ns, the release through the reset
+synchronizer and the 16 cycles, the core half is not ready before about
+440 ns. The hclk half sends a request only while it sees the core half ready
+and the acknowledge equal to its request.
 
-A transfer whose request is in flight when a core reset begins ends with
-ERROR, since the hclk half sees the ready level fall (two stages) before the
-acknowledge that the reset clears (three stages), and the slave checks the
-ready level first in every cycle of the data phase. A write in it has been
-done whole or not at all. One in progress when ``hresetn`` is asserted is
+A transfer whose acknowledge has not reached the slave when the core reset
+does ends with ERROR, since the hclk half sees the ready level fall (two
+stages) before any acknowledge that follows (three stages), and the slave
+checks the ready level first in every cycle of the data phase. A write in it
+has been done whole or not at all. One in progress when ``hresetn`` is asserted is
 abandoned with the master, with the same rule for a write.
 
 ``hclk`` may be stopped over a core reset, provided no transfer is in progress
 when it stops. When it restarts, the hclk half's synchronizers still hold what
 they held when it stopped, so for two edges the slave can take the bridge as
-ready while the core half is still in reset or settling. The ready level then
-falls at the second edge after the restart, before any acknowledge can return,
-so a transfer started in those two edges ends with ERROR, and a write in it
-has been done whole or not at all. No transfer is ever repeated.
+ready while the core half is still in reset or settling. The acknowledge
+synchronizer cannot hold a stale value, since the acknowledge does not change
+over a core reset. The ready level falls at the second edge after the restart,
+before any acknowledge can return, so a transfer started in those two edges
+ends with ERROR, and a write in it has been done whole or not at all. No
+transfer is ever repeated.
 
 Clock-domain crossings
 ----------------------

@@ -13,8 +13,12 @@ module tdmr_bridge_core (
     output logic [31:0] held_read_data
 );
 
-    // Half reset, joined with the hclk reset
+    // Resets of this half
+    // The toggles take hresetn alone, so a core reset leaves them equal to the hclk half's
+    // and hclk need not run over it. Their synchronizer has no reset of its own for that
+    // reason; it shows hresetn two edges after it falls.
     logic hclk_out_of_reset;
+    logic toggle_rst_n;
     logic half_rst_n;
 
     tdmr_sync #(
@@ -23,19 +27,20 @@ module tdmr_bridge_core (
         .RESET_VALUE(1'b0)
     ) u_hclk_reset_sync (
         .clk  (clk),
-        .rst_n(rst_n),
+        .rst_n(1'b1),
         .d    (hclk_rst_n),
         .q    (hclk_out_of_reset)
     );
 
-    // Written as AND and OR to keep a multiplexer out of the reset net. With test_mode
-    // high the half takes its own reset alone, as scan needs.
+    // Written as AND and OR to keep a multiplexer out of the reset nets. With test_mode
+    // high the half takes the core reset alone, as scan needs.
+    assign toggle_rst_n = (test_mode & rst_n) | (~test_mode & hclk_out_of_reset);
     assign half_rst_n = rst_n & (test_mode | hclk_out_of_reset);
 
     // Out of reset, for the hclk half
-    // For 16 cycles after reset the acknowledge follows the request without an access. The
-    // hclk half keeps its toggle over a core reset, so the level found here is answered, not
-    // replayed; the three-stage request synchronizer shows it within four cycles.
+    // While the half is in reset and for 16 cycles after, the acknowledge follows the
+    // request without an access, so a request sent as a core reset began is answered here
+    // while the hclk half has already ended it with ERROR.
     logic [3:0] settle_count;
 
     always_ff @(posedge clk or negedge half_rst_n) begin
@@ -58,15 +63,15 @@ module tdmr_bridge_core (
         .RESET_VALUE(1'b0)
     ) u_request_sync (
         .clk  (clk),
-        .rst_n(half_rst_n),
+        .rst_n(toggle_rst_n),
         .d    (request),
         .q    (request_sync)
     );
 
     assign pending = request_sync ^ acknowledge;
 
-    always_ff @(posedge clk or negedge half_rst_n) begin
-        if (!half_rst_n) begin
+    always_ff @(posedge clk or negedge toggle_rst_n) begin
+        if (!toggle_rst_n) begin
             acknowledge <= 1'b0;
         end else begin
             acknowledge <= request_sync;
