@@ -2206,16 +2206,25 @@ module tdmr_tb;
     endtask
 
 
-    // Search restarts: no signal at first, then a signal several bins away
-
+    // Search restarts: no signal at first, then a false lock that sync never follows, and the
+    // signal found at last
     task automatic test_search_restart();
         real search_us;
-        int returns;
+        longint closed;
+        longint restarted;
+        longint locked_at;
+        longint written;
+        int late_timeout;
+        int early_look;
+        int hundredths;
         default_settings();
         lock_timeout = 512;
+        sync_timeout = 0;
         plusarg_settings();
-        returns = 0;
-        void'($value$plusargs("returns=%d", returns));
+        late_timeout = 1200;
+        early_look = 1200;
+        hundredths = 25;
+        void'($value$plusargs("alias_fraction=%d", hundredths));
         source.signal_on = 1'b0;
         source.noise_on = 1'b0;
         open_run();
@@ -2223,45 +2232,141 @@ module tdmr_tb;
         search_us = frame_us() * real'(SEARCH_PASSES + 1) + real'(lock_timeout + (4 << lock_window)) * symbol_us() + 100.0;
 
         // A silent input gives every bin a metric of zero, and the tie goes to k = 0
-        begin
-            longint ended;
-            poll_status(32'h8, 32'h8, 100.0, "SEARCHING after ENABLE", ended);
-            poll_status(32'h8, 32'h0, search_us, "the end of a search with no signal", ended);
-            if (status[7:4] != 4'd0) begin
-                fail($sformatf("a search over a silent input seeded bin %0d, not bin 0", status[7:4]));
-            end
+        poll_status(32'h8, 32'h8, 100.0, "SEARCHING after ENABLE", closed);
+        poll_status(32'h8, 32'h0, search_us, "the end of a search with no signal", closed);
+        if (status[7:4] != 4'd0) begin
+            fail($sformatf("a search over a silent input seeded bin %0d, not bin 0", status[7:4]));
         end
+        // Noise alone until shortly before the restart, so that the next search is silent too
         source.noise_on = 1'b1;
+        while (arriving_symbol() < closed + longint'(lock_timeout - 64)) begin
+            ahb.idle(20);
+        end
+        source.noise_on = 1'b0;
         wait_irq_status(IRQ_SEARCH_RESTART, real'(lock_timeout + (4 << lock_window)) * symbol_us() + 100.0,
                         "a search restart with no signal");
-        begin
-            int bin;
-            int hundredths;
-            bin = 13;
-            hundredths = 20;
-            void'($value$plusargs("restart_bin=%d", bin));
-            void'($value$plusargs("restart_fraction=%d", hundredths));
-            set_offset(real'(hundredths) / 100.0, bin);
-            source.signal_on = 1'b1;
-            note($sformatf("signal on in bin %0d", bin));
-        end
-        wait_sync(acquisition_us());
-        wait_frames(1, frame_us() * 3);
+        lock_timeout = 16384;
+        reg_write(LOCK_TIMEOUT, 32'(lock_timeout));
 
-        // The signal leaves, the loop unlocks, and the signal comes back elsewhere
-        if (returns > 0) begin
-            reg_write(IRQ_STATUS, 32'h1F);
-            source.signal_on = 1'b0;
+        // The next search is silent too and seeds bin 0 again. As the loop closes, the signal
+        // appears a quarter turn a symbol above the seed, less a fraction of a bin, which the
+        // decision-directed loop takes for the seed's own offset.
+        poll_status(32'h8, 32'h0, search_us, "the end of the second search with no signal", closed);
+        if (status[7:4] != 4'd0) begin
+            fail($sformatf("the second search over a silent input seeded bin %0d, not bin 0", status[7:4]));
+        end
+        set_offset(real'(100 - hundredths) / 100.0, 15);
+        source.signal_on = 1'b1;
+        note($sformatf("signal on at %0d NCO units, a quarter turn above bin 0 less %0d%% of a bin, as the loop closes at tx symbol %0d",
+                       $rtoi(source.offset * 1048576.0), hundredths, closed));
+        poll_status(32'h1, 32'h1, 400.0 * symbol_us(), "LOCKED on the quarter-turn alias", locked_at);
+        note($sformatf("locked %0d symbols after the loop closed, on the alias", locked_at - closed));
+
+        // SYNC_TIMEOUT = 0: no restart, though the count runs
+        expect_no_restart(closed + longint'(early_look), "on the alias with SYNC_TIMEOUT = 0");
+
+        // A value above the count waits for the count, and one at or below it restarts the
+        // search at the next symbol
+        reg_write(SYNC_TIMEOUT, 32'(early_look + 800));
+        expect_no_restart(closed + longint'(early_look + 400), "on the alias with SYNC_TIMEOUT above the count");
+        reg_write(SYNC_TIMEOUT, 32'(early_look + 350));
+        written = arriving_symbol();
+        poll_status(32'h8, 32'h8, 200.0 * symbol_us(), "a search restart for want of sync", restarted);
+        note($sformatf("SYNC_TIMEOUT %0d written %0d symbols after the loop closed, search restarted %0d symbols later",
+                       early_look + 350, written - closed, restarted - written));
+        if (restarted - written < -2 || restarted - written > 4) begin
+            fail($sformatf("the search restarts %0d symbols after SYNC_TIMEOUT is written below the count", restarted - written));
+        end
+        reg_read(IRQ_STATUS);
+        if (!read_value[IRQ_SEARCH_RESTART]) begin
+            fail($sformatf("IRQ_STATUS 0x%08h after a restart for want of sync", read_value));
+        end
+        reg_write(IRQ_STATUS, 32'h1F);
+        reg_write(SYNC_TIMEOUT, 32'h0);
+
+        // The search now finds the signal in bin 15, three quarters of a bin off
+        wait_sync(acquisition_us());
+        wait_frames(2, frame_us() * 4);
+        if (frames_exact < 2) begin
+            fail($sformatf("only %0d exact frames after the restart", frames_exact));
+        end
+
+        // The source's preamble changes for good. The flywheel misses MISS_LIMIT preambles while
+        // the loop stays locked, and the search restarts SYNC_TIMEOUT symbols after sync is lost.
+        sync_timeout = late_timeout;
+        reg_write(SYNC_TIMEOUT, 32'(sync_timeout));
+        reg_write(IRQ_STATUS, 32'h1F);
+        begin
+            int frame;
+            longint expected_loss;
+            longint lost;
+            frame = source.frame_of(source.symbol) + 1;
+            while (source.symbol < source.slot_start(frame) - longint'(source.frame_length()) + 8) begin
+                @(posedge adc_clk);
+            end
+            for (int m = 0; m < 96; m++) begin
+                source.preamble[2 * m +: 2] = mix64(64'h4F54_4845_5250_4154 + 64'(m))[1:0];
+            end
             gaps_allowed = 1'b1;
-            note("signal off");
-            wait_irq_status(IRQ_SEARCH_RESTART, search_us * 2.0, "a search restart after the signal left");
-            set_offset(-0.1, 3);
-            source.signal_on = 1'b1;
-            note("signal on in bin 3");
-            wait_sync(acquisition_us());
-            wait_frames(1, frame_us() * 3);
+            expected_loss = source.slot_start(frame + miss_limit - 1) - 1;
+            poll_status(32'h6, 32'h2, frame_us() * real'(miss_limit + 2), "the loss of sync after the preamble changed", lost);
+            note($sformatf("preamble changed from tx frame %0d, sync lost at tx symbol %0d, expected %0d", frame, lost, expected_loss));
+            if (lost < expected_loss - 4 || lost > expected_loss + 4) begin
+                fail($sformatf("sync lost at tx symbol %0d, the flywheel's %0dth miss is at %0d", lost, miss_limit, expected_loss));
+            end
+            while (!status[3]) begin
+                read_status();
+                restarted = arriving_symbol();
+                if (status[3]) begin
+                    break;
+                end
+                if (!status[0]) begin
+                    fail($sformatf("the loop loses lock when only the preamble changed (STATUS 0x%08h)", status));
+                    break;
+                end
+                if (sync_state(status) > 1) begin
+                    fail($sformatf("frame sync finds a candidate in a changed preamble (STATUS 0x%08h)", status));
+                    break;
+                end
+                if (restarted > lost + longint'(late_timeout) + 200) begin
+                    fail($sformatf("no search restart %0d symbols after sync was lost, SYNC_TIMEOUT %0d", restarted - lost, late_timeout));
+                    break;
+                end
+            end
+            note($sformatf("search restarted %0d symbols after sync was lost, SYNC_TIMEOUT %0d", restarted - lost, late_timeout));
+            if (restarted - lost < late_timeout - 4 || restarted - lost > late_timeout + 4) begin
+                fail($sformatf("the search restarts %0d symbols after sync was lost, SYNC_TIMEOUT is %0d", restarted - lost, late_timeout));
+            end
+            reg_read(IRQ_STATUS);
+            if (!read_value[IRQ_SEARCH_RESTART]) begin
+                fail($sformatf("IRQ_STATUS 0x%08h after a restart for want of sync", read_value));
+            end
         end
         finish_run();
+    endtask
+
+    // Poll until the arriving tx symbol reaches last_symbol, failing on sync or a new search.
+    // The false lock may come and go.
+    task automatic expect_no_restart(input longint last_symbol, input string what);
+        int polls;
+        int locked_polls;
+        polls = 0;
+        locked_polls = 0;
+        while (arriving_symbol() < last_symbol) begin
+            read_status();
+            polls++;
+            locked_polls += int'(status[0]);
+            if (sync_state(status) == 3 || status[3]) begin
+                fail($sformatf("STATUS 0x%08h %s: sync or a new search", status, what));
+                break;
+            end
+            ahb.idle(20);
+        end
+        reg_read(IRQ_STATUS);
+        if (read_value[IRQ_SEARCH_RESTART]) begin
+            fail($sformatf("SEARCH_RESTART raised %s", what));
+        end
+        note($sformatf("LOCKED in %0d of %0d polls %s", locked_polls, polls, what));
     endtask
 
     // Flywheel and the four phase ambiguities, then a frame dropped while the drain waits, hresetn
@@ -2275,6 +2380,8 @@ module tdmr_tb;
         default_settings();
         channel_number[2] = 7'd94;
         miss_limit = 2;
+        // Sync returns within a frame and a window of its loss, well inside the timeout
+        sync_timeout = 1500;
         plusarg_settings();
         open_run();
         start_up();
@@ -2318,6 +2425,10 @@ module tdmr_tb;
         gaps_allowed = 1'b1;
         wait_irq_status(IRQ_SYNC_LOST, frame_us() * (miss_limit + 3), "SYNC_LOST");
         wait_sync(acquisition_us(), 1'b0);
+        reg_read(IRQ_STATUS);
+        if (read_value[IRQ_SEARCH_RESTART]) begin
+            fail($sformatf("the search restarts though sync returned within SYNC_TIMEOUT %0d symbols", sync_timeout));
+        end
         wait_frames(1, frame_us() * 3);
         gaps_allowed = 1'b0;
 
@@ -2608,6 +2719,42 @@ module tdmr_tb;
                 fail($sformatf("PEAK %0d %s, a clean preamble at rails of %0d LSB gives %0d",
                                read_value, frame == 0 ? "at sync" : "in sync", rail, expected));
             end
+        end
+
+        // A window longer than a frame acts as P + 96S - 1. Sync is lost at one missing preamble,
+        // the next one is the candidate, and the carrier turns a quarter at the start of the
+        // preamble after it. Confirmation comes one symbol before that preamble's peak, so the
+        // flywheel gives the second frame its own ambiguity and both frames drain exact.
+        begin
+            int frame;
+            int window_cap;
+            longint candidate_end;
+            longint turned_at;
+            window_cap = preamble_length + 96 * slot_length - 1;
+            reg_write(SYNC_WINDOW, 32'(1) << 16 | 32'h7FF);
+            frame = source.frame_of(source.symbol) + 1;
+            while (source.symbol < source.slot_start(frame - 1) + 8) begin
+                @(posedge adc_clk);
+            end
+            source.missing_first = frame;
+            source.missing_last = frame;
+            gaps_allowed = 1'b1;
+            candidate_end = source.slot_start(frame + 1) - 1;
+            while (source.symbol < source.slot_start(frame + 2) - longint'(preamble_length)) begin
+                @(posedge adc_clk);
+            end
+            source.phase_deg += 90.0;
+            turned_at = source.symbol;
+            poll_status(32'h6, 32'h6, frame_us() * 2.0, "sync with a window longer than a frame", confirmed);
+            note($sformatf("window 2047: candidate preamble ends at tx symbol %0d, carrier turned at %0d, sync at %0d",
+                           candidate_end, turned_at, confirmed));
+            if (confirmed - candidate_end < window_cap - 4 || confirmed - candidate_end > window_cap + 4) begin
+                fail($sformatf("sync confirmed %0d symbols after the candidate with SYNC_WINDOW 2047, the cap P + 96S - 1 is %0d",
+                               confirmed - candidate_end, window_cap));
+            end
+            wait_frame_count(frame + 2, "after a window longer than a frame");
+            gaps_allowed = 1'b0;
+            reg_write(SYNC_WINDOW, 32'(miss_limit) << 16 | 32'(sync_window));
         end
 
         // Signal off right after a frame, so the frame in progress is dropped at the loss of lock
