@@ -474,9 +474,20 @@ timing jitter. A slip is a move of the loop's phase error, averaged over 64
 symbols, to within 1/16 turn of another quarter turn. With the reset gains no
 slip was seen in 200 million symbols from exact seeds at zero and at three bins
 of offset, so the mean interval is above 67 million symbols (95%), about 270
-longest frames. Pulled in from a seed one bin off, 400 trials of 50,000
-symbols gave 5 slips in 20 million symbols. The lowest lock share in any
-window after lock was 22.1/64, above ``LOCK_OFF``.
+longest frames. The lowest lock share in any window of those runs was
+22.1/64, above ``LOCK_OFF``, and rails of 100 and 150 LSB gave no slip in
+25 million symbols each.
+
+Pulled in from a seed one bin off, at zero and at three bins of offset, 2,400
+trials of 50,000 symbols all locked under the acquisition gains, after 2,600
+symbols on average and 7,168 at most. 11 of them slipped, 43 slips in all, and
+every slip came within 3,729 symbols of the lock, while the tracking gains
+take out what frequency error the acquisition gains left. 28 of the 43 came
+from one trial that locked with a residual offset and turned a quarter every
+80 symbols until it lost lock and pulled in again. No trial slipped later. A
+slip so early falls before sync in almost every case, because frame sync needs
+a candidate and the confirmation window after lock. The measurement leaves out
+timing jitter, frequency drift and phase noise.
 
 Resets
 ------
