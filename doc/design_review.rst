@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and reported only faults they could show. A second reading of the plan and
-the requirements later added cases 9 to 12. The plan and the specification
+the requirements later added cases 9 to 12. Cases 13 to 18 come from reading
+the signed-off block as a chip team would before taking it, and cases 19 to 27
+from three readings of the changed specification, each by a reader with only
+the requirements and the specification, after the fixes for cases 13 to 17
+changed the architecture. The plan and the specification
 carry every fix below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
@@ -77,3 +81,78 @@ in ``design.json``) or the flow run that covers the case.
      - medium
      - Channels leave in selection-entry order, entry k stored from its own base, disabled entries skipped.
      - ``drain_channels``
+   * - 13
+     - The loop can lock on a quarter-turn alias of the signal (a seed about a quarter turn a symbol off), or keep lock while the frame structure is lost. The lock timeout never fires because the loop reports lock, so the receiver waits forever without output.
+     - high
+     - The search also restarts when frame sync has not been in sync for ``SYNC_TIMEOUT`` symbols since the loop closed (new register, reset 524,288 symbols, 2.1 longest frames).
+     - ``search_restart`` (false lock on the alias, then a restart and exact frames; a lost preamble with the loop locked; ``SYNC_TIMEOUT`` = 0 and a value below the count)
+   * - 14
+     - An AHB-Lite master may start a transfer at the first ``hclk`` edge after ``hresetn`` rises. The slave was still held by its reset synchronizer, answered OKAY with ``hreadyout`` high, and the write was lost.
+     - medium
+     - The slave's own state takes ``hresetn`` directly, as AHB-Lite defines it, and holds a transfer in wait states until the bridge is ready. The rule that a master keeps ``htrans`` idle for two edges is withdrawn.
+     - ``resets_core`` (a write and a read-back at each of the first edges after a minimum ``hresetn``, from a random state), ``resets_core`` and ``reset_adc`` (power-on with ``hresetn`` ending before or after the core reset)
+   * - 15
+     - With ``hclk`` stopped over a whole core reset, the hclk half never saw the reset and the core half replayed the last transfer.
+     - medium
+     - A core reset leaves the request and acknowledge toggles alone. Only ``hresetn`` resets them, and the core half's acknowledge follows the request without an access while it is in reset and for 16 cycles after.
+     - ``resets_core`` (a write, ``hclk`` stopped, a minimum ``rst_n``, ``hclk`` restarted at several moments, a read-back at the first edge)
+   * - 16
+     - At 4 dB the reset gains (KP 6, integral gain 1) slipped a quadrant every 2,700 symbols on the RTL loop, about 900 times short of ten longest frames (2,458,560 symbols).
+     - medium
+     - Four fraction bits in the integral, and separate acquisition and tracking gains. No slip in 200 million symbols with the tracking gains (mean above 67 million at 95%); slips after a pull-in come only within 3,729 symbols of the lock.
+     - ``make measure-slips`` and the longer runs of run 006; the loop is still six cycles (``make check-loop``)
+   * - 17
+     - With a confirmation window longer than a frame, later preambles pass unchecked before sync, and the demux, catching up, gives every frame in the buffer the first frame's ambiguity.
+     - low
+     - ``SYNC_WINDOW`` is also capped at ``P + 96S - 1``, so the flywheel checks the next preamble.
+     - ``acquisition`` (P = 94, S = 5, ``SYNC_WINDOW`` 2,047, a quarter turn between the two preambles, sync at the cap and both frames exact)
+   * - 18
+     - Three surviving mutants could be caught by better tests: the ``OVERRUN_COUNT`` alias decode, the input stage's clip and strip 3's access clock gate stuck enabled. Frame buffer 0's half select inverted on both sides is invisible at the ports.
+     - low
+     - Tests only, the design is unchanged. See the README for the survivors of the last run.
+     - mutants in the full sign-off (run 006)
+   * - 19
+     - With ``hclk`` stopped between the two stages of the hclk half's core-reset synchronizer, its later reset cleared the request toggle and the settled core half replayed the last write.
+     - high
+     - A core reset no longer resets the hclk half (see case 15).
+     - ``resets_core``
+   * - 20
+     - After a restart, a first transfer ended with ERROR and a second one got OKAY before it was done, because the acknowledge had not come back to the request.
+     - high
+     - A request goes out only while the bridge is ready and the acknowledge equals the request.
+     - ``resets_core``
+   * - 21
+     - With ``hclk`` stopped one edge into a core reset, the acknowledge synchronizer could hold the cleared acknowledge while the ready synchronizer still showed ready, and a read after the restart ended OKAY before the core had done it.
+     - high
+     - Only ``hresetn`` resets the core half's toggles, through a synchronizer with no reset of its own (see case 15).
+     - ``resets_core``
+   * - 22
+     - The interface and the specification disagreed on a transfer at the first edge after ``hresetn`` while the core is in reset, and gave no edge for its ERROR.
+     - medium
+     - The transfer waits and turns to ERROR at the fifth edge; the ERROR window is given as edge ranges for late resolution.
+     - ``resets_core`` (``hresetn`` ending while the core is still in reset)
+   * - 23
+     - The slip figures after a pull-in did not support the target, and lock under the acquisition gains at 4 dB was not shown.
+     - medium
+     - 2,400 pull-ins measured: all locked within 7,168 symbols, every slip within 3,729 symbols of lock, none later. The specification says so and what the bench leaves out.
+     - run 006
+   * - 24
+     - Whether a search restart for want of sync clears lock, and so starts on the acquisition gains, was unstated.
+     - medium
+     - Opening the loop clears the lock detector, so every search closes on the acquisition gains. Now stated.
+     - ``search_restart``
+   * - 25
+     - The 16-cycle settle bound did not add up as written.
+     - low
+     - Restated: a request sent as a core reset begins reaches the core by 339 ns at 10 MHz, and the core half is ready no earlier than about 440 ns.
+     - review of the text
+   * - 26
+     - Unstated: a ``SYNC_TIMEOUT`` written at or below the count, the count's wrap, whether the window cap uses live or active settings, which of lock and the lock timeout wins on one symbol, the seed's scaling.
+     - low
+     - Each now stated: restart at the next symbol, wrap at 2^20, active settings, lock wins, integral seeded with f(k) << 4.
+     - ``search_restart`` (a value below the count)
+   * - 27
+     - The loop filter stage with a gain select and two adds in series was estimated at 8.8 ns against 8.3 ns.
+     - low
+     - The gains in use are registered outside the loop, and the frequency is one three-input add.
+     - setup at the slow corner in the full sign-off (run 006)
