@@ -72,14 +72,17 @@ module tdmr_tb;
         forever #(adc_period / 2.0) adc_clk = ~adc_clk;
     end
 
-    // hclk stops low once hclk_running falls, and its first edge on a restart is a rising one
-    logic hclk_running = 1'b1;
+    // hclk stops low once hclk_running falls, and its first edge on a restart is a rising one.
+    // hclk_restart is the edge count while it stands.
+    logic   hclk_running = 1'b1;
+    longint hclk_restart = -1000;
 
     initial begin
         #3.7;
         forever begin
             #(hclk_period / 2.0) hclk = ~hclk;
             if (!hclk && !hclk_running) begin
+                hclk_restart = ahb.edges;
                 wait (hclk_running);
                 hclk = 1'b1;
             end
@@ -1214,6 +1217,7 @@ module tdmr_tb;
                 #0.5;
                 hresetn = 1'b1;
                 after_reset("power-on reset", 1'b1, 32'h000B_0000);
+                check_first_edge("power-on reset", host_reset_end + 1);
             end
         join
         reg_write(SCRATCH, reset_value(SCRATCH));
@@ -1408,18 +1412,13 @@ module tdmr_tb;
         view_shows_reset[ahb.edges % VIEW_EDGES] = !core_view[1];
     end
 
-    // A core reset met while hclk was stopped, and the edge count at the restart
+    // A core reset met while hclk was stopped
     logic   reset_while_stopped = 1'b0;
-    longint hclk_restart = -1000;
 
     always @(negedge rst_n) begin
         if (!hclk_running) begin
             reset_while_stopped = 1'b1;
         end
-    end
-
-    always @(posedge hclk_running) begin
-        hclk_restart = ahb.edges;
     end
 
     always @(negedge hclk_running) begin
@@ -1484,6 +1483,7 @@ module tdmr_tb;
     logic        after_error = 1'b0;
 
     string after_trace = "";
+    longint after_first_edge = -1;
 
     task automatic judged_transfer(input string what, input logic write, input logic [31:0] data);
         string verdict;
@@ -1495,6 +1495,9 @@ module tdmr_tb;
             kind = "write";
         end
         ahb.transfer(write, SCRATCH, data);
+        if (after_first_edge < 0) begin
+            after_first_edge = ahb.address_edge;
+        end
         after_value = ahb.read_data;
         after_error = ahb.error;
         core_begin = core_reset_begin;
@@ -1525,6 +1528,7 @@ module tdmr_tb;
             @(ahb.finished);
         end
         first_edge = ahb.edges + 1;
+        after_first_edge = -1;
         after_trace = "";
         after_read_done = 1'b0;
         traceless.delete();
@@ -1579,6 +1583,14 @@ module tdmr_tb;
         shadow[SCRATCH >> 2] = value;
     endtask
 
+    // The bench's own timing: the first access after a reset has its address phase where meant
+    task automatic check_first_edge(input string what, input longint expected);
+        if (after_first_edge != expected) begin
+            fail($sformatf("bench: %s: the first transfer's address phase is at hclk edge %0d, not %0d",
+                           what, after_first_edge, expected));
+        end
+    endtask
+
     // Resets at their minimum lengths. hresetn rises 0.5 ns after an hclk edge, at least 80 ns
     // after it fell, and the first accesses start at the next edge; without hresetn they start
     // when the last reset ends. Returns when every domain has left reset and the accesses are done.
@@ -1604,6 +1616,7 @@ module tdmr_tb;
                 #0.5;
                 hresetn = 1'b1;
                 after_reset(what, write_first, fresh);
+                check_first_edge(what, host_reset_end + 1);
             end
         join
         if (!host) begin
@@ -1675,6 +1688,7 @@ module tdmr_tb;
                 #0.1;
             end
             after_reset(name, step % 2 == 1, 32'h0004_4000 | 32'(step << 4));
+            check_first_edge(name, host_reset_end + longint'(delay) + 1);
             if (step % 2 == 0 && after_read_value !== earlier) begin
                 fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h, not 0x%08h from before hresetn", name, after_read_value, earlier));
             end
@@ -1723,6 +1737,7 @@ module tdmr_tb;
                     hclk_running = 1'b1;
                 end
             join
+            check_first_edge(name, hclk_restart + 1);
             if (step % 2 == 0 && after_read_value !== reset_value(SCRATCH)) begin
                 fail($sformatf("%s: LOCK_TIMEOUT reads 0x%08h after the core reset, not its reset value", name, after_read_value));
             end
