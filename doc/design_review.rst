@@ -109,8 +109,8 @@ in ``design.json``) or the flow run that covers the case.
    * - 18
      - Three surviving mutants could be caught by better tests: the ``OVERRUN_COUNT`` alias decode, the input stage's clip and strip 3's access clock gate stuck enabled. Frame buffer 0's half select inverted on both sides is invisible at the ports.
      - low
-     - Tests only, the design is unchanged. See the README for the survivors of the last run.
-     - mutants in the full sign-off (run 006)
+     - Tests only, the design is unchanged. The alias decode drives one read-data bit in the netlist and shows only at 128 dropped frames; in the new draw it is proved equivalent and replaced. The clip error stays below one LSB of the symbol rails, and the stuck gate only loads idle values, so neither shows at the ports; both survive with the half select and a new matched-filter LSB mutant.
+     - mutants in the full sign-off (run 006): 26 of 30 and 20 of 20
    * - 19
      - With ``hclk`` stopped between the two stages of the hclk half's core-reset synchronizer, its later reset cleared the request toggle and the settled core half replayed the last write.
      - high

@@ -177,7 +177,7 @@ reset at the first ``hclk`` edge after ``hresetn`` rises.
      - what keeps running
    * - ``rst_n``
      - 272 ns (4 periods of ``adc_clk``)
-     - the whole core with its registers, the core half of the AHB bridge and both halves of the ADC FIFO
+     - the whole core with its registers, the core half of the AHB bridge (its request and acknowledge toggles aside) and both halves of the ADC FIFO
      - the AHB slave, which answers ERROR, and the ADC pins, whose samples are dropped
    * - ``adc_rst_n``
      - 272 ns (4 periods of ``adc_clk``)
@@ -290,24 +290,20 @@ Known weaknesses
   ``hresp`` and ``irq``. At the slow corner it is up to 0.35 ns. Hold checks
   at the chip from these outputs must keep 0.12 ns of margin at the fast
   corner.
-- Hold at the fast corner is +0.039 ns on ``scan_in[3]`` with a minimum input
-  delay of 0, so the chip's scan routing must not arrive early.
-- Metal density is not checked and the block has no fill (see `Fill`_).
-- Four of 30 mutants survive the testbench: the ``OVERRUN_COUNT`` alias
-  decode, which shows only after 128 dropped frames, frame buffer 0's half
-  select inverted on write and read alike, a 2 LSB change of the input clip,
-  and strip 3's access clock gate stuck enabled.
-- A carrier seed about 1/16 turn off the signal can give a false lock that the
-  lock timeout does not catch. No restart follows a lock without sync.
-- At 4 dB the carrier loop slips quadrants now and then, and whole channel
-  blocks stay rotated until the next preamble.
+- Four of 30 mutants survive the testbench, each a change that does not show
+  at the ports: frame buffer 0's half select inverted on write and read alike,
+  a 2 LSB change of the input clip and an LSB stuck in one matched-filter tap
+  (each below one LSB of the symbol rails), and strip 3's access clock gate
+  stuck open, whose extra captures load only idle values.
+- Right after a pull-in from one bin off, the carrier loop can slip before the
+  tracking gains have taken out the remaining frequency error: 11 of 2,400
+  trials at 4 dB slipped, all within 3,729 symbols of lock, normally before
+  sync. In steady tracking no slip was seen in 200 million symbols.
 - With P = 16, data sidelobes beat the preamble about once in seven searches,
   and the lock timeout and the flywheel recover.
 - The timing loop has no AGC, so its gain goes with the square of the input
   amplitude, and Gardner hang-up gives acquisition a tail with no hard bound.
-- While the demux catches up after confirmation it latches the current
-  ambiguity, which can come from a later preamble than its frame's own.
 - No simulation tells the three-stage synchronizers and the FIFO's read-ready
-  level from two-stage ones.
-- The repeated AHB transfer after a core reset with ``hclk`` stopped (see
-  `AHB-Lite`_) comes from reading the RTL and has not been simulated.
+  level from two-stage ones, and none resolves a synchronizer late, so the
+  "second or third edge" ranges of the AHB rules are tested at one end only.
+- Metal density is not checked and the block has no fill (see `Fill`_).

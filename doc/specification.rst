@@ -518,7 +518,7 @@ domain does not change them while they are sampled.
      - what keeps running
    * - ``rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
-     - the whole core, register file included, the core half of the bridge and both halves of the FIFO
+     - the whole core, register file included, the core half of the bridge (its toggle synchronizer and acknowledge aside) and both halves of the FIFO
      - the AHB slave answers ERROR; ADC samples are dropped
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
