@@ -35,7 +35,7 @@ SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
+.PHONY: memory-hold all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
 
 all: place
 
@@ -111,6 +111,15 @@ $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 signoff: $(BUILD)/final/tdmr.gds
 	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+
+# Hold into the six SRAMs at the fast corner, on the sign-off run's database
+# and extraction (the sign-off reports only the worst endpoint of all)
+memory-hold: build/signoff-full/report.json
+	MEMHOLD_ODB=build/signoff-full/layout/final.odb MEMHOLD_KIT=$(KIT) MEMHOLD_CORNER=fast_1p32V_m40C \
+		MEMHOLD_SPEF=build/signoff-full/parasitics/fast_1p32V_m40C.spef MEMHOLD_SDC=constraints/func.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/memory_hold.tcl > build/signoff-full/memory_hold.txt; \
+		status=$$?; cat build/signoff-full/memory_hold.txt; exit $$status
+	grep -q "^worst " build/signoff-full/memory_hold.txt
 
 # Views for the level above, from the routed database and its sign-off run
 HANDOFF := $(BUILD)/handoff
