@@ -420,6 +420,37 @@ slip_one_bin_below := +seed=4 +offset=16383 +seed_error=-5461 +trials=200 +symbo
 measure-slips: $(foreach case,$(SLIP_CASES),$(SLIPS)/$(case).figures)
 	@for case in $(SLIP_CASES); do echo "$$case:"; sed 's/^/  /' $(SLIPS)/$$case.figures; done
 
+# The longer measurement behind the specification's figures: eight runs of 25
+# million symbols seeded at the signal (zero and three bins of offset), the
+# rails at 100 and 150 LSB, and 2,400 pull-ins from one bin off, each slip
+# listed with its distance from the lock. About 15 minutes with -j8.
+SLIP_LONG_CASES := $(foreach n,1 2 3 4 5 6 7 8,long_$(n)) rail_100 rail_150 \
+	pull_above pull_below pull_above_three pull_below_three
+$(foreach n,1 3 5 7,$(eval slip_long_$(n) := +seed=1$(n) +offset=0 +symbols=25000000))
+$(foreach n,2 4 6 8,$(eval slip_long_$(n) := +seed=1$(n) +offset=16383 +symbols=25000000))
+slip_rail_100 := +seed=21 +offset=0 +rail=100 +symbols=25000000
+slip_rail_150 := +seed=22 +offset=0 +rail=150 +symbols=25000000
+slip_pull_above := +seed=31 +offset=0 +seed_error=5461 +trials=1000 +symbols=50000 +verbose
+slip_pull_below := +seed=32 +offset=0 +seed_error=-5461 +trials=1000 +symbols=50000 +verbose
+slip_pull_above_three := +seed=33 +offset=16383 +seed_error=5461 +trials=200 +symbols=50000 +verbose
+slip_pull_below_three := +seed=34 +offset=16383 +seed_error=-5461 +trials=200 +symbols=50000 +verbose
+
+.PHONY: measure-slips-long slip-summary-selftest
+# The summary rejects a log with a line the bench does not write
+# (tests/cases/slip_log_unparsed.log, written for this test: its fifth line)
+slip-summary-selftest:
+	@if $(PYTHON) scripts/slip_summary.py tests/cases/slip_log_unparsed.log > $(SLIPS)-selftest.txt 2>&1; then \
+		echo "the slip summary passed a bad log"; exit 1; fi
+	@grep -F -f tests/cases/slip_log_unparsed.expect $(SLIPS)-selftest.txt
+	@echo "the slip summary rejects an unparsed line"
+
+measure-slips-long: $(foreach case,$(SLIP_LONG_CASES),$(SLIPS)/$(case).figures) scripts/slip_summary.py
+	$(PYTHON) scripts/slip_summary.py $(foreach n,1 2 3 4 5 6 7 8,$(SLIPS)/long_$(n).log) > $(SLIPS)/long_summary.txt
+	$(PYTHON) scripts/slip_summary.py $(SLIPS)/rail_100.log $(SLIPS)/rail_150.log > $(SLIPS)/rails_summary.txt
+	sed 's/^seeded at the signal/rails of 100 and 150 LSB/' $(SLIPS)/rails_summary.txt >> $(SLIPS)/long_summary.txt
+	$(PYTHON) scripts/slip_summary.py $(foreach case,above below above_three below_three,$(SLIPS)/pull_$(case).log) >> $(SLIPS)/long_summary.txt
+	@cat $(SLIPS)/long_summary.txt
+
 $(SLIPS)/%.figures: FORCE
 	@mkdir -p $(SLIPS)
 	$(PYTHON) scripts/run_bench.py --name "carrier slips, $*" --timeout 7200 --log $(SLIPS)/$*.log \

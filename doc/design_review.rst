@@ -99,8 +99,8 @@ in ``design.json``) or the flow run that covers the case.
    * - 16
      - At 4 dB the reset gains (KP 6, integral gain 1) slipped a quadrant every 2,700 symbols on the RTL loop, about 900 times short of ten longest frames (2,458,560 symbols).
      - medium
-     - Four fraction bits in the integral, and separate acquisition and tracking gains. No slip in 200 million symbols with the tracking gains (mean above 67 million at 95%); slips after a pull-in come only within 3,729 symbols of the lock.
-     - ``make measure-slips`` and the longer runs of run 006; the loop is still six cycles (``make check-loop``)
+     - Four fraction bits in the integral, and separate acquisition and tracking gains. No slip in 200 million symbols with the tracking gains (mean above 66 million at 95%), 2 in 25 million at rails of 150 LSB; slips after a pull-in come only within 3,729 symbols of the lock.
+     - ``make measure-slips`` and ``make measure-slips-long`` (run 006); the loop is still six cycles (``make check-loop``)
    * - 17
      - With a confirmation window longer than a frame, later preambles pass unchecked before sync, and the demux, catching up, gives every frame in the buffer the first frame's ambiguity.
      - low
@@ -134,8 +134,8 @@ in ``design.json``) or the flow run that covers the case.
    * - 23
      - The slip figures after a pull-in did not support the target, and lock under the acquisition gains at 4 dB was not shown.
      - medium
-     - 2,400 pull-ins measured: all locked within 7,168 symbols, every slip within 3,729 symbols of lock, none later. The specification says so and what the bench leaves out.
-     - run 006
+     - Two sets of 2,400 pull-ins measured: all locked within 7,168 symbols, every slip within 3,729 symbols of lock, none later. The specification says so and what the bench leaves out.
+     - ``make measure-slips-long`` (run 006)
    * - 24
      - Whether a search restart for want of sync clears lock, and so starts on the acquisition gains, was unstated.
      - medium

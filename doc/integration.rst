@@ -296,9 +296,11 @@ Known weaknesses
   (each below one LSB of the symbol rails), and strip 3's access clock gate
   stuck open, whose extra captures load only idle values.
 - Right after a pull-in from one bin off, the carrier loop can slip before the
-  tracking gains have taken out the remaining frequency error: 11 of 2,400
-  trials at 4 dB slipped, all within 3,729 symbols of lock, normally before
-  sync. In steady tracking no slip was seen in 200 million symbols.
+  tracking gains have taken out the remaining frequency error: 11 and 12 of
+  two sets of 2,400 trials at 4 dB slipped, all within 3,729 symbols of lock,
+  normally before sync. In steady tracking no slip was seen in 200 million
+  symbols at rails of 125 LSB; rails of 150 LSB slipped twice in 25 million
+  (the loop's gain follows the input level, and the block has no AGC).
 - With P = 16, data sidelobes beat the preamble about once in seven searches,
   and the lock timeout and the flywheel recover.
 - The timing loop has no AGC, so its gain goes with the square of the input

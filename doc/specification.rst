@@ -467,27 +467,32 @@ against the longest frame, 96 x 2,560 + 96 = 245,856 symbols (134 ms). The
 target is a mean of at least ten longest frames (2,458,560 symbols) between
 slips.
 
-The slip rate was measured on the RTL loop alone (``make measure-slips``, and
-eight runs of 25 million symbols of the same bench), fed with symbols of rails
-of 125 LSB and independent white noise at 4 dB (78.9 LSB a rail), with no
-timing jitter. A slip is a move of the loop's phase error, averaged over 64
-symbols, to within 1/16 turn of another quarter turn. With the reset gains no
-slip was seen in 200 million symbols from exact seeds at zero and at three bins
-of offset, so the mean interval is above 67 million symbols (95%), about 270
+The slip rate was measured on the RTL loop alone (``make measure-slips-long``:
+eight runs of 25 million symbols of the slip bench, two more at other rails,
+and 2,400 pull-ins, each with a fixed seed), fed with symbols of rails of 125
+LSB and independent white noise at 4 dB (78.9 LSB a rail), with no timing
+jitter. A slip is a move of the loop's phase error, averaged over 64 symbols,
+to within 1/16 turn of another quarter turn. With the reset gains no slip was
+seen in 200 million symbols from exact seeds at zero and at three bins of
+offset, so the mean interval is above 66 million symbols (95%), about 270
 longest frames. The lowest lock share in any window of those runs was
-22.1/64, above ``LOCK_OFF``, and rails of 100 and 150 LSB gave no slip in
-25 million symbols each.
+22.2/64, above ``LOCK_OFF``. The loop's gain follows the signal's amplitude:
+rails of 100 LSB gave no slip in 25 million symbols, and rails of 150 LSB
+gave 2, a mean of 12.5 million symbols (above 3.9 million at 95%, 16 longest
+frames), still above the target.
 
 Pulled in from a seed one bin off, at zero and at three bins of offset, 2,400
-trials of 50,000 symbols all locked under the acquisition gains, after 2,600
-symbols on average and 7,168 at most. 11 of them slipped, 43 slips in all, and
-every slip came within 3,729 symbols of the lock, while the tracking gains
-take out what frequency error the acquisition gains left. 28 of the 43 came
-from one trial that locked with a residual offset and turned a quarter every
-80 symbols until it lost lock and pulled in again. No trial slipped later. A
-slip so early falls before sync in almost every case, because frame sync needs
-a candidate and the confirmation window after lock. The measurement leaves out
-timing jitter, frequency drift and phase noise.
+trials of 50,000 symbols all locked under the acquisition gains, after 2,618
+symbols on average and 6,144 at most. 11 of them slipped, 19 slips in all, and
+every slip came within 2,183 symbols of the lock, while the tracking gains
+take out what frequency error the acquisition gains left. An earlier set of
+2,400 trials with other seeds gave the same picture: all locked, within 7,168
+symbols, and 43 slips in 12 trials, all within 3,729 symbols of the lock, 28
+of them from one trial that locked with a residual offset and turned a
+quarter every 80 symbols until it lost lock and pulled in again. No trial
+slipped later. A slip so early falls before sync in almost every case,
+because frame sync needs a candidate and the confirmation window after lock.
+The measurement leaves out timing jitter, frequency drift and phase noise.
 
 Resets
 ------
