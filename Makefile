@@ -288,7 +288,7 @@ check-floorplan-selftest: $(KIT)/.done
 	@echo "check_floorplan rejects both bad cases"
 
 # Synthesis through placement, held to the constraints, the floorplan and the RTL
-ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest
+ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest slip-summary-selftest
 	@$(call constraints_matched,$(BUILD)/floorplan/floorplan.log)
 	@$(call constraints_matched,$(BUILD)/place/place.log)
 	@$(call endpoints_constrained,$(BUILD)/place/reports/check_setup.rpt)
@@ -439,6 +439,7 @@ slip_pull_below_three := +seed=34 +offset=16383 +seed_error=-5461 +trials=200 +s
 # The summary rejects a log with a line the bench does not write
 # (tests/cases/slip_log_unparsed.log, written for this test: its fifth line)
 slip-summary-selftest:
+	@mkdir -p build
 	@if $(PYTHON) scripts/slip_summary.py tests/cases/slip_log_unparsed.log > $(SLIPS)-selftest.txt 2>&1; then \
 		echo "the slip summary passed a bad log"; exit 1; fi
 	@grep -F -f tests/cases/slip_log_unparsed.expect $(SLIPS)-selftest.txt
