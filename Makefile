@@ -35,7 +35,7 @@ SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
-.PHONY: memory-hold all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
+.PHONY: memory-hold clock-arrivals all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
 
 all: place
 
@@ -191,6 +191,14 @@ $(HANDOFF)/tdmr_%.lib: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef 
 $(HANDOFF)/tdmr.lef: $(HANDOFF)/tdmr_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
 	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json \
 		--settings flow/floorplan.toml --out $@
+
+# Clock arrival at each clock's registers, slow corner, on the routed block
+# with the SDC of the timing views, beside the views' insertion delays
+clock-arrivals: $(HANDOFF)/constraints/func.sdc build/signoff-full/report.json
+	CLOCKS_KIT=$(KIT) CLOCKS_CORNER=slow_1p08V_125C CLOCKS_DEF=$(BUILD)/final/tdmr.def \
+		CLOCKS_SPEF=build/signoff-full/parasitics/slow_1p08V_125C.spef CLOCKS_SDC=$(HANDOFF)/constraints/func.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_arrivals.tcl > $(HANDOFF)/clock_arrivals.txt; \
+		status=$$?; grep -E "^clock_arrivals|register clock pins" $(HANDOFF)/clock_arrivals.txt; exit $$status
 
 # Read-back as a chip team reads the views: the abstract and one Liberty
 # view linked in a top, the GDS in KLayout, and each SDC alone on the netlist
