@@ -108,9 +108,9 @@ stripes and must reach every one of them, since the block's own figure
 assumes all 21 of each rail held at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail, from the pads to
-the block's cells. Run 004 measured 0.076% (0.91 mV) on each rail at the
-typical corner on the workload, 37.1 mW. The block claims 0.5% of the limit,
-about six times its measured figure, and leaves 2.5% for the chip from its
+the block's cells. Run 006 measured 0.091% (1.09 mV) on ``VDD`` and 0.076%
+(0.92 mV) on ``VSS`` at the typical corner on the workload, 36.4 mW. The
+block claims 0.5% of the limit, over five times its measured figure, and leaves 2.5% for the chip from its
 pads to the TopMetal2 stripes.
 
 Fill
@@ -136,16 +136,16 @@ between them.
      - routed tree at the registers, slow (ns)
    * - ``clk``
      - 9.708 ns (103 MHz)
-     - 1.27 to 1.57 / 0.80 to 1.01 / 0.54 to 0.71
-     - 1.21 to 1.65, mean 1.44
+     - 1.40 to 1.60 / 0.93 to 1.07 / 0.64 to 0.75
+     - 1.49 to 1.70, mean 1.62
    * - ``adc_clk``
      - 67.93 ns (14.72 MHz)
-     - 0.38 to 0.39 / 0.25 to 0.26 / 0.18 to 0.19
-     - mean 0.39
+     - 0.39 to 0.40 / 0.25 to 0.26 / 0.18 to 0.19
+     - 0.41 to 0.42, mean 0.41
    * - ``hclk``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.41 to 0.43 / 0.27 / 0.18 to 0.19
-     - 0.39 to 0.45, mean 0.42
+     - 0.71 to 0.76 / 0.45 to 0.48 / 0.31 to 0.33
+     - 0.78 to 0.82, mean 0.80
 
 The insertion delays are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, read at a sharp clock edge at
@@ -238,14 +238,15 @@ mode has no view of its own.
 
 The build compares the views with the block's own timing at the stream and
 AHB ports, at the slow and fast corners
-(``build/tdmr/handoff/port_timing_<corner>.rst``, recorded in run 005).
-Setup and hold at the inputs agree within 0.04 ns at the slow corner and
-0.025 ns at the fast one. The view is the more pessimistic on setup and the
-less on hold, by the delay of the driving cell that the block's SDC puts on
-the clock pins and that the chip's own tree replaces. The late
-clock-to-output agrees within 0.03 ns on the worst bit of each bus, but single
-``out_data`` bits come out up to 0.15 ns early at the slow corner, and
-``hreadyout`` 0.09 ns. The early clock-to-output is too late (see
+(``build/tdmr/handoff/port_timing_<corner>.rst``; the figures here come from
+the views of run 006). Setup and hold at the inputs agree within 0.061 ns on
+any one bit at the slow corner and 0.020 ns at the fast one. On a few worst
+figures the view is the less pessimistic: at the slow corner the setup of
+``out_ready`` by 0.042 ns and of ``hresetn`` by 0.016 ns, and the hold of
+``htrans`` by 0.009 ns and of ``hsize`` by 0.004 ns. The late
+clock-to-output is the more pessimistic on the worst bit of each port group,
+by up to 0.10 ns (``irq``), while single ``out_data`` bits differ by up to
+0.18 ns at the slow corner. The early clock-to-output is too late (see
 `Known weaknesses`_).
 
 Scan
@@ -263,18 +264,15 @@ mode, and ``scan_en`` holds every clock gate open.
    * - chain
      - clock
      - flops
-   * - 0, 3
+   * - 0 to 5
      - ``clk``
-     - 1,021 each
-   * - 1, 2, 4, 5
-     - ``clk``
-     - 1,022 each
+     - 1,033 each
    * - 6
      - ``adc_clk``
      - 206
    * - 7
      - ``hclk``
-     - 90
+     - 93
 
 No chain crosses a clock, so the tester must pulse all three clocks. In
 functional mode ``test_mode`` and ``scan_en`` must be tied low, and the
@@ -285,11 +283,14 @@ Known weaknesses
 
 - The Liberty views give an early clock-to-output later than the block's own
   timing on every output, so hold at the chip is optimistic on paths from
-  them. At the fast corner the gap is up to 0.12 ns on ``out_data``, 0.07 ns
-  on ``out_valid``, 0.06 ns on ``hrdata`` and 0.05 ns on ``hreadyout``,
-  ``hresp`` and ``irq``. At the slow corner it is up to 0.35 ns. Hold checks
-  at the chip from these outputs must keep 0.12 ns of margin at the fast
-  corner.
+  them. At the fast corner the gap is up to 0.11 ns on ``hrdata`` and
+  ``out_data``, 0.10 ns on ``out_valid``, 0.09 ns on ``irq`` and 0.07 ns on
+  ``hreadyout`` and ``hresp``. At the slow corner it is up to 0.34 ns. Hold
+  checks at the chip from these outputs must keep 0.11 ns of margin at the
+  fast corner (run 006 views).
+- The views' input setup is up to 0.042 ns less than the block's own at the
+  slow corner (``out_ready``), so setup at the chip into the block needs that
+  margin.
 - Four of 30 mutants survive the testbench, each a change that does not show
   at the ports: frame buffer 0's half select inverted on write and read alike,
   a 2 LSB change of the input clip and an LSB stuck in one matched-filter tap

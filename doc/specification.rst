@@ -656,7 +656,9 @@ tree and again on global routes. Detailed routing and extraction then take 60
 to 80 ps of hold from the memory data inputs, so on global routes the memory
 clock pins carry 0.08 ns more hold uncertainty while hold is repaired. With
 that, the extracted fast-corner hold into the memories went from +0.037 ns to
-+0.118 ns in the flow's own timing (run 004).
++0.118 ns in the flow's own timing (run 004), and it is +0.122 ns there and
++0.108 ns on the sign-off's extraction (``make memory-hold``) with the RTL of
+run 006.
 
 Memories
 --------
@@ -720,7 +722,10 @@ The RTL is frozen since the first full sign-off (run 003), and with it the
 outline: W = 3,144.96 um, H = 1,572.48 um, a bounding box of 4,945,387 um2
 (``die_area_um2``), held in ``flow/floorplan.toml``. The macros fit it with
 their halos, as the floorplan check shows on every run. From now on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The one
+change since (run 006) came from the review cases 13 to 17 of
+``design_review.rst``, each with its failing test or measured figure, and
+kept the outline, which is now also a locked goal of the sign-off.
 
 SRAMs keep their orientation family (R0 or MX, never rotated), and all their
 pins lie on one long edge on Metal2, so each pin edge faces logic. Every SRAM

@@ -50,8 +50,17 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 62 tracks over the adjusted capacity, none over the real one
      - 0 router violations, 0 DRC markers
      - 781,651
+   * - 006 receiver and reset fixes, closure in the frozen outline
+     - GDS, full sign-off: SIGNOFF PASS, recorded
+     - +1.336
+     - 0
+     - +0.093 (fast corner, ``adc_q[6]``); +0.108 into the SRAMs (sign-off extraction)
+     - 327 tracks over the adjusted capacity, none over the real one
+     - 0 router violations, 0 DRC markers
+     - 785,802
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
-``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``.
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 004,
-commit ``d09a38a``).
+``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
+``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 006,
+commit ``8b1c568``).
