@@ -58,9 +58,18 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 327 tracks over the adjusted capacity, none over the real one
      - 0 router violations, 0 DRC markers
      - 785,802
+   * - 007 release 1.0
+     - GDS, full sign-off under the release bars: SIGNOFF PASS; hand-off package
+     - +1.336
+     - 0
+     - +0.093 (as run 006)
+     - as run 006
+     - 0 router violations, 0 DRC markers
+     - 785,802
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
-``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``.
+``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``,
+``007_release_1.0.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run (run 006,
 commit ``8b1c568``).
