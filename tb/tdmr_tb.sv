@@ -954,6 +954,9 @@ module tdmr_tb;
             if (in_frame && !out_ready) begin
                 frame_ready_low++;
             end
+            if (out_valid && out_ready && ahb.trace) begin
+                $display("TRACE OUT cycle %0d 0x%08h", cycle, out_data);
+            end
             if (out_valid && out_ready && in_frame) begin
                 if (frame_words < frame_expected_words) begin
                     logic [31:0] expected;

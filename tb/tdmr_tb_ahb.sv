@@ -33,6 +33,13 @@ module tdmr_tb_ahb (
         edges = edges + 1;
     end
 
+    // Transfer trace for replay comparisons
+    logic trace = 1'b0;
+
+    initial begin
+        trace = $test$plusargs("trace");
+    end
+
     initial begin
         hsel = 1'b0;
         haddr = '0;
@@ -159,6 +166,10 @@ module tdmr_tb_ahb (
             end
         end
         end_edge = edges;
+        if (trace) begin
+            $display("TRACE AHB edge %0d %s 0x%03h 0x%08h %s", address_edge, request_write ? "write" : "read",
+                     request_address, request_write ? request_data : read_data, error ? "ERROR" : "OKAY");
+        end
     endtask
 
     task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
