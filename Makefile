@@ -127,16 +127,16 @@ PACKAGE := $(HANDOFF)/package
 SIGNOFF_RUN := build/signoff-full
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
-PORT_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 TECH_LEF := $(KIT)/platform/lef/sg13g2_tech.lef
 PACKAGE_FILES := tdmr.gds tdmr.lef tdmr.v report.json signoff_summary.txt banking.rst \
-	$(foreach corner,$(HANDOFF_CORNERS),tdmr_$(corner).lib tdmr_$(corner).spef \
-		$(foreach mode,$(HANDOFF_MODES),tdmr_$(mode)_$(corner).sdc))
-OUTPUT_LOADS := '*=0.020' hreadyout=0.050 hresp=0.050 hrdata=0.050 irq=0.050
+	$(foreach corner,$(HANDOFF_CORNERS),tdmr_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),tdmr_$(mode)_$(corner).lib tdmr_$(mode)_$(corner).sdc))
+VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+OUTPUT_LOADS := *=0.020 hreadyout=0.050 hresp=0.050 hrdata*=0.050 irq=0.050
 
 .PHONY: handoff-readback handoff-selftest
 
-handoff: $(PACKAGE)/manifest.tsv handoff-readback $(foreach corner,$(PORT_TIMING_CORNERS),$(HANDOFF)/port_timing_$(corner).rst)
+handoff: $(PACKAGE)/manifest.tsv handoff-readback $(foreach view,$(VIEWS),$(HANDOFF)/view_check_$(view).rst)
 	@cat $(PACKAGE)/signoff_summary.txt | tail -1
 	@cat $(PACKAGE)/manifest.tsv
 
@@ -160,8 +160,7 @@ $(PACKAGE)/tdmr.v: $(BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
 	cp $< $@
 $(PACKAGE)/tdmr_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib
-	mkdir -p $(PACKAGE)
+$(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib $(PACKAGE)/signoff_summary.txt
 	cp $< $@
 $(PACKAGE)/tdmr.lef: $(HANDOFF)/tdmr.lef
 	mkdir -p $(PACKAGE)
@@ -184,11 +183,57 @@ $(HANDOFF)/constraints/func.sdc: $(CONSTRAINTS)
 	grep -v set_driving_cell constraints/common.sdc > $(HANDOFF)/constraints/common.sdc
 	sed 's|source constraints/common.sdc|source $(HANDOFF)/constraints/common.sdc|' constraints/func.sdc > $@
 
-$(HANDOFF)/tdmr_%.lib: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
+# Port arcs of each mode and corner, timed as sign-off times them: the same
+# extraction, derates and uncertainty, propagated clocks, port delays taken
+# at the clock pin. One session times the tables' points, one reads the slews
+# that the constraints' drivers make, and one times the ports at those slews
+# and the constraints' loads. Six views take about 45 minutes with -j8.
+VIEW_CLOCK_SLEWS := 0.02 0.04 0.07 0.1 0.17 0.33 0.64
+VIEW_DATA_SLEWS := 0.02 0.05 0.1 0.17 0.33 0.64 1.26
+VIEW_LOADS := 0.002 0.01 0.02 0.035 0.05 0.1 0.3
+characterize = VIEW_KIT=$(KIT) VIEW_CORNER=$(2) VIEW_DEF=$(BUILD)/final/tdmr.def VIEW_SPEF=$(SIGNOFF_RUN)/parasitics/$(2).spef \
+	VIEW_SDC=$(3) VIEW_POINTS=$(4) VIEW_OUT=$(5) VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
+	VIEW_LOADS="$(VIEW_LOADS)" VIEW_SLEWS=$(HANDOFF)/slews_$(1)_$(2).txt VIEW_SDC_LOADS="$(OUTPUT_LOADS)" \
+	openroad -no_init -no_splash -threads 2 -exit flow/characterize.tcl > $(5:.txt=.log) 2>&1 \
+	|| { tail -20 $(5:.txt=.log); exit 1; }
+
+$(HANDOFF)/constraints/common_tables.sdc: constraints/common.sdc
+	mkdir -p $(HANDOFF)/constraints
+	grep -v set_driving_cell $< > $@
+$(HANDOFF)/constraints/%_ports.sdc: $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)/constraints
+	grep -v "source /opt/signoff/sdc.tcl" constraints/$*.sdc > $@
+$(HANDOFF)/constraints/%_tables.sdc: $(CONSTRAINTS) $(HANDOFF)/constraints/common_tables.sdc
+	grep -v "source /opt/signoff/sdc.tcl" constraints/$*.sdc \
+		| sed 's|source constraints/common.sdc|source $(HANDOFF)/constraints/common_tables.sdc|' > $@
+
+define view_rules
+$(HANDOFF)/arcs_$(1)_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_tables.sdc flow/characterize.tcl
+	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_tables.sdc,grid,$$@)
+$(HANDOFF)/slews_$(1)_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_ports.sdc flow/characterize.tcl
+	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_ports.sdc,slews,$$@)
+$(HANDOFF)/arcs_sdc_$(1)_%.txt: $(HANDOFF)/slews_$(1)_%.txt $(HANDOFF)/constraints/$(1)_tables.sdc flow/characterize.tcl
+	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_tables.sdc,sdc,$$@)
+$(HANDOFF)/tdmr_$(1)_%.lib: $(HANDOFF)/layout_%.lib $(HANDOFF)/arcs_$(1)_%.txt $(HANDOFF)/arcs_sdc_$(1)_%.txt flow/timing_view.py
+	$(PYTHON) flow/timing_view.py --skeleton $(HANDOFF)/layout_$$*.lib \
+		--arcs $(HANDOFF)/arcs_$(1)_$$*.txt $(HANDOFF)/arcs_sdc_$(1)_$$*.txt \
+		--clock-slews $(VIEW_CLOCK_SLEWS) --data-slews $(VIEW_DATA_SLEWS) --loads $(VIEW_LOADS) \
+		--library tdmr_$(1)_$$* --margins $(HANDOFF)/margins_$(1)_$$*.txt --out $$@
+$(HANDOFF)/view_check_$(1)_%.rst: $(PACKAGE)/tdmr_$(1)_%.lib $(HANDOFF)/arcs_$(1)_%.txt $(HANDOFF)/arcs_sdc_$(1)_%.txt scripts/view_check.py
+	$(PYTHON) scripts/view_check.py --liberty $(PACKAGE)/tdmr_$(1)_$$*.lib \
+		--arcs $(HANDOFF)/arcs_$(1)_$$*.txt $(HANDOFF)/arcs_sdc_$(1)_$$*.txt --margins $(HANDOFF)/margins_$(1)_$$*.txt \
+		--source "$(1) mode, $$* corner, routed DEF with sha256 $$$$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call view_rules,$(mode))))
+
+# The layout tool's own view gives pins, capacitance, limits and pulse width.
+# Its arcs leave out the derates, so the package's views take the block's
+# own timing in their place.
+$(HANDOFF)/layout_%.lib: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
 	TDMR_CORNER=$(firstword $(subst _, ,$*)) TDMR_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef \
 		$(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
 
-$(HANDOFF)/tdmr.lef: $(HANDOFF)/tdmr_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
+$(HANDOFF)/tdmr.lef: $(HANDOFF)/layout_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
 	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json \
 		--settings flow/floorplan.toml --out $@
 
@@ -216,15 +261,17 @@ $(READBACK)/chip.v: $(PACKAGE)/tdmr.v scripts/readback_top.py
 	$(PYTHON) scripts/readback_top.py --netlist $(PACKAGE)/tdmr.v --verilog $@ --ports $(READBACK)/ports.txt
 
 handoff-readback: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call readback_views,$(PACKAGE)/tdmr.lef,$(PACKAGE)/tdmr_$(corner).lib,$(READBACK)/views_$(corner).log) \
-		|| { cat $(READBACK)/views_$(corner).log; exit 1; }; tail -1 $(READBACK)/views_$(corner).log;)
+	@$(foreach view,$(VIEWS),$(call readback_views,$(PACKAGE)/tdmr.lef,$(PACKAGE)/tdmr_$(view).lib,$(READBACK)/views_$(view).log) \
+		|| { cat $(READBACK)/views_$(view).log; exit 1; }; tail -1 $(READBACK)/views_$(view).log;)
 	@$(call readback_gds,$(PACKAGE)/tdmr.gds,$(READBACK)/gds.log) || { cat $(READBACK)/gds.log; exit 1; }
 	@tail -1 $(READBACK)/gds.log
 	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
 		$(call readback_sdc,$(corner),$(PACKAGE)/tdmr_$(mode)_$(corner).sdc,$(READBACK)/sdc_$(mode)_$(corner).log) \
 		|| { cat $(READBACK)/sdc_$(mode)_$(corner).log; exit 1; }; tail -1 $(READBACK)/sdc_$(mode)_$(corner).log;))
 
-# Each read-back check and the abstract's own check must reject a bad view.
+# Each read-back check, the view check and the abstract's own check must reject a bad case.
+view_check = $(PYTHON) scripts/view_check.py --liberty $(1) --arcs $(2) $(HANDOFF)/arcs_sdc_func_fast_1p32V_m40C.txt \
+	--source "self-test" --out $(3).rst > $(3).txt 2>&1
 SELFTEST := $(HANDOFF)/selftest
 # A check that must fail on a bad view and print tests/cases/CASE.expect: case, command, log
 expect_failure = if $(2); then echo "the check passed the bad case $(1)"; exit 1; fi; \
@@ -234,34 +281,28 @@ handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 	@mkdir -p $(SELFTEST)
 	$(PYTHON) tests/cases/bad_views.py abstract_pin_off_edge $(HANDOFF)/tdmr.raw.lef $(SELFTEST)/abstract_pin_off_edge.lef
 	$(PYTHON) tests/cases/bad_views.py lef_missing_pin $(PACKAGE)/tdmr.lef $(SELFTEST)/lef_missing_pin.lef
-	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/tdmr_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
+	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/tdmr_func_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
 	$(PYTHON) tests/cases/bad_views.py sdc_unknown_pin $(PACKAGE)/tdmr_func_slow_1p08V_125C.sdc $(SELFTEST)/sdc_unknown_pin.sdc
+	$(PYTHON) tests/cases/bad_views.py view_early_arc_late $(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib $(SELFTEST)/view_early_arc_late.lib
+	$(PYTHON) tests/cases/bad_views.py arcs_unparsed_line $(HANDOFF)/arcs_func_fast_1p32V_m40C.txt $(SELFTEST)/arcs_unparsed_line.txt
 	$(foreach case,gds_renamed_top gds_notch_shape,klayout -zz -r tests/cases/bad_gds.py -rd edit=$(case) \
 		-rd good=$(PACKAGE)/tdmr.gds -rd bad=$(SELFTEST)/$(case).gds &&) true
 	@$(call expect_failure,abstract_pin_off_edge,$(PYTHON) flow/abstract.py --lef $(SELFTEST)/abstract_pin_off_edge.lef \
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml --out $(SELFTEST)/abstract.lef \
 		> $(SELFTEST)/abstract_pin_off_edge.txt 2>&1,$(SELFTEST)/abstract_pin_off_edge.txt)
-	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/tdmr_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
-	@$(call expect_failure,lef_rectangular,$(call readback_views,$(HANDOFF)/tdmr.raw.lef,$(PACKAGE)/tdmr_slow_1p08V_125C.lib,$(SELFTEST)/lef_rectangular.txt),$(SELFTEST)/lef_rectangular.txt)
+	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/tdmr_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
+	@$(call expect_failure,lef_rectangular,$(call readback_views,$(HANDOFF)/tdmr.raw.lef,$(PACKAGE)/tdmr_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_rectangular.txt),$(SELFTEST)/lef_rectangular.txt)
 	@$(call expect_failure,liberty_wrong_direction,$(call readback_views,$(PACKAGE)/tdmr.lef,$(SELFTEST)/liberty_wrong_direction.lib,$(SELFTEST)/liberty_wrong_direction.txt),$(SELFTEST)/liberty_wrong_direction.txt)
 	@$(call expect_failure,sdc_unknown_pin,$(call readback_sdc,slow_1p08V_125C,$(SELFTEST)/sdc_unknown_pin.sdc,$(SELFTEST)/sdc_unknown_pin.txt),$(SELFTEST)/sdc_unknown_pin.txt)
 	@$(foreach case,gds_renamed_top gds_notch_shape,\
 		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
-	@echo "the read-back checks reject all seven bad views"
+	@$(call expect_failure,view_early_arc_late,$(call view_check,$(SELFTEST)/view_early_arc_late.lib,$(HANDOFF)/arcs_func_fast_1p32V_m40C.txt,$(SELFTEST)/view_early_arc_late),$(SELFTEST)/view_early_arc_late.txt)
+	@$(call expect_failure,arcs_unparsed_line,$(call view_check,$(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib,$(SELFTEST)/arcs_unparsed_line.txt,$(SELFTEST)/arcs_unparsed_line),$(SELFTEST)/arcs_unparsed_line.txt)
+	@echo "the read-back and view checks reject all nine bad cases"
 
-# Liberty against the block's own timing at the stream and AHB ports, at the
-# slow corner and at the fast one, where hold at the chip binds
-$(HANDOFF)/port_paths_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(CONSTRAINTS) scripts/port_timing.tcl
-	PORT_TIMING_KIT=$(KIT) PORT_TIMING_DEF=$(BUILD)/final/tdmr.def PORT_TIMING_SDC=constraints/func.sdc PORT_TIMING_CORNER=$* \
-		PORT_TIMING_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef PORT_TIMING_OUT=$@ \
-		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(HANDOFF)/port_timing_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/port_timing_$*.log; exit 1; }
-# Kept for a closer look at single paths
-.SECONDARY: $(foreach corner,$(PORT_TIMING_CORNERS),$(HANDOFF)/port_paths_$(corner).txt) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdmr_$(corner).lib)
-$(HANDOFF)/port_timing_%.rst: $(HANDOFF)/port_paths_%.txt $(PACKAGE)/tdmr_%.lib scripts/port_timing.py
-	$(PYTHON) scripts/port_timing.py --paths $< --liberty $(PACKAGE)/tdmr_$*.lib --loads $(OUTPUT_LOADS) \
-		--source "$* corner, routed DEF with sha256 $$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $@
+# Kept for a closer look at the characterization
+.SECONDARY: $(foreach view,$(VIEWS),$(HANDOFF)/arcs_$(view).txt $(HANDOFF)/arcs_sdc_$(view).txt $(HANDOFF)/slews_$(view).txt) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/layout_$(corner).lib)
 
 picture: $(BUILD)/place/reports/placed.png
 $(BUILD)/place/reports/placed.png: $(BUILD)/place/tdmr.def flow/picture.tcl
@@ -296,7 +337,7 @@ check-floorplan-selftest: $(KIT)/.done
 	@echo "check_floorplan rejects both bad cases"
 
 # Synthesis through placement, held to the constraints, the floorplan and the RTL
-ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest slip-summary-selftest
+ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest slip-summary-selftest check-replay-selftest
 	@$(call constraints_matched,$(BUILD)/floorplan/floorplan.log)
 	@$(call constraints_matched,$(BUILD)/place/place.log)
 	@$(call endpoints_constrained,$(BUILD)/place/reports/check_setup.rpt)
@@ -335,9 +376,9 @@ CARRIER_RTL = $(shell grep '^rtl/' tests/unit/carrier.f)
 CARRIER_BENCH = $(shell grep -v '^rtl/' tests/unit/carrier.f)
 LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
-.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest own-checks
+.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
-own-checks: check-floorplan check-scan check-xprop check-loop
+own-checks: check-floorplan check-scan check-xprop check-loop check-replay
 SIGNOFF_SCRIPTS += scripts/own_checks.py
 
 check-scan: $(KIT)/.done
@@ -397,6 +438,27 @@ check-loop: $(KIT)/.done
 		-- $(call simulate,carrier_tb,$(CHECKS)/loop/rtl.f,+test=delay)
 	$(PYTHON) scripts/run_bench.py --name "carrier loop delay, netlist" $(LOOP_DELAY) --log $(CHECKS)/loop/gates.log \
 		-- $(call simulate_gates,carrier_tb,$(CHECKS)/loop/gates.f,+test=delay)
+
+# Two runs of a bench test with core resets, with one seed and one set of
+# plusargs, must agree on every AHB transfer and every output word.
+REPLAY_ARGS := +test=resets_core +power_on=1 +trace
+BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+check-replay: $(KIT)/.done
+	@mkdir -p $(CHECKS)/replay
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) $(BENCH_FILES) > $(CHECKS)/replay/bench.f
+	$(foreach run,first second,$(PYTHON) scripts/run_bench.py --name "replay, $(run) run" --log $(CHECKS)/replay/$(run).log \
+		-- $(call simulate,tdmr_tb,$(CHECKS)/replay/bench.f,$(REPLAY_ARGS)) &&) true
+	$(PYTHON) scripts/replay_compare.py $(CHECKS)/replay/first.log $(CHECKS)/replay/second.log
+
+# The comparison must reject two logs that read one register one LSB apart.
+check-replay-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if $(PYTHON) scripts/replay_compare.py tests/cases/replay_first.log tests/cases/replay_second.log \
+		> $(BUILD)/selftest/replay.txt 2>&1; then echo "replay_compare passed two different logs"; exit 1; fi
+	@grep -F "$$(cat tests/cases/replay_second.expect)" $(BUILD)/selftest/replay.txt \
+		|| { echo "replay_compare failed for another reason:"; cat $(BUILD)/selftest/replay.txt; exit 1; }
+	@echo "replay_compare rejects the differing logs"
 
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:

@@ -29,7 +29,7 @@ read_sdc $handoff/constraints/func.sdc
 # same SPEF that goes into the package.
 read_spef $::env(TDMR_SPEF)
 
-write_timing_model -library_name tdmr_$cell_corner($corner) -cell_name tdmr $handoff/tdmr_$cell_corner($corner).lib
+write_timing_model -library_name tdmr_$cell_corner($corner) -cell_name tdmr $handoff/layout_$cell_corner($corner).lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/tdmr.raw.lef

@@ -27,6 +27,23 @@ def move_pin_inwards(text, pin="hrdata[0]"):
     return text[:block.start()] + moved + text[block.end():]
 
 
+def move_early_late(text, pin="out_valid", shift=0.3):
+    # The early clock-to-output arc of the pin comes 0.3 ns later
+    start = text.index(f'pin("{pin}")')
+    at = text.index('sdf_cond : "1\'b1";', start)
+    end = text.index("      }\n", at)
+    def later(match):
+        return ",".join(f"{float(value) + shift:.5f}" for value in match.group(1).split(","))
+    group = re.sub(r"(?<=cell_(?:rise|fall)\(tdmr_delay\) \{\n)(\s*values\()(.*?)(\);)",
+                   lambda match: match.group(1) + re.sub(r"([-0-9.,]+)", later, match.group(2)) + match.group(3),
+                   text[at:end], flags=re.S)
+    return text[:at] + group + text[end:]
+
+
+def add_unparsed_line(text):
+    return text + "grid out_valid clk late rise 0.1\n"
+
+
 def rename_reference(text):
     return re.sub(r"(-reference_pin \[get_pins \{)([^}]+)(/CLK\})", r"\1\2_missing\3", text, count=1)
 
@@ -36,6 +53,8 @@ EDITS = {
     "liberty_wrong_direction": turn_output,
     "abstract_pin_off_edge": move_pin_inwards,
     "sdc_unknown_pin": rename_reference,
+    "view_early_arc_late": move_early_late,
+    "arcs_unparsed_line": add_unparsed_line,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in EDITS:
