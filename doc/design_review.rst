@@ -8,8 +8,9 @@ the requirements later added cases 9 to 12. Cases 13 to 18 come from reading
 the signed-off block as a chip team would before taking it, and cases 19 to 27
 from three readings of the changed specification, each by a reader with only
 the requirements and the specification, after the fixes for cases 13 to 17
-changed the architecture. The plan and the specification
-carry every fix below. The last column names the testbench run (``+test=NAME``
+changed the architecture. Cases 28 to 31 come from reading the release 1.0
+hand-off as a chip team would. The plan and the specification carry every fix
+below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
 .. list-table::
@@ -156,3 +157,23 @@ in ``design.json``) or the flow run that covers the case.
      - low
      - The gains in use are registered outside the loop, and the frequency is one three-input add.
      - setup at the slow corner in the full sign-off (run 006)
+   * - 28
+     - The Liberty views flatter the block: their arcs leave out the derates, and their checks the clock uncertainty, so early clock-to-output was up to 0.34 ns late and input setup up to 0.33 ns short of the block's own timing.
+     - high
+     - The layout tool's arcs are replaced by the block's own timing, measured under the sign-off's constraints, extraction, derates and uncertainty on a 7 x 7 grid, with a margin per port group from the gaps measured between its points.
+     - ``make handoff`` compares every arc at every corner and mode and fails on one that flatters (run 008)
+   * - 29
+     - No view covers shift mode, so the chip cannot time its scan from the package.
+     - medium
+     - A shift-mode view at each corner, held to the same rule.
+     - ``make handoff`` (run 008)
+   * - 30
+     - A replay of a bench run once read ``CARRIER_FREQUENCY`` one LSB apart.
+     - medium
+     - Not reproduced: replays agree bit for bit in both simulators. A core reset ending one cycle later against the ADC samples reads one or a few LSB apart, so the two runs cannot have had the same stimulus.
+     - ``make check-replay`` (run 008)
+   * - 31
+     - The correlator bins' phasor registers have no reset, so a gated bin derotates the first symbol after a core reset with its old phasor, and a gated bin keeps its NCO phase across a search restart.
+     - low
+     - None in this release: no register read or output word changed in any run, and the fix (a reset of the phasor pair, and a phase clear that the gated bin sees) is a functional ECO. Stated in the specification.
+     - probe of run 008

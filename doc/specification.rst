@@ -539,6 +539,27 @@ reset must reach through a synchronizer. No port accepts a transfer while the
 logic behind it is in reset: ``out_valid`` stays low during a core reset, and
 ADC samples are dropped until both halves of the FIFO are out of reset.
 
+A core reset clears the register file and every control and state register
+of the core. The registers without a reset hold data that is written before
+it is read, such as the carrier loop's derotated symbol, error and lock hit,
+the correlator's delay lines and metrics, and the FIFO and buffer memories, so
+their old contents do not reach a result. One pair is an exception, found in
+run 008. The phasor registers of each correlator bin
+(``bin_sin`` and ``bin_cos``) have no reset, and a bin on a gated clock
+derotates the first symbol of the next search with the phasor it held before
+the reset. That symbol falls in the first correlator output the search takes,
+whose metric then depends on what the bin did before the reset (84 after a
+locked history, 90 and 92 from two random start states, in one probe). No
+register read or output word changed in any run. A gated bin also keeps its
+NCO phase across a search restart without a core reset, because its phase
+clear is never seen at an edge of its stopped clock.
+
+The release cycle itself matters. Moving the end of a core reset by one core
+cycle against the ADC samples starts the symbol stream at another sample, so
+the receiver acquires slightly differently and can read ``CARRIER_FREQUENCY``
+one or a few LSB apart (run 008). Two runs with the same stimulus agree bit
+for bit (``make check-replay``).
+
 The AHB slave's data-phase state, ``hreadyout``, ``hresp`` and ``hrdata`` take
 ``hresetn`` directly, as AHB-Lite defines that reset: asserted asynchronously
 and released synchronously to ``hclk``. The functional constraints time it as
