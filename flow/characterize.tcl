@@ -129,7 +129,7 @@ if {$::env(VIEW_POINTS) eq "slews"} {
         set high [expr {log([lindex $values end])}]
         return [format %.4f [expr {exp($low + rand() * ($high - $low))}]]
     }
-    expr {srand(13)}
+    expr {srand(29)}
     for {set index 0} {$index < 8} {incr index} {
         set load [draw $loads]
         for {set draw_index 0} {$draw_index < 3} {incr draw_index} {

@@ -13,11 +13,16 @@ CHECKS = {"setup": "setup_rising", "hold": "hold_rising", "recovery": "recovery_
 UPPER = {"setup", "hold", "recovery", "removal", "late", "insertion_late", "period"}
 CLOCKS = ("clk", "adc_clk", "hclk")
 TAGS = ("grid", "clock_half", "data_half", "centre", "random", "sdc")
-# The tables are read linearly between their points. The margin of a port group
-# covers the largest gap halfway along the clock slew plus the largest halfway
-# along the data slew or load, or the largest at a cell's centre or at the
-# constraints' own drivers, whichever is more. The random points are left to
-# the check.
+# The tables are read linearly between their points. Where the block's timing
+# has one kink in a cell, the gap peaks at the kink at no more than twice its
+# value halfway, so the margin of a port group is twice the largest gap
+# halfway along the clock slew plus twice the largest halfway along the data
+# slew or load, or twice the largest at a cell's centre, whichever is more, and
+# no less than the largest gap at the constraints' own drivers. A floor of
+# 1 ps covers what the halfway points cannot resolve. The random points are
+# left to the check.
+KINK_FACTOR = 2.0
+MARGIN_FLOOR = 0.001
 
 
 def fail(message):
@@ -129,7 +134,7 @@ class Tables:
                 continue
             view = table_value(table, self.clock_slews, self.columns(kind), x, y)
             block = values[0]
-            group = "centre" if tag == "sdc" else tag
+            group = tag
             worst[group] = max(worst[group], block - view if kind in UPPER else view - block)
         return worst
 
@@ -144,7 +149,8 @@ class Tables:
                     group[tag] = max(group[tag], gap)
         margins = {}
         for key, group in along.items():
-            margin = max(group["clock_half"] + group["data_half"], group["centre"])
+            margin = max(KINK_FACTOR * (group["clock_half"] + group["data_half"]), KINK_FACTOR * group["centre"],
+                         group["sdc"], MARGIN_FLOOR)
             margins[key] = math.ceil(margin * 1e4) / 1e4
         return margins
 
@@ -342,9 +348,9 @@ def main():
     Path(args.out).write_text("\n".join(output) + "\n")
 
     rows = [f"{group} {clock} {kind} {margin:.4f}" for (group, clock, kind), margin in sorted(tables.margins.items())]
-    Path(args.margins).write_text("# port group, clock, arc, margin added to the table (ns): the largest gap halfway along\n"
-                                  "# the clock slew plus the largest halfway along the other axis, or the largest at a cell's\n"
-                                  "# centre or at the constraints' drivers, whichever is more\n"
+    Path(args.margins).write_text("# port group, clock, arc, margin added to the table (ns): twice the largest gap halfway\n"
+                                  "# along the clock slew plus twice the largest halfway along the other axis, or twice the\n"
+                                  "# largest at a cell's centre, and no less than the largest at the constraints' drivers or 1 ps\n"
                                   + "\n".join(rows) + "\n")
     largest = max(tables.margins.values())
     print(f"timing_view: {len(arcs)} arcs on {len(seen)} pins in {args.out}, largest margin {largest:.4f} ns")
