@@ -229,8 +229,8 @@ foreach point $points {
     }
 
     # Once for each clock slew: insertion delay and shortest period of each
-    # clock. The period is read only at the table's sharpest input slew,
-    # since slow inputs reach it through the port paths.
+    # clock, port paths left out. The period is read only at the table's
+    # sharpest input slew.
     if {$clock_slew ne $previous_clock_slew && $tag ne "sdc"} {
         set previous_clock_slew $clock_slew
         foreach clock [all_clocks] {
@@ -258,7 +258,7 @@ foreach point $points {
 
             # Shortest period between the clock's own registers and memories
             if {$tag eq "grid" && $data_slew == [lindex $data_slews 0]} {
-                puts $out "$tag $name $name period rise $clock_slew [ns [sta::find_clk_min_period $clock 1]]"
+                puts $out "$tag $name $name period rise $clock_slew [ns [sta::find_clk_min_period $clock 0]]"
             }
         }
     }

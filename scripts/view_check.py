@@ -275,7 +275,7 @@ def main():
             print(f"view_check: {problem}")
         if len(problems) > 40:
             print(f"view_check: and {len(problems) - 40} more")
-        sys.exit(f"view_check: {len(problems)} arcs of {args.liberty} fail")
+        sys.exit(f"view_check: {len(problems)} figures of {args.liberty} flatter the block or are missing")
 
     largest = max(row["most"] for row in rows.values())
     print(f"view_check: {compared} figures of {len(rows)} port groups in {args.liberty}, none flatters the block; "
