@@ -33,9 +33,9 @@ def move_early_late(text, pin="out_valid", shift=0.3):
     at = text.index('sdf_cond : "1\'b1";', start)
     end = text.index("      }\n", at)
     def later(match):
-        return ",".join(f"{float(value) + shift:.5f}" for value in match.group(1).split(","))
+        return f"{float(match.group(0)) + shift:.5f}"
     group = re.sub(r"(?<=cell_(?:rise|fall)\(tdmr_delay\) \{\n)(\s*values\()(.*?)(\);)",
-                   lambda match: match.group(1) + re.sub(r"([-0-9.,]+)", later, match.group(2)) + match.group(3),
+                   lambda match: match.group(1) + re.sub(r"-?\d+\.\d+", later, match.group(2)) + match.group(3),
                    text[at:end], flags=re.S)
     return text[:at] + group + text[end:]
 
