@@ -284,7 +284,7 @@ handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/tdmr_func_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
 	$(PYTHON) tests/cases/bad_views.py sdc_unknown_pin $(PACKAGE)/tdmr_func_slow_1p08V_125C.sdc $(SELFTEST)/sdc_unknown_pin.sdc
 	$(PYTHON) tests/cases/bad_views.py view_early_arc_late $(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib $(SELFTEST)/view_early_arc_late.lib
-	$(PYTHON) tests/cases/bad_views.py arcs_unparsed_line $(HANDOFF)/arcs_func_fast_1p32V_m40C.txt $(SELFTEST)/arcs_unparsed_line.txt
+	$(PYTHON) tests/cases/bad_views.py arcs_unparsed_line $(HANDOFF)/arcs_func_fast_1p32V_m40C.txt $(SELFTEST)/arcs_unparsed_line.arcs
 	$(foreach case,gds_renamed_top gds_notch_shape,klayout -zz -r tests/cases/bad_gds.py -rd edit=$(case) \
 		-rd good=$(PACKAGE)/tdmr.gds -rd bad=$(SELFTEST)/$(case).gds &&) true
 	@$(call expect_failure,abstract_pin_off_edge,$(PYTHON) flow/abstract.py --lef $(SELFTEST)/abstract_pin_off_edge.lef \
@@ -297,7 +297,7 @@ handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 	@$(foreach case,gds_renamed_top gds_notch_shape,\
 		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
 	@$(call expect_failure,view_early_arc_late,$(call view_check,$(SELFTEST)/view_early_arc_late.lib,$(HANDOFF)/arcs_func_fast_1p32V_m40C.txt,$(SELFTEST)/view_early_arc_late),$(SELFTEST)/view_early_arc_late.txt)
-	@$(call expect_failure,arcs_unparsed_line,$(call view_check,$(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib,$(SELFTEST)/arcs_unparsed_line.txt,$(SELFTEST)/arcs_unparsed_line),$(SELFTEST)/arcs_unparsed_line.txt)
+	@$(call expect_failure,arcs_unparsed_line,$(call view_check,$(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib,$(SELFTEST)/arcs_unparsed_line.arcs,$(SELFTEST)/arcs_unparsed_line),$(SELFTEST)/arcs_unparsed_line.txt)
 	@echo "the read-back and view checks reject all nine bad cases"
 
 # Kept for a closer look at the characterization
