@@ -158,9 +158,9 @@ in ``design.json``) or the flow run that covers the case.
      - The gains in use are registered outside the loop, and the frequency is one three-input add.
      - setup at the slow corner in the full sign-off (run 006)
    * - 28
-     - The Liberty views flatter the block: their arcs leave out the derates, and their checks the clock uncertainty, so early clock-to-output was up to 0.34 ns late and input setup up to 0.33 ns short of the block's own timing.
+     - The Liberty views flatter the block: their arcs leave out the derates, and their checks the clock uncertainty, so early clock-to-output was up to 0.23 ns late at the slow corner and 0.10 ns at the fast one, and input setup up to 0.31 ns short of the block's own timing.
      - high
-     - The layout tool's arcs are replaced by the block's own timing, measured under the sign-off's constraints, extraction, derates and uncertainty on a 7 x 7 grid, with a margin per port group from the gaps measured between its points.
+     - The layout tool's arcs are replaced by the block's own timing, measured under the sign-off's constraints, extraction, derates and uncertainty on a 7 x 7 grid, with a margin per port group from the gaps measured between its points; the largest pessimism left is 11.6 ps.
      - ``make handoff`` compares every arc at every corner and mode and fails on one that flatters (run 008)
    * - 29
      - No view covers shift mode, so the chip cannot time its scan from the package.

@@ -25,10 +25,10 @@ ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
      - layout, top cell ``tdmr``, standard cells and SRAMs merged in
    * - ``tdmr.lef``
      - abstract of the L (see `Outline and pins`_)
-   * - ``tdmr_slow_1p08V_125C.lib``, ``tdmr_typ_1p20V_25C.lib``, ``tdmr_fast_1p32V_m40C.lib``
-     - timing models in functional mode, one corner each
+   * - ``tdmr_func_<corner>.lib``, ``tdmr_shift_<corner>.lib``
+     - timing models of functional mode and of scan shift, at the slow, typical and fast corners (see `Timing views`_)
    * - ``tdmr.v``
-     - final netlist, without filler cells
+     - final netlist, without filler cells (see `Netlist`_)
    * - ``tdmr_<corner>.spef``
      - the sign-off run's parasitics of each corner
    * - ``tdmr_func_<corner>.sdc``, ``tdmr_shift_<corner>.sdc``
@@ -40,9 +40,30 @@ ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
 
 The build also reads every view back as a chip team would. The LEF and each
 Liberty view are linked in a small top with every netlist port and direction,
-the GDS is opened in KLayout and compared with the DEF and the floorplan, and
-each SDC is loaded alone on the netlist. ``make handoff-selftest`` shows each
-of those checks rejecting a bad view.
+the GDS is opened in KLayout and compared with the DEF and the floorplan, each
+SDC is loaded alone on the netlist, and every arc of each Liberty view is
+compared with the block's own timing. ``make handoff-selftest`` shows each of
+those checks rejecting a bad case.
+
+Netlist
+-------
+
+The sign-off's equivalence check of the netlist against the RTL is not a full
+proof. It compares with ``scan_en`` and ``test_mode`` at 0, and 175 of its
+21,024 compare points rest on 64 random runs of 20,000 cycles with no
+difference rather than on a proof. They are the registers behind the
+multipliers: ``derotated_i`` and ``derotated_q`` of the carrier loop,
+``accumulator_re``, ``accumulator_im``, ``rail_i`` and ``rail_q`` of
+correlator bins 0 and 1, ``product`` of the input scaler and ``product_i`` and
+``product_q`` of the matched filter. The project's own proof of the placed
+netlist (``make equiv``, part of ``make ci``) compares it with the synthesis
+tool's reading of the RTL and ends EQUIVALENT with a checked certificate,
+every one of its 1,551 compare points (the 68 outputs, the 1,456 SRAM input
+pins and 27 register inputs) decided (run 008). It pairs no registers, so it
+covers the effect of those 175 registers on every output and SRAM pin from
+reset in full, but not their next states one by one, and it too holds
+``scan_en`` and ``test_mode`` at 0. The scan path is checked by shifting
+every chain in simulation instead (``make check-scan``).
 
 Outline and pins
 ----------------
@@ -136,23 +157,25 @@ between them.
      - routed tree at the registers, slow (ns)
    * - ``clk``
      - 9.708 ns (103 MHz)
-     - 1.40 to 1.60 / 0.93 to 1.07 / 0.64 to 0.75
+     - 1.36 to 1.71 / 0.89 to 1.14 / 0.61 to 0.80
      - 1.49 to 1.70, mean 1.62
    * - ``adc_clk``
      - 67.93 ns (14.72 MHz)
-     - 0.39 to 0.40 / 0.25 to 0.26 / 0.18 to 0.19
+     - 0.38 to 0.43 / 0.25 to 0.29 / 0.18 to 0.20
      - 0.41 to 0.42, mean 0.41
    * - ``hclk``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.71 to 0.76 / 0.45 to 0.48 / 0.31 to 0.33
+     - 0.72 to 0.83 / 0.45 to 0.53 / 0.31 to 0.36
      - 0.78 to 0.82, mean 0.80
 
 The insertion delays are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each clock pin, read at a sharp clock edge at
-the pin. They grow by about 0.5 ns at 2.5 ns of input slew. The chip's clock
-tree should treat each clock pin as one sink with that insertion delay. The
-timing arcs of the ports count from the block's clock pin and already include
-the internal tree, so the chip needs no other latency figure for them.
+``max_clock_tree_path`` arcs of each clock pin in the functional views, the
+earliest and the latest register with the 5% early and late derates of the
+block's sign-off, read at a clock slew of 0.02 ns at the pin. They grow by
+about 0.2 ns at 0.64 ns of slew. The chip's clock tree should treat each
+clock pin as one sink with that insertion delay. The timing arcs of the ports
+count from the block's clock pin and already include the internal tree, so
+the chip needs no other latency figure for them.
 
 The block's own port budgets (in ``interface.rst``) count from the mean clock
 arrival at the block's registers. The packaged SDC files name that point as a
@@ -229,25 +252,63 @@ from before the stop.
 Timing views
 ------------
 
-The Liberty views are written from the routed database with the sign-off
-parasitics of their corner, one corner a session, in functional mode
-(``test_mode`` and ``scan_en`` at 0). They leave out the driving cell that
-the block's own SDC puts on every input, because the chip brings its own.
-``scan_in``, ``scan_out``, ``rst_n`` and ``adc_rst_n`` have arcs too, but shift
-mode has no view of its own.
+There is a Liberty view for each mode and corner. ``tdmr_func_<corner>.lib``
+is functional mode (``test_mode`` and ``scan_en`` at 0), and
+``tdmr_shift_<corner>.lib`` is scan shift (both at 1, the reset synchronizers
+bypassed, the clock gates open, and the three clocks at 50 ns as
+``constraints/shift.sdc`` gives them). Both have the same pins, capacitances
+and limits, and their arcs differ.
 
-The build compares the views with the block's own timing at the stream and
-AHB ports, at the slow and fast corners
-(``build/tdmr/handoff/port_timing_<corner>.rst``; the figures here come from
-the views of run 006). Setup and hold at the inputs agree within 0.061 ns on
-any one bit at the slow corner and 0.020 ns at the fast one. On a few worst
-figures the view is the less pessimistic: at the slow corner the setup of
-``out_ready`` by 0.042 ns and of ``hresetn`` by 0.016 ns, and the hold of
-``htrans`` by 0.009 ns and of ``hsize`` by 0.004 ns. The late
-clock-to-output is the more pessimistic on the worst bit of each port group,
-by up to 0.10 ns (``irq``), while single ``out_data`` bits differ by up to
-0.18 ns at the slow corner. The early clock-to-output is too late (see
-`Known weaknesses`_).
+Every arc is the block's own timing as its sign-off measures it: on the
+routed database with the sign-off run's parasitics of the corner, under the
+mode's constraints with their 5% early and late derates on cells and nets and
+the clock uncertainty (0.3 ns for setup, 0.05 ns for hold), with propagated
+clocks and the port delays taken at the clock pin. A setup or hold constraint
+is how long before or after the clock edge at the pin the data must arrive or
+stay. A clock-to-output arc is the arrival at the pin when the clock edge is
+at 0 at the clock pin, and the early one is the timing group with an
+``sdf_cond``. A timer takes the latest of a pin's arcs for setup and the
+earliest for hold, so it reads both from one view. The insertion delays are
+the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs, the latest and
+the earliest register of each clock.
+
+Because the input constraints hold the block's own uncertainty, a chip that
+adds its own on those checks counts it twice there. The clock-to-output arcs
+hold none, and the chip's uncertainty at its capturing register applies. The
+views leave out the driving cell that the block's SDC puts on every input,
+because the chip times its own driver into the pin. Output pins have a
+capacitance of 0, and their tables count the whole load that the chip puts on
+the pin. The rest of the block's pin loads are the layout tool's.
+
+Each table has 7 clock slews (0.02 to 0.64 ns) by 7 data slews (0.02 to
+1.26 ns) or loads (2 fF to 0.3 pF), and the pins' ``max_transition`` and
+``max_capacitance`` stop at the same values, so that the chip's electrical
+checks flag anything beyond them. A timer reads a table linearly between its
+points, and the block's timing is not linear there. So each port group's
+tables carry a margin: twice the largest gap measured halfway along the
+clock slew plus twice the largest halfway along the other axis, or twice the
+largest at a cell's centre, since a kink inside a cell can double the gap,
+and no less than the gap at the constraints' own drivers and loads or 1 ps. The
+minimum period is a single number in Liberty, so it is the longest over the
+tables' clock slews.
+
+``make handoff`` compares every arc of every view with the block's own timing
+at every point of the tables, at the halfway points, at the constraints'
+drivers and loads, and at 24 points drawn at random over the tables that the
+margins do not see. It fails when an arc flatters the block by more than
+0.01 ps anywhere, and writes
+``build/tdmr/handoff/view_check_<mode>_<corner>.rst`` with each port group's
+margin and the least and largest pessimism of its arcs over all those points.
+In run 008 no figure of any view flattered the block. The margins are 1 to
+10.6 ps, and the largest pessimism of any port group in any view is 11.6 ps
+(``scan_in`` setup to ``clk``, slow corner), so the views are as close to the
+block's timing as they are safe.
+
+``rst_n`` and ``adc_rst_n``, and in shift mode ``hresetn`` too, have no arcs.
+The block times them as asynchronous inputs, bounded to one core period from
+the pin (``set_max_delay -ignore_clock_latency``), which no Liberty arc can
+state, so the chip must take that bound from the packaged SDC. ``test_mode``
+and ``scan_en`` have no arcs either, since each mode holds them constant.
 
 Scan
 ----
@@ -281,16 +342,12 @@ functional mode ``test_mode`` and ``scan_en`` must be tied low, and the
 Known weaknesses
 ----------------
 
-- The Liberty views give an early clock-to-output later than the block's own
-  timing on every output, so hold at the chip is optimistic on paths from
-  them. At the fast corner the gap is up to 0.11 ns on ``hrdata`` and
-  ``out_data``, 0.10 ns on ``out_valid``, 0.09 ns on ``irq`` and 0.07 ns on
-  ``hreadyout`` and ``hresp``. At the slow corner it is up to 0.34 ns. Hold
-  checks at the chip from these outputs must keep 0.11 ns of margin at the
-  fast corner (run 006 views).
-- The views' input setup is up to 0.042 ns less than the block's own at the
-  slow corner (``out_ready``), so setup at the chip into the block needs that
-  margin.
+- The netlist's equivalence with the RTL rests partly on random simulation
+  (see `Netlist`_).
+- The correlator bins' phasor registers keep their contents across a core
+  reset, which can shift the metric of the first correlator output of the
+  next search (the specification's section on resets). It does not reach the
+  ports in any test.
 - Four of 30 mutants survive the testbench, each a change that does not show
   at the ports: frame buffer 0's half select inverted on write and read alike,
   a 2 LSB change of the input clip and an LSB stuck in one matched-filter tap

@@ -66,10 +66,18 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - as run 006
      - 0 router violations, 0 DRC markers
      - 785,802
+   * - 008 release 1.0.1, views from the block's own timing
+     - GDS, full sign-off under the release bars: SIGNOFF PASS; hand-off package with every Liberty arc checked
+     - +1.336
+     - 0
+     - +0.093 (as run 006)
+     - as run 006
+     - 0 router violations, 0 DRC markers
+     - 785,802
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
 ``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``,
-``007_release_1.0.rst``.
+``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run (run 006,
 commit ``8b1c568``).
