@@ -20,7 +20,8 @@ constraints_matched = if grep -E "\[WARNING STA-(0351|0352|0363|0366|0367|0368|0
 endpoints_constrained = if grep -E "unconstrained endpoints|unclocked register" $(1); then \
 	echo "$(1): unconstrained endpoints"; exit 1; fi
 
-# Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder
+# Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder,
+# and optionally the reference's source list (else the synthesis folder's)
 EQUIVALENCE_JOB = tools/eqcheck.yaml
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan outputs are
@@ -32,7 +33,7 @@ prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/in
 		--lib $$work/inputs/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
 		--lib $$work/inputs/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 		--remove-port scan_out -o $$work/inputs/reference.v --findings $$work/reference.findings \
-		$$(cat $(3)/sources.txt) > $$work/reference.log 2>&1 \
+		$$(cat $(or $(5),$(3)/sources.txt)) > $$work/reference.log 2>&1 \
 	&& $(PYTHON) scripts/netlist_without_ports.py $(2) $$work/inputs/netlist.v scan_out \
 	&& cp $(EQUIVALENCE_JOB) $$work/job.yaml \
 	&& cd $$work && eqcheck --config job.yaml > eqcheck.log 2>&1; \
