@@ -313,6 +313,23 @@ equiv: $(BUILD)/equiv/report.json
 $(BUILD)/equiv/report.json: $(BUILD)/place/tdmr.def $(EQUIVALENCE_JOB)
 	$(call prove_equivalence,$(BUILD)/equiv,$(BUILD)/place/tdmr.v,$(BUILD)/synth,$(KIT))
 
+# The synthesized netlist against release 1.0.1's RTL, its clock gates taken as
+# enables: the gating of release 1.1 changes no function. The released RTL is
+# taken from its commit.
+RELEASED_COMMIT := 9c22241
+RELEASED := $(BUILD)/released-1.0.1
+$(RELEASED)/sources.txt:
+	rm -rf $(RELEASED) && mkdir -p $(RELEASED)
+	git cat-file -e $(RELEASED_COMMIT)^{commit} || { echo "release 1.0.1's commit $(RELEASED_COMMIT) is not in this clone"; exit 1; }
+	git archive $(RELEASED_COMMIT) rtl | tar -x -C $(RELEASED)
+	cd $(RELEASED) && $(PYTHON) $(CURDIR)/flow/file_list.py rtl/files.f | sed 's|^|$(abspath $(RELEASED))/|' > sources.txt.tmp
+	mv $(RELEASED)/sources.txt.tmp $@
+
+equiv-gating: $(BUILD)/equiv-gating/report.json
+$(BUILD)/equiv-gating/report.json: $(BUILD)/synth/tdmr.v $(EQUIVALENCE_JOB) $(RELEASED)/sources.txt
+	$(call prove_equivalence,$(BUILD)/equiv-gating,$(BUILD)/synth/tdmr.v,$(BUILD)/synth,$(KIT),$(RELEASED)/sources.txt)
+.PHONY: equiv-gating
+
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(BUILD)/place/tdmr.def
 	signoff run signoff/tdmr.toml --early $(BUILD)/place/tdmr.def --out build/signoff-early

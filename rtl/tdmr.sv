@@ -124,6 +124,7 @@ module tdmr #(
         .adc_rst_n   (adc_domain_rst_n),
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .test_mode   (test_mode),
         .adc_i       (adc_i),
         .adc_q       (adc_q),
@@ -139,6 +140,7 @@ module tdmr #(
     tdmr_timing u_timing (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .sample_valid(sample_valid),
         .sample_i    (sample_i),
         .sample_q    (sample_q),
@@ -245,6 +247,7 @@ module tdmr #(
         .irq                 (irq),
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .test_mode           (test_mode),
         .enable              (enable),
         .carrier_kp          (carrier_kp),

@@ -63,6 +63,7 @@ module tdmr_acquisition #(
     tdmr_carrier u_carrier (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .symbol_valid     (symbol_valid),
         .symbol_i         (symbol_i),
         .symbol_q         (symbol_q),
@@ -89,6 +90,7 @@ module tdmr_acquisition #(
     ) u_search (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .enable              (enable),
         .bin_step            (bin_step),
         .lock_timeout        (lock_timeout),
@@ -140,6 +142,7 @@ module tdmr_acquisition #(
     tdmr_frame_sync u_frame_sync (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .enable         (enable),
         .locked         (locked),
         .metric_valid   (metric_valid),

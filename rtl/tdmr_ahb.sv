@@ -26,6 +26,7 @@ module tdmr_ahb (
     // Core clock and reset
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         test_mode,
 
     // Fields that act at once
@@ -205,6 +206,7 @@ module tdmr_ahb (
     tdmr_bridge_core u_bridge_core (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .hclk_rst_n    (hrst_n),
         .request       (request),
@@ -220,6 +222,7 @@ module tdmr_ahb (
     tdmr_registers u_registers (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .write_enable        (write_enable),
         .address             (address),
         .write_data          (write_data),

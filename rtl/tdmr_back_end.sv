@@ -46,6 +46,7 @@ module tdmr_back_end (
     tdmr_symbol_buffer u_symbol_buffer (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .enable          (enable),
         .carrier_valid   (carrier_valid),
         .carrier_i       (carrier_i),
@@ -63,6 +64,7 @@ module tdmr_back_end (
     tdmr_demux u_demux (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .enable          (enable),
         .candidate       (candidate),
         .confirm         (confirm),

@@ -2,6 +2,7 @@
 module tdmr_bridge_core (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        test_mode,
     input  logic        hclk_rst_n,
     input  logic        request,

@@ -8,6 +8,7 @@
 module tdmr_carrier (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        symbol_valid,
     input  logic [9:0]  symbol_i,
     input  logic [9:0]  symbol_q,

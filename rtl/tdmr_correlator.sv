@@ -180,6 +180,7 @@ module tdmr_correlator #(
         ) u_bin (
             .clk           (bin_clock),
             .rst_n         (rst_n),
+            .scan_en       (scan_en),
             .derotate      (derotate),
             .carrier_i     (symbol_i),
             .carrier_q     (symbol_q),

@@ -8,6 +8,7 @@ module tdmr_correlator_bin #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        derotate,
     input  logic [9:0]  carrier_i,
     input  logic [9:0]  carrier_q,

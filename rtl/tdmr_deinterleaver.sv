@@ -64,6 +64,7 @@ module tdmr_deinterleaver (
     tdmr_drain_address u_drain_address (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .start     (handoff),
         .rows      (frame_rows),
         .columns   (frame_columns),
@@ -195,6 +196,7 @@ module tdmr_deinterleaver (
     tdmr_output_queue u_output_queue (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .issue    (issue),
         .credit   (credit),
         .push     (push),

@@ -7,6 +7,7 @@
 module tdmr_demux (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        candidate,
     input  logic        confirm,

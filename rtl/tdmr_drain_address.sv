@@ -6,6 +6,7 @@
 module tdmr_drain_address (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [9:0]  rows,
     input  logic [9:0]  columns,

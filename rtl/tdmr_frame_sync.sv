@@ -6,6 +6,7 @@
 module tdmr_frame_sync (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        locked,
     input  logic        metric_valid,

@@ -8,6 +8,7 @@ module tdmr_input (
     input  logic       adc_rst_n,
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       test_mode,
     input  logic [9:0] adc_i,
     input  logic [9:0] adc_q,

@@ -7,6 +7,7 @@
 module tdmr_matched_filter (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       sample_valid,
     input  logic [9:0] sample_i,
     input  logic [9:0] sample_q,
@@ -25,17 +26,47 @@ module tdmr_matched_filter (
     localparam int WINDOW = LANE_TAPS + SHIFTS;
     localparam int LENGTH = LANES * LANE_TAPS + SHIFTS;
 
-    // Delay line
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    logic line_enable;
+    logic sequencer_enable;
+    logic operand_enable;
+    logic product_enable;
+    logic partial_enable;
+    logic accumulator_enable;
+    logic line_clock;
+    logic sequencer_clock;
+    logic operand_clock;
+    logic product_clock;
+    logic partial_clock;
+    logic accumulator_clock;
+
+    // Delay line: shifts on each sample.
     logic signed [9:0] line_i [LENGTH];
     logic signed [9:0] line_q [LENGTH];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign line_enable = sample_valid;
+
+    tdmr_clock_gate u_line_gate (
+        .clk        (clk),
+        .enable     (line_enable),
+        .test_enable(scan_en),
+        .gated_clk  (line_clock)
+    );
+
+    a_line_gate: assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> line_enable)
+        else $error("matched filter: delay line loads with its gate closed");
+
+    always_ff @(posedge line_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int n = 0; n < LENGTH; n++) begin
                 line_i[n] <= 10'sd0;
                 line_q[n] <= 10'sd0;
             end
-        end else if (sample_valid) begin
+        end else begin
             line_i[0] <= sample_i;
             line_q[0] <= sample_q;
             for (int n = 1; n < LENGTH; n++) begin
@@ -55,14 +86,26 @@ module tdmr_matched_filter (
 
     assign last_tap = active & (tap == 4'd15);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Sequencer: loads on a request and steps while active.
+    assign sequencer_enable = request | active;
+
+    tdmr_clock_gate u_sequencer_gate (
+        .clk        (clk),
+        .enable     (sequencer_enable),
+        .test_enable(scan_en),
+        .gated_clk  (sequencer_clock)
+    );
+
+    a_sequencer_gate: assert property (@(posedge clk) disable iff (!rst_n) (request || active) |-> sequencer_enable)
+        else $error("matched filter: sequencer loads with its gate closed");
+
+    always_ff @(posedge sequencer_clock or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             tap <= 4'd0;
             offset <= '0;
             phase <= 3'd0;
             on_time <= 1'b0;
-            result_on_time <= 1'b0;
         end else begin
             if (request) begin
                 active <= 1'b1;
@@ -70,7 +113,7 @@ module tdmr_matched_filter (
                 offset <= WINDOW'(1);
                 phase <= request_phase;
                 on_time <= request_on_time;
-            end else if (active) begin
+            end else begin
                 tap <= tap + 4'd1;
                 if (sample_valid) begin
                     offset <= offset << 2;
@@ -81,9 +124,14 @@ module tdmr_matched_filter (
                     active <= 1'b0;
                 end
             end
-            if (last_tap) begin
-                result_on_time <= on_time;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_on_time <= 1'b0;
+        end else if (last_tap) begin
+            result_on_time <= on_time;
         end
     end
 
@@ -124,21 +172,38 @@ module tdmr_matched_filter (
             read_valid <= 1'b0;
             read_first <= 1'b0;
             read_last <= 1'b0;
+        end else begin
+            read_valid <= active;
+            read_first <= active & (tap == 4'd0);
+            read_last <= last_tap;
+        end
+    end
+
+    // Operands: load in each active cycle.
+    assign operand_enable = active;
+
+    tdmr_clock_gate u_operand_gate (
+        .clk        (clk),
+        .enable     (operand_enable),
+        .test_enable(scan_en),
+        .gated_clk  (operand_clock)
+    );
+
+    a_operand_gate: assert property (@(posedge clk) disable iff (!rst_n) active |-> operand_enable)
+        else $error("matched filter: operands load with their gate closed");
+
+    always_ff @(posedge operand_clock or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < LANES; k++) begin
                 operand_i[k] <= 10'sd0;
                 operand_q[k] <= 10'sd0;
                 weight[k] <= 10'sd0;
             end
         end else begin
-            read_valid <= active;
-            read_first <= active & (tap == 4'd0);
-            read_last <= last_tap;
-            if (active) begin
-                for (int k = 0; k < LANES; k++) begin
-                    operand_i[k] <= window_i[k];
-                    operand_q[k] <= window_q[k];
-                    weight[k] <= coefficient[k];
-                end
+            for (int k = 0; k < LANES; k++) begin
+                operand_i[k] <= window_i[k];
+                operand_q[k] <= window_q[k];
+                weight[k] <= coefficient[k];
             end
         end
     end
@@ -165,19 +230,36 @@ module tdmr_matched_filter (
             product_valid <= 1'b0;
             product_first <= 1'b0;
             product_last <= 1'b0;
+        end else begin
+            product_valid <= read_valid;
+            product_first <= read_first;
+            product_last <= read_last;
+        end
+    end
+
+    // Products: load on a valid read.
+    assign product_enable = read_valid;
+
+    tdmr_clock_gate u_product_gate (
+        .clk        (clk),
+        .enable     (product_enable),
+        .test_enable(scan_en),
+        .gated_clk  (product_clock)
+    );
+
+    a_product_gate: assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> product_enable)
+        else $error("matched filter: products load with their gate closed");
+
+    always_ff @(posedge product_clock or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < LANES; k++) begin
                 product_i[k] <= 19'sd0;
                 product_q[k] <= 19'sd0;
             end
         end else begin
-            product_valid <= read_valid;
-            product_first <= read_first;
-            product_last <= read_last;
-            if (read_valid) begin
-                for (int k = 0; k < LANES; k++) begin
-                    product_i[k] <= full_product_i[k][18:0];
-                    product_q[k] <= full_product_q[k][18:0];
-                end
+            for (int k = 0; k < LANES; k++) begin
+                product_i[k] <= full_product_i[k][18:0];
+                product_q[k] <= full_product_q[k][18:0];
             end
         end
     end
@@ -194,16 +276,33 @@ module tdmr_matched_filter (
             partial_valid <= 1'b0;
             partial_first <= 1'b0;
             partial_last <= 1'b0;
-            partial_i <= 21'sd0;
-            partial_q <= 21'sd0;
         end else begin
             partial_valid <= product_valid;
             partial_first <= product_first;
             partial_last <= product_last;
-            if (product_valid) begin
-                partial_i <= 21'(product_i[0]) + 21'(product_i[1]) + 21'(product_i[2]);
-                partial_q <= 21'(product_q[0]) + 21'(product_q[1]) + 21'(product_q[2]);
-            end
+        end
+    end
+
+    // Lane sums: load on valid products.
+    assign partial_enable = product_valid;
+
+    tdmr_clock_gate u_partial_gate (
+        .clk        (clk),
+        .enable     (partial_enable),
+        .test_enable(scan_en),
+        .gated_clk  (partial_clock)
+    );
+
+    a_partial_gate: assert property (@(posedge clk) disable iff (!rst_n) product_valid |-> partial_enable)
+        else $error("matched filter: lane sums load with their gate closed");
+
+    always_ff @(posedge partial_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_i <= 21'sd0;
+            partial_q <= 21'sd0;
+        end else begin
+            partial_i <= 21'(product_i[0]) + 21'(product_i[1]) + 21'(product_i[2]);
+            partial_q <= 21'(product_q[0]) + 21'(product_q[1]) + 21'(product_q[2]);
         end
     end
 
@@ -223,14 +322,31 @@ module tdmr_matched_filter (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+        end else begin
+            result_valid <= partial_last;
+        end
+    end
+
+    // Accumulators: load on valid lane sums.
+    assign accumulator_enable = partial_valid;
+
+    tdmr_clock_gate u_accumulator_gate (
+        .clk        (clk),
+        .enable     (accumulator_enable),
+        .test_enable(scan_en),
+        .gated_clk  (accumulator_clock)
+    );
+
+    a_accumulator_gate: assert property (@(posedge clk) disable iff (!rst_n) partial_valid |-> accumulator_enable)
+        else $error("matched filter: accumulators load with their gate closed");
+
+    always_ff @(posedge accumulator_clock or negedge rst_n) begin
+        if (!rst_n) begin
             accumulator_i <= 22'sd0;
             accumulator_q <= 22'sd0;
         end else begin
-            result_valid <= partial_last;
-            if (partial_valid) begin
-                accumulator_i <= base_i + 22'(partial_i);
-                accumulator_q <= base_q + 22'(partial_q);
-            end
+            accumulator_i <= base_i + 22'(partial_i);
+            accumulator_q <= base_q + 22'(partial_q);
         end
     end
 

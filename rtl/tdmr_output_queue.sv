@@ -5,6 +5,7 @@
 module tdmr_output_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        issue,
     output logic        credit,
     input  logic        push,

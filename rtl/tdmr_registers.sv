@@ -8,6 +8,7 @@
 module tdmr_registers (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // Bridge
     input  logic         write_enable,

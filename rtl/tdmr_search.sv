@@ -10,6 +10,7 @@ module tdmr_search #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic [15:0] bin_step,
     input  logic [19:0] lock_timeout,

@@ -6,6 +6,7 @@
 module tdmr_symbol_buffer (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       enable,
     input  logic       carrier_valid,
     input  logic [9:0] carrier_i,

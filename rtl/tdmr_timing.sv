@@ -7,6 +7,7 @@
 module tdmr_timing (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       sample_valid,
     input  logic [9:0] sample_i,
     input  logic [9:0] sample_q,
@@ -59,6 +60,7 @@ module tdmr_timing (
     tdmr_matched_filter u_filter (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .sample_valid   (sample_valid),
         .sample_i       (sample_i),
         .sample_q       (sample_q),
