@@ -21,8 +21,10 @@ endpoints_constrained = if grep -E "unconstrained endpoints|unclocked register" 
 	echo "$(1): unconstrained endpoints"; exit 1; fi
 
 # Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder,
-# and optionally the reference's source list (else the synthesis folder's)
+# and optionally the reference's source list (else the synthesis folder's) and the job file
 EQUIVALENCE_JOB = tools/eqcheck.yaml
+# Against release 1.0.1's RTL: more threads and time, since the gates leave few registers alike
+GATING_EQUIVALENCE_JOB = tools/eqcheck_gating.yaml
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides and scan_en is held low.
@@ -35,7 +37,7 @@ prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/in
 		--remove-port scan_out -o $$work/inputs/reference.v --findings $$work/reference.findings \
 		$$(cat $(or $(5),$(3)/sources.txt)) > $$work/reference.log 2>&1 \
 	&& $(PYTHON) scripts/netlist_without_ports.py $(2) $$work/inputs/netlist.v scan_out \
-	&& cp $(EQUIVALENCE_JOB) $$work/job.yaml \
+	&& cp $(or $(6),$(EQUIVALENCE_JOB)) $$work/job.yaml \
 	&& cd $$work && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -5 $$work/eqcheck.log; exit $$status
 
