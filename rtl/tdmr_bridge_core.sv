@@ -85,11 +85,25 @@ module tdmr_bridge_core (
     assign write_enable = pending & write & ready;
 
     // Held read data has no reset. The hclk half may take it as a read completes just as
-    // rst_n falls, and that read still ends OKAY.
-    always_ff @(posedge clk) begin
-        if (pending & ~write & ready) begin
-            held_read_data <= read_data;
-        end
+    // rst_n falls, and that read still ends OKAY. Its gate opens only on the read's access
+    // edge, so the word holds still through the handshake.
+    logic held_read_data_enable;
+    logic held_read_data_clock;
+
+    assign held_read_data_enable = pending & ~write & ready;
+
+    tdmr_clock_gate u_held_read_data_gate (
+        .clk        (clk),
+        .enable     (held_read_data_enable),
+        .test_enable(scan_en),
+        .gated_clk  (held_read_data_clock)
+    );
+
+    a_held_read_data_gate: assert property (@(posedge clk) disable iff (!rst_n) (pending & ~write & ready) |-> held_read_data_enable)
+        else $error("bridge: held read data loads with its gate closed");
+
+    always_ff @(posedge held_read_data_clock) begin
+        held_read_data <= read_data;
     end
 
 endmodule

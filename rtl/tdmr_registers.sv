@@ -118,58 +118,62 @@ module tdmr_registers (
 
     assign written = write_enable ? selected : '0;
 
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    //
+    // Each gate also opens while rst_n is low. A simulator that acts on reset
+    // edges alone sees none when the core reset starts low at power-on, and
+    // would leave the registers behind a closed gate out of reset. Each
+    // register keeps its own load condition, so an open gate alone never
+    // loads it.
+    logic                      in_reset;
+    logic                      sync_threshold_enable;
+    logic                      sync_window_enable;
+    logic                      bin_step_enable;
+    logic                      lock_enable;
+    logic                      lock_timeout_enable;
+    logic                      sync_timeout_enable;
+    logic                      carrier_gains_enable;
+    logic                      iq_correction_enable;
+    logic                      live_frame_enable;
+    logic                      live_interleave_enable;
+    logic                      live_channel_word_enable;
+    logic                      live_preamble_enable;
+    logic                      active_set_enable;
+    logic                      overrun_count_enable;
+    logic                      frame_count_enable;
+    logic                      sync_threshold_clock;
+    logic                      sync_window_clock;
+    logic                      bin_step_clock;
+    logic                      lock_clock;
+    logic                      lock_timeout_clock;
+    logic                      sync_timeout_clock;
+    logic                      carrier_gains_clock;
+    logic                      iq_correction_clock;
+    logic                      live_frame_clock;
+    logic                      live_interleave_clock;
+    logic                      live_channel_word_clock;
+    logic                      live_preamble_clock;
+    logic                      active_set_clock;
+    logic                      overrun_count_clock;
+    logic                      frame_count_clock;
+
+    assign in_reset = ~rst_n;
+
     // Fields that act at once
+    // Small fields stay on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            sync_threshold <= 16'h01C0;
-            sync_window <= 11'd256;
-            miss_limit <= 4'd3;
-            bin_step <= 16'h1555;
-            lock_on <= 6'd24;
-            lock_off <= 6'd21;
-            lock_window <= 4'd10;
-            lock_timeout <= 20'd16384;
-            sync_timeout <= 20'd524288;
-            carrier_kp <= 5'd6;
-            carrier_ki <= 5'd2;
-            track_kp <= 5'd4;
-            track_ki <= 5'd0;
             timing_kp <= 5'd4;
             timing_ki <= 5'd10;
             dc_shift <= 4'd0;
-            iq_gain <= 10'd0;
-            iq_phase <= 10'd0;
         end else begin
             if (written[word(CONTROL_ADDRESS)]) begin
                 enable <= write_data[0];
-            end
-            if (written[word(SYNC_ADDRESS)]) begin
-                sync_threshold <= write_data[15:0];
-            end
-            if (written[word(SYNC_WINDOW_ADDRESS)]) begin
-                sync_window <= write_data[10:0];
-                miss_limit <= write_data[19:16];
-            end
-            if (written[word(SEARCH_ADDRESS)]) begin
-                bin_step <= write_data[15:0];
-            end
-            if (written[word(LOCK_ADDRESS)]) begin
-                lock_on <= write_data[5:0];
-                lock_off <= write_data[13:8];
-                lock_window <= write_data[19:16];
-            end
-            if (written[word(LOCK_TIMEOUT_ADDRESS)]) begin
-                lock_timeout <= write_data[19:0];
-            end
-            if (written[word(SYNC_TIMEOUT_ADDRESS)]) begin
-                sync_timeout <= write_data[19:0];
-            end
-            if (written[word(CARRIER_GAINS_ADDRESS)]) begin
-                carrier_kp <= write_data[4:0];
-                carrier_ki <= write_data[12:8];
-                track_kp <= write_data[20:16];
-                track_ki <= write_data[28:24];
             end
             if (written[word(TIMING_GAINS_ADDRESS)]) begin
                 timing_kp <= write_data[4:0];
@@ -178,10 +182,188 @@ module tdmr_registers (
             if (written[word(INPUT_ADDRESS)]) begin
                 dc_shift <= write_data[3:0];
             end
-            if (written[word(IQ_CORRECTION_ADDRESS)]) begin
-                iq_gain <= write_data[9:0];
-                iq_phase <= write_data[25:16];
-            end
+        end
+    end
+
+    // Sync threshold
+    assign sync_threshold_enable = written[word(SYNC_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_sync_threshold_gate (
+        .clk        (clk),
+        .enable     (sync_threshold_enable),
+        .test_enable(scan_en),
+        .gated_clk  (sync_threshold_clock)
+    );
+
+    a_sync_threshold_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(SYNC_ADDRESS)] |-> sync_threshold_enable)
+        else $error("registers: sync threshold loads with its gate closed");
+
+    always_ff @(posedge sync_threshold_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_threshold <= 16'h01C0;
+        end else if (written[word(SYNC_ADDRESS)]) begin
+            sync_threshold <= write_data[15:0];
+        end
+    end
+
+    // Sync window and miss limit
+    assign sync_window_enable = written[word(SYNC_WINDOW_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_sync_window_gate (
+        .clk        (clk),
+        .enable     (sync_window_enable),
+        .test_enable(scan_en),
+        .gated_clk  (sync_window_clock)
+    );
+
+    a_sync_window_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(SYNC_WINDOW_ADDRESS)] |-> sync_window_enable)
+        else $error("registers: sync window loads with its gate closed");
+
+    always_ff @(posedge sync_window_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_window <= 11'd256;
+            miss_limit <= 4'd3;
+        end else if (written[word(SYNC_WINDOW_ADDRESS)]) begin
+            sync_window <= write_data[10:0];
+            miss_limit <= write_data[19:16];
+        end
+    end
+
+    // Bin step
+    assign bin_step_enable = written[word(SEARCH_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_bin_step_gate (
+        .clk        (clk),
+        .enable     (bin_step_enable),
+        .test_enable(scan_en),
+        .gated_clk  (bin_step_clock)
+    );
+
+    a_bin_step_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(SEARCH_ADDRESS)] |-> bin_step_enable)
+        else $error("registers: bin step loads with its gate closed");
+
+    always_ff @(posedge bin_step_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_step <= 16'h1555;
+        end else if (written[word(SEARCH_ADDRESS)]) begin
+            bin_step <= write_data[15:0];
+        end
+    end
+
+    // Lock settings
+    assign lock_enable = written[word(LOCK_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_lock_gate (
+        .clk        (clk),
+        .enable     (lock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (lock_clock)
+    );
+
+    a_lock_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(LOCK_ADDRESS)] |-> lock_enable)
+        else $error("registers: lock settings load with their gate closed");
+
+    always_ff @(posedge lock_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_on <= 6'd24;
+            lock_off <= 6'd21;
+            lock_window <= 4'd10;
+        end else if (written[word(LOCK_ADDRESS)]) begin
+            lock_on <= write_data[5:0];
+            lock_off <= write_data[13:8];
+            lock_window <= write_data[19:16];
+        end
+    end
+
+    // Lock timeout
+    assign lock_timeout_enable = written[word(LOCK_TIMEOUT_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_lock_timeout_gate (
+        .clk        (clk),
+        .enable     (lock_timeout_enable),
+        .test_enable(scan_en),
+        .gated_clk  (lock_timeout_clock)
+    );
+
+    a_lock_timeout_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(LOCK_TIMEOUT_ADDRESS)] |-> lock_timeout_enable)
+        else $error("registers: lock timeout loads with its gate closed");
+
+    always_ff @(posedge lock_timeout_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_timeout <= 20'd16384;
+        end else if (written[word(LOCK_TIMEOUT_ADDRESS)]) begin
+            lock_timeout <= write_data[19:0];
+        end
+    end
+
+    // Sync timeout
+    assign sync_timeout_enable = written[word(SYNC_TIMEOUT_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_sync_timeout_gate (
+        .clk        (clk),
+        .enable     (sync_timeout_enable),
+        .test_enable(scan_en),
+        .gated_clk  (sync_timeout_clock)
+    );
+
+    a_sync_timeout_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(SYNC_TIMEOUT_ADDRESS)] |-> sync_timeout_enable)
+        else $error("registers: sync timeout loads with its gate closed");
+
+    always_ff @(posedge sync_timeout_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_timeout <= 20'd524288;
+        end else if (written[word(SYNC_TIMEOUT_ADDRESS)]) begin
+            sync_timeout <= write_data[19:0];
+        end
+    end
+
+    // Carrier gains
+    assign carrier_gains_enable = written[word(CARRIER_GAINS_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_carrier_gains_gate (
+        .clk        (clk),
+        .enable     (carrier_gains_enable),
+        .test_enable(scan_en),
+        .gated_clk  (carrier_gains_clock)
+    );
+
+    a_carrier_gains_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(CARRIER_GAINS_ADDRESS)] |-> carrier_gains_enable)
+        else $error("registers: carrier gains load with their gate closed");
+
+    always_ff @(posedge carrier_gains_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_kp <= 5'd6;
+            carrier_ki <= 5'd2;
+            track_kp <= 5'd4;
+            track_ki <= 5'd0;
+        end else if (written[word(CARRIER_GAINS_ADDRESS)]) begin
+            carrier_kp <= write_data[4:0];
+            carrier_ki <= write_data[12:8];
+            track_kp <= write_data[20:16];
+            track_ki <= write_data[28:24];
+        end
+    end
+
+    // IQ correction
+    assign iq_correction_enable = written[word(IQ_CORRECTION_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_iq_correction_gate (
+        .clk        (clk),
+        .enable     (iq_correction_enable),
+        .test_enable(scan_en),
+        .gated_clk  (iq_correction_clock)
+    );
+
+    a_iq_correction_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(IQ_CORRECTION_ADDRESS)] |-> iq_correction_enable)
+        else $error("registers: IQ correction loads with its gate closed");
+
+    always_ff @(posedge iq_correction_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            iq_gain <= 10'd0;
+            iq_phase <= 10'd0;
+        end else if (written[word(IQ_CORRECTION_ADDRESS)]) begin
+            iq_gain <= write_data[9:0];
+            iq_phase <= write_data[25:16];
         end
     end
 
@@ -237,30 +419,111 @@ module tdmr_registers (
         end
     end
 
+    // Live quant shift
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_quant_shift <= 4'd2;
+        end else begin
+            live_quant_shift <= next_quant_shift;
+        end
+    end
+
+    // Live frame
+    assign live_frame_enable = written[word(FRAME_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_live_frame_gate (
+        .clk        (clk),
+        .enable     (live_frame_enable),
+        .test_enable(scan_en),
+        .gated_clk  (live_frame_clock)
+    );
+
+    a_live_frame_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(FRAME_ADDRESS)] |-> live_frame_enable)
+        else $error("registers: live frame loads with its gate closed");
+
+    always_ff @(posedge live_frame_clock or negedge rst_n) begin
         if (!rst_n) begin
             live_preamble_length <= 7'd96;
             live_slot_length <= 12'd2560;
+        end else begin
+            live_preamble_length <= next_preamble_length;
+            live_slot_length <= next_slot_length;
+        end
+    end
+
+    // Live interleave
+    assign live_interleave_enable = written[word(INTERLEAVE_ADDRESS)] | in_reset;
+
+    tdmr_clock_gate u_live_interleave_gate (
+        .clk        (clk),
+        .enable     (live_interleave_enable),
+        .test_enable(scan_en),
+        .gated_clk  (live_interleave_clock)
+    );
+
+    a_live_interleave_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(INTERLEAVE_ADDRESS)] |-> live_interleave_enable)
+        else $error("registers: live interleave loads with its gate closed");
+
+    always_ff @(posedge live_interleave_clock or negedge rst_n) begin
+        if (!rst_n) begin
             live_rows <= 10'd16;
             live_columns <= 10'd32;
-            live_quant_shift <= 4'd2;
+        end else begin
+            live_rows <= next_rows;
+            live_columns <= next_columns;
+        end
+    end
+
+    // Live channel words
+    assign live_channel_word_enable = |written[word(CHANNEL_ADDRESS) +: CHANNELS] | in_reset;
+
+    tdmr_clock_gate u_live_channel_word_gate (
+        .clk        (clk),
+        .enable     (live_channel_word_enable),
+        .test_enable(scan_en),
+        .gated_clk  (live_channel_word_clock)
+    );
+
+    for (genvar k = 0; k < CHANNELS; k++) begin : g_live_channel_word
+        a_live_channel_word_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(CHANNEL_ADDRESS) + k] |-> live_channel_word_enable)
+            else $error("registers: a live channel word loads with its gate closed");
+    end
+
+    always_ff @(posedge live_channel_word_clock or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < CHANNELS; k++) begin
                 live_channel_number[k] <= 7'd0;
                 live_channel_enable[k] <= 1'b0;
             end
-            for (int j = 0; j < PREAMBLE_WORDS; j++) begin
-                live_preamble[j] <= 32'd0;
-            end
         end else begin
-            live_preamble_length <= next_preamble_length;
-            live_slot_length <= next_slot_length;
-            live_rows <= next_rows;
-            live_columns <= next_columns;
-            live_quant_shift <= next_quant_shift;
             for (int k = 0; k < CHANNELS; k++) begin
                 live_channel_number[k] <= next_channel_number[k];
                 live_channel_enable[k] <= next_channel_enable[k];
             end
+        end
+    end
+
+    // Live preamble
+    assign live_preamble_enable = |written[word(PREAMBLE_ADDRESS) +: PREAMBLE_WORDS] | in_reset;
+
+    tdmr_clock_gate u_live_preamble_gate (
+        .clk        (clk),
+        .enable     (live_preamble_enable),
+        .test_enable(scan_en),
+        .gated_clk  (live_preamble_clock)
+    );
+
+    for (genvar j = 0; j < PREAMBLE_WORDS; j++) begin : g_live_preamble
+        a_live_preamble_gate: assert property (@(posedge clk) disable iff (!rst_n) written[word(PREAMBLE_ADDRESS) + j] |-> live_preamble_enable)
+            else $error("registers: a live preamble word loads with its gate closed");
+    end
+
+    always_ff @(posedge live_preamble_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 0; j < PREAMBLE_WORDS; j++) begin
+                live_preamble[j] <= 32'd0;
+            end
+        end else begin
             for (int j = 0; j < PREAMBLE_WORDS; j++) begin
                 live_preamble[j] <= next_preamble[j];
             end
@@ -295,8 +558,20 @@ module tdmr_registers (
                          | (next_slot_length != slot_length)
                          | (next_preamble_bits != preamble);
 
-    // Active frame settings
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Active frame settings: load on apply.
+    assign active_set_enable = apply | in_reset;
+
+    tdmr_clock_gate u_active_set_gate (
+        .clk        (clk),
+        .enable     (active_set_enable),
+        .test_enable(scan_en),
+        .gated_clk  (active_set_clock)
+    );
+
+    a_active_set_gate: assert property (@(posedge clk) disable iff (!rst_n) apply |-> active_set_enable)
+        else $error("registers: active frame settings load with their gate closed");
+
+    always_ff @(posedge active_set_clock or negedge rst_n) begin
         if (!rst_n) begin
             preamble_length <= 7'd96;
             slot_length <= 12'd2560;
@@ -357,7 +632,21 @@ module tdmr_registers (
     logic [15:0] overrun_count;
     logic [15:0] frame_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Overrun count: a write clears it, an overrun steps it until it saturates.
+    assign overrun_count_enable = written[word(OVERRUN_COUNT_ADDRESS)] | (overrun_event & ~&overrun_count) | in_reset;
+
+    tdmr_clock_gate u_overrun_count_gate (
+        .clk        (clk),
+        .enable     (overrun_count_enable),
+        .test_enable(scan_en),
+        .gated_clk  (overrun_count_clock)
+    );
+
+    a_overrun_count_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (written[word(OVERRUN_COUNT_ADDRESS)] || (overrun_event && !(&overrun_count))) |-> overrun_count_enable)
+        else $error("registers: overrun count loads with its gate closed");
+
+    always_ff @(posedge overrun_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             overrun_count <= 16'd0;
         end else if (written[word(OVERRUN_COUNT_ADDRESS)]) begin
@@ -367,7 +656,20 @@ module tdmr_registers (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Frame count: steps on each drained frame.
+    assign frame_count_enable = frame_drained_event | in_reset;
+
+    tdmr_clock_gate u_frame_count_gate (
+        .clk        (clk),
+        .enable     (frame_count_enable),
+        .test_enable(scan_en),
+        .gated_clk  (frame_count_clock)
+    );
+
+    a_frame_count_gate: assert property (@(posedge clk) disable iff (!rst_n) frame_drained_event |-> frame_count_enable)
+        else $error("registers: frame count loads with its gate closed");
+
+    always_ff @(posedge frame_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= 16'd0;
         end else if (frame_drained_event) begin

@@ -140,6 +140,7 @@ module tdmr_ahb_tb;
         .irq                 (irq),
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (1'b0),
         .test_mode           (1'b0),
         .enable              (enable),
         .carrier_kp          (carrier_kp),
