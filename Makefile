@@ -24,7 +24,7 @@ MACRO_LEF = $(KIT)/sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT)/sram/lef
 KIT_LEF = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
 	flow/grid.tcl flow/outline.py flow/pins.py flow/floorplan.toml
-PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/reports.tcl flow/checks.tcl
 CTS_SCRIPTS = flow/corners.tcl flow/cts.tcl flow/memory_clocks.tcl flow/summary.tcl
 ROUTE_SCRIPTS = flow/corners.tcl flow/route.tcl flow/macro_antennas.tcl flow/tie_trees.tcl flow/summary.tcl
 FINAL_SCRIPTS = flow/corners.tcl flow/final.tcl flow/summary.tcl flow/gds.py
@@ -35,7 +35,7 @@ SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
-.PHONY: memory-hold clock-arrivals all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest tools-present clean FORCE
+.PHONY: memory-hold clock-arrivals all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest check-floorplan-spares-selftest tools-present clean FORCE
 
 all: place
 
@@ -326,8 +326,8 @@ $(RELEASED)/sources.txt:
 	mv $(RELEASED)/sources.txt.tmp $@
 
 equiv-gating: $(BUILD)/equiv-gating/report.json
-$(BUILD)/equiv-gating/report.json: $(BUILD)/synth/tdmr.v $(EQUIVALENCE_JOB) $(RELEASED)/sources.txt
-	$(call prove_equivalence,$(BUILD)/equiv-gating,$(BUILD)/synth/tdmr.v,$(BUILD)/synth,$(KIT),$(RELEASED)/sources.txt)
+$(BUILD)/equiv-gating/report.json: $(BUILD)/synth/tdmr.v $(GATING_EQUIVALENCE_JOB) $(RELEASED)/sources.txt
+	$(call prove_equivalence,$(BUILD)/equiv-gating,$(BUILD)/synth/tdmr.v,$(BUILD)/synth,$(KIT),$(RELEASED)/sources.txt,$(GATING_EQUIVALENCE_JOB))
 .PHONY: equiv-gating
 
 # Constraints and taps of the placed design, as sign-off reads them
@@ -353,8 +353,20 @@ check-floorplan-selftest: $(KIT)/.done
 	done
 	@echo "check_floorplan rejects both bad cases"
 
+# The spare cells' check must reject the placed design without its spares.
+check-floorplan-spares-selftest: $(BUILD)/place/tdmr.def
+	@mkdir -p $(BUILD)/selftest
+	$(PYTHON) tests/faults/remove_spares.py $(BUILD)/place/tdmr.def $(BUILD)/selftest/no_spares.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/selftest/no_spares.def --lef $(KIT_LEF) \
+		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
+		--flow flow/floorplan.tcl flow/place.tcl > $(BUILD)/selftest/no_spares.txt 2>&1; then \
+		echo "check_floorplan passed the design without spare cells"; exit 1; fi
+	@grep -F "$$(cat tests/cases/no_spares.expect)" $(BUILD)/selftest/no_spares.txt \
+		|| { echo "check_floorplan failed the design without spares for another reason:"; cat $(BUILD)/selftest/no_spares.txt; exit 1; }
+	@echo "check_floorplan rejects the design without spare cells"
+
 # Synthesis through placement, held to the constraints, the floorplan and the RTL
-ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest slip-summary-selftest check-replay-selftest
+ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest check-floorplan-spares-selftest slip-summary-selftest check-replay-selftest
 	@$(call constraints_matched,$(BUILD)/floorplan/floorplan.log)
 	@$(call constraints_matched,$(BUILD)/place/place.log)
 	@$(call endpoints_constrained,$(BUILD)/place/reports/check_setup.rpt)
@@ -409,7 +421,9 @@ check-scan-selftest: $(KIT)/.done
 		--swap-links 2 100 110 --out $(CHECKS)/selftest/swapped_links.v
 	$(PYTHON) scripts/scan_fault.py --netlist $(SCAN_SELFTEST_NETLIST) --liberty $(SLOW_CELLS) $(SRAM_CELLS) \
 		--lose-enable 3 500 --out $(CHECKS)/selftest/lost_enable.v
-	@for case in swapped_links lost_enable; do \
+	sed -E '0,/ spare_([0-9a-z_]+)_flop /s// stray_\1_flop /' $(SCAN_SELFTEST_NETLIST) > $(CHECKS)/selftest/stray_flop.v
+	@! cmp -s $(SCAN_SELFTEST_NETLIST) $(CHECKS)/selftest/stray_flop.v || { echo "no spare flop to rename"; exit 1; }
+	@for case in swapped_links lost_enable stray_flop; do \
 		if $(PYTHON) scripts/check_scan.py --netlist $(CHECKS)/selftest/$$case.v --liberty $(SLOW_CELLS) $(SRAM_CELLS) \
 			--model $(CLOCK_GATE_MODEL) $(SRAM_MODELS) --work $(CHECKS)/selftest/scan_$$case \
 			> $(CHECKS)/selftest/$$case.txt 2>&1; then \
@@ -417,7 +431,7 @@ check-scan-selftest: $(KIT)/.done
 		grep -F "$$(cat tests/cases/$$case.expect)" $(CHECKS)/selftest/$$case.txt \
 			|| { echo "check_scan failed $$case for another reason:"; cat $(CHECKS)/selftest/$$case.txt; exit 1; }; \
 	done
-	@echo "check_scan rejects both bad cases"
+	@echo "check_scan rejects all three bad cases"
 
 check-xprop: $(KIT)/.done
 	@mkdir -p $(CHECKS)/xprop

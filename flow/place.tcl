@@ -25,6 +25,30 @@ foreach port {scan_en test_mode} {
 # Final pass with the chains
 global_placement -incremental -timing_driven -density $placement_density -random_seed 1
 
+# Clock gates at the centre of their registers
+# The placer weighs a gate's output net of up to a thousand sinks as lightly
+# as any other, so gates can end up by their enable logic; from the centre,
+# the tree's branch behind each gate starts among its registers.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks > 0} {
+        $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    }
+}
+
+source flow/spares.tcl
+
 # Electrical repair
 # scan_en and test_mode are constants in the functional mode, so their nets
 # would keep every load without -case_ports; this builds the scan_en tree.

@@ -1,4 +1,4 @@
-# Buffers and inverters behind tie cells at size 4 at least
+# Buffers and inverters behind tie cells at size 4 at least, spare cells aside
 # Setup repair buffers the tie nets that hold unused resets high, but the
 # router's timer takes them for constants and checks no slew on them, while
 # sign-off does. A weak cell there can leave a slow edge on a long net.
@@ -20,6 +20,7 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} continue
         set name [[$inst getMaster] getName]
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $name -> kind size]} continue
         if {$size < 4} {

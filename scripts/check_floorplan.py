@@ -661,6 +661,45 @@ def main():
                    f"flow {' '.join(f'{low}-{high}' for low, high in script_layers)}"
                    + (f"; beyond {top}: {' '.join(bad + high_wires)}" if bad or high_wires else f", all within Metal1-{top}")))
 
+    # Spare cells
+    spare_settings = settings["spares"]
+    spares = {name: component for name, component in components.items() if name.startswith("spare_")}
+    logic = [name for name, component in components.items() if name not in spares
+             and lef[component["master"]]["class"] == "CORE"
+             and not re.match(r"sg13g2_(fill|decap|antenna)", component["master"])]
+    kinds = {}
+    for name, component in spares.items():
+        kinds.setdefault(component["master"], []).append(name)
+    missing_kinds = [master for master in spare_settings["cells"] if master not in kinds]
+    stray = sorted(set(kinds) - set(spare_settings["cells"]) - {spare_settings["tie"]})
+    logic_spares = sum(len(kinds.get(master, [])) for master in spare_settings["cells"])
+    per_spare = len(logic) / logic_spares if logic_spares else float("inf")
+    report.result("spare cells", not missing_kinds and not stray and per_spare <= spare_settings["logic_cells_per_spare"],
+                  f"{logic_spares} spare cells for {len(logic)} logic cells, one per {per_spare:.0f} "
+                  f"(at most {spare_settings['logic_cells_per_spare']})"
+                  + (f"; no {', '.join(missing_kinds)}" if missing_kinds else "")
+                  + (f"; unexpected {', '.join(stray)}" if stray else ""))
+    untied = []
+    for net, connections in design["connections"].items():
+        spare_pins = [(component, pin) for component, pin in connections if component in spares]
+        if not spare_pins:
+            continue
+        drivers = [component for component, pin in connections
+                   if component in spares and components[component]["master"] == spare_settings["tie"]]
+        others = [component for component, pin in connections if component not in spares]
+        if len(drivers) != 1 or others:
+            untied.append(net)
+    inputs_seen = sum(1 for net, connections in design["connections"].items()
+                      for component, pin in connections if component in spares)
+    bands = [name for name in settings["spares"]["bands"]]
+    band_clusters = {band: sum(1 for name in spares if name.startswith(f"spare_{band}_")) for band in bands}
+    empty_bands = [band for band, count in band_clusters.items() if count == 0]
+    report.result("spare ties", inputs_seen > 0 and not untied and not empty_bands,
+                  f"{inputs_seen} spare pins on tie nets, each net driven by one spare tie cell and nothing else"
+                  + (f"; {len(untied)} nets otherwise, such as {untied[0]}" if untied else "")
+                  + (f"; no spares in the band of {', '.join(empty_bands)}" if empty_bands else
+                     f"; spares in the bands of {', '.join(bands)}"))
+
     # Scan chains
     scan = dict(settings["scan"])
     scan.setdefault("scan_flop", "sg13g2_sdfrbp*")
@@ -681,9 +720,10 @@ def main():
     stitched = {member for members in chains for member in members}
     unchained = [name for name in domains if name not in stitched]
     plain = [name for name, component in components.items()
-             if re.fullmatch(r"sg13g2_(dfrbp|dfrbpq)_\d+", component["master"])]
+             if re.fullmatch(r"sg13g2_(dfrbp|dfrbpq)_\d+", component["master"]) and name not in spares]
     report.result("full scan", not unchained and not plain,
-                  f"{len(stitched)} scan flops chained, {len(unchained)} left out, {len(plain)} plain flops")
+                  f"{len(stitched)} scan flops chained, {len(unchained)} left out, {len(plain)} plain flops "
+                  f"besides {len(kinds.get('sg13g2_dfrbpq_1', []))} spare flops")
 
     def synchronizer(name):
         return any(fnmatch.fnmatch(name, pattern) for pattern in scan["synchronizer_patterns"])

@@ -440,6 +440,29 @@ def check_enables(graph, enable_port):
     return findings
 
 
+def check_plain_flops(graph):
+    """Flops outside the chains must be spare cells, named spare_*, with every input on a tie cell."""
+    findings = []
+    spares = 0
+    for name, (cell, pins) in sorted(graph.netlist.instances.items()):
+        directions = graph.cells[cell]["pins"]
+        if "CLK" not in directions or "Q" not in directions or "SCD" in directions:
+            continue
+        if not name.startswith("spare_"):
+            findings.append(f"flop {name} ({cell}) has no scan input and is no spare cell")
+            continue
+        spares += 1
+        for pin, direction in directions.items():
+            if direction != "input":
+                continue
+            net = graph.pin_net(name, pin)
+            driver = graph.drivers.get(net) if net else None
+            if driver is None or driver[0] in ("port", "alias", "constant") or \
+                    not graph.netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+                findings.append(f"spare flop {name} has {pin} off a tie cell")
+    return findings, spares
+
+
 # Simulation
 
 def run(command, log, timeout, cwd=None):
@@ -553,6 +576,8 @@ def main():
         graph = Graph(netlist, cells)
         chains = trace_chains(graph, arguments.chains)
         findings = check_enables(graph, "scan_en")
+        plain_findings, spares = check_plain_flops(graph)
+        findings += plain_findings
     except (ParseError, ChainError) as error:
         sys.exit(f"check_scan: {error}")
 
@@ -561,12 +586,13 @@ def main():
     for chain in chains:
         print(f"{chain['index']:>5}  {chain['clock']:<8} {len(chain['flops']):>6}  "
               f"{'yes' if chain['inverted'] else 'no':<8}  {chain['flops'][-1]}")
-    print(f"check_scan: {sum(len(chain['flops']) for chain in chains)} scan flops in {len(chains)} chains")
+    print(f"check_scan: {sum(len(chain['flops']) for chain in chains)} scan flops in {len(chains)} chains, "
+          f"{spares} spare flops outside them")
     for finding in findings[:20]:
         print(f"check_scan: {finding}")
     if arguments.trace_only:
         if findings:
-            sys.exit(f"check_scan: FAIL, {len(findings)} test enables off scan_en")
+            sys.exit(f"check_scan: FAIL, {len(findings)} test enables off scan_en or flops outside the chains")
         return
 
     try:
@@ -577,7 +603,7 @@ def main():
         print(f"check_scan: {failure}")
     if failures or findings:
         sys.exit(f"check_scan: FAIL, {len(failures)} faults in the shift, "
-                 f"{len(findings)} test enables off scan_en")
+                 f"{len(findings)} test enables off scan_en or flops outside the chains")
     print("check_scan: every chain shifts its pattern to scan_out on time")
 
 

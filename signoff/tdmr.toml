@@ -37,6 +37,11 @@ modes = ["func"]
 input_ns = [0.0, 4.854]
 output_ns = [0.0, 4.854]
 
+# Workload power at the typical corner, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 24.0
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
