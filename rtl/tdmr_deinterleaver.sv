@@ -38,6 +38,8 @@ module tdmr_deinterleaver (
     logic [9:0]  port_address [2];
     logic [1:0]  port_half;
     logic [29:0] port_data [2];
+    logic        data_enable;
+    logic        data_clock;
 
     logic [1:0]  flags [4];
     logic [3:0]  strip_valid;
@@ -108,7 +110,25 @@ module tdmr_deinterleaver (
         always_ff @(posedge clk) begin
             port_address[buffer] <= word[11:2];
             port_half[buffer] <= word[0];
-            if (from_writer && write_valid) begin
+        end
+    end
+
+    // Port data: loads on writes.
+    assign data_enable = write_valid;
+
+    tdmr_clock_gate u_data_gate (
+        .clk        (clk),
+        .enable     (data_enable),
+        .test_enable(scan_en),
+        .gated_clk  (data_clock)
+    );
+
+    a_data_gate: assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> data_enable)
+        else $error("deinterleaver: port data loads with its gate closed");
+
+    always_ff @(posedge data_clock) begin
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            if (writer_buffer == buffer) begin
                 port_data[buffer] <= write_data;
             end
         end

@@ -93,12 +93,77 @@ module tdmr_demux (
     logic [8:0]  rail_i;
     logic [8:0]  rail_q;
 
+    // Clock gates
+    logic        control_enable;
+    logic        copy_enable;
+    logic        divide_enable;
+    logic        base_enable;
+    logic        packer_enable;
+    logic        write_enable;
+    logic        progress_enable;
+    logic        control_clock;
+    logic        copy_clock;
+    logic        divide_clock;
+    logic        base_clock;
+    logic        packer_clock;
+    logic        write_clock;
+    logic        progress_clock;
+    logic        frame_wait_over;
+
     // Read side
     assign slot_end = symbols_left == 12'd0;
     assign read_request = (state == STATE_SLOTS) || (state == STATE_PREAMBLE && preamble_left != 7'd0);
     assign frame_start = state == STATE_START;
 
+    // Tags: cleared on a control input, set on a grant in the slots.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_read <= '0;
+            tag_data <= '0;
+        end else if (sync_lost || !enable || confirm || candidate) begin
+            tag_read <= '0;
+            tag_data <= '0;
+        end else begin
+            tag_read <= '0;
+            tag_data <= tag_read;
+            if (state == STATE_SLOTS && read_grant) begin
+                tag_read.valid <= 1'b1;
+                tag_read.word_last <= word_symbol == 3'd4;
+                tag_read.slot_last <= slot_end;
+                tag_read.frame_last <= slot_end && slot == 7'd95;
+            end
+        end
+    end
+
+    // A frame starts once the last slot symbol of the previous one has left
+    // the pipeline, so the drain still finds that frame's copy, and once the
+    // first symbol of slot 0 is in the buffer, so frame sync has decided q for
+    // the frame.
+    assign frame_wait_over = preamble_left == 7'd0 && !tag_read.valid && !tag_data.valid && symbol_available;
+
+    // Sequencer: loads on a control input, in the start, latch and setup
+    // states, on a grant and when the preamble wait ends. Idle holds.
+    assign control_enable = sync_lost || !enable || confirm || candidate || read_grant
+                            || (state != STATE_IDLE && state != STATE_SLOTS && state != STATE_PREAMBLE)
+                            || (state == STATE_PREAMBLE && frame_wait_over);
+
+    tdmr_clock_gate u_control_gate (
+        .clk        (clk),
+        .enable     (control_enable),
+        .test_enable(scan_en),
+        .gated_clk  (control_clock)
+    );
+
+    a_control_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (sync_lost || !enable || confirm || candidate
+         || state == STATE_START || state == STATE_LATCH || state == STATE_SETUP
+         || (state == STATE_SLOTS && read_grant)
+         || (state == STATE_PREAMBLE && (read_grant || frame_wait_over))
+         || state > STATE_PREAMBLE)
+        |-> control_enable)
+        else $error("demux: sequencer loads with its gate closed");
+
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             setup_step <= 5'd0;
@@ -106,25 +171,18 @@ module tdmr_demux (
             word_symbol <= 3'd0;
             slot <= 7'd0;
             preamble_left <= 7'd0;
-            tag_read <= '0;
-            tag_data <= '0;
         end else if (sync_lost || !enable) begin
             state <= STATE_IDLE;
-            tag_read <= '0;
-            tag_data <= '0;
         end else if (confirm) begin
             state <= STATE_PREAMBLE;
             preamble_left <= 7'd0;
-            tag_read <= '0;
-            tag_data <= '0;
         end else if (candidate) begin
             state <= STATE_IDLE;
-            tag_read <= '0;
-            tag_data <= '0;
         end else begin
-            tag_read <= '0;
-            tag_data <= tag_read;
             case (state)
+                // Idle holds, so the gate stays closed there
+                STATE_IDLE: begin
+                end
                 STATE_START: begin
                     state <= STATE_LATCH;
                 end
@@ -143,10 +201,6 @@ module tdmr_demux (
                 end
                 STATE_SLOTS: begin
                     if (read_grant) begin
-                        tag_read.valid <= 1'b1;
-                        tag_read.word_last <= word_symbol == 3'd4;
-                        tag_read.slot_last <= slot_end;
-                        tag_read.frame_last <= slot_end && slot == 7'd95;
                         if (slot_end) begin
                             symbols_left <= copy_slot_length - 12'd1;
                             word_symbol <= 3'd0;
@@ -162,13 +216,9 @@ module tdmr_demux (
                     end
                 end
                 STATE_PREAMBLE: begin
-                    // A frame starts once the last slot symbol of the previous
-                    // one has left the pipeline, so the drain still finds that
-                    // frame's copy, and once the first symbol of slot 0 is in
-                    // the buffer, so frame sync has decided q for the frame.
                     if (read_grant) begin
                         preamble_left <= preamble_left - 7'd1;
-                    end else if (preamble_left == 7'd0 && !tag_read.valid && !tag_data.valid && symbol_available) begin
+                    end else if (frame_wait_over) begin
                         state <= STATE_START;
                     end
                 end
@@ -179,42 +229,81 @@ module tdmr_demux (
         end
     end
 
+    // Frame copy: loads in the latch state.
+    assign copy_enable = state == STATE_LATCH;
+
+    tdmr_clock_gate u_copy_gate (
+        .clk        (clk),
+        .enable     (copy_enable),
+        .test_enable(scan_en),
+        .gated_clk  (copy_clock)
+    );
+
+    a_copy_gate: assert property (@(posedge clk) disable iff (!rst_n) (state == STATE_LATCH) |-> copy_enable)
+        else $error("demux: frame copy loads with its gate closed");
+
     // Frame copy, taken in the cycle after frame_start so that a commit
     // applied at the frame_start edge is part of it
-    always_ff @(posedge clk) begin
-        if (state == STATE_LATCH) begin
-            copy_slot_length <= slot_length;
-            copy_preamble_length <= preamble_length;
-            copy_quant_shift <= quant_shift;
-            copy_channel_number <= channel_number;
-            copy_channel_enable <= channel_enable;
-            copy_ambiguity <= ambiguity;
-            frame_rows <= rows;
-            frame_columns <= columns;
-        end
+    always_ff @(posedge copy_clock) begin
+        copy_slot_length <= slot_length;
+        copy_preamble_length <= preamble_length;
+        copy_quant_shift <= quant_shift;
+        copy_channel_number <= channel_number;
+        copy_channel_enable <= channel_enable;
+        copy_ambiguity <= ambiguity;
+        frame_rows <= rows;
+        frame_columns <= columns;
     end
 
     // Words per slot, one quotient bit a step
     assign partial = {remainder, dividend[11]};
     assign quotient_bit = partial >= 4'd5;
 
-    always_ff @(posedge clk) begin
+    // Division: loads in the latch state and the division steps.
+    assign divide_enable = state == STATE_LATCH || (state == STATE_SETUP && setup_step < DIVIDE_STEPS);
+
+    tdmr_clock_gate u_divide_gate (
+        .clk        (clk),
+        .enable     (divide_enable),
+        .test_enable(scan_en),
+        .gated_clk  (divide_clock)
+    );
+
+    a_divide_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (state == STATE_LATCH || (state == STATE_SETUP && setup_step < DIVIDE_STEPS)) |-> divide_enable)
+        else $error("demux: division loads with its gate closed");
+
+    always_ff @(posedge divide_clock) begin
         if (state == STATE_LATCH) begin
             dividend <= slot_length;
             remainder <= 3'd0;
-        end else if (state == STATE_SETUP && setup_step < DIVIDE_STEPS) begin
+        end else begin
             dividend <= {dividend[10:0], 1'b0};
             remainder <= quotient_bit ? 3'(partial - 4'd5) : partial[2:0];
             words_per_slot <= {words_per_slot[8:0], quotient_bit};
         end
     end
 
+    // Bases: load in the latch state and the base steps.
+    assign base_enable = state == STATE_LATCH || (state == STATE_SETUP && setup_step >= DIVIDE_STEPS);
+
+    tdmr_clock_gate u_base_gate (
+        .clk        (clk),
+        .enable     (base_enable),
+        .test_enable(scan_en),
+        .gated_clk  (base_clock)
+    );
+
+    a_base_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (state == STATE_LATCH || (state == STATE_SETUP && setup_step >= DIVIDE_STEPS)) |-> base_enable)
+        else $error("demux: entry bases load with their gate closed");
+
     // Entry bases: base 7 accumulates L while the others shift down, so that
     // after seven steps base k holds k * L
-    always_ff @(posedge clk) begin
+    always_ff @(posedge base_clock) begin
         if (state == STATE_LATCH) begin
             base[7] <= 12'd0;
-        end else if (state == STATE_SETUP && setup_step >= DIVIDE_STEPS) begin
+        end else begin
             base[7] <= base[7] + 12'(words_per_slot);
             for (int k = 1; k < 7; k++) begin
                 base[k] <= base[k+1];
@@ -280,18 +369,41 @@ module tdmr_demux (
 
     assign soft_pair = {soft_bit(rail_q, copy_quant_shift), soft_bit(rail_i, copy_quant_shift)};
 
-    // Word packer
-    always_ff @(posedge clk) begin
-        if (tag_data.valid && !tag_data.word_last) begin
-            packed_symbols <= {soft_pair, packed_symbols[23:6]};
-        end
+    // Word packer: shifts on each tagged symbol but the last of a word.
+    assign packer_enable = tag_data.valid && !tag_data.word_last;
+
+    tdmr_clock_gate u_packer_gate (
+        .clk        (clk),
+        .enable     (packer_enable),
+        .test_enable(scan_en),
+        .gated_clk  (packer_clock)
+    );
+
+    a_packer_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (tag_data.valid && !tag_data.word_last) |-> packer_enable)
+        else $error("demux: word packer shifts with its gate closed");
+
+    always_ff @(posedge packer_clock) begin
+        packed_symbols <= {soft_pair, packed_symbols[23:6]};
     end
 
-    always_ff @(posedge clk) begin
-        if (tag_data.valid && tag_data.word_last && slot_selected) begin
-            write_data <= {soft_pair, packed_symbols};
-            write_address <= slot_fresh ? slot_base : write_address + 12'd1;
-        end
+    // Word write: loads on the last symbol of a word in a selected slot.
+    assign write_enable = tag_data.valid && tag_data.word_last && slot_selected;
+
+    tdmr_clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (write_enable),
+        .test_enable(scan_en),
+        .gated_clk  (write_clock)
+    );
+
+    a_write_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (tag_data.valid && tag_data.word_last && slot_selected) |-> write_enable)
+        else $error("demux: write word loads with its gate closed");
+
+    always_ff @(posedge write_clock) begin
+        write_data <= {soft_pair, packed_symbols};
+        write_address <= slot_fresh ? slot_base : write_address + 12'd1;
     end
 
     // Frame progress on the data side
@@ -299,25 +411,41 @@ module tdmr_demux (
         if (!rst_n) begin
             write_valid <= 1'b0;
             frame_done <= 1'b0;
-            data_slot <= 7'd0;
-            slot_fresh <= 1'b0;
-            taken <= 8'd0;
         end else begin
             write_valid <= tag_data.valid && tag_data.word_last && slot_selected;
             frame_done <= tag_data.valid && tag_data.frame_last;
-            if (state == STATE_START) begin
-                data_slot <= 7'd0;
-                slot_fresh <= 1'b1;
-                taken <= 8'd0;
-            end else if (tag_data.valid) begin
-                if (tag_data.slot_last) begin
-                    data_slot <= data_slot + 7'd1;
-                    slot_fresh <= 1'b1;
-                    taken <= taken | slot_take;
-                end else if (tag_data.word_last) begin
-                    slot_fresh <= 1'b0;
-                end
-            end
+        end
+    end
+
+    // Progress: loads at frame start and on each tagged symbol.
+    assign progress_enable = state == STATE_START || tag_data.valid;
+
+    tdmr_clock_gate u_progress_gate (
+        .clk        (clk),
+        .enable     (progress_enable),
+        .test_enable(scan_en),
+        .gated_clk  (progress_clock)
+    );
+
+    a_progress_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (state == STATE_START || tag_data.valid) |-> progress_enable)
+        else $error("demux: frame progress loads with its gate closed");
+
+    always_ff @(posedge progress_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            data_slot <= 7'd0;
+            slot_fresh <= 1'b0;
+            taken <= 8'd0;
+        end else if (state == STATE_START) begin
+            data_slot <= 7'd0;
+            slot_fresh <= 1'b1;
+            taken <= 8'd0;
+        end else if (tag_data.slot_last) begin
+            data_slot <= data_slot + 7'd1;
+            slot_fresh <= 1'b1;
+            taken <= taken | slot_take;
+        end else if (tag_data.word_last) begin
+            slot_fresh <= 1'b0;
         end
     end
 

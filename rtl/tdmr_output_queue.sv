@@ -25,6 +25,12 @@ module tdmr_output_queue (
     logic        take_stored;
     logic        store_push;
 
+    // Clock gates
+    logic        head_enable;
+    logic        entry_enable;
+    logic        head_clock;
+    logic        entry_clock;
+
     assign transfer = out_valid && out_ready;
     assign credit = outstanding != 3'd5 || transfer;
 
@@ -52,10 +58,23 @@ module tdmr_output_queue (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Head data: loads from an entry or a push while the head is free.
+    assign head_enable = take_stored || (head_free && push);
+
+    tdmr_clock_gate u_head_gate (
+        .clk        (clk),
+        .enable     (head_enable),
+        .test_enable(scan_en),
+        .gated_clk  (head_clock)
+    );
+
+    a_head_gate: assert property (@(posedge clk) disable iff (!rst_n) (take_stored || (head_free && push)) |-> head_enable)
+        else $error("output queue: head data loads with its gate closed");
+
+    always_ff @(posedge head_clock) begin
         if (take_stored) begin
             out_data <= entry[read_index];
-        end else if (head_free && push) begin
+        end else begin
             out_data <= push_data;
         end
     end
@@ -84,10 +103,20 @@ module tdmr_output_queue (
     // Every pushed word is written to the free entry, even one that goes
     // straight to the head, so that out_ready only moves the indexes. The entry
     // is free because all four are never full while a read is in flight.
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_index] <= push_data;
-        end
+    assign entry_enable = push;
+
+    tdmr_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (entry_enable),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clock)
+    );
+
+    a_entry_gate: assert property (@(posedge clk) disable iff (!rst_n) push |-> entry_enable)
+        else $error("output queue: entries load with their gate closed");
+
+    always_ff @(posedge entry_clock) begin
+        entry[write_index] <= push_data;
     end
 
 endmodule

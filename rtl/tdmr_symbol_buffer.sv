@@ -37,6 +37,14 @@ module tdmr_symbol_buffer (
     logic [31:0] read_word;
     logic        word_half;
 
+    // Clock gates
+    logic        arrival_enable;
+    logic        pointer_enable;
+    logic        word_enable;
+    logic        arrival_clock;
+    logic        pointer_clock;
+    logic        word_clock;
+
     // Fill control
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -57,16 +65,40 @@ module tdmr_symbol_buffer (
         end
     end
 
+    // Arrival symbol: loads on each carrier symbol.
+    assign arrival_enable = carrier_valid;
+
+    tdmr_clock_gate u_arrival_gate (
+        .clk        (clk),
+        .enable     (arrival_enable),
+        .test_enable(scan_en),
+        .gated_clk  (arrival_clock)
+    );
+
+    a_arrival_gate: assert property (@(posedge clk) disable iff (!rst_n) carrier_valid |-> arrival_enable)
+        else $error("symbol buffer: arrival symbol loads with its gate closed");
+
     // A 10-bit rail shifted right by two always fits in 8 bits, so the
     // saturation of the specification never acts and is left out.
-    always_ff @(posedge clk) begin
-        if (carrier_valid) begin
-            arrival_symbol <= {carrier_i[9:2], carrier_q[9:2]};
-        end
+    always_ff @(posedge arrival_clock) begin
+        arrival_symbol <= {carrier_i[9:2], carrier_q[9:2]};
     end
 
-    // Pointers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Pointers: reset by candidate and confirm, step on writes and reads.
+    assign pointer_enable = candidate || arrival_valid || confirm || read_grant;
+
+    tdmr_clock_gate u_pointer_gate (
+        .clk        (clk),
+        .enable     (pointer_enable),
+        .test_enable(scan_en),
+        .gated_clk  (pointer_clock)
+    );
+
+    a_pointer_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (candidate || arrival_valid || confirm || read_grant) |-> pointer_enable)
+        else $error("symbol buffer: pointers load with their gate closed");
+
+    always_ff @(posedge pointer_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 12'd0;
             read_pointer <= 12'd0;
@@ -133,13 +165,24 @@ module tdmr_symbol_buffer (
         end
     end
 
+    // Read word: loads on each valid read.
+    assign word_enable = read_valid;
+
+    tdmr_clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     (word_enable),
+        .test_enable(scan_en),
+        .gated_clk  (word_clock)
+    );
+
+    a_word_gate: assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> word_enable)
+        else $error("symbol buffer: read word loads with its gate closed");
+
     // The 512x32 gives its data about 6.4 ns after the clock, so only the bank
     // select sits between the macro and this register.
-    always_ff @(posedge clk) begin
-        if (read_valid) begin
-            read_word <= read_bank ? bank_data[1] : bank_data[0];
-            word_half <= read_half;
-        end
+    always_ff @(posedge word_clock) begin
+        read_word <= read_bank ? bank_data[1] : bank_data[0];
+        word_half <= read_half;
     end
 
     assign {symbol_i, symbol_q} = word_half ? read_word[31:16] : read_word[15:0];
