@@ -46,6 +46,31 @@ module tdmr_carrier (
     logic signed [9:0]  phasor_cos;
     logic signed [9:0]  phasor_sin;
 
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    // Gates of registers with a reset also open while rst_n is low. Where the
+    // reset synchronizer starts low, a simulator sees no falling edge of
+    // rst_n, and those registers take their reset values only on a clock edge.
+    // They keep their own load conditions, so the edge that ends the reset
+    // loads nothing.
+    logic derotator_enable;
+    logic error_enable;
+    logic filter_enable;
+    logic nco_enable;
+    logic table_enable;
+    logic phasor_enable;
+    logic window_enable;
+    logic derotator_clock;
+    logic error_clock;
+    logic filter_clock;
+    logic nco_clock;
+    logic table_clock;
+    logic phasor_clock;
+    logic window_clock;
+
     // Stage 1: derotator
     logic signed [20:0] product_sum_i;
     logic signed [20:0] product_sum_q;
@@ -61,11 +86,22 @@ module tdmr_carrier (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (symbol_valid) begin
-            derotated_i <= product_sum_i[19:9];
-            derotated_q <= product_sum_q[19:9];
-        end
+    // Derotated symbol: loads on each symbol.
+    assign derotator_enable = symbol_valid;
+
+    tdmr_clock_gate u_derotator_gate (
+        .clk        (clk),
+        .enable     (derotator_enable),
+        .test_enable(scan_en),
+        .gated_clk  (derotator_clock)
+    );
+
+    a_derotator_gate: assert property (@(posedge clk) disable iff (!rst_n) symbol_valid |-> derotator_enable)
+        else $error("carrier: derotator loads with its gate closed");
+
+    always_ff @(posedge derotator_clock) begin
+        derotated_i <= product_sum_i[19:9];
+        derotated_q <= product_sum_q[19:9];
     end
 
     // Stage 2: phase detector
@@ -83,10 +119,21 @@ module tdmr_carrier (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (valid1) begin
-            error <= decided_q - decided_i;
-        end
+    // Error and its bound: load on a valid derotated symbol.
+    assign error_enable = valid1;
+
+    tdmr_clock_gate u_error_gate (
+        .clk        (clk),
+        .enable     (error_enable),
+        .test_enable(scan_en),
+        .gated_clk  (error_clock)
+    );
+
+    a_error_gate: assert property (@(posedge clk) disable iff (!rst_n) valid1 |-> error_enable)
+        else $error("carrier: phase error loads with its gate closed");
+
+    always_ff @(posedge error_clock) begin
+        error <= decided_q - decided_i;
     end
 
     // Stage 3: loop filter
@@ -116,10 +163,30 @@ module tdmr_carrier (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid3 <= 1'b0;
+        end else begin
+            valid3 <= valid2;
+        end
+    end
+
+    // Integral and frequency: load on a valid error, a seed, and clear each
+    // cycle while the loop is open.
+    assign filter_enable = seed | ~loop_closed | valid2 | ~rst_n;
+
+    tdmr_clock_gate u_filter_gate (
+        .clk        (clk),
+        .enable     (filter_enable),
+        .test_enable(scan_en),
+        .gated_clk  (filter_clock)
+    );
+
+    a_filter_gate: assert property (@(posedge clk) disable iff (!rst_n) (seed || !loop_closed || valid2) |-> filter_enable)
+        else $error("carrier: loop filter loads with its gate closed");
+
+    always_ff @(posedge filter_clock or negedge rst_n) begin
+        if (!rst_n) begin
             integral <= '0;
             frequency <= '0;
         end else begin
-            valid3 <= valid2;
             if (seed) begin
                 integral <= {$signed(seed_frequency), 4'b0000};
                 frequency <= $signed(seed_frequency);
@@ -137,9 +204,28 @@ module tdmr_carrier (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid4 <= 1'b0;
-            phase <= '0;
         end else begin
             valid4 <= valid3;
+        end
+    end
+
+    // Phase: steps on a valid frequency and clears while the loop is open.
+    assign nco_enable = ~loop_closed | valid3 | ~rst_n;
+
+    tdmr_clock_gate u_nco_gate (
+        .clk        (clk),
+        .enable     (nco_enable),
+        .test_enable(scan_en),
+        .gated_clk  (nco_clock)
+    );
+
+    a_nco_gate: assert property (@(posedge clk) disable iff (!rst_n) (!loop_closed || valid3) |-> nco_enable)
+        else $error("carrier: NCO loads with its gate closed");
+
+    always_ff @(posedge nco_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+        end else begin
             if (!loop_closed) begin
                 phase <= '0;
             end else if (valid3) begin
@@ -167,24 +253,52 @@ module tdmr_carrier (
     assign sin_negative = phase[19];
     assign cos_negative = phase[19] ^ phase[18];
 
-    // The open loop refreshes stages 5 and 6 every cycle, so the phasor settles
-    // at zero phase within two cycles of the NCO being cleared.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid5 <= 1'b0;
-            table_cos <= 10'sd511;
-            table_sin <= '0;
         end else begin
             valid5 <= valid4;
-            if (valid4 || !loop_closed) begin
-                table_cos <= cos_negative ? -$signed(cos_magnitude) : $signed(cos_magnitude);
-                table_sin <= sin_negative ? -$signed(sin_magnitude) : $signed(sin_magnitude);
-            end
+        end
+    end
+
+    // The open loop refreshes stages 5 and 6 every cycle, so the phasor settles
+    // at zero phase within two cycles of the NCO being cleared.
+    assign table_enable = valid4 | ~loop_closed | ~rst_n;
+
+    tdmr_clock_gate u_table_gate (
+        .clk        (clk),
+        .enable     (table_enable),
+        .test_enable(scan_en),
+        .gated_clk  (table_clock)
+    );
+
+    a_table_gate: assert property (@(posedge clk) disable iff (!rst_n) (valid4 || !loop_closed) |-> table_enable)
+        else $error("carrier: sine table output loads with its gate closed");
+
+    always_ff @(posedge table_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            table_cos <= 10'sd511;
+            table_sin <= '0;
+        end else if (valid4 || !loop_closed) begin
+            table_cos <= cos_negative ? -$signed(cos_magnitude) : $signed(cos_magnitude);
+            table_sin <= sin_negative ? -$signed(sin_magnitude) : $signed(sin_magnitude);
         end
     end
 
     // Stage 6: phasor beside the derotator
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign phasor_enable = valid5 | ~loop_closed | ~rst_n;
+
+    tdmr_clock_gate u_phasor_gate (
+        .clk        (clk),
+        .enable     (phasor_enable),
+        .test_enable(scan_en),
+        .gated_clk  (phasor_clock)
+    );
+
+    a_phasor_gate: assert property (@(posedge clk) disable iff (!rst_n) (valid5 || !loop_closed) |-> phasor_enable)
+        else $error("carrier: phasor loads with its gate closed");
+
+    always_ff @(posedge phasor_clock or negedge rst_n) begin
         if (!rst_n) begin
             phasor_cos <= 10'sd511;
             phasor_sin <= '0;
@@ -223,10 +337,11 @@ module tdmr_carrier (
     assign rail_sum = magnitude_i + magnitude_q;
     assign error_magnitude = error[11] ? 12'(-error) : 12'(error);
 
+    always_ff @(posedge error_clock) begin
+        error_bound <= rail_sum[11:2];
+    end
+
     always_ff @(posedge clk) begin
-        if (valid1) begin
-            error_bound <= rail_sum[11:2];
-        end
         if (valid2) begin
             hit <= error_magnitude < 12'(error_bound);
         end
@@ -256,25 +371,51 @@ module tdmr_carrier (
     assign off_threshold = 11'(lock_off) << window_shift;
     assign window_hits = hit_count + 11'(hit);
 
+    logic window_end;
+    logic lock_found;
+
+    assign window_end = window_count >= window_last;
+    assign lock_found = !locked && window_hits >= on_threshold;
+
+    // Lock event: a one-cycle pulse, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_event <= 1'b0;
+        end else begin
+            lock_event <= loop_closed && valid3 && window_end && lock_found;
+        end
+    end
+
+    // Window counts and lock: step on each hit and clear while the loop is
+    // open.
+    assign window_enable = ~loop_closed | valid3 | ~rst_n;
+
+    tdmr_clock_gate u_window_gate (
+        .clk        (clk),
+        .enable     (window_enable),
+        .test_enable(scan_en),
+        .gated_clk  (window_clock)
+    );
+
+    a_window_gate: assert property (@(posedge clk) disable iff (!rst_n) (!loop_closed || valid3) |-> window_enable)
+        else $error("carrier: lock window loads with its gate closed");
+
+    always_ff @(posedge window_clock or negedge rst_n) begin
         if (!rst_n) begin
             window_count <= '0;
             hit_count <= '0;
             locked <= 1'b0;
-            lock_event <= 1'b0;
         end else begin
-            lock_event <= 1'b0;
             if (!loop_closed) begin
                 window_count <= '0;
                 hit_count <= '0;
                 locked <= 1'b0;
             end else if (valid3) begin
-                if (window_count >= window_last) begin
+                if (window_end) begin
                     window_count <= '0;
                     hit_count <= '0;
-                    if (!locked && window_hits >= on_threshold) begin
+                    if (lock_found) begin
                         locked <= 1'b1;
-                        lock_event <= 1'b1;
                     end else if (locked && window_hits < off_threshold) begin
                         locked <= 1'b0;
                     end

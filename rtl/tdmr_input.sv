@@ -46,6 +46,25 @@ module tdmr_input (
         .read_data (fifo_data)
     );
 
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    // Gates of registers with a reset also open while rst_n is low. Where the
+    // reset synchronizer starts low, a simulator sees no falling edge of
+    // rst_n, and those registers take their reset values only on a clock edge.
+    // They keep their own load conditions, so the edge that ends the reset
+    // loads nothing.
+    logic level_enable;
+    logic step_enable;
+    logic estimate_enable;
+    logic sample_enable;
+    logic level_clock;
+    logic step_clock;
+    logic estimate_clock;
+    logic sample_clock;
+
     // Stage 1: DC removal and estimate residual
     logic signed [9:0]  raw_i;
     logic signed [9:0]  raw_q;
@@ -77,18 +96,35 @@ module tdmr_input (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
+        end else begin
+            valid_1 <= fifo_valid;
+        end
+    end
+
+    // Levels and residuals: load on each sample.
+    assign level_enable = fifo_valid | ~rst_n;
+
+    tdmr_clock_gate u_level_gate (
+        .clk        (clk),
+        .enable     (level_enable),
+        .test_enable(scan_en),
+        .gated_clk  (level_clock)
+    );
+
+    a_level_gate: assert property (@(posedge clk) disable iff (!rst_n) fifo_valid |-> level_enable)
+        else $error("input: levels load with their gate closed");
+
+    always_ff @(posedge level_clock or negedge rst_n) begin
+        if (!rst_n) begin
             level_i <= 10'sd0;
             level_q <= 10'sd0;
             residual_i <= 19'sd0;
             residual_q <= 19'sd0;
-        end else begin
-            valid_1 <= fifo_valid;
-            if (fifo_valid) begin
-                level_i <= saturate(centered_i);
-                level_q <= saturate(centered_q);
-                residual_i <= $signed({raw_i, 8'd0}) - dc_i;
-                residual_q <= $signed({raw_q, 8'd0}) - dc_q;
-            end
+        end else if (fifo_valid) begin
+            level_i <= saturate(centered_i);
+            level_q <= saturate(centered_q);
+            residual_i <= $signed({raw_i, 8'd0}) - dc_i;
+            residual_q <= $signed({raw_q, 8'd0}) - dc_q;
         end
     end
 
@@ -108,11 +144,31 @@ module tdmr_input (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    // Steps and products: the steps load on a valid level, the product in
+    // that cycle and the next.
+    assign step_enable = valid_1 | valid_2 | ~rst_n;
+
+    tdmr_clock_gate u_step_gate (
+        .clk        (clk),
+        .enable     (step_enable),
+        .test_enable(scan_en),
+        .gated_clk  (step_clock)
+    );
+
+    a_step_gate: assert property (@(posedge clk) disable iff (!rst_n) (valid_1 || valid_2) |-> step_enable)
+        else $error("input: steps or product load with their gate closed");
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
+        if (!rst_n) begin
             step_i <= 18'sd0;
             step_q <= 18'sd0;
             product <= 10'sd0;
         end else begin
-            valid_2 <= valid_1;
             if (valid_1) begin
                 step_i <= 18'(residual_i >>> dc_shift);
                 step_q <= 18'(residual_q >>> dc_shift);
@@ -130,11 +186,31 @@ module tdmr_input (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= valid_2;
+        end
+    end
+
+    // Estimates and gain term: load on a valid step, and the estimates clear
+    // while DC removal is off.
+    assign estimate_enable = (dc_shift == 4'd0) | valid_2 | ~rst_n;
+
+    tdmr_clock_gate u_estimate_gate (
+        .clk        (clk),
+        .enable     (estimate_enable),
+        .test_enable(scan_en),
+        .gated_clk  (estimate_clock)
+    );
+
+    a_estimate_gate: assert property (@(posedge clk) disable iff (!rst_n) ((dc_shift == 4'd0) || valid_2) |-> estimate_enable)
+        else $error("input: estimates load with their gate closed");
+
+    always_ff @(posedge estimate_clock or negedge rst_n) begin
+        if (!rst_n) begin
             dc_i <= 18'sd0;
             dc_q <= 18'sd0;
             gain_term <= 10'sd0;
         end else begin
-            valid_3 <= valid_2;
             if (dc_shift == 4'd0) begin
                 dc_i <= 18'sd0;
                 dc_q <= 18'sd0;
@@ -156,19 +232,36 @@ module tdmr_input (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
-            sample_i <= 10'd0;
-            sample_q <= 10'd0;
         end else begin
             sample_valid <= valid_3;
-            if (valid_3) begin
-                sample_i <= level_i;
-                if (corrected_q > 12'sd511) begin
-                    sample_q <= 10'h1ff;
-                end else if (corrected_q < -12'sd512) begin
-                    sample_q <= 10'h200;
-                end else begin
-                    sample_q <= corrected_q[9:0];
-                end
+        end
+    end
+
+    // Output samples: load on a valid estimate update.
+    assign sample_enable = valid_3 | ~rst_n;
+
+    tdmr_clock_gate u_sample_gate (
+        .clk        (clk),
+        .enable     (sample_enable),
+        .test_enable(scan_en),
+        .gated_clk  (sample_clock)
+    );
+
+    a_sample_gate: assert property (@(posedge clk) disable iff (!rst_n) valid_3 |-> sample_enable)
+        else $error("input: output samples load with their gate closed");
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_i <= 10'd0;
+            sample_q <= 10'd0;
+        end else if (valid_3) begin
+            sample_i <= level_i;
+            if (corrected_q > 12'sd511) begin
+                sample_q <= 10'h1ff;
+            end else if (corrected_q < -12'sd512) begin
+                sample_q <= 10'h200;
+            end else begin
+                sample_q <= corrected_q[9:0];
             end
         end
     end

@@ -18,6 +18,29 @@ module tdmr_timing (
     output logic [9:0] symbol_q
 );
 
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    // Gates of registers with a reset also open while rst_n is low. Where the
+    // reset synchronizer starts low, a simulator sees no falling edge of
+    // rst_n, and those registers take their reset values only on a clock edge.
+    // They keep their own load conditions, so the edge that ends the reset
+    // loads nothing.
+    logic nco_enable;
+    logic symbol_enable;
+    logic detector_enable;
+    logic term_enable;
+    logic integral_enable;
+    logic correction_enable;
+    logic nco_clock;
+    logic symbol_clock;
+    logic detector_clock;
+    logic term_clock;
+    logic integral_clock;
+    logic correction_clock;
+
     // NCO
     // The position has 3 integer and 16 fraction bits. The correction is
     // limited to half a sample, so outputs are at least 3 samples apart and
@@ -35,7 +58,20 @@ module tdmr_timing (
     assign step = {2'b01, ~step_correction[15], step_correction};
     assign request = sample_valid & (position[18:16] == 3'd1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // NCO: steps on each sample.
+    assign nco_enable = sample_valid | ~rst_n;
+
+    tdmr_clock_gate u_nco_gate (
+        .clk        (clk),
+        .enable     (nco_enable),
+        .test_enable(scan_en),
+        .gated_clk  (nco_clock)
+    );
+
+    a_nco_gate: assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> nco_enable)
+        else $error("timing: NCO loads with its gate closed");
+
+    always_ff @(posedge nco_clock or negedge rst_n) begin
         if (!rst_n) begin
             position <= 19'h10000;
             on_time_next <= 1'b1;
@@ -87,20 +123,59 @@ module tdmr_timing (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_valid <= 1'b0;
-            symbol_i <= 10'd0;
-            symbol_q <= 10'd0;
-            middle_i <= 10'sd0;
-            middle_q <= 10'sd0;
-            difference_i <= 11'sd0;
-            difference_q <= 11'sd0;
         end else begin
             symbol_valid <= on_time_result;
-            if (on_time_result) begin
-                symbol_i <= result_i;
-                symbol_q <= result_q;
-                difference_i <= $signed(symbol_i) - $signed(result_i);
-                difference_q <= $signed(symbol_q) - $signed(result_q);
-            end
+        end
+    end
+
+    // Symbol and differences: load on an on-time output.
+    assign symbol_enable = on_time_result | ~rst_n;
+
+    tdmr_clock_gate u_symbol_gate (
+        .clk        (clk),
+        .enable     (symbol_enable),
+        .test_enable(scan_en),
+        .gated_clk  (symbol_clock)
+    );
+
+    a_symbol_gate: assert property (@(posedge clk) disable iff (!rst_n) on_time_result |-> symbol_enable)
+        else $error("timing: symbol loads with its gate closed");
+
+    always_ff @(posedge symbol_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_i <= 10'd0;
+            symbol_q <= 10'd0;
+            difference_i <= 11'sd0;
+            difference_q <= 11'sd0;
+        end else if (on_time_result) begin
+            symbol_i <= result_i;
+            symbol_q <= result_q;
+            difference_i <= $signed(symbol_i) - $signed(result_i);
+            difference_q <= $signed(symbol_q) - $signed(result_q);
+        end
+    end
+
+    // Mid point and detector: load on each output and step while the error
+    // is formed.
+    assign detector_enable = result_valid | (detector_count != 4'd0) | ~rst_n;
+
+    tdmr_clock_gate u_detector_gate (
+        .clk        (clk),
+        .enable     (detector_enable),
+        .test_enable(scan_en),
+        .gated_clk  (detector_clock)
+    );
+
+    a_detector_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        ((result_valid && !result_on_time) || (detector_count != 4'd0 && detector_count != 4'd11)
+         || on_time_result || detector_count != 4'd0 || detector_count == 4'd11) |-> detector_enable)
+        else $error("timing: mid point or detector loads with its gate closed");
+
+    always_ff @(posedge detector_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            middle_i <= 10'sd0;
+            middle_q <= 10'sd0;
+        end else begin
             if (result_valid && !result_on_time) begin
                 middle_i <= result_i;
                 middle_q <= result_q;
@@ -142,12 +217,18 @@ module tdmr_timing (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            detector_count <= 4'd0;
-            difference_sum <= 12'sd0;
-            detector_sum <= 21'sd0;
             detector_valid <= 1'b0;
         end else begin
             detector_valid <= (detector_count == 4'd1);
+        end
+    end
+
+    always_ff @(posedge detector_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            detector_count <= 4'd0;
+            difference_sum <= 12'sd0;
+            detector_sum <= 21'sd0;
+        end else begin
             if (on_time_result) begin
                 detector_count <= 4'd11;
             end else if (detector_count != 4'd0) begin
@@ -194,23 +275,74 @@ module tdmr_timing (
         if (!rst_n) begin
             proportional_valid <= 1'b0;
             integral_valid <= 1'b0;
-            proportional <= 21'sd0;
-            integral_step <= 21'sd0;
-            integral <= 16'sd0;
-            correction <= 16'sd0;
         end else begin
             proportional_valid <= detector_valid;
             integral_valid <= proportional_valid;
-            if (detector_valid) begin
-                proportional <= $signed(proportional_scaled[21:1]) + 21'(proportional_scaled[0]);
-                integral_step <= $signed(integral_scaled[21:1]) + 21'(integral_scaled[0]);
-            end
-            if (proportional_valid) begin
-                integral <= saturate(integral_sum);
-            end
-            if (integral_valid) begin
-                correction <= saturate(correction_sum);
-            end
+        end
+    end
+
+    // Scaled terms: load on a valid error.
+    assign term_enable = detector_valid | ~rst_n;
+
+    tdmr_clock_gate u_term_gate (
+        .clk        (clk),
+        .enable     (term_enable),
+        .test_enable(scan_en),
+        .gated_clk  (term_clock)
+    );
+
+    a_term_gate: assert property (@(posedge clk) disable iff (!rst_n) detector_valid |-> term_enable)
+        else $error("timing: scaled terms load with their gate closed");
+
+    always_ff @(posedge term_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            proportional <= 21'sd0;
+            integral_step <= 21'sd0;
+        end else if (detector_valid) begin
+            proportional <= $signed(proportional_scaled[21:1]) + 21'(proportional_scaled[0]);
+            integral_step <= $signed(integral_scaled[21:1]) + 21'(integral_scaled[0]);
+        end
+    end
+
+    // Integral: loads on valid terms.
+    assign integral_enable = proportional_valid | ~rst_n;
+
+    tdmr_clock_gate u_integral_gate (
+        .clk        (clk),
+        .enable     (integral_enable),
+        .test_enable(scan_en),
+        .gated_clk  (integral_clock)
+    );
+
+    a_integral_gate: assert property (@(posedge clk) disable iff (!rst_n) proportional_valid |-> integral_enable)
+        else $error("timing: integral loads with its gate closed");
+
+    always_ff @(posedge integral_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            integral <= 16'sd0;
+        end else if (proportional_valid) begin
+            integral <= saturate(integral_sum);
+        end
+    end
+
+    // Correction: loads on a valid integral.
+    assign correction_enable = integral_valid | ~rst_n;
+
+    tdmr_clock_gate u_correction_gate (
+        .clk        (clk),
+        .enable     (correction_enable),
+        .test_enable(scan_en),
+        .gated_clk  (correction_clock)
+    );
+
+    a_correction_gate: assert property (@(posedge clk) disable iff (!rst_n) integral_valid |-> correction_enable)
+        else $error("timing: correction loads with its gate closed");
+
+    always_ff @(posedge correction_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            correction <= 16'sd0;
+        end else if (integral_valid) begin
+            correction <= saturate(correction_sum);
         end
     end
 

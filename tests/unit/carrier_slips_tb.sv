@@ -34,6 +34,7 @@ module carrier_slips_tb;
     tdmr_carrier dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .symbol_valid     (symbol_valid),
         .symbol_i         (symbol_i),
         .symbol_q         (symbol_q),

@@ -26,6 +26,7 @@ module tdmr_input_tb;
         .adc_rst_n   (adc_rst_n),
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .test_mode   (1'b0),
         .adc_i       (adc_i),
         .adc_q       (adc_q),

@@ -57,6 +57,7 @@ module tdmr_timing_tb;
         .adc_rst_n   (adc_rst_n),
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .test_mode   (1'b0),
         .adc_i       (adc_i),
         .adc_q       (adc_q),
@@ -71,6 +72,7 @@ module tdmr_timing_tb;
     tdmr_timing u_timing (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .sample_valid(sample_valid),
         .sample_i    (sample_i),
         .sample_q    (sample_q),
