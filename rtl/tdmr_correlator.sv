@@ -31,6 +31,18 @@ module tdmr_correlator #(
 
     localparam int INDEX_BITS = $clog2(CORR_BINS);
 
+    // Clock gates
+    // Each gate's enable is the OR of every condition under which a register
+    // behind it loads, and its assertion holds each of those conditions, as
+    // the registers' code states them, to the enable. scan_en opens every
+    // gate, so shift clocks every flop.
+    logic input_enable;
+    logic row_enable;
+    logic peak_enable;
+    logic input_clock;
+    logic row_clock;
+    logic peak_clock;
+
     // Input register, so the bin multipliers get a whole cycle after the fan-out
     logic       derotate;
     logic [9:0] symbol_i;
@@ -44,11 +56,22 @@ module tdmr_correlator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (carrier_valid) begin
-            symbol_i <= carrier_i;
-            symbol_q <= carrier_q;
-        end
+    // Input symbol: loads on each carrier output.
+    assign input_enable = carrier_valid;
+
+    tdmr_clock_gate u_input_gate (
+        .clk        (clk),
+        .enable     (input_enable),
+        .test_enable(scan_en),
+        .gated_clk  (input_clock)
+    );
+
+    a_input_gate: assert property (@(posedge clk) disable iff (!rst_n) carrier_valid |-> input_enable)
+        else $error("correlator: input symbol loads with its gate closed");
+
+    always_ff @(posedge input_clock) begin
+        symbol_i <= carrier_i;
+        symbol_q <= carrier_q;
     end
 
     // Symbol timeline
@@ -115,7 +138,21 @@ module tdmr_correlator #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Rows, rotation and preamble symbols: load on the derotation, the
+    // insertion and each step.
+    assign row_enable = derotate || insert || stepping;
+
+    tdmr_clock_gate u_row_gate (
+        .clk        (clk),
+        .enable     (row_enable),
+        .test_enable(scan_en),
+        .gated_clk  (row_clock)
+    );
+
+    a_row_gate: assert property (@(posedge clk) disable iff (!rst_n) (derotate || insert || stepping) |-> row_enable)
+        else $error("correlator: rows or preamble symbols load with their gate closed");
+
+    always_ff @(posedge row_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int class_index = 0; class_index < 4; class_index++) begin
                 row[class_index] <= '0;
@@ -129,7 +166,7 @@ module tdmr_correlator #(
                     row[class_index] <= row_start[class_index];
                 end
                 bank_rotation <= 2'(symbols - 7'd1) - next_bank;
-            end else if (insert || stepping) begin
+            end else begin
                 for (int class_index = 0; class_index < 4; class_index++) begin
                     row[class_index] <= row[class_index] + 6'sd1;
                 end
@@ -217,7 +254,22 @@ module tdmr_correlator #(
     assign scan_k = 4'(32'(scan_pass) * CORR_BINS + 32'(scan_index));
     assign peak_busy = scanning;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Peak search: loads on an accepted output, while scanning and on a clear.
+    // The enable takes every output rather than the accepted ones only, so that
+    // it stays off the comparison behind accept.
+    assign peak_enable = metric_valid || scanning || clear_peak;
+
+    tdmr_clock_gate u_peak_gate (
+        .clk        (clk),
+        .enable     (peak_enable),
+        .test_enable(scan_en),
+        .gated_clk  (peak_clock)
+    );
+
+    a_peak_gate: assert property (@(posedge clk) disable iff (!rst_n) ((metric_valid && accept) || scanning || clear_peak) |-> peak_enable)
+        else $error("correlator: peak search loads with its gate closed");
+
+    always_ff @(posedge peak_clock or negedge rst_n) begin
         if (!rst_n) begin
             scanning <= 1'b0;
             scan_index <= '0;

@@ -43,16 +43,88 @@ module tdmr_correlator_bin #(
         assign offset = offset_register;
     end
 
-    // NCO
+    // Clocks and NCO
+    // Bin 0 has clock gates of its own, each opened by the loads of the
+    // registers behind it. Bins 1 and up run on the correlator's bin gate.
     logic [19:0] phase;
+    logic        symbol_clock;
+    logic        line_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phase <= '0;
-        end else if (phase_clear) begin
-            phase <= '0;
-        end else if (derotate) begin
-            phase <= phase + offset;
+    if (BIN == 0) begin : gen_gates
+        logic phase_enable;
+        logic symbol_enable;
+        logic line_enable;
+        logic phase_clock;
+
+        // Phase: clears outside the search and steps on each symbol.
+        assign phase_enable = phase_clear || derotate;
+
+        tdmr_clock_gate u_phase_gate (
+            .clk        (clk),
+            .enable     (phase_enable),
+            .test_enable(scan_en),
+            .gated_clk  (phase_clock)
+        );
+
+        a_phase_gate: assert property (@(posedge clk) disable iff (!rst_n) (phase_clear || derotate) |-> phase_enable)
+            else $error("correlator bin 0: phase loads with its gate closed");
+
+        always_ff @(posedge phase_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                phase <= '0;
+            end else if (phase_clear) begin
+                phase <= '0;
+            end else begin
+                phase <= phase + offset;
+            end
+        end
+
+        // Table index, phasor, rails and metric: load once or twice a symbol.
+        assign symbol_enable = derotate || insert || first_step || second_step || finish;
+
+        tdmr_clock_gate u_symbol_gate (
+            .clk        (clk),
+            .enable     (symbol_enable),
+            .test_enable(scan_en),
+            .gated_clk  (symbol_clock)
+        );
+
+        a_symbol_gate: assert property (@(posedge clk) disable iff (!rst_n)
+            (insert || first_step || second_step || derotate || finish) |-> symbol_enable)
+            else $error("correlator bin 0: table, phasor, rails or metric load with their gate closed");
+
+        // Banks and accumulators: shift and add in the turn, and one bank
+        // shifts on the insert.
+        assign line_enable = rotate || insert;
+
+        tdmr_clock_gate u_line_gate (
+            .clk        (clk),
+            .enable     (line_enable),
+            .test_enable(scan_en),
+            .gated_clk  (line_clock)
+        );
+
+        for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
+            a_line_gate: assert property (@(posedge clk) disable iff (!rst_n)
+                (rotate || (insert && insert_bank == 2'(bank))) |-> line_enable)
+                else $error("correlator bin 0: bank %0d shifts with its gate closed", bank);
+        end
+
+        a_accumulator_gate: assert property (@(posedge clk) disable iff (!rst_n) rotate |-> line_enable)
+            else $error("correlator bin 0: accumulators load with their gate closed");
+    end else begin : gen_free
+        assign symbol_clock = clk;
+        assign line_clock = clk;
+
+        // NCO
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                phase <= '0;
+            end else if (phase_clear) begin
+                phase <= '0;
+            end else if (derotate) begin
+                phase <= phase + offset;
+            end
         end
     end
 
@@ -77,7 +149,7 @@ module tdmr_correlator_bin #(
     assign table_magnitude = table_index[8] ? 10'd511 : {1'b0, sine_magnitude};
     assign table_value = table_negative ? -$signed(table_magnitude) : $signed(table_magnitude);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (insert || first_step) begin
             table_index <= angle[8] ? 9'd256 - 9'(angle[7:0]) : 9'(angle[7:0]);
             table_negative <= angle[9];
@@ -99,7 +171,7 @@ module tdmr_correlator_bin #(
     assign product_sum_i = $signed(carrier_i) * bin_cos + $signed(carrier_q) * bin_sin;
     assign product_sum_q = $signed(carrier_q) * bin_cos - $signed(carrier_i) * bin_sin;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (derotate) begin
             rail_i <= product_sum_i[20:14];
             rail_q <= product_sum_q[20:14];
@@ -122,7 +194,7 @@ module tdmr_correlator_bin #(
 
     assign head = {saturate4(rail_i), saturate4(rail_q)};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge line_clock) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (rotate || (insert && insert_bank == 2'(bank))) begin
                 line[bank][0] <= rotate ? line[bank][23] : head;
@@ -169,7 +241,7 @@ module tdmr_correlator_bin #(
     logic        [11:0] magnitude_re;
     logic        [11:0] magnitude_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge line_clock) begin
         if (rotate) begin
             accumulator_re <= (first_step ? 12'sd0 : accumulator_re) + 12'(step_re);
             accumulator_im <= (first_step ? 12'sd0 : accumulator_im) + 12'(step_im);
@@ -179,7 +251,7 @@ module tdmr_correlator_bin #(
     assign magnitude_re = accumulator_re[11] ? 12'(-accumulator_re) : 12'(accumulator_re);
     assign magnitude_im = accumulator_im[11] ? 12'(-accumulator_im) : 12'(accumulator_im);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (finish) begin
             metric <= magnitude_re + magnitude_im;
         end

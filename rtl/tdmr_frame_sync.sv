@@ -90,19 +90,13 @@ module tdmr_frame_sync (
     assign larger = metric > candidate_metric;
     assign next_position = position == frame_last ? 19'd0 : position + 19'd1;
 
+    // State and pulses
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= WAIT_LOCK;
             candidate <= 1'b0;
             confirm <= 1'b0;
             sync_lost <= 1'b0;
-            ambiguity <= '0;
-            peak_metric <= '0;
-            candidate_metric <= '0;
-            candidate_quadrant <= '0;
-            window_count <= '0;
-            position <= '0;
-            misses <= '0;
         end else begin
             candidate <= 1'b0;
             confirm <= 1'b0;
@@ -116,34 +110,78 @@ module tdmr_frame_sync (
             end else if (state == WAIT_LOCK) begin
                 state <= HUNT;
             end else if (metric_valid) begin
-                position <= next_position;
                 if ((state == HUNT && above) || (state == CANDIDATE && larger)) begin
                     state <= CANDIDATE;
                     candidate <= 1'b1;
-                    candidate_metric <= metric;
-                    candidate_quadrant <= quadrant;
-                    peak_metric <= 16'(metric);
-                    window_count <= '0;
-                    position <= '0;
                 end else if (state == CANDIDATE) begin
-                    window_count <= window_count + 11'd1;
                     if (window_count + 11'd1 >= window_length) begin
                         state <= SYNCED;
                         confirm <= 1'b1;
-                        ambiguity <= candidate_quadrant;
-                        misses <= '0;
                     end
                 end else if (state == SYNCED && next_position == 19'd0) begin
-                    peak_metric <= 16'(metric);
-                    if (above) begin
-                        ambiguity <= quadrant;
-                        misses <= '0;
-                    end else if (misses + 4'd1 >= miss_bound) begin
+                    if (!above && misses + 4'd1 >= miss_bound) begin
                         state <= HUNT;
                         sync_lost <= 1'b1;
-                    end else begin
-                        misses <= misses + 4'd1;
                     end
+                end
+            end
+        end
+    end
+
+    // Candidate, window, position and flywheel: load on each metric while
+    // locked, out of WAIT_LOCK and without a resync.
+    // The gate also opens while the block is disabled, which includes reset.
+    // At power-on the core reset may start low without an edge, and simulation
+    // then resets these registers only on an edge of their clock; the host
+    // reads peak_metric and ambiguity from reset on.
+    logic decision_load;
+    logic decision_enable;
+    logic decision_clock;
+
+    assign decision_load = enable && locked && !resync && state != WAIT_LOCK && metric_valid;
+    assign decision_enable = !enable || decision_load;
+
+    tdmr_clock_gate u_decision_gate (
+        .clk        (clk),
+        .enable     (decision_enable),
+        .test_enable(scan_en),
+        .gated_clk  (decision_clock)
+    );
+
+    a_decision_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (enable && locked && !resync && state != WAIT_LOCK && metric_valid) |-> decision_enable)
+        else $error("frame sync: candidate, window, position or flywheel loads with its gate closed");
+
+    always_ff @(posedge decision_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            ambiguity <= '0;
+            peak_metric <= '0;
+            candidate_metric <= '0;
+            candidate_quadrant <= '0;
+            window_count <= '0;
+            position <= '0;
+            misses <= '0;
+        end else if (decision_load) begin
+            position <= next_position;
+            if ((state == HUNT && above) || (state == CANDIDATE && larger)) begin
+                candidate_metric <= metric;
+                candidate_quadrant <= quadrant;
+                peak_metric <= 16'(metric);
+                window_count <= '0;
+                position <= '0;
+            end else if (state == CANDIDATE) begin
+                window_count <= window_count + 11'd1;
+                if (window_count + 11'd1 >= window_length) begin
+                    ambiguity <= candidate_quadrant;
+                    misses <= '0;
+                end
+            end else if (state == SYNCED && next_position == 19'd0) begin
+                peak_metric <= 16'(metric);
+                if (above) begin
+                    ambiguity <= quadrant;
+                    misses <= '0;
+                end else if (misses + 4'd1 < miss_bound) begin
+                    misses <= misses + 4'd1;
                 end
             end
         end

@@ -75,16 +75,10 @@ module tdmr_search #(
     assign sync_timed_out = sync_timeout != 20'd0 && !in_sync && unsynced_symbols + 20'd1 >= sync_timeout;
     assign start = metric_valid && ((state == IDLE) || (state == TRACK && (lock_timed_out || sync_timed_out)));
 
+    // Control and pulses
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            pass <= '0;
-            outputs <= '0;
-            base <= '0;
-            seed_count <= '0;
-            unlocked_symbols <= '0;
-            unsynced_symbols <= '0;
-            best_bin <= '0;
             loop_closed <= 1'b0;
             seed <= 1'b0;
             clear_peak <= 1'b0;
@@ -95,16 +89,77 @@ module tdmr_search #(
             search_restart_event <= 1'b0;
             if (!enable) begin
                 state <= IDLE;
-                base <= '0;
                 loop_closed <= 1'b0;
             end else if (start) begin
                 state <= SEARCH;
-                pass <= '0;
-                outputs <= '0;
-                base <= -(20'(bin_step) << 3);
                 loop_closed <= 1'b0;
                 clear_peak <= 1'b1;
                 search_restart_event <= state == TRACK;
+            end else begin
+                case (state)
+                    SEARCH: begin
+                        if (metric_valid && outputs == pass_end && 32'(pass) == PASSES - 1) begin
+                            state <= SETTLE;
+                        end
+                    end
+                    SETTLE: begin
+                        if (!peak_busy) begin
+                            state <= SEED;
+                        end
+                    end
+                    SEED: begin
+                        if (seed_count == 4'd0) begin
+                            state <= TRACK;
+                            loop_closed <= 1'b1;
+                            seed <= 1'b1;
+                        end
+                    end
+                    TRACK: begin
+                    end
+                    default: begin
+                        state <= IDLE;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // Counters and offsets: load while disabled, on correlator outputs, and in
+    // SETTLE and SEED. The enable takes every output, so that it stays off the
+    // timeout comparisons behind start.
+    logic counter_enable;
+    logic counter_clock;
+
+    assign counter_enable = !enable || metric_valid || state == SETTLE || state == SEED;
+
+    tdmr_clock_gate u_counter_gate (
+        .clk        (clk),
+        .enable     (counter_enable),
+        .test_enable(scan_en),
+        .gated_clk  (counter_clock)
+    );
+
+    a_counter_gate: assert property (@(posedge clk) disable iff (!rst_n)
+        (!enable || start || (state == SEARCH && metric_valid) || (state == SETTLE && !peak_busy) || state == SEED
+            || (state == TRACK && metric_valid)) |-> counter_enable)
+        else $error("search: counters or offsets load with their gate closed");
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            pass <= '0;
+            outputs <= '0;
+            base <= '0;
+            seed_count <= '0;
+            unlocked_symbols <= '0;
+            unsynced_symbols <= '0;
+            best_bin <= '0;
+        end else begin
+            if (!enable) begin
+                base <= '0;
+            end else if (start) begin
+                pass <= '0;
+                outputs <= '0;
+                base <= -(20'(bin_step) << 3);
             end else begin
                 case (state)
                     SEARCH: begin
@@ -115,14 +170,11 @@ module tdmr_search #(
                                 pass <= pass + 3'd1;
                                 outputs <= '0;
                                 base <= base + (20'(bin_step) << STEP_SHIFT);
-                            end else begin
-                                state <= SETTLE;
                             end
                         end
                     end
                     SETTLE: begin
                         if (!peak_busy) begin
-                            state <= SEED;
                             base <= -(20'(bin_step) << 3);
                             seed_count <= best_k;
                         end
@@ -132,10 +184,7 @@ module tdmr_search #(
                             base <= base + 20'(bin_step);
                             seed_count <= seed_count - 4'd1;
                         end else begin
-                            state <= TRACK;
                             best_bin <= best_k;
-                            loop_closed <= 1'b1;
-                            seed <= 1'b1;
                             unlocked_symbols <= '0;
                             unsynced_symbols <= '0;
                         end
@@ -147,7 +196,6 @@ module tdmr_search #(
                         end
                     end
                     default: begin
-                        state <= IDLE;
                     end
                 endcase
             end
