@@ -24,9 +24,9 @@ MACRO_LEF = $(KIT)/sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT)/sram/lef
 KIT_LEF = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
 	flow/grid.tcl flow/outline.py flow/pins.py flow/floorplan.toml
-PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/reports.tcl flow/checks.tcl
-CTS_SCRIPTS = flow/corners.tcl flow/cts.tcl flow/memory_clocks.tcl flow/summary.tcl
-ROUTE_SCRIPTS = flow/corners.tcl flow/route.tcl flow/macro_antennas.tcl flow/tie_trees.tcl flow/summary.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/port_buffers.tcl flow/reports.tcl flow/checks.tcl
+CTS_SCRIPTS = flow/corners.tcl flow/cts.tcl flow/memory_clocks.tcl flow/port_buffers.tcl flow/summary.tcl
+ROUTE_SCRIPTS = flow/corners.tcl flow/route.tcl flow/macro_antennas.tcl flow/tie_trees.tcl flow/port_buffers.tcl flow/summary.tcl
 FINAL_SCRIPTS = flow/corners.tcl flow/final.tcl flow/summary.tcl flow/gds.py
 # The router repeats its result exactly only at a fixed thread count.
 ROUTE_THREADS := 8

@@ -28,6 +28,8 @@ source flow/memory_clocks.tcl
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set stage cts
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,6 +54,8 @@ source flow/spares.tcl
 # would keep every load without -case_ports; this builds the scan_en tree.
 estimate_parasitics -placement
 repair_design -case_ports
+set stage place
+source flow/port_buffers.tcl
 
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,7 @@ set_clock_uncertainty -hold 0.13 $memory_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $memory_clock_pins
 source flow/tie_trees.tcl
+source flow/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
