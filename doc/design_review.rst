@@ -9,7 +9,9 @@ the signed-off block as a chip team would before taking it, and cases 19 to 27
 from three readings of the changed specification, each by a reader with only
 the requirements and the specification, after the fixes for cases 13 to 17
 changed the architecture. Cases 28 to 31 come from reading the release 1.0
-hand-off as a chip team would. The plan and the specification carry every fix
+hand-off as a chip team would, and cases 32 to 36 from reading the plan for
+release 1.1's clock gates, whose first draft opened each gate on its unit's
+strobe. The plan and the specification carry every fix
 below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
@@ -177,3 +179,28 @@ in ``design.json``) or the flow run that covers the case.
      - low
      - None in this release: no register read or output word changed in any run, and the fix (a reset of the phasor pair, and a phase clear that the gated bin sees) is a functional ECO. Stated in the specification.
      - probe of run 008
+   * - 32
+     - Timing recovery gated on the sample or symbol strobe: the timing error detector forms its error one bit a cycle for 11 cycles after an on-time output, but the strobes give about 9 edges a symbol, so ``detector_valid`` never rises, the correction stays 0, and at 200 ppm the sampling point slips one sample in 625 symbols and lock is lost.
+     - high
+     - The detector's gate opens on ``result_valid`` and while ``detector_count`` is not 0, and each loop filter register's gate on the valid bit before it.
+     - per-gate assertions; ``make equiv-gating``; ``acquisition``, ``low_snr``, ``workload``
+   * - 33
+     - Correlator bin 0 and its controller gated on insert, rotate or finish: ``derotate`` loads in a cycle with none of them, so no turn starts and the search never ends, and ``bins_running`` loads between symbols, so bin 1 never runs and bin 0's phase clear holds it at zero offset.
+     - high
+     - The controller stays on the free clock. Bin 0's gates open on every load of its registers, ``derotate``, the turn and ``finish`` among them.
+     - per-gate assertions; ``make equiv-gating``; ``acquisition``, ``search_restart``
+   * - 34
+     - Carrier loop gated on the OR of ``valid1`` to ``valid5``: the seed arrives 34 to 49 cycles after a symbol, when all are low, so the loop closes at zero frequency and an offset of four bins never locks. Without ``symbol_valid`` in the OR, ``valid1`` never sets.
+     - high
+     - Each stage's gate opens on the valid bit before it, the loop filter's also on ``seed`` and while the loop is open, and the derotator's on ``symbol_valid``.
+     - per-gate assertions; ``make check-loop`` (6 cycles); ``acquisition``
+   * - 35
+     - Frame sync, the soft-symbol buffer and the demux gated on symbol valid: the metric arrives 28 cycles after the symbol and ``candidate`` and ``confirm`` one cycle later, so no frame is found. With only those added, the demux advances once a symbol and never drains its backlog (case 2), and 21 setup cycles a frame overrun a 2,032-symbol window.
+     - high
+     - Frame sync opens on ``metric_valid`` and its own pulses, the buffer's pointers on writes, reads and the sync pulses, the demux sequencer on its read grant and setup state, so it still catches up at a symbol a cycle.
+     - per-gate assertions; ``make equiv-gating``; ``workload``, ``drain_channels``, ``flywheel_overrun``
+   * - 36
+     - Register file gated on AHB write strobes: ``COMMIT`` outside sync copies the live set in the cycle after the write, and status bits and counters load on events, so the active channel enables stay 0, ``irq`` never rises and counters lose events.
+     - high
+     - Each written register's gate opens on its write strobe, the active set's on ``apply``, each counter's on its event and its clear.
+     - per-gate assertions; ``make equiv-gating``; the register and interrupt checks of every bench run
