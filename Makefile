@@ -112,6 +112,39 @@ signoff: $(BUILD)/final/tdmr.gds
 	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
 
+# Setup and hold of every clock gate's enable in both modes at the slow and
+# fast corners, under the sign-off's own constraints, and each gate's distance
+# from its registers, on the sign-off run's database and extraction
+GATE_TIMING_RUNS := func/slow_1p08V_125C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/fast_1p32V_m40C
+gate-timing: build/signoff-full/report.json
+	@$(foreach run,$(GATE_TIMING_RUNS),GATES_ODB=build/signoff-full/layout/final.odb GATES_KIT=$(KIT) \
+		GATES_CORNER=$(notdir $(run)) GATES_SPEF=build/signoff-full/parasitics/$(notdir $(run)).spef \
+		GATES_SDC=build/signoff-full/timing/$(run)/effective.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl \
+		> build/signoff-full/gate_timing_$(subst /,_,$(run)).txt \
+		&& grep -q "^gates " build/signoff-full/gate_timing_$(subst /,_,$(run)).txt \
+		|| { tail -3 build/signoff-full/gate_timing_$(subst /,_,$(run)).txt; exit 1; } &&) true
+	@for run in $(subst /,_,$(GATE_TIMING_RUNS)); do \
+		printf '%s: ' $$run; grep -E '^worst (setup|hold)' build/signoff-full/gate_timing_$$run.txt | tr '\n' ' '; echo; \
+		if grep -E '^worst (setup|hold) -' build/signoff-full/gate_timing_$$run.txt; then echo "a clock gate's enable misses $$run"; exit 1; fi; \
+	done
+.PHONY: gate-timing
+
+# The gate timing must report a miss when the core clock is cut to 3 ns.
+gate-timing-selftest: build/signoff-full/report.json
+	@mkdir -p $(BUILD)/selftest
+	sed -E 's/^(create_clock -name clk -period )9\.708/\13.0/' build/signoff-full/timing/func/slow_1p08V_125C/effective.sdc \
+		> $(BUILD)/selftest/fast_clock.sdc
+	@! cmp -s build/signoff-full/timing/func/slow_1p08V_125C/effective.sdc $(BUILD)/selftest/fast_clock.sdc \
+		|| { echo "the clock was not cut"; exit 1; }
+	GATES_ODB=build/signoff-full/layout/final.odb GATES_KIT=$(KIT) GATES_CORNER=slow_1p08V_125C \
+		GATES_SPEF=build/signoff-full/parasitics/slow_1p08V_125C.spef GATES_SDC=$(BUILD)/selftest/fast_clock.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl > $(BUILD)/selftest/gate_timing.txt
+	@grep -E '^worst setup -' $(BUILD)/selftest/gate_timing.txt \
+		|| { echo "the gate timing passed a 3 ns clock:"; tail -4 $(BUILD)/selftest/gate_timing.txt; exit 1; }
+	@echo "the gate timing reports a miss at a 3 ns clock"
+.PHONY: gate-timing-selftest
+
 # Hold into the six SRAMs at the fast corner, on the sign-off run's database
 # and extraction (the sign-off reports only the worst endpoint of all)
 memory-hold: build/signoff-full/report.json
@@ -407,7 +440,7 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
-own-checks: check-floorplan check-scan check-xprop check-loop check-replay
+own-checks: check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold
 SIGNOFF_SCRIPTS += scripts/own_checks.py
 
 check-scan: $(KIT)/.done
