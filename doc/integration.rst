@@ -142,6 +142,28 @@ metal density was not checked at the block's sign-off, so the chip's fill and
 density check must cover the L too. The notch has no shapes, so it needs fill
 like any other free area of the chip.
 
+Spare cells
+-----------
+
+The rows hold spare cells for metal-only changes: clusters of a NAND2, a NOR2,
+an inverter, an AOI22 (``sg13g2_a22oi_1``), an XOR2, a MUX2 and a resettable
+flop (``sg13g2_dfrbpq_1``), with their inputs on tie-low cells of their own
+and their outputs open. There are 59 clusters, 413 spare cells and 177 tie
+cells, one spare cell for every 99 logic cells of the placed design. They
+stand on a grid of about 218 um over the whole L, and in a row along each
+strip's register band in the channels, so every part of the logic has a
+cluster within about one pitch. Each cell is named ``spare_ROW_COLUMN_KIND`` (``spare_strip2_3_xor2``
+in a band), its tie cells ``spare_..._tieN`` and their nets
+``spare_..._lowN``.
+
+An ECO on the routed block uses them and changes only the metal and via
+layers: it disconnects the pins that it needs from their ``spare_..._low``
+net, connects them to the changed logic, removes the wires of every net it
+touched and routes those again incrementally. The spare flops are not in the
+scan chains, and their clock pin sits on a tie net like their other inputs,
+so a flop that an ECO takes into use has to be connected to a clock branch
+(and, if it is to be tested, stitched into a chain) by the same change.
+
 Clocks
 ------
 

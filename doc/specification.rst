@@ -650,13 +650,534 @@ clock and none needs a lockup latch. No chain ends on a synchronizer's first
 stage. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` drives
 the test enable of every clock gate.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``tdmr_clock_gate``. A gate opens
-while any stage it clocks holds valid data (the OR of those stages' valid
-bits), never on the strobe alone, so the six-stage carrier loop still takes six
-cycles and the demux can catch up at a symbol a cycle. Explicit gates stop
-correlator bins 1 to N-1 after acquisition, and clock each strip's cycle-1 and
-cycle-3 registers separately. Synthesis infers more gates where an enable
-covers at least eight flops.
+Clock gates are ``sg13g2_slgcp_1`` behind ``tdmr_clock_gate``, each
+instantiated in the RTL beside the registers it clocks. Most registers load
+once a sample, once a symbol, during the correlator's turn or on an AHB write,
+so their clock is gated by that rate. A gate's enable is the OR of every
+condition under which a register behind it loads, shifts or clears, taken
+from the registers' own code and never from a unit's strobe alone, and an
+assertion beside each gate fails the simulation in the first cycle in which
+a register would load with its gate closed. Where a pipeline's stages carry
+valid bits, each stage's gate opens on the valid bit before it, so every
+latency stays as before: the carrier loop takes six cycles, the drain four,
+and the demux catches up at a symbol a cycle. Registers that load every
+cycle, the valid bits, the correlator's controller and groups of fewer than
+16 bits stay on the free clock. Explicit gates also stop correlator bins 1 to
+N-1 after acquisition, and clock each strip's cycle-1 and cycle-3 registers
+separately. Synthesis infers ten more gates on ``hclk``, for the bridge's
+address and write data, which have no reset.
+
+Asynchronous resets act with the clock stopped, so no reset value depends on
+a gate. A simulator that acts on reset edges alone sees no falling edge when
+the core reset starts low at power-on, and would leave registers behind a
+closed gate out of reset. The gates over registers with a reset in the input
+stage, timing recovery, carrier loop and register file therefore also open
+while the core reset is low, and frame sync's while the receiver is disabled.
+Those registers keep their own load conditions, so an open gate alone loads
+nothing. ``scan_en`` opens every gate, so shift clocks every flop.
+
+The table lists every gate. The duty is the share of the workload in which
+the gate's enable is high, on the routed netlist of run 010; the table is
+written by ``scripts/gate_table.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 6 32 6
+
+   * - unit
+     - gate
+     - registers
+     - bits
+     - enable
+     - duty
+   * - (synthesis)
+     - clockgate$_1
+     - hrdata
+     - 8
+     - ``inferred by synthesis``
+     - 0.034
+   * - (synthesis)
+     - clockgate$_10
+     - address, write
+     - 5
+     - ``inferred by synthesis``
+     - 0.007
+   * - (synthesis)
+     - clockgate$_2
+     - hrdata
+     - 8
+     - ``inferred by synthesis``
+     - 0.034
+   * - (synthesis)
+     - clockgate$_3
+     - hrdata
+     - 8
+     - ``inferred by synthesis``
+     - 0.034
+   * - (synthesis)
+     - clockgate$_4
+     - hrdata
+     - 8
+     - ``inferred by synthesis``
+     - 0.034
+   * - (synthesis)
+     - clockgate$_5
+     - write_data
+     - 8
+     - ``inferred by synthesis``
+     - 0.000
+   * - (synthesis)
+     - clockgate$_6
+     - write_data
+     - 8
+     - ``inferred by synthesis``
+     - 0.000
+   * - (synthesis)
+     - clockgate$_7
+     - write_data
+     - 8
+     - ``inferred by synthesis``
+     - 0.000
+   * - (synthesis)
+     - clockgate$_8
+     - write_data
+     - 8
+     - ``inferred by synthesis``
+     - 0.000
+   * - (synthesis)
+     - clockgate$_9
+     - address
+     - 6
+     - ``inferred by synthesis``
+     - 0.007
+   * - u_acquisition.u_carrier
+     - u_derotator_gate
+     - derotated_i, derotated_q
+     - 22
+     - ``symbol_valid``
+     - 0.018
+   * - u_acquisition.u_carrier
+     - u_error_gate
+     - error, error_bound
+     - 22
+     - ``valid1``
+     - 0.018
+   * - u_acquisition.u_carrier
+     - u_filter_gate
+     - frequency, integral
+     - 44
+     - ``seed | ~loop_closed | valid2 | ~rst_n``
+     - 0.540
+   * - u_acquisition.u_carrier
+     - u_nco_gate
+     - phase
+     - 20
+     - ``~loop_closed | valid3 | ~rst_n``
+     - 0.540
+   * - u_acquisition.u_carrier
+     - u_phasor_gate
+     - phasor_cos, phasor_sin
+     - 20
+     - ``valid5 | ~loop_closed | ~rst_n``
+     - 0.540
+   * - u_acquisition.u_carrier
+     - u_table_gate
+     - table_cos, table_sin
+     - 20
+     - ``valid4 | ~loop_closed | ~rst_n``
+     - 0.540
+   * - u_acquisition.u_carrier
+     - u_window_gate
+     - hit_count, locked, window_count
+     - 22
+     - ``~loop_closed | valid3 | ~rst_n``
+     - 0.540
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin
+     - u_line_gate
+     - accumulator_im, accumulator_re, line
+     - 792
+     - ``rotate || insert``
+     - 0.447
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin
+     - u_phase_gate
+     - phase
+     - 20
+     - ``phase_clear || derotate``
+     - 0.482
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin
+     - u_symbol_gate
+     - bin_cos, bin_sin, metric, rail_i, rail_q, table_index, table_negative
+     - 56
+     - ``derotate || insert || first_step || second_step || finish``
+     - 0.089
+   * - u_acquisition.u_correlator.gen_bin[1]
+     - u_gate
+     - accumulator_im, accumulator_re, bin_cos, bin_sin, line, metric, offset_register, phase, rail_i, rail_q, table_index, table_negative
+     - 888
+     - ``bins_running``
+     - 0.527
+   * - u_acquisition.u_correlator
+     - u_input_gate
+     - symbol_i, symbol_q
+     - 20
+     - ``carrier_valid``
+     - 0.018
+   * - u_acquisition.u_correlator
+     - u_peak_gate
+     - best_k, best_metric, scan_index, scan_pass, scanning
+     - 21
+     - ``metric_valid || scanning || clear_peak``
+     - 0.036
+   * - u_acquisition.u_correlator
+     - u_row_gate
+     - bank_rotation, preamble_sign, preamble_valid, row
+     - 38
+     - ``derotate || insert || stepping``
+     - 0.464
+   * - u_acquisition.u_frame_sync
+     - u_decision_gate
+     - ambiguity, candidate_metric, candidate_quadrant, misses, peak_metric, position, window_count
+     - 66
+     - ``!enable || decision_load``
+     - 0.012
+   * - u_acquisition.u_search
+     - u_counter_gate
+     - base, best_bin, outputs, pass, seed_count, unlocked_symbols, unsynced_symbols
+     - 90
+     - ``!enable || metric_valid || state == SETTLE || state == SEED``
+     - 0.022
+   * - u_back_end.u_deinterleaver
+     - u_data_gate
+     - port_data
+     - 60
+     - ``write_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_drain_address
+     - u_copy_gate
+     - entry_base, entry_enable, last_column, last_row, stride
+     - 121
+     - ``start``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_drain_address
+     - u_walk_gate
+     - active, address, column_address, columns_left, first_word, next_base, next_entry, next_valid, pending, rows_left
+     - 63
+     - ``start || advance``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_output_queue
+     - u_entry_gate
+     - entry
+     - 128
+     - ``push``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_output_queue
+     - u_head_gate
+     - out_data
+     - 32
+     - ``take_stored || (head_free && push)``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip0
+     - u_access_gate
+     - access_address, access_data, access_half, access_valid, access_write, read_half
+     - 44
+     - ``access || access_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip0
+     - u_capture_gate
+     - capture_data, capture_half, read_valid
+     - 62
+     - ``read_pending || read_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip1
+     - u_access_gate
+     - access_address, access_data, access_half, access_valid, access_write, read_half
+     - 44
+     - ``access || access_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip1
+     - u_capture_gate
+     - capture_data, capture_half, read_valid
+     - 62
+     - ``read_pending || read_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip2
+     - u_access_gate
+     - access_address, access_data, access_half, access_valid, access_write, read_half
+     - 44
+     - ``access || access_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip2
+     - u_capture_gate
+     - capture_data, capture_half, read_valid
+     - 62
+     - ``read_pending || read_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip3
+     - u_access_gate
+     - access_address, access_data, access_half, access_valid, access_write, read_half
+     - 44
+     - ``access || access_valid``
+     - 0.000
+   * - u_back_end.u_deinterleaver.u_strip3
+     - u_capture_gate
+     - capture_data, capture_half, read_valid
+     - 62
+     - ``read_pending || read_valid``
+     - 0.000
+   * - u_back_end.u_demux
+     - u_base_gate
+     - base
+     - 84
+     - ``state == STATE_LATCH || (state == STATE_SETUP && setup_step >= DIVIDE_STEPS)``
+     - 0.000
+   * - u_back_end.u_demux
+     - u_control_gate
+     - preamble_left, setup_step, slot, state, symbols_left, word_symbol
+     - 37
+     - ``sync_lost || !enable || confirm || candidate || read_grant || (state != STATE_IDLE && state != STATE_SLOTS && state != STATE_PREAMBLE) || (state == STATE_PREAMBLE && frame_wait_over)``
+     - 0.011
+   * - u_back_end.u_demux
+     - u_copy_gate
+     - copy_ambiguity, copy_channel_enable, copy_channel_number, copy_preamble_length, copy_quant_shift, copy_slot_length, frame_columns, frame_rows
+     - 109
+     - ``state == STATE_LATCH``
+     - 0.000
+   * - u_back_end.u_demux
+     - u_divide_gate
+     - dividend, remainder, words_per_slot
+     - 25
+     - ``state == STATE_LATCH || (state == STATE_SETUP && setup_step < DIVIDE_STEPS)``
+     - 0.000
+   * - u_back_end.u_demux
+     - u_packer_gate
+     - packed_symbols
+     - 24
+     - ``tag_data.valid && !tag_data.word_last``
+     - 0.005
+   * - u_back_end.u_demux
+     - u_progress_gate
+     - data_slot, slot_fresh, taken
+     - 16
+     - ``state == STATE_START || tag_data.valid``
+     - 0.006
+   * - u_back_end.u_demux
+     - u_write_gate
+     - write_address, write_data
+     - 42
+     - ``tag_data.valid && tag_data.word_last && slot_selected``
+     - 0.000
+   * - u_back_end.u_symbol_buffer
+     - u_arrival_gate
+     - arrival_symbol
+     - 16
+     - ``carrier_valid``
+     - 0.018
+   * - u_back_end.u_symbol_buffer
+     - u_pointer_gate
+     - read_pointer, write_pointer
+     - 24
+     - ``candidate || arrival_valid || confirm || read_grant``
+     - 0.013
+   * - u_back_end.u_symbol_buffer
+     - u_word_gate
+     - read_word, word_half
+     - 33
+     - ``read_valid``
+     - 0.007
+   * - u_host.u_bridge_core
+     - u_held_read_data_gate
+     - held_read_data
+     - 32
+     - ``pending & ~write & ready``
+     - 0.003
+   * - u_host.u_registers
+     - u_active_set_gate
+     - channel_enable, channel_number, columns, preamble, preamble_length, quant_shift, rows, slot_length
+     - 299
+     - ``apply | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_bin_step_gate
+     - bin_step
+     - 16
+     - ``written[word(SEARCH_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_carrier_gains_gate
+     - carrier_ki, carrier_kp, track_ki, track_kp
+     - 20
+     - ``written[word(CARRIER_GAINS_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_frame_count_gate
+     - frame_count
+     - 16
+     - ``frame_drained_event | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_iq_correction_gate
+     - iq_gain, iq_phase
+     - 20
+     - ``written[word(IQ_CORRECTION_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_live_channel_word_gate
+     - live_channel_enable, live_channel_number
+     - 64
+     - ``|written[word(CHANNEL_ADDRESS) +: CHANNELS] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_live_frame_gate
+     - live_preamble_length, live_slot_length
+     - 19
+     - ``written[word(FRAME_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_live_interleave_gate
+     - live_columns, live_rows
+     - 20
+     - ``written[word(INTERLEAVE_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_live_preamble_gate
+     - live_preamble
+     - 192
+     - ``|written[word(PREAMBLE_ADDRESS) +: PREAMBLE_WORDS] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_lock_gate
+     - lock_off, lock_on, lock_window
+     - 16
+     - ``written[word(LOCK_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_lock_timeout_gate
+     - lock_timeout
+     - 20
+     - ``written[word(LOCK_TIMEOUT_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_overrun_count_gate
+     - overrun_count
+     - 16
+     - ``written[word(OVERRUN_COUNT_ADDRESS)] | (overrun_event & ~&overrun_count) | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_sync_threshold_gate
+     - sync_threshold
+     - 16
+     - ``written[word(SYNC_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_sync_timeout_gate
+     - sync_timeout
+     - 20
+     - ``written[word(SYNC_TIMEOUT_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_host.u_registers
+     - u_sync_window_gate
+     - miss_limit, sync_window
+     - 15
+     - ``written[word(SYNC_WINDOW_ADDRESS)] | in_reset``
+     - 0.000
+   * - u_input
+     - u_estimate_gate
+     - dc_i, dc_q, gain_term
+     - 46
+     - ``(dc_shift == 4'd0) | valid_2 | ~rst_n``
+     - 0.145
+   * - u_input
+     - u_level_gate
+     - level_i, level_q, residual_i, residual_q
+     - 58
+     - ``fifo_valid | ~rst_n``
+     - 0.143
+   * - u_input
+     - u_sample_gate
+     - sample_i, sample_q
+     - 20
+     - ``valid_3 | ~rst_n``
+     - 0.143
+   * - u_input
+     - u_step_gate
+     - product, step_i, step_q
+     - 46
+     - ``valid_1 | valid_2 | ~rst_n``
+     - 0.286
+   * - u_timing
+     - u_correction_gate
+     - correction
+     - 16
+     - ``integral_valid | ~rst_n``
+     - 0.018
+   * - u_timing
+     - u_detector_gate
+     - detector_count, detector_sum, difference_sum, middle_i, middle_q
+     - 57
+     - ``result_valid | (detector_count != 4'd0) | ~rst_n``
+     - 0.232
+   * - u_timing.u_filter
+     - u_accumulator_gate
+     - accumulator_i, accumulator_q
+     - 44
+     - ``partial_valid``
+     - 0.572
+   * - u_timing.u_filter
+     - u_line_gate
+     - line_i, line_q
+     - 1000
+     - ``sample_valid``
+     - 0.143
+   * - u_timing.u_filter
+     - u_operand_gate
+     - operand_i, operand_q, weight
+     - 90
+     - ``active``
+     - 0.572
+   * - u_timing.u_filter
+     - u_partial_gate
+     - partial_i, partial_q
+     - 42
+     - ``product_valid``
+     - 0.572
+   * - u_timing.u_filter
+     - u_product_gate
+     - product_i, product_q
+     - 114
+     - ``read_valid``
+     - 0.572
+   * - u_timing.u_filter
+     - u_sequencer_gate
+     - active, offset, on_time, phase, tap
+     - 27
+     - ``request | active``
+     - 0.607
+   * - u_timing
+     - u_integral_gate
+     - integral
+     - 16
+     - ``proportional_valid | ~rst_n``
+     - 0.018
+   * - u_timing
+     - u_nco_gate
+     - held_correction, on_time_next, position
+     - 36
+     - ``sample_valid | ~rst_n``
+     - 0.143
+   * - u_timing
+     - u_symbol_gate
+     - difference_i, difference_q, symbol_i, symbol_q
+     - 42
+     - ``on_time_result | ~rst_n``
+     - 0.018
+   * - u_timing
+     - u_term_gate
+     - integral_step, proportional
+     - 42
+     - ``detector_valid | ~rst_n``
+     - 0.018
+
+The 81 gates clock 5,971 of the 6,497 register bits.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, the three
 functional clocks) and ``shift`` (both at 1, every clock at 50 ns). Each mode
