@@ -74,10 +74,27 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - as run 006
      - 0 router violations, 0 DRC markers
      - 785,802
+   * - 009 power of release 1.0.1 by unit and class
+     - analysis of run 008's sign-off, no build
+     - as run 008
+     -
+     -
+     -
+     -
+     - 785,802
+   * - 010 clock gates and spare cells, development build
+     - GDS, full sign-off: every check passed but ``record`` (figures moved), then recorded
+     - +1.424
+     - 0
+     - +0.099 (fast corner, ``scan_in[4]``); +0.133 into the SRAMs (sign-off extraction)
+     - 315 tracks over the adjusted capacity, none over the real one
+     - 0 router violations, 0 DRC markers
+     - 767,346
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
 ``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``,
-``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``.
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 006,
-commit ``8b1c568``).
+``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``,
+``009_power_before_gating.rst``, ``010_clock_gating.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 010,
+commit ``be963e6``).
