@@ -49,20 +49,23 @@ Netlist
 -------
 
 The sign-off's equivalence check of the netlist against the RTL is not a full
-proof. It compares with ``scan_en`` and ``test_mode`` at 0, and 175 of its
+proof. It compares with ``scan_en`` and ``test_mode`` at 0, and 179 of its
 21,024 compare points rest on 64 random runs of 20,000 cycles with no
-difference rather than on a proof. They are the registers behind the
-multipliers: ``derotated_i`` and ``derotated_q`` of the carrier loop,
+difference rather than on a proof. In release 1.0.1 the 175 such points were
+the registers behind the multipliers: ``derotated_i`` and ``derotated_q`` of the carrier loop,
 ``accumulator_re``, ``accumulator_im``, ``rail_i`` and ``rail_q`` of
 correlator bins 0 and 1, ``product`` of the input scaler and ``product_i`` and
 ``product_q`` of the matched filter. The project's own proof of the placed
 netlist (``make equiv``, part of ``make ci``) compares it with the synthesis
 tool's reading of the RTL and ends EQUIVALENT with a checked certificate,
 every one of its 1,551 compare points (the 68 outputs, the 1,456 SRAM input
-pins and 27 register inputs) decided (run 008). It pairs no registers, so it
-covers the effect of those 175 registers on every output and SRAM pin from
-reset in full, but not their next states one by one, and it too holds
-``scan_en`` and ``test_mode`` at 0. The scan path is checked by shifting
+pins and 27 register inputs) decided (runs 008 and 010). It pairs no
+registers, so it covers the effect of those registers on every output and
+SRAM pin from reset in full, but not their next states one by one, and it too
+holds ``scan_en`` and ``test_mode`` at 0. Release 1.1's clock gates change no
+function: its synthesized netlist is proved equivalent to release 1.0.1's RTL
+in the same way, with each clock gate taken as the enable of its registers
+(``make equiv-gating``, run 010). The scan path is checked by shifting
 every chain in simulation instead (``make check-scan``).
 
 Outline and pins
@@ -129,8 +132,11 @@ stripes and must reach every one of them, since the block's own figure
 assumes all 21 of each rail held at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail, from the pads to
-the block's cells. Run 006 measured 0.091% (1.09 mV) on ``VDD`` and 0.076%
-(0.92 mV) on ``VSS`` at the typical corner on the workload, 36.4 mW. The
+the block's cells. Run 010 measured 0.070% (0.85 mV) on the worse rail at the
+typical corner on the workload, 17.5 mW (release 1.0.1 drew 36.4 mW, and 0.091%
+on ``VDD``). Most registers sit behind clock gates, so the block's current
+steps with the data rate: it draws more while the correlator searches and a
+drain runs than between symbols. The
 block claims 0.5% of the limit, over five times its measured figure, and leaves 2.5% for the chip from its
 pads to the TopMetal2 stripes.
 
@@ -370,11 +376,13 @@ Known weaknesses
   reset, which can shift the metric of the first correlator output of the
   next search (the specification's section on resets). It does not reach the
   ports in any test.
-- Four of 30 mutants survive the testbench, each a change that does not show
-  at the ports: frame buffer 0's half select inverted on write and read alike,
-  a 2 LSB change of the input clip and an LSB stuck in one matched-filter tap
-  (each below one LSB of the symbol rails), and strip 3's access clock gate
-  stuck open, whose extra captures load only idle values.
+- Six of 50 drawn mutants survive the testbench, which is locked for release
+  1.1 (the list is in the README and ``signoff/pending``). None changed an
+  output of any testbench run.
+- Some gated registers keep random values in a simulation that starts the
+  core reset low without a falling edge, until their first load; the gates of
+  the input stage, timing recovery, carrier loop and register file open during
+  reset for that reason, and silicon resets every register asynchronously.
 - Right after a pull-in from one bin off, the carrier loop can slip before the
   tracking gains have taken out the remaining frequency error: 11 and 12 of
   two sets of 2,400 trials at 4 dB slipped, all within 3,729 symbols of lock,
