@@ -185,23 +185,26 @@ between them.
      - routed tree at the registers, slow (ns)
    * - ``clk``
      - 9.708 ns (103 MHz)
-     - 1.36 to 1.71 / 0.89 to 1.14 / 0.61 to 0.80
-     - 1.49 to 1.70, mean 1.62
+     - 1.62 to 2.14 / 1.02 to 1.37 / 0.69 to 0.95
+     - 1.79 to 2.13, mean 1.98
    * - ``adc_clk``
      - 67.93 ns (14.72 MHz)
-     - 0.38 to 0.43 / 0.25 to 0.29 / 0.18 to 0.20
-     - 0.41 to 0.42, mean 0.41
+     - 0.45 to 0.54 / 0.30 to 0.36 / 0.20 to 0.25
+     - 0.52 to 0.53, mean 0.52
    * - ``hclk``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.72 to 0.83 / 0.45 to 0.53 / 0.31 to 0.36
-     - 0.78 to 0.82, mean 0.80
+     - 0.36 to 0.46 / 0.24 to 0.30 / 0.16 to 0.21
+     - 0.44 to 0.45, mean 0.45
 
 The insertion delays are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin in the functional views, the
 earliest and the latest register with the 5% early and late derates of the
 block's sign-off, read at a clock slew of 0.02 ns at the pin. They grow by
 about 0.2 ns at 0.64 ns of slew. The chip's clock tree should treat each
-clock pin as one sink with that insertion delay. The timing arcs of the ports
+clock pin as one sink with that insertion delay. Release 1.1's clock gates
+sit in the tree of ``clk``, so its branches behind a gate are one gate
+deeper, and its insertion delay is 0.26 to 0.43 ns longer than release
+1.0.1's (1.36 to 1.71 ns at the slow corner). The timing arcs of the ports
 count from the block's clock pin and already include the internal tree, so
 the chip needs no other latency figure for them.
 
@@ -327,10 +330,10 @@ margins do not see. It fails when an arc flatters the block by more than
 0.01 ps anywhere, and writes
 ``build/tdmr/handoff/view_check_<mode>_<corner>.rst`` with each port group's
 margin and the least and largest pessimism of its arcs over all those points.
-In run 008 no figure of any view flattered the block. The margins are 1 to
-10.6 ps, and the largest pessimism of any port group in any view is 11.6 ps
-(``scan_in`` setup to ``clk``, slow corner), so the views are as close to the
-block's timing as they are safe.
+In run 011 (release 1.1) no figure of any view flattered the block. The
+margins are 1 to 9.5 ps, and the largest pessimism of any port group in any
+view is 10.4 ps (slow corner), so the views are as close to the block's
+timing as they are safe.
 
 ``rst_n`` and ``adc_rst_n``, and in shift mode ``hresetn`` too, have no arcs.
 The block times them as asynchronous inputs, bounded to one core period from

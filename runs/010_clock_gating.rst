@@ -102,15 +102,15 @@ Power before and after, on the workload at the typical corner
 
 .. table::
 
-   ===================================  ============  ==========  ================
-   registers of                         1.0.1 (mW)    1.1 (mW)    predicted saving
-   ===================================  ============  ==========  ================
-   correlator                           7.45          5.60        1.9
-   matched filter                       5.62          2.47        4.4
-   register file and bridge             3.73          0.20        4.2
-   demux, drain, output queue, buffer   3.72          0.45        3.9
-   timing, carrier, input, search, sync 3.13          1.05        3.0
-   ===================================  ============  ==========  ================
+   =====================================  ============  ==========  ================
+   registers of                           1.0.1 (mW)    1.1 (mW)    predicted saving
+   =====================================  ============  ==========  ================
+   correlator                             7.45          5.60        1.9
+   matched filter                         5.62          2.47        4.4
+   register file and bridge               3.73          0.20        4.2
+   demux, drain, output queue, buffer     3.72          0.45        3.9
+   timing, carrier, input, search, sync   3.13          1.05        3.0
+   =====================================  ============  ==========  ================
 
 The unit figures are the registers' own power, clock pins and data; the
 saving in the clock tree behind the gates (4.6 mW) is in the class table.
