@@ -1306,6 +1306,15 @@ side by a placement region. Macros block Metal1 to Metal4 and Metal5 runs
 east-west, so a strip is a wall to north-south signals. From the address
 generator to strip 0 is about 2.5 mm, one whole cycle each way.
 
+Spare cells for metal-only changes stand in clusters of seven (NAND2, NOR2,
+inverter, AOI22, XOR2, MUX2 and a resettable flop), on a grid over the free
+rows of the L and in a row along each strip's register band, about one spare
+cell for every 100 logic cells. Their inputs sit on tie-low cells of their
+own and their outputs are open. They are placed after global placement and
+kept from repair under the names ``spare_*``, and the floorplan and scan
+checks count them: the spare flops are the only flops outside the scan
+chains. With them the placed cells take 52.3% of the L.
+
 Power grid
 ----------
 
