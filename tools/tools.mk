@@ -16,8 +16,12 @@ layout_threads = laypnr -threads $(3) -exit $(1) > $(2) 2>&1 || { tail -30 $(2);
 constraints_matched = if grep -E "\[WARNING STA-(0351|0352|0363|0366|0367|0368|0369|0471)\]" $(1); then \
 	echo "$(1): a constraint matches nothing"; exit 1; fi
 
-# Unconstrained endpoints, from check_setup's report
-endpoints_constrained = if grep -E "unconstrained endpoints|unclocked register" $(1); then \
+# Unconstrained endpoints, from check_setup's verbose report. The spare flops'
+# clock pins sit on tie nets, so they are the only unclocked register pins
+# allowed.
+endpoints_constrained = if grep -E "unconstrained endpoints" $(1) \
+	|| awk '/unclocked register/ { listed = 1; next } /^Warning/ { listed = 0 } \
+		listed && $$1 !~ /^spare_[^\/]*_flop\/CLK$$/ { print; bad = 1 } END { exit !bad }' $(1); then \
 	echo "$(1): unconstrained endpoints"; exit 1; fi
 
 # Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder,
