@@ -386,6 +386,17 @@ check-floorplan-selftest: $(KIT)/.done
 	done
 	@echo "check_floorplan rejects both bad cases"
 
+# The endpoint check must reject an unclocked register that is no spare flop
+# (tests/cases/unclocked_register.rpt, a check_setup report written for this test).
+endpoints-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if ( $(call endpoints_constrained,tests/cases/unclocked_register.rpt) ) > $(BUILD)/selftest/unclocked.txt 2>&1; then \
+		echo "the endpoint check passed an unclocked register"; exit 1; fi
+	@grep -F -f tests/cases/unclocked_register.expect $(BUILD)/selftest/unclocked.txt \
+		|| { echo "the endpoint check failed for another reason:"; cat $(BUILD)/selftest/unclocked.txt; exit 1; }
+	@echo "the endpoint check rejects an unclocked register that is no spare flop"
+.PHONY: endpoints-selftest
+
 # The spare cells' check must reject the placed design without its spares.
 check-floorplan-spares-selftest: $(BUILD)/place/tdmr.def
 	@mkdir -p $(BUILD)/selftest
@@ -399,7 +410,7 @@ check-floorplan-spares-selftest: $(BUILD)/place/tdmr.def
 	@echo "check_floorplan rejects the design without spare cells"
 
 # Synthesis through placement, held to the constraints, the floorplan and the RTL
-ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest check-floorplan-spares-selftest slip-summary-selftest check-replay-selftest
+ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest check-floorplan-spares-selftest endpoints-selftest slip-summary-selftest check-replay-selftest
 	@$(call constraints_matched,$(BUILD)/floorplan/floorplan.log)
 	@$(call constraints_matched,$(BUILD)/place/place.log)
 	@$(call endpoints_constrained,$(BUILD)/place/reports/check_setup.rpt)
