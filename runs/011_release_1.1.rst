@@ -69,6 +69,18 @@ figures.
 Not run here
 ------------
 
+``make ci`` is not part of the release run. Run afterwards on a clean clone of
+the release commit, it failed in the flow's endpoint check::
+
+    Warning: There are 59 unclocked register/latch pins.
+      spare_0_5_flop/CLK
+    build/tdmr/place/reports/check_setup.rpt: unconstrained endpoints
+
+The 59 pins are the spare flops' clock pins, which sit on tie nets by design,
+and the check read any unclocked register as a failure. Commit ``98dc971``
+allows exactly those pins, and a self-test shows it still failing on any other
+unclocked register; the design and the sign-off are unchanged.
+
 The proof against release 1.0.1's RTL (``make equiv-gating``, 75 minutes) was
 run on the same RTL in run 010 and not repeated. The carrier slip measurement
 was not repeated: the gated loop is proved equal to release 1.0.1's.
