@@ -141,6 +141,16 @@ def wire_shapes(words, vias, special, line):
         if word in ("SHAPE", "STYLE", "MASK"):
             index += 2
             continue
+        if word == "RECT" and index + 1 < len(words) and words[index + 1] == "(":
+            # A routed net's patch, given relative to the wire's last point
+            end = words.index(")", index)
+            offsets = [int(value) for value in words[index + 2:end]]
+            if last is None or layer is None or len(offsets) != 4:
+                raise ParseError(f"line {line}: patch without a point before it")
+            shapes.append((layer, last[0] + min(offsets[0], offsets[2]), last[1] + min(offsets[1], offsets[3]),
+                           last[0] + max(offsets[0], offsets[2]), last[1] + max(offsets[1], offsets[3])))
+            index = end + 1
+            continue
         if word == "RECT" or word == "POLYGON":
             rect_layer = words[index + 1]
             coordinates = points(words[index + 2:index + 2 + 4 * 8])
@@ -359,8 +369,8 @@ def polygon_area(points_list):
 # Checks
 
 def repeater_output(master):
-    """Output pin of a buffer or inverter, which chains and trees pass through."""
-    if re.fullmatch(r"sg13g2_buf_\d+", master):
+    """Output pin of a buffer, hold delay cell or inverter, which chains and trees pass through."""
+    if re.fullmatch(r"sg13g2_buf_\d+", master) or re.fullmatch(r"sg13g2_dlygate\w+", master):
         return "X"
     if re.fullmatch(r"sg13g2_inv_\d+", master):
         return "Y"
@@ -485,9 +495,14 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow", nargs="+", required=True, help="layout scripts that set the routing layers")
+    parser.add_argument("--spares-used", help="record of an ECO that lists the spare cells it took into use")
+    parser.add_argument("--placed-def", help="with --spares-used: the released placement, whose logic cells the spares serve")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.outline, args.settings] + args.lef + args.flow:
+    if args.spares_used and not args.placed_def:
+        sys.exit("check_floorplan: --spares-used needs --placed-def")
+    for path in [args.def_file, args.outline, args.settings] + args.lef + args.flow + \
+            [path for path in (args.spares_used, args.placed_def) if path]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: missing input {path}")
 
@@ -662,43 +677,95 @@ def main():
                    + (f"; beyond {top}: {' '.join(bad + high_wires)}" if bad or high_wires else f", all within Metal1-{top}")))
 
     # Spare cells
+    # An ECO's record names the spares it took into use. Those must drive
+    # logic; every other spare keeps all its inputs on its own tie cells.
     spare_settings = settings["spares"]
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
-    logic = [name for name, component in components.items() if name not in spares
-             and lef[component["master"]]["class"] == "CORE"
-             and not re.match(r"sg13g2_(fill|decap|antenna)", component["master"])]
+    used = set()
+    unread = []
+    if args.spares_used:
+        for line in Path(args.spares_used).read_text().splitlines():
+            fields = line.split()
+            if not fields or fields[0] in ("nets", "net") or line.startswith("spares used"):
+                continue
+            if fields[0] != "spare" or len(fields) != 5:
+                unread.append(line)
+                continue
+            used.add(fields[1])
+    logic = [name for name, component in components.items() if name not in spares or name in used]
+    logic = [name for name in logic if lef[components[name]["master"]]["class"] == "CORE"
+             and not re.match(r"sg13g2_(fill|decap|antenna)", components[name]["master"])]
     kinds = {}
     for name, component in spares.items():
         kinds.setdefault(component["master"], []).append(name)
     missing_kinds = [master for master in spare_settings["cells"] if master not in kinds]
     stray = sorted(set(kinds) - set(spare_settings["cells"]) - {spare_settings["tie"]})
     logic_spares = sum(len(kinds.get(master, [])) for master in spare_settings["cells"])
-    per_spare = len(logic) / logic_spares if logic_spares else float("inf")
-    report.result("spare cells", not missing_kinds and not stray and per_spare <= spare_settings["logic_cells_per_spare"],
-                  f"{logic_spares} spare cells for {len(logic)} logic cells, one per {per_spare:.0f} "
-                  f"(at most {spare_settings['logic_cells_per_spare']})"
-                  + (f"; no {', '.join(missing_kinds)}" if missing_kinds else "")
-                  + (f"; unexpected {', '.join(stray)}" if stray else ""))
+    free_spares = logic_spares - len(used)
+    if not args.spares_used:
+        per_spare = len(logic) / free_spares if free_spares > 0 else float("inf")
+        report.result("spare cells", not missing_kinds and not stray and per_spare <= spare_settings["logic_cells_per_spare"],
+                      f"{free_spares} spare cells for {len(logic)} logic cells, one per {per_spare:.0f} "
+                      f"(at most {spare_settings['logic_cells_per_spare']})"
+                      + (f"; no {', '.join(missing_kinds)}" if missing_kinds else "")
+                      + (f"; unexpected {', '.join(stray)}" if stray else ""))
+    else:
+        # The density bar holds for the released placement. An ECO spends
+        # spares, so here the density is stated, and every kind must still
+        # have a free cell.
+        placed = read_def(args.placed_def)["components"]
+        placed_logic = [name for name, component in placed.items() if not name.startswith("spare_")
+                        and lef[component["master"]]["class"] == "CORE"
+                        and not re.match(r"sg13g2_(fill|decap|antenna)", component["master"])]
+        exhausted = [master for master in spare_settings["cells"]
+                     if not [name for name in kinds.get(master, []) if name not in used]]
+        per_spare = len(placed_logic) / free_spares if free_spares > 0 else float("inf")
+        report.result("spares left", not missing_kinds and not stray and not exhausted,
+                      f"{free_spares} free spare cells of {logic_spares} ({len(used)} in use), one per {per_spare:.1f} "
+                      f"of the {len(placed_logic)} logic cells placed (the placement's bar is one per "
+                      f"{spare_settings['logic_cells_per_spare']}), {free_spares / (l_area / 1e6):.0f} per mm2 of the L"
+                      + (f"; none left of {', '.join(exhausted)}" if exhausted else "; free cells of every kind")
+                      + (f"; unexpected {', '.join(stray)}" if stray else ""))
     untied = []
+    off_ties = set()
     for net, connections in design["connections"].items():
-        spare_pins = [(component, pin) for component, pin in connections if component in spares]
+        spare_pins = [(component, pin) for component, pin in connections if component in spares and component not in used]
         if not spare_pins:
             continue
         drivers = [component for component, pin in connections
                    if component in spares and components[component]["master"] == spare_settings["tie"]]
-        others = [component for component, pin in connections if component not in spares]
+        others = [component for component, pin in connections
+                  if component not in spares or (component in used and pin in ("Y", "X", "Q"))]
         if len(drivers) != 1 or others:
             untied.append(net)
+            off_ties.update(component for component, pin in spare_pins
+                            if components[component]["master"] != spare_settings["tie"])
     inputs_seen = sum(1 for net, connections in design["connections"].items()
-                      for component, pin in connections if component in spares)
+                      for component, pin in connections if component in spares and component not in used)
     bands = [name for name in settings["spares"]["bands"]]
     band_clusters = {band: sum(1 for name in spares if name.startswith(f"spare_{band}_")) for band in bands}
     empty_bands = [band for band, count in band_clusters.items() if count == 0]
     report.result("spare ties", inputs_seen > 0 and not untied and not empty_bands,
-                  f"{inputs_seen} spare pins on tie nets, each net driven by one spare tie cell and nothing else"
+                  f"{inputs_seen} pins of free spares on tie nets, each net driven by one spare tie cell and nothing else"
                   + (f"; {len(untied)} nets otherwise, such as {untied[0]}" if untied else "")
                   + (f"; no spares in the band of {', '.join(empty_bands)}" if empty_bands else
                      f"; spares in the bands of {', '.join(bands)}"))
+    if args.spares_used:
+        unknown = sorted(name for name in used if name not in spares)
+        idle = []
+        for name in sorted(used - set(unknown)):
+            driven = [net for net, connections in design["connections"].items()
+                      if any((name, pin) in connections for pin in ("Y", "X", "Q"))
+                      and any(component != name for component, pin in connections)]
+            if not driven:
+                idle.append(name)
+        unlisted = sorted(off_ties - used)
+        report.result("spares in use", used and not unread and not unknown and not idle and not unlisted,
+                      f"{len(used)} spares in use by the ECO, each driving logic"
+                      + (f"; unread line in the record: {unread[0]}" if unread else "")
+                      + (f"; no such spare: {', '.join(unknown)}" if unknown else "")
+                      + (f"; driving nothing: {', '.join(idle)}" if idle else "")
+                      + (f"; off their ties but not in the record: {', '.join(unlisted)}" if unlisted else ""))
 
     # Scan chains
     scan = dict(settings["scan"])

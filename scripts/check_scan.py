@@ -440,8 +440,9 @@ def check_enables(graph, enable_port):
     return findings
 
 
-def check_plain_flops(graph):
-    """Flops outside the chains must be spare cells, named spare_*, with every input on a tie cell."""
+def check_plain_flops(graph, used):
+    """Flops outside the chains must be free spare cells, named spare_*, with every input on a tie cell.
+    A spare flop that an ECO took into use would be a register outside the chains."""
     findings = []
     spares = 0
     for name, (cell, pins) in sorted(graph.netlist.instances.items()):
@@ -450,6 +451,9 @@ def check_plain_flops(graph):
             continue
         if not name.startswith("spare_"):
             findings.append(f"flop {name} ({cell}) has no scan input and is no spare cell")
+            continue
+        if name in used:
+            findings.append(f"spare flop {name} is in use, outside the chains")
             continue
         spares += 1
         for pin, direction in directions.items():
@@ -562,6 +566,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--work", required=True)
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--spares-used", help="record of an ECO that lists the spare cells it took into use")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -576,7 +581,15 @@ def main():
         graph = Graph(netlist, cells)
         chains = trace_chains(graph, arguments.chains)
         findings = check_enables(graph, "scan_en")
-        plain_findings, spares = check_plain_flops(graph)
+        used = set()
+        if arguments.spares_used:
+            for line in Path(arguments.spares_used).read_text().splitlines():
+                if line.startswith("spare "):
+                    used.add(line.split()[1])
+            missing = sorted(name for name in used if name not in netlist.instances)
+            if not used or missing:
+                raise ParseError(f"{arguments.spares_used}: " + (f"no such spare {missing[0]}" if missing else "no spare listed"))
+        plain_findings, spares = check_plain_flops(graph, used)
         findings += plain_findings
     except (ParseError, ChainError) as error:
         sys.exit(f"check_scan: {error}")
@@ -587,7 +600,9 @@ def main():
         print(f"{chain['index']:>5}  {chain['clock']:<8} {len(chain['flops']):>6}  "
               f"{'yes' if chain['inverted'] else 'no':<8}  {chain['flops'][-1]}")
     print(f"check_scan: {sum(len(chain['flops']) for chain in chains)} scan flops in {len(chains)} chains, "
-          f"{spares} spare flops outside them")
+          f"{spares} spare flops outside them"
+          + (f", {len(used)} spare cells in use by the ECO, none of them a flop" if used and not any(
+              "in use, outside" in finding for finding in plain_findings) else ""))
     for finding in findings[:20]:
         print(f"check_scan: {finding}")
     if arguments.trace_only:
