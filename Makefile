@@ -602,3 +602,61 @@ $(SLIPS)/%.figures: FORCE
 	$(PYTHON) scripts/run_bench.py --name "carrier slips, $*" --timeout 7200 --log $(SLIPS)/$*.log \
 		-- $(call simulate,carrier_slips_tb,tests/unit/carrier_slips.f,$(SLIP_GAINS) $(slip_$*))
 	@grep -E '^(setup|pull-in|lock share|slips|phase check):|^target ' $(SLIPS)/$*.log > $@
+
+# Directed test of the bins' phase at each search start
+# The bench reads the correlator's registers by name, so it stands beside the
+# sign-off bench. bin-phase-rtl runs it on a copy of rtl/ with eco/rtl.patch,
+# and the two *-released targets must see it fail on release 1.1 in every kind
+# of search start listed in tests/cases/bin_phase_released.expect.
+BIN_PHASE := $(BUILD)/bin-phase
+BIN_PHASE_PATCH := eco/rtl.patch
+BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv eco/tdmr_bins_model_pkg.sv eco/bin_phase_tb.sv
+# The clock gate's own model comes after the cell models and replaces the kit's.
+BIN_PHASE_GATES = $(SRAM_MODELS) $(CELL_MODELS) $(CLOCK_GATE_MODEL)
+BIN_PHASE_RELEASED_NETLIST ?= $(BUILD)/final/tdmr.v
+BIN_PHASE_EXPECT := tests/cases/bin_phase_released.expect
+NETLIST_UNDER_TEST ?=
+
+# Bench on RTL: name, file list, log
+bin_phase_rtl_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --log $(3) \
+	-- $(call simulate,bin_phase_tb,$(2),,FUNCTIONAL)
+# Bench on a netlist: name, file list, log, netlist
+bin_phase_netlist_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --require $(4) --log $(3) \
+	-- $(call simulate_gates,bin_phase_tb,$(2),,FUNCTIONAL NETLIST)
+# Every line of the expect file, a regular expression, in a log: log, what failed
+bin_phase_expected = while IFS= read -r line; do grep -qE "$$line" $(1) \
+	|| { echo "the bins' phase test failed $(2) for another reason, no line with: $$line"; tail -20 $(1); exit 1; }; done \
+	< $(BIN_PHASE_EXPECT)
+
+.PHONY: bin-phase-rtl bin-phase-released bin-phase-netlist bin-phase-released-netlist
+
+bin-phase-rtl: $(KIT)/.done
+	rm -rf $(BIN_PHASE)/patched && mkdir -p $(BIN_PHASE)/patched
+	cp -r rtl $(BIN_PHASE)/patched/
+	patch -d $(BIN_PHASE)/patched -p1 --quiet < $(BIN_PHASE_PATCH)
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(patsubst rtl/%,$(BIN_PHASE)/patched/rtl/%,$(RTL_SOURCES)) \
+		$(BIN_PHASE_BENCH) > $(BIN_PHASE)/patched.f
+	$(call bin_phase_rtl_bench,bins' phase on the patched RTL,$(BIN_PHASE)/patched.f,$(BIN_PHASE)/patched.log)
+
+bin-phase-released: $(KIT)/.done
+	@mkdir -p $(BIN_PHASE)
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
+	@if $(call bin_phase_rtl_bench,bins' phase on release 1.1's RTL,$(BIN_PHASE)/released.f,$(BIN_PHASE)/released.log) \
+		> $(BIN_PHASE)/released.txt 2>&1; then echo "the bins' phase test passed release 1.1's RTL"; exit 1; fi
+	@$(call bin_phase_expected,$(BIN_PHASE)/released.log,release 1.1's RTL)
+	@echo "the bins' phase test fails release 1.1's RTL at every kind of search start"
+
+bin-phase-netlist: $(KIT)/.done
+	@test -n "$(NETLIST_UNDER_TEST)" || { echo "name the netlist: make bin-phase-netlist NETLIST_UNDER_TEST=path"; exit 1; }
+	@mkdir -p $(BIN_PHASE)
+	@printf '%s\n' $(BIN_PHASE_GATES) $(NETLIST_UNDER_TEST) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/netlist.f
+	$(call bin_phase_netlist_bench,bins' phase on $(NETLIST_UNDER_TEST),$(BIN_PHASE)/netlist.f,$(BIN_PHASE)/netlist.log,$(NETLIST_UNDER_TEST))
+
+bin-phase-released-netlist: $(KIT)/.done
+	@test -f $(BIN_PHASE_RELEASED_NETLIST) || { echo "missing release 1.1's netlist $(BIN_PHASE_RELEASED_NETLIST)"; exit 1; }
+	@mkdir -p $(BIN_PHASE)
+	@printf '%s\n' $(BIN_PHASE_GATES) $(BIN_PHASE_RELEASED_NETLIST) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released-netlist.f
+	@if $(call bin_phase_netlist_bench,bins' phase on release 1.1's netlist,$(BIN_PHASE)/released-netlist.f,$(BIN_PHASE)/released-netlist.log,$(BIN_PHASE_RELEASED_NETLIST)) \
+		> $(BIN_PHASE)/released-netlist.txt 2>&1; then echo "the bins' phase test passed release 1.1's netlist"; exit 1; fi
+	@$(call bin_phase_expected,$(BIN_PHASE)/released-netlist.log,release 1.1's netlist)
+	@echo "the bins' phase test fails release 1.1's netlist at every kind of search start"
