@@ -49,11 +49,15 @@ prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/in
 check_tools = for tool in gatesyn laypnr eqcheck; do \
 	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# Simulator threads, for the compile and the run alike
+SIMULATOR_THREADS ?= 4
+simulator_threads = --threads $(SIMULATOR_THREADS) --build-threads $(SIMULATOR_THREADS)
+
 # Simulator, four-state: top, file list, plusargs, defines
-simulate = poppy sim --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate = poppy sim $(simulator_threads) --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
 
 # Simulator on gate netlists, the cell models without their timing: top, file list, plusargs, defines
-simulate_gates = poppy sim -nospecify --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate_gates = poppy sim $(simulator_threads) -nospecify --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
 
 # Synthesis of one unit alone: output folder, top, source list, kit folder, constraints
 synthesize_unit = gatesyn --run-record $(1)/synth.record.json tools/synth_unit.tcl $(1) $(2) $(3) $(4) $(5) \
