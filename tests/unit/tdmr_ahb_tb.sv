@@ -27,6 +27,7 @@ module tdmr_ahb_tb;
     localparam logic [11:0] TIMING_GAINS_ADDRESS = 12'h078;
     localparam logic [11:0] INPUT_ADDRESS = 12'h07C;
     localparam logic [11:0] IQ_CORRECTION_ADDRESS = 12'h080;
+    localparam logic [11:0] SYNC_TIMEOUT_ADDRESS = 12'h084;
     localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h090;
     localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h094;
     localparam logic [11:0] OVERRUN_COUNT_ADDRESS = 12'h098;
@@ -88,10 +89,13 @@ module tdmr_ahb_tb;
     logic         enable;
     logic [4:0]   carrier_kp;
     logic [4:0]   carrier_ki;
+    logic [4:0]   track_kp;
+    logic [4:0]   track_ki;
     logic [5:0]   lock_on;
     logic [5:0]   lock_off;
     logic [3:0]   lock_window;
     logic [19:0]  lock_timeout;
+    logic [19:0]  sync_timeout;
     logic [15:0]  bin_step;
     logic [15:0]  sync_threshold;
     logic [10:0]  sync_window;
@@ -126,6 +130,7 @@ module tdmr_ahb_tb;
 
     tdmr_ahb dut (
         .hclk                (hclk),
+        .hresetn             (hresetn_pin),
         .hrst_n              (hrst_n),
         .hsel                (hsel),
         .haddr               (haddr),
@@ -145,10 +150,13 @@ module tdmr_ahb_tb;
         .enable              (enable),
         .carrier_kp          (carrier_kp),
         .carrier_ki          (carrier_ki),
+        .track_kp            (track_kp),
+        .track_ki            (track_ki),
         .lock_on             (lock_on),
         .lock_off            (lock_off),
         .lock_window         (lock_window),
         .lock_timeout        (lock_timeout),
+        .sync_timeout        (sync_timeout),
         .bin_step            (bin_step),
         .sync_threshold      (sync_threshold),
         .sync_window         (sync_window),
@@ -218,10 +226,11 @@ module tdmr_ahb_tb;
             SEARCH_ADDRESS: return 32'h0000_FFFF;
             LOCK_ADDRESS: return 32'h000F_3F3F;
             LOCK_TIMEOUT_ADDRESS: return 32'h000F_FFFF;
-            CARRIER_GAINS_ADDRESS: return 32'h0000_1F1F;
+            CARRIER_GAINS_ADDRESS: return 32'h1F1F_1F1F;
             TIMING_GAINS_ADDRESS: return 32'h0000_1F1F;
             INPUT_ADDRESS: return 32'h0000_000F;
             IQ_CORRECTION_ADDRESS: return 32'h03FF_03FF;
+            SYNC_TIMEOUT_ADDRESS: return 32'h000F_FFFF;
             IRQ_ENABLE_ADDRESS: return 32'h0000_001F;
             default: return 32'd0;
         endcase
@@ -237,8 +246,9 @@ module tdmr_ahb_tb;
             SEARCH_ADDRESS: return 32'h0000_1555;
             LOCK_ADDRESS: return 32'h000A_1518;
             LOCK_TIMEOUT_ADDRESS: return 32'h0000_4000;
-            CARRIER_GAINS_ADDRESS: return 32'h0000_0006;
+            CARRIER_GAINS_ADDRESS: return 32'h0004_0206;
             TIMING_GAINS_ADDRESS: return 32'h0000_0A04;
+            SYNC_TIMEOUT_ADDRESS: return 32'h0008_0000;
             default: return 32'd0;
         endcase
     endfunction
@@ -326,10 +336,11 @@ module tdmr_ahb_tb;
             enables[k] = field(CHANNEL_ADDRESS + 12'(4 * k), 1) >> 8;
         end
         if (enable !== control[0]
-            || {carrier_ki, 3'd0, carrier_kp} !== field(CARRIER_GAINS_ADDRESS, 0)
+            || {track_ki, 3'd0, track_kp, 3'd0, carrier_ki, 3'd0, carrier_kp} !== field(CARRIER_GAINS_ADDRESS, 0)
             || {timing_ki, 3'd0, timing_kp} !== field(TIMING_GAINS_ADDRESS, 0)
             || {lock_window, 2'd0, lock_off, 2'd0, lock_on} !== field(LOCK_ADDRESS, 0)
             || lock_timeout !== field(LOCK_TIMEOUT_ADDRESS, 0)
+            || sync_timeout !== field(SYNC_TIMEOUT_ADDRESS, 0)
             || bin_step !== field(SEARCH_ADDRESS, 0)
             || sync_threshold !== field(SYNC_ADDRESS, 0)
             || {miss_limit, 5'd0, sync_window} !== field(SYNC_WINDOW_ADDRESS, 0)
