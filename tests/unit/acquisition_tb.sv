@@ -18,11 +18,14 @@ module acquisition_tb #(
     logic [9:0]   symbol_q = '0;
     logic         enable = 1'b0;
     logic [4:0]   carrier_kp = 5'd6;
-    logic [4:0]   carrier_ki = 5'd1;
+    logic [4:0]   carrier_ki = 5'd2;
+    logic [4:0]   track_kp = 5'd4;
+    logic [4:0]   track_ki = 5'd0;
     logic [5:0]   lock_on = 6'd26;
     logic [5:0]   lock_off = 6'd22;
     logic [3:0]   lock_window = 4'd6;
     logic [19:0]  lock_timeout = 20'd3000;
+    logic [19:0]  sync_timeout = 20'h80000;
     logic [15:0]  bin_step = 16'h4000;
     logic [15:0]  sync_threshold = 16'd192;
     logic [10:0]  sync_window = 11'd200;
@@ -65,12 +68,13 @@ module acquisition_tb #(
         .enable              (enable),
         .carrier_kp          (carrier_kp),
         .carrier_ki          (carrier_ki),
-        .track_kp            (carrier_kp),
-        .track_ki            (carrier_ki),
+        .track_kp            (track_kp),
+        .track_ki            (track_ki),
         .lock_on             (lock_on),
         .lock_off            (lock_off),
         .lock_window         (lock_window),
         .lock_timeout        (lock_timeout),
+        .sync_timeout        (sync_timeout),
         .bin_step            (bin_step),
         .sync_threshold      (sync_threshold),
         .sync_window         (sync_window),
@@ -216,6 +220,8 @@ module acquisition_tb #(
     bit rx_negative_i [64];
     bit rx_negative_q [64];
     int hunt_start = -1;
+    int hunt_candidates;
+    int candidate_hunt_start;
 
     // Bin 0 metric at zero phase, as the correlator forms it
     int rail_i [128];
@@ -266,6 +272,7 @@ module acquisition_tb #(
             end
             if (sync_state == 2'd1 && hunt_start < 0) begin
                 hunt_start = rx_count;
+                hunt_candidates = 0;
             end
             if (sync_state != 2'd1 && sync_state != 2'd2) begin
                 hunt_start = -1;
@@ -273,6 +280,8 @@ module acquisition_tb #(
             if (candidate) begin
                 candidate_index = rx_count - 1;
                 candidate_quadrant = measured_quadrant();
+                candidate_hunt_start = hunt_start;
+                hunt_candidates++;
                 candidates++;
             end
             if (confirm) begin
@@ -396,11 +405,13 @@ module acquisition_tb #(
 
     task automatic search_and_lock(input int k, input bit exact);
         int frequency;
+        int restarts_before;
         expect_within("search start", 3);
         while (!searching) begin
             tick();
         end
         search_start = rx_count;
+        restarts_before = restarts;
         check(sync_state == 2'd0, "frame sync left waiting during the search");
         repeat (2) @(negedge clk);
         expect_within("search end", PASSES * (frame_symbols + preamble_symbols - 1) + 4);
@@ -426,16 +437,23 @@ module acquisition_tb #(
             tick();
         end
         check(lock_events >= 1, "no lock event");
+        check(restarts == restarts_before, "search restarted before lock");
     endtask
+
+    // Frame sync caps the window at 2,032 symbols and at one symbol short of a frame
+    function automatic int confirm_window();
+        int window;
+        window = sync_window == 11'd0 ? 1 : int'(sync_window);
+        window = window > 2032 ? 2032 : window;
+        return window > frame_symbols - 1 ? frame_symbols - 1 : window;
+    endfunction
 
     // Waits for a confirm and checks it against the reference metric. A short preamble
     // can lose to a data sidelobe, which is correct behaviour, so the bench then
     // drops that sync and waits for the next one.
     task automatic confirmed_sync();
         int candidates_before;
-        int first_hunt;
         candidates_before = candidates;
-        first_hunt = sync_state == 2'd1 ? hunt_start : -1;
         expect_within("confirm", 3 * frame_symbols + int'(sync_window));
         while (!in_sync) begin
             tick();
@@ -446,12 +464,12 @@ module acquisition_tb #(
         check(int'(peak_metric) == reference_metric[candidate_index % HISTORY], "peak metric differs from the reference correlation");
         check(int'(peak_metric) >= int'(sync_threshold), "confirmed candidate below the threshold");
         check(int'(ambiguity) == reference_quadrant[candidate_index % HISTORY], "ambiguity differs from the quadrant of the reference correlation");
-        check(confirm_index == candidate_index + int'(sync_window), "confirm not a window after the candidate");
+        check(confirm_index == candidate_index + confirm_window(), "confirm not a window after the candidate");
         for (int index = candidate_index + 1; index <= confirm_index; index++) begin
             check(reference_metric[index % HISTORY] <= int'(peak_metric), $sformatf("larger metric at %0d inside the window", index));
         end
-        if (candidates == candidates_before + 1 && first_hunt >= 0) begin
-            for (int index = first_hunt + 1; index < candidate_index; index++) begin
+        if (hunt_candidates == 1 && candidate_hunt_start >= 0) begin
+            for (int index = candidate_hunt_start + 1; index < candidate_index; index++) begin
                 check(reference_metric[index % HISTORY] < int'(sync_threshold), $sformatf("metric above the threshold at %0d before the first candidate", index));
             end
         end
@@ -523,6 +541,7 @@ module acquisition_tb #(
 
     task automatic test_quadrant();
         int quadrant;
+        int lost_before;
         separated_bins();
         for (int r = 0; r < 4; r++) begin
             start(8, 0.0, 20.0 + 90.0 * real'(r), 0.0);
@@ -532,12 +551,13 @@ module acquisition_tb #(
         end
 
         // A 90 degree turn of the channel is invisible to the loop and shows at the next hit
+        lost_before = sync_lost_events;
         phase_jump = TWO_PI / 4.0;
         wait_symbols(2 * frame_symbols);
         quadrant = measured_quadrant();
         $display("after a quarter turn: ambiguity %0d, carrier quadrant %0d", ambiguity, quadrant);
         check(int'(ambiguity) == quadrant && quadrant == 0, "flywheel hit did not follow the quarter turn");
-        check(in_sync && sync_lost_events == 0, "sync lost over a quarter turn");
+        check(in_sync && sync_lost_events == lost_before, "sync lost over a quarter turn");
         default_bins();
     endtask
 
@@ -550,13 +570,14 @@ module acquisition_tb #(
         frame_sync_on_clean_signal();
 
         // Fewer misses than the limit
+        lost_before = sync_lost_events;
         drop_frames = int'(miss_limit) - 1;
         expect_within("dropped frames", (int'(miss_limit) + 1) * frame_symbols);
         while (drop_frames != 0) begin
             tick();
         end
         wait_symbols(frame_symbols + preamble_symbols + 2);
-        check(in_sync && sync_lost_events == 0, "sync lost with fewer misses than the limit");
+        check(in_sync && sync_lost_events == lost_before, "sync lost with fewer misses than the limit");
 
         // Misses up to the limit
         lost_before = sync_lost_events;
@@ -654,18 +675,18 @@ module acquisition_tb #(
         lock_window = 4'd6;
     endtask
 
-    // Es/N0 of 4 dB with a 96-symbol preamble and the reset bin step
+    // Es/N0 of 4 dB with a 96-symbol preamble and the reset bin step, gains and
+    // lock timeout. Pull-in from a bin off takes up to about 7,000 symbols there.
     task automatic test_noise();
         int k;
         preamble_symbols = 96;
         bin_step = 16'h1555;
         sync_threshold = 16'd448;
         sync_window = 11'd256;
-        carrier_kp = 5'd5;
-        carrier_ki = 5'd0;
         lock_window = 4'd10;
         lock_on = 6'd24;
         lock_off = 6'd21;
+        lock_timeout = 20'd16384;
         for (int run = 0; run < 2; run++) begin
             k = $urandom_range(14, 1);
             start(k, (real'($urandom_range(60)) - 30.0) / 100.0, real'($urandom_range(359)), 120.0 / $sqrt(2.5));
@@ -680,11 +701,10 @@ module acquisition_tb #(
         bin_step = 16'h4000;
         sync_threshold = 16'd192;
         sync_window = 11'd200;
-        carrier_kp = 5'd6;
-        carrier_ki = 5'd1;
         lock_window = 4'd6;
         lock_on = 6'd26;
         lock_off = 6'd22;
+        lock_timeout = 20'd3000;
     endtask
 
     // With a 16-symbol preamble the bins barely differ, so the search may seed a
