@@ -49,11 +49,16 @@ prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/in
 check_tools = for tool in gatesyn laypnr eqcheck; do \
 	command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# Simulator threads for the run and its build. Left empty, the simulator picks
+# its own count, which is more than one even for a small bench.
+SIMULATION_THREADS ?=
+simulation_threads = $(if $(SIMULATION_THREADS),--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS))
+
 # Simulator, four-state: top, file list, plusargs, defines
-simulate = poppy sim --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate = poppy sim $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
 
 # Simulator on gate netlists, the cell models without their timing: top, file list, plusargs, defines
-simulate_gates = poppy sim -nospecify --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate_gates = poppy sim -nospecify $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
 
 # Synthesis of one unit alone: output folder, top, source list, kit folder, constraints
 synthesize_unit = gatesyn --run-record $(1)/synth.record.json tools/synth_unit.tcl $(1) $(2) $(3) $(4) $(5) \
