@@ -429,6 +429,7 @@ FORCE:
 # Test command of the README, as CI runs it
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
+	$(MAKE) unit-tests unit-tests-selftest
 	signoff run signoff/tdmr.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) early
@@ -549,6 +550,87 @@ check-loop-selftest:
 	@grep -F "over 6" $(CHECKS)/selftest/loop.txt \
 		|| { echo "the loop check failed for another reason:"; cat $(CHECKS)/selftest/loop.txt; exit 1; }
 	@echo "the loop check rejects a loop of 7 cycles"
+
+# Unit testbenches, one run for each test of each bench. The benches that
+# take no +test= run their own scenario and the variants their plusargs give.
+# With -j4 the runs go side by side, at one simulator thread each.
+UNIT := $(CHECKS)/unit
+UNIT_BENCHES := adc_fifo input timing carrier backend acquisition ahb
+UNIT_SCENARIO_BENCHES := adc_fifo input timing
+
+unit_top_adc_fifo := tdmr_adc_fifo_tb
+unit_list_adc_fifo := tests/unit/tdmr_adc_fifo_tb.f
+unit_tests_adc_fifo := default fast_adc test_mode
+unit_args_adc_fifo.fast_adc := +fast_adc
+unit_args_adc_fifo.test_mode := +test_mode
+
+unit_top_input := tdmr_input_tb
+unit_list_input := tests/unit/tdmr_input_tb.f
+unit_tests_input := default
+
+# The noise run's EVM limit is that of ideal QPSK at Es/N0 4 dB with 1 dB of
+# implementation loss.
+unit_top_timing := tdmr_timing_tb
+unit_list_timing := tests/unit/tdmr_timing_tb.f
+unit_tests_timing := default ppm noise
+unit_args_timing.ppm := +ppm=200
+unit_args_timing.noise := +esn0=4 +evm_limit=0.708
+
+unit_top_carrier := carrier_tb
+unit_list_carrier := tests/unit/carrier.f
+unit_tests_carrier := delay open track rates loss
+
+unit_top_backend := backend_tb
+unit_list_backend := tests/unit/backend.f
+unit_tests_backend := basic rotation flow catchup resync large edge
+
+unit_top_acquisition := acquisition_tb
+unit_list_acquisition := tests/unit/acquisition.f
+unit_tests_acquisition := acquire quadrant flywheel restart noise short
+
+unit_top_ahb := tdmr_ahb_tb
+unit_list_ahb := tests/unit/tdmr_ahb_tb.f
+unit_tests_ahb := registers commit events latency resets
+
+UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(addprefix $(bench).,$(unit_tests_$(bench))))
+unit_bench_of = $(firstword $(subst ., ,$(1)))
+unit_test_of = $(lastword $(subst ., ,$(1)))
+unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),+test=$(call unit_test_of,$(1)))
+
+# One bench run, judged by its exit and its BENCH lines: name, log, top, file list, plusargs
+unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 300 --log $(2) \
+	-- $(call simulate,$(3),$(4),$(5))
+
+.PHONY: unit-tests unit-tests-selftest
+
+unit-tests: $(foreach run,$(UNIT_RUNS),$(UNIT)/$(run).pass)
+	@echo "all $(words $(UNIT_RUNS)) unit bench runs pass"
+
+# The backend bench's file list names the SRAM models under $PDK_ROOT, so an
+# unset PDK_ROOT takes /opt/pdk, as the kit copy does.
+$(UNIT)/%.pass: SIMULATION_THREADS := 1
+$(UNIT)/%.pass: export PDK_ROOT ?= /opt/pdk
+$(UNIT)/%.pass: FORCE
+	@mkdir -p $(UNIT)
+	@rm -f $@
+	@$(call unit_bench,$*,$(UNIT)/$*.log,$(unit_top_$(call unit_bench_of,$*)),$(unit_list_$(call unit_bench_of,$*)),$(call unit_args,$*))
+	@touch $@
+
+# Frame sync without the cap of its window at one symbol short of a frame, in
+# the acquisition bench's test with a 16-symbol preamble
+unit-tests-selftest: SIMULATION_THREADS := 1
+unit-tests-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	sed -E 's/^( *assign window_length = ).*;/\1window_capped;/' rtl/tdmr_frame_sync.sv > $(CHECKS)/selftest/tdmr_frame_sync.sv
+	@! cmp -s rtl/tdmr_frame_sync.sv $(CHECKS)/selftest/tdmr_frame_sync.sv || { echo "the fault was not made"; exit 1; }
+	@sed 's|^rtl/tdmr_frame_sync.sv$$|$(CHECKS)/selftest/tdmr_frame_sync.sv|' tests/unit/acquisition.f > $(CHECKS)/selftest/acquisition.f
+	@grep -q "^$(CHECKS)/selftest/tdmr_frame_sync.sv$$" $(CHECKS)/selftest/acquisition.f || { echo "the file list kept the good frame sync"; exit 1; }
+	@if $(call unit_bench,acquisition.short without the window cap,$(CHECKS)/selftest/uncapped_window.log,acquisition_tb,$(CHECKS)/selftest/acquisition.f,+test=short) \
+		> $(CHECKS)/selftest/uncapped_window.txt 2>&1; then echo "the unit benches passed a window of a whole frame"; exit 1; fi
+	@grep -F -f tests/cases/uncapped_window.expect $(CHECKS)/selftest/uncapped_window.log \
+		|| { echo "the unit benches failed the uncapped window for another reason:"; cat $(CHECKS)/selftest/uncapped_window.txt; exit 1; }
+	@tail -1 $(CHECKS)/selftest/uncapped_window.txt
+	@echo "the unit benches reject a window of a whole frame"
 
 # Carrier cycle slips at Es/N0 4 dB, with the reset gains of CARRIER_GAINS
 # unless SLIP_GAINS names others. The first two cases seed the loop exactly,
