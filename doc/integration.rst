@@ -378,7 +378,9 @@ Known weaknesses
 - The correlator bins' phasor registers keep their contents across a core
   reset, which can shift the metric of the first correlator output of the
   next search (the specification's section on resets). It does not reach the
-  ports in any test.
+  ports in any test. Bin 0 likewise turns the first symbol after a search with
+  the last pass's phasor, so with P at least the lock window the first
+  candidate's metric can be a few LSB off.
 - Six of 50 drawn mutants survive the testbench, which is locked for release
   1.1 (the list is in the README and ``signoff/pending``). None changed an
   output of any testbench run.
