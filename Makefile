@@ -33,6 +33,8 @@ ROUTE_THREADS := 8
 SIGNOFF_SCRIPTS ?=
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# Sign-off run read by the own checks and the hand-off
+SIGNOFF_RUN ?= build/signoff-full
 
 .DELETE_ON_ERROR:
 .PHONY: memory-hold clock-arrivals all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest check-floorplan-spares-selftest tools-present clean FORCE
@@ -107,38 +109,91 @@ routed-picture: $(BUILD)/final/routed.png
 $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
 
-# Every stage from a clean tree to the GDS, then the full sign-off
-signoff: $(BUILD)/final/tdmr.gds
+# Release 1.1.1: the correlator bins' phase clear and phasor reset, an ECO on
+# release 1.1's routed database. The patched copy of the RTL is the ECO's
+# reference for synthesis, equivalence and the bench; rtl/ stays as released.
+ECO := build/eco
+ECO_STAMPS := $(ECO)/stamps
+ECO_SCRIPTS = flow/corners.tcl flow/eco.tcl
+
+eco: $(ECO)/final/tdmr.gds $(ECO)/synth/tdmr.v $(ECO)/design.json
+.PHONY: eco
+
+$(ECO_STAMPS)/rtl.inputs: FORCE
+	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) eco/rtl.patch flow/eco_design.py design.json
+$(ECO)/rtl/files.f: $(ECO_STAMPS)/rtl.inputs
+	rm -rf $(ECO)/rtl && mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	sed -i 's|^rtl/|$(ECO)/rtl/|' $(ECO)/rtl/files.f
+$(ECO)/design.json: $(ECO)/rtl/files.f
+	$(PYTHON) flow/eco_design.py --design design.json --rtl $(ECO)/rtl --out $@
+
+$(ECO)/synth/tdmr.v: $(ECO)/rtl/files.f $(STAMPS)/synth.inputs
+	mkdir -p $(ECO)/synth
+	$(PYTHON) flow/file_list.py $(ECO)/rtl/files.f > $(ECO)/synth/sources.txt
+	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT))
+
+$(ECO_STAMPS)/route.inputs: $(BUILD)/route/tdmr.def FORCE
+	@$(STAMP) $@ $(BUILD)/route/tdmr.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(STAMPS)/route.inputs
+$(ECO)/route/tdmr.def: $(ECO_STAMPS)/route.inputs
+	mkdir -p $(ECO)/route
+	TDMR_BUILD=$(ECO) TDMR_RELEASE_BUILD=$(BUILD) $(call layout_threads,flow/eco.tcl,$(ECO)/route/eco.log,$(ROUTE_THREADS))
+
+$(ECO_STAMPS)/final.inputs: $(ECO)/route/tdmr.def FORCE
+	@$(STAMP) $@ $(ECO)/route/tdmr.odb $(FINAL_SCRIPTS) $(CONSTRAINTS) $(ECO_STAMPS)/route.inputs
+$(ECO)/final/tdmr.def: $(ECO_STAMPS)/final.inputs
+	mkdir -p $(ECO)/final
+	TDMR_BUILD=$(ECO) $(call layout,flow/final.tcl,$(ECO)/final/final.log)
+$(ECO)/final/tdmr.gds: $(ECO)/final/tdmr.def
+	klayout -zz -r flow/gds.py -rd design=$(ECO)/final/tdmr.def -rd kit=$(KIT) -rd out=$@ \
+		> $(ECO)/final/gds.log 2>&1 || { tail -20 $(ECO)/final/gds.log; exit 1; }
+
+eco-picture: $(ECO)/final/eco.png
+$(ECO)/final/eco.png: $(ECO)/final/tdmr.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen TDMR_BUILD=$(ECO) openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/final/picture.log 2>&1
+.PHONY: eco-picture
+
+# Every stage from a clean tree to the GDS of release 1.1 and of its ECO, then
+# both sign-off runs, each followed by its own checks
+signoff: signoff-release signoff-eco
+.PHONY: signoff-release signoff-eco
+
+signoff-release: $(BUILD)/final/tdmr.gds
 	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+
+signoff-eco: $(ECO)/final/tdmr.gds $(ECO)/synth/tdmr.v $(ECO)/design.json
+	signoff run signoff/tdmr-eco.toml --out build/signoff-eco $(SIGNOFF_FLAGS)
+	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) $(ECO_OWN_CHECKS) &&) true
 
 # Setup and hold of every clock gate's enable in both modes at the slow and
 # fast corners, under the sign-off's own constraints, and each gate's distance
 # from its registers, on the sign-off run's database and extraction
 GATE_TIMING_RUNS := func/slow_1p08V_125C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/fast_1p32V_m40C
-gate-timing: build/signoff-full/report.json
-	@$(foreach run,$(GATE_TIMING_RUNS),GATES_ODB=build/signoff-full/layout/final.odb GATES_KIT=$(KIT) \
-		GATES_CORNER=$(notdir $(run)) GATES_SPEF=build/signoff-full/parasitics/$(notdir $(run)).spef \
-		GATES_SDC=build/signoff-full/timing/$(run)/effective.sdc \
+gate-timing: $(SIGNOFF_RUN)/report.json
+	@$(foreach run,$(GATE_TIMING_RUNS),GATES_ODB=$(SIGNOFF_RUN)/layout/final.odb GATES_KIT=$(KIT) \
+		GATES_CORNER=$(notdir $(run)) GATES_SPEF=$(SIGNOFF_RUN)/parasitics/$(notdir $(run)).spef \
+		GATES_SDC=$(SIGNOFF_RUN)/timing/$(run)/effective.sdc \
 		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl \
-		> build/signoff-full/gate_timing_$(subst /,_,$(run)).txt \
-		&& grep -q "^gates " build/signoff-full/gate_timing_$(subst /,_,$(run)).txt \
-		|| { tail -3 build/signoff-full/gate_timing_$(subst /,_,$(run)).txt; exit 1; } &&) true
+		> $(SIGNOFF_RUN)/gate_timing_$(subst /,_,$(run)).txt \
+		&& grep -q "^gates " $(SIGNOFF_RUN)/gate_timing_$(subst /,_,$(run)).txt \
+		|| { tail -3 $(SIGNOFF_RUN)/gate_timing_$(subst /,_,$(run)).txt; exit 1; } &&) true
 	@for run in $(subst /,_,$(GATE_TIMING_RUNS)); do \
-		printf '%s: ' $$run; grep -E '^worst (setup|hold)' build/signoff-full/gate_timing_$$run.txt | tr '\n' ' '; echo; \
-		if grep -E '^worst (setup|hold) -' build/signoff-full/gate_timing_$$run.txt; then echo "a clock gate's enable misses $$run"; exit 1; fi; \
+		printf '%s: ' $$run; grep -E '^worst (setup|hold)' $(SIGNOFF_RUN)/gate_timing_$$run.txt | tr '\n' ' '; echo; \
+		if grep -E '^worst (setup|hold) -' $(SIGNOFF_RUN)/gate_timing_$$run.txt; then echo "a clock gate's enable misses $$run"; exit 1; fi; \
 	done
 .PHONY: gate-timing
 
 # The gate timing must report a miss when the core clock is cut to 3 ns.
-gate-timing-selftest: build/signoff-full/report.json
+gate-timing-selftest: $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(BUILD)/selftest
-	sed -E 's/^(create_clock -name clk -period )9\.708/\13.0/' build/signoff-full/timing/func/slow_1p08V_125C/effective.sdc \
+	sed -E 's/^(create_clock -name clk -period )9\.708/\13.0/' $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc \
 		> $(BUILD)/selftest/fast_clock.sdc
-	@! cmp -s build/signoff-full/timing/func/slow_1p08V_125C/effective.sdc $(BUILD)/selftest/fast_clock.sdc \
+	@! cmp -s $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc $(BUILD)/selftest/fast_clock.sdc \
 		|| { echo "the clock was not cut"; exit 1; }
-	GATES_ODB=build/signoff-full/layout/final.odb GATES_KIT=$(KIT) GATES_CORNER=slow_1p08V_125C \
-		GATES_SPEF=build/signoff-full/parasitics/slow_1p08V_125C.spef GATES_SDC=$(BUILD)/selftest/fast_clock.sdc \
+	GATES_ODB=$(SIGNOFF_RUN)/layout/final.odb GATES_KIT=$(KIT) GATES_CORNER=slow_1p08V_125C \
+		GATES_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef GATES_SDC=$(BUILD)/selftest/fast_clock.sdc \
 		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl > $(BUILD)/selftest/gate_timing.txt
 	@grep -E '^worst setup -' $(BUILD)/selftest/gate_timing.txt \
 		|| { echo "the gate timing passed a 3 ns clock:"; tail -4 $(BUILD)/selftest/gate_timing.txt; exit 1; }
@@ -147,17 +202,20 @@ gate-timing-selftest: build/signoff-full/report.json
 
 # Hold into the six SRAMs at the fast corner, on the sign-off run's database
 # and extraction (the sign-off reports only the worst endpoint of all)
-memory-hold: build/signoff-full/report.json
-	MEMHOLD_ODB=build/signoff-full/layout/final.odb MEMHOLD_KIT=$(KIT) MEMHOLD_CORNER=fast_1p32V_m40C \
-		MEMHOLD_SPEF=build/signoff-full/parasitics/fast_1p32V_m40C.spef MEMHOLD_SDC=constraints/func.sdc \
-		openroad -no_init -no_splash -threads 4 -exit scripts/memory_hold.tcl > build/signoff-full/memory_hold.txt; \
-		status=$$?; cat build/signoff-full/memory_hold.txt; exit $$status
-	grep -q "^worst " build/signoff-full/memory_hold.txt
+memory-hold: $(SIGNOFF_RUN)/report.json
+	MEMHOLD_ODB=$(SIGNOFF_RUN)/layout/final.odb MEMHOLD_KIT=$(KIT) MEMHOLD_CORNER=fast_1p32V_m40C \
+		MEMHOLD_SPEF=$(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef MEMHOLD_SDC=constraints/func.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/memory_hold.tcl > $(SIGNOFF_RUN)/memory_hold.txt; \
+		status=$$?; cat $(SIGNOFF_RUN)/memory_hold.txt; exit $$status
+	grep -q "^worst " $(SIGNOFF_RUN)/memory_hold.txt
 
 # Views for the level above, from the routed database and its sign-off run
-HANDOFF := $(BUILD)/handoff
+# The package is made from the ECO of release 1.1.1 and its sign-off run, unless
+# HANDOFF_BUILD and HANDOFF_RUN name another layout and run.
+HANDOFF_BUILD ?= $(ECO)
+HANDOFF_RUN ?= build/signoff-eco
+HANDOFF := $(HANDOFF_BUILD)/handoff
 PACKAGE := $(HANDOFF)/package
-SIGNOFF_RUN := build/signoff-full
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 TECH_LEF := $(KIT)/platform/lef/sg13g2_tech.lef
@@ -174,24 +232,24 @@ handoff: $(PACKAGE)/manifest.tsv handoff-readback $(foreach view,$(VIEWS),$(HAND
 	@cat $(PACKAGE)/manifest.tsv
 
 # The sign-off run comes first
-$(SIGNOFF_RUN)/report.json:
+$(HANDOFF_RUN)/report.json:
 	@echo "$@ is missing: run make signoff first"; exit 1
-$(SIGNOFF_RUN)/parasitics/%.spef $(SIGNOFF_RUN)/timing/func/%/effective.sdc $(SIGNOFF_RUN)/timing/shift/%/effective.sdc:
+$(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_RUN)/timing/func/%/effective.sdc $(HANDOFF_RUN)/timing/shift/%/effective.sdc:
 	@echo "$@ is missing: run make signoff first"; exit 1
 
 # The run must have judged this database and these constraints.
-$(PACKAGE)/signoff_summary.txt: $(SIGNOFF_RUN)/report.json $(BUILD)/final/tdmr.gds scripts/signoff_summary.py
+$(PACKAGE)/signoff_summary.txt: $(HANDOFF_RUN)/report.json $(HANDOFF_BUILD)/final/tdmr.gds scripts/signoff_summary.py
 	mkdir -p $(PACKAGE)
-	$(PYTHON) scripts/signoff_summary.py --report $(SIGNOFF_RUN)/report.json \
-		--judged $(BUILD)/final/tdmr.def $(BUILD)/final/tdmr.gds constraints/func.sdc constraints/shift.sdc --out $@
+	$(PYTHON) scripts/signoff_summary.py --report $(HANDOFF_RUN)/report.json \
+		--judged $(HANDOFF_BUILD)/final/tdmr.def $(HANDOFF_BUILD)/final/tdmr.gds constraints/func.sdc constraints/shift.sdc --out $@
 
-$(PACKAGE)/report.json: $(SIGNOFF_RUN)/report.json $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/report.json: $(HANDOFF_RUN)/report.json $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr.gds: $(BUILD)/final/tdmr.gds $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/tdmr.gds: $(HANDOFF_BUILD)/final/tdmr.gds $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr.v: $(BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/tdmr.v: $(HANDOFF_BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/tdmr_%.spef: $(HANDOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
 	cp $< $@
 $(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib $(PACKAGE)/signoff_summary.txt
 	cp $< $@
@@ -201,9 +259,9 @@ $(PACKAGE)/tdmr.lef: $(HANDOFF)/tdmr.lef
 $(PACKAGE)/banking.rst: doc/banking.rst
 	mkdir -p $(PACKAGE)
 	cp $< $@
-$(PACKAGE)/tdmr_func_%.sdc: $(SIGNOFF_RUN)/timing/func/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/tdmr_func_%.sdc: $(HANDOFF_RUN)/timing/func/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
 	$(PYTHON) flow/flatten_sdc.py --sdc constraints/func.sdc --effective $< --corner $* --out $@
-$(PACKAGE)/tdmr_shift_%.sdc: $(SIGNOFF_RUN)/timing/shift/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/tdmr_shift_%.sdc: $(HANDOFF_RUN)/timing/shift/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
 	$(PYTHON) flow/flatten_sdc.py --sdc constraints/shift.sdc --effective $< --corner $* --out $@
 
 $(PACKAGE)/manifest.tsv: $(addprefix $(PACKAGE)/,$(PACKAGE_FILES)) flow/manifest.py
@@ -224,7 +282,7 @@ $(HANDOFF)/constraints/func.sdc: $(CONSTRAINTS)
 VIEW_CLOCK_SLEWS := 0.02 0.04 0.07 0.1 0.17 0.33 0.64
 VIEW_DATA_SLEWS := 0.02 0.05 0.1 0.17 0.33 0.64 1.26
 VIEW_LOADS := 0.002 0.01 0.02 0.035 0.05 0.1 0.3
-characterize = VIEW_KIT=$(KIT) VIEW_CORNER=$(2) VIEW_DEF=$(BUILD)/final/tdmr.def VIEW_SPEF=$(SIGNOFF_RUN)/parasitics/$(2).spef \
+characterize = VIEW_KIT=$(KIT) VIEW_CORNER=$(2) VIEW_DEF=$(HANDOFF_BUILD)/final/tdmr.def VIEW_SPEF=$(HANDOFF_RUN)/parasitics/$(2).spef \
 	VIEW_SDC=$(3) VIEW_POINTS=$(4) VIEW_OUT=$(5) VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
 	VIEW_LOADS="$(VIEW_LOADS)" VIEW_SLEWS=$(HANDOFF)/slews_$(1)_$(2).txt VIEW_SDC_LOADS="$(OUTPUT_LOADS)" \
 	openroad -no_init -no_splash -threads 2 -exit flow/characterize.tcl > $(5:.txt=.log) 2>&1 \
@@ -241,9 +299,9 @@ $(HANDOFF)/constraints/%_tables.sdc: $(CONSTRAINTS) $(HANDOFF)/constraints/commo
 		| sed 's|source constraints/common.sdc|source $(HANDOFF)/constraints/common_tables.sdc|' > $@
 
 define view_rules
-$(HANDOFF)/arcs_$(1)_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_tables.sdc flow/characterize.tcl
+$(HANDOFF)/arcs_$(1)_%.txt: $(HANDOFF_BUILD)/final/tdmr.def $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_tables.sdc flow/characterize.tcl
 	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_tables.sdc,grid,$$@)
-$(HANDOFF)/slews_$(1)_%.txt: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_ports.sdc flow/characterize.tcl
+$(HANDOFF)/slews_$(1)_%.txt: $(HANDOFF_BUILD)/final/tdmr.def $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/$(1)_ports.sdc flow/characterize.tcl
 	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_ports.sdc,slews,$$@)
 $(HANDOFF)/arcs_sdc_$(1)_%.txt: $(HANDOFF)/slews_$(1)_%.txt $(HANDOFF)/constraints/$(1)_tables.sdc flow/characterize.tcl
 	$$(call characterize,$(1),$$*,$(HANDOFF)/constraints/$(1)_tables.sdc,sdc,$$@)
@@ -255,16 +313,16 @@ $(HANDOFF)/tdmr_$(1)_%.lib: $(HANDOFF)/layout_%.lib $(HANDOFF)/arcs_$(1)_%.txt $
 $(HANDOFF)/view_check_$(1)_%.rst: $(PACKAGE)/tdmr_$(1)_%.lib $(HANDOFF)/arcs_$(1)_%.txt $(HANDOFF)/arcs_sdc_$(1)_%.txt scripts/view_check.py
 	$(PYTHON) scripts/view_check.py --liberty $(PACKAGE)/tdmr_$(1)_$$*.lib \
 		--arcs $(HANDOFF)/arcs_$(1)_$$*.txt $(HANDOFF)/arcs_sdc_$(1)_$$*.txt --margins $(HANDOFF)/margins_$(1)_$$*.txt \
-		--source "$(1) mode, $$* corner, routed DEF with sha256 $$$$(sha256sum $(BUILD)/final/tdmr.def | cut -c1-12), signed off in $(SIGNOFF_RUN)" --out $$@
+		--source "$(1) mode, $$* corner, routed DEF with sha256 $$$$(sha256sum $(HANDOFF_BUILD)/final/tdmr.def | cut -c1-12), signed off in $(HANDOFF_RUN)" --out $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call view_rules,$(mode))))
 
 # The layout tool's own view gives pins, capacitance, limits and pulse width.
 # Its arcs leave out the derates, so the package's views take the block's
 # own timing in their place.
-$(HANDOFF)/layout_%.lib: $(BUILD)/final/tdmr.def $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
-	TDMR_CORNER=$(firstword $(subst _, ,$*)) TDMR_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef \
-		$(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+$(HANDOFF)/layout_%.lib: $(HANDOFF_BUILD)/final/tdmr.def $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF)/constraints/func.sdc flow/handoff.tcl
+	TDMR_CORNER=$(firstword $(subst _, ,$*)) TDMR_SPEF=$(HANDOFF_RUN)/parasitics/$*.spef \
+		TDMR_BUILD=$(HANDOFF_BUILD) $(call layout,flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
 
 $(HANDOFF)/tdmr.lef: $(HANDOFF)/layout_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
 	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json \
@@ -272,9 +330,9 @@ $(HANDOFF)/tdmr.lef: $(HANDOFF)/layout_slow_1p08V_125C.lib flow/abstract.py flow
 
 # Clock arrival at each clock's registers, slow corner, on the routed block
 # with the SDC of the timing views, beside the views' insertion delays
-clock-arrivals: $(HANDOFF)/constraints/func.sdc build/signoff-full/report.json
-	CLOCKS_KIT=$(KIT) CLOCKS_CORNER=slow_1p08V_125C CLOCKS_DEF=$(BUILD)/final/tdmr.def \
-		CLOCKS_SPEF=build/signoff-full/parasitics/slow_1p08V_125C.spef CLOCKS_SDC=$(HANDOFF)/constraints/func.sdc \
+clock-arrivals: $(HANDOFF)/constraints/func.sdc $(HANDOFF_RUN)/report.json
+	CLOCKS_KIT=$(KIT) CLOCKS_CORNER=slow_1p08V_125C CLOCKS_DEF=$(HANDOFF_BUILD)/final/tdmr.def \
+		CLOCKS_SPEF=$(HANDOFF_RUN)/parasitics/slow_1p08V_125C.spef CLOCKS_SDC=$(HANDOFF)/constraints/func.sdc \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_arrivals.tcl > $(HANDOFF)/clock_arrivals.txt; \
 		status=$$?; grep -E "^clock_arrivals|register clock pins" $(HANDOFF)/clock_arrivals.txt; exit $$status
 
@@ -284,7 +342,7 @@ READBACK := $(HANDOFF)/readback
 readback_views = READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEF=$(1) READBACK_LIBERTY=$(2) \
 	READBACK_TOP=$(READBACK)/chip.v READBACK_PORTS=$(READBACK)/ports.txt \
 	openroad -no_init -no_splash -threads 1 -exit scripts/readback_views.tcl > $(3) 2>&1
-readback_gds = klayout -zz -r scripts/readback_gds.py -rd gds=$(1) -rd design=$(BUILD)/final/tdmr.def \
+readback_gds = klayout -zz -r scripts/readback_gds.py -rd gds=$(1) -rd design=$(HANDOFF_BUILD)/final/tdmr.def \
 	-rd outline=$(BUILD)/floorplan/outline.json > $(2) 2>&1
 readback_sdc = READBACK_KIT=$(KIT) READBACK_NETLIST=$(PACKAGE)/tdmr.v READBACK_CORNER=$(1) READBACK_SDC=$(2) \
 	sta -no_init -no_splash -exit scripts/readback_sdc.tcl > $(3) 2>&1 && ! grep -E "^(Warning|Error)" $(3)
@@ -373,6 +431,29 @@ check-floorplan: $(BUILD)/place/tdmr.def
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
 		--flow flow/floorplan.tcl flow/place.tcl
 
+# The ECO's routed layout against the same floorplan, with the spares that
+# its record lists in use and the density of those left
+ECO_RECORD := $(ECO)/route/reports/eco.txt
+check-floorplan-eco: $(ECO)/final/tdmr.def $(BUILD)/place/tdmr.def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/tdmr.def --lef $(KIT_LEF) \
+		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
+		--flow flow/floorplan.tcl flow/place.tcl flow/eco.tcl --spares-used $(ECO_RECORD) --placed-def $(BUILD)/place/tdmr.def
+
+# The check must reject a spare off its ties that the ECO's record leaves out.
+check-floorplan-eco-selftest: $(ECO)/final/tdmr.def $(BUILD)/place/tdmr.def
+	@mkdir -p $(ECO)/selftest
+	grep -v "^spare $$(grep -m1 '^spare ' $(ECO_RECORD) | cut -d' ' -f2) " $(ECO_RECORD) > $(ECO)/selftest/spare_unlisted.txt
+	@! cmp -s $(ECO_RECORD) $(ECO)/selftest/spare_unlisted.txt || { echo "no spare to leave out"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/tdmr.def --lef $(KIT_LEF) \
+		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
+		--flow flow/floorplan.tcl flow/place.tcl flow/eco.tcl --spares-used $(ECO)/selftest/spare_unlisted.txt \
+		--placed-def $(BUILD)/place/tdmr.def > $(ECO)/selftest/spare_unlisted.log 2>&1; then \
+		echo "check_floorplan passed a spare in use that the record leaves out"; exit 1; fi
+	@grep -F "$$(cat tests/cases/spare_unlisted.expect)" $(ECO)/selftest/spare_unlisted.log \
+		|| { echo "check_floorplan failed for another reason:"; cat $(ECO)/selftest/spare_unlisted.log; exit 1; }
+	@echo "check_floorplan rejects a spare in use that the ECO's record leaves out"
+.PHONY: check-floorplan-eco check-floorplan-eco-selftest
+
 # The check must reject a macro in the notch and a DEF line it cannot read.
 check-floorplan-selftest: $(KIT)/.done
 	@mkdir -p $(BUILD)/selftest
@@ -431,9 +512,17 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) unit-tests unit-tests-selftest
 	signoff run signoff/tdmr.toml --only $(CI_CHECKS) --out build/signoff-ci
+	$(MAKE) ci-eco
 	$(MAKE) ci-flow
 	$(MAKE) early
 .PHONY: ci
+
+# The ECO's RTL: its configuration's bench on the patched copy, and the
+# directed test on the patched and the released RTL
+ci-eco: $(ECO)/design.json
+	signoff run signoff/tdmr-eco.toml --only lock,design,bench --out build/signoff-ci-eco
+	$(MAKE) bin-phase-rtl bin-phase-released
+.PHONY: ci-eco
 
 # Checks beside the sign-off command: scan shift, unknowns after reset, carrier loop delay
 NETLIST ?= $(BUILD)/final/tdmr.v
@@ -452,12 +541,19 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
-own-checks: check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold
+OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold
+own-checks: $(OWN_CHECKS)
+
+# The same checks on the ECO: its netlist, its patched RTL and its sign-off run
+ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v \
+	XPROP_NETLISTS="$(ECO)/synth/tdmr.v $(ECO)/final/tdmr.v" SPARES_USED=$(ECO_RECORD) \
+	OWN_CHECKS="check-floorplan-eco check-floorplan-eco-selftest check-scan check-xprop check-loop check-replay \
+		gate-timing gate-timing-selftest memory-hold bin-phase-rtl bin-phase-released bin-phase-netlist bin-phase-released-netlist"
 SIGNOFF_SCRIPTS += scripts/own_checks.py
 
 check-scan: $(KIT)/.done
 	$(PYTHON) scripts/check_scan.py --netlist $(NETLIST) --liberty $(SLOW_CELLS) $(SRAM_CELLS) \
-		--model $(CLOCK_GATE_MODEL) $(SRAM_MODELS) --work $(CHECKS)/scan
+		--model $(CLOCK_GATE_MODEL) $(SRAM_MODELS) --work $(CHECKS)/scan $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # A loop of ten flops cut out of chain 2, and one flop of chain 3 off scan_en
 check-scan-selftest: $(KIT)/.done
@@ -687,17 +783,18 @@ $(SLIPS)/%.figures: FORCE
 
 # Directed test of the bins' phase at each search start
 # The bench reads the correlator's registers by name, so it stands beside the
-# sign-off bench. bin-phase-rtl runs it on a copy of rtl/ with eco/rtl.patch,
-# and the two *-released targets must see it fail on release 1.1 in every kind
-# of search start listed in tests/cases/bin_phase_released.expect.
+# sign-off bench. bin-phase-rtl runs it on the ECO's patched copy of rtl/, and
+# bin-phase-netlist on the ECO's netlist. The two *-released targets must see
+# it fail on release 1.1 in every kind of search start listed in
+# tests/cases/bin_phase_released.expect.
 BIN_PHASE := $(BUILD)/bin-phase
-BIN_PHASE_PATCH := eco/rtl.patch
+RELEASED_SOURCES = $(shell $(PYTHON) flow/file_list.py rtl/files.f)
 BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv eco/tdmr_bins_model_pkg.sv eco/bin_phase_tb.sv
 # The clock gate's own model comes after the cell models and replaces the kit's.
 BIN_PHASE_GATES = $(SRAM_MODELS) $(CELL_MODELS) $(CLOCK_GATE_MODEL)
 BIN_PHASE_RELEASED_NETLIST ?= $(BUILD)/final/tdmr.v
 BIN_PHASE_EXPECT := tests/cases/bin_phase_released.expect
-NETLIST_UNDER_TEST ?=
+NETLIST_UNDER_TEST ?= $(ECO)/final/tdmr.v
 
 # Bench on RTL: name, file list, log
 bin_phase_rtl_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --log $(3) \
@@ -712,24 +809,22 @@ bin_phase_expected = while IFS= read -r line; do grep -qE "$$line" $(1) \
 
 .PHONY: bin-phase-rtl bin-phase-released bin-phase-netlist bin-phase-released-netlist
 
-bin-phase-rtl: $(KIT)/.done
-	rm -rf $(BIN_PHASE)/patched && mkdir -p $(BIN_PHASE)/patched
-	cp -r rtl $(BIN_PHASE)/patched/
-	patch -d $(BIN_PHASE)/patched -p1 --quiet < $(BIN_PHASE_PATCH)
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(patsubst rtl/%,$(BIN_PHASE)/patched/rtl/%,$(RTL_SOURCES)) \
+bin-phase-rtl: $(KIT)/.done $(ECO)/rtl/files.f
+	@mkdir -p $(BIN_PHASE)
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $$($(PYTHON) flow/file_list.py $(ECO)/rtl/files.f) \
 		$(BIN_PHASE_BENCH) > $(BIN_PHASE)/patched.f
 	$(call bin_phase_rtl_bench,bins' phase on the patched RTL,$(BIN_PHASE)/patched.f,$(BIN_PHASE)/patched.log)
 
 bin-phase-released: $(KIT)/.done
 	@mkdir -p $(BIN_PHASE)
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RELEASED_SOURCES) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
 	@if $(call bin_phase_rtl_bench,bins' phase on release 1.1's RTL,$(BIN_PHASE)/released.f,$(BIN_PHASE)/released.log) \
 		> $(BIN_PHASE)/released.txt 2>&1; then echo "the bins' phase test passed release 1.1's RTL"; exit 1; fi
 	@$(call bin_phase_expected,$(BIN_PHASE)/released.log,release 1.1's RTL)
 	@echo "the bins' phase test fails release 1.1's RTL at every kind of search start"
 
 bin-phase-netlist: $(KIT)/.done
-	@test -n "$(NETLIST_UNDER_TEST)" || { echo "name the netlist: make bin-phase-netlist NETLIST_UNDER_TEST=path"; exit 1; }
+	@test -f $(NETLIST_UNDER_TEST) || { echo "missing netlist $(NETLIST_UNDER_TEST)"; exit 1; }
 	@mkdir -p $(BIN_PHASE)
 	@printf '%s\n' $(BIN_PHASE_GATES) $(NETLIST_UNDER_TEST) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/netlist.f
 	$(call bin_phase_netlist_bench,bins' phase on $(NETLIST_UNDER_TEST),$(BIN_PHASE)/netlist.f,$(BIN_PHASE)/netlist.log,$(NETLIST_UNDER_TEST))

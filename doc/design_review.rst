@@ -11,7 +11,8 @@ the requirements and the specification, after the fixes for cases 13 to 17
 changed the architecture. Cases 28 to 31 come from reading the release 1.0
 hand-off as a chip team would, and cases 32 to 36 from reading the plan for
 release 1.1's clock gates, whose first draft opened each gate on its unit's
-strobe. The plan and the specification carry every fix
+strobe. Cases 37 to 41 come from reading the plan for release 1.1.1, the ECO
+that mends case 31, against the released RTL and the spare cells. The plan and the specification carry every fix
 below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
@@ -177,8 +178,8 @@ in ``design.json``) or the flow run that covers the case.
    * - 31
      - The correlator bins' phasor registers have no reset, so a gated bin derotates the first symbol after a core reset with its old phasor, and a gated bin keeps its NCO phase across a search restart.
      - low
-     - None in this release: no register read or output word changed in any run, and the fix (a reset of the phasor pair, and a phase clear that the gated bin sees) is a functional ECO. Stated in the specification.
-     - probe of run 008
+     - Mended in release 1.1.1 by an ECO on release 1.1's layout: the gated bins' clock gate also opens on ``bins_running``'s D input, and every bin's phasor pair is reset in the cycle after each search start (see cases 37 to 41). In releases 1.0 to 1.1 no register read or output word changed in any run.
+     - probe of run 008; the directed test ``make bin-phase-released`` fails on 1.1 and ``make bin-phase-rtl`` and ``make bin-phase-netlist`` pass on 1.1.1 (run 012)
    * - 32
      - Timing recovery gated on the sample or symbol strobe: the timing error detector forms its error one bit a cycle for 11 cycles after an on-time output, but the strobes give about 9 edges a symbol, so ``detector_valid`` never rises, the correction stays 0, and at 200 ppm the sampling point slips one sample in 625 symbols and lock is lost.
      - high
@@ -204,3 +205,28 @@ in ``design.json``) or the flow run that covers the case.
      - high
      - Each written register's gate opens on its write strobe, the active set's on ``apply``, each counter's on its event and its clear.
      - per-gate assertions; ``make equiv-gating``; the register and interrupt checks of every bench run
+   * - 37
+     - Acquisition stopped at the start of a symbol and started again about 15 cycles later: ``bins_running`` stays 1 through the busy cycles, falls and rises again in the idle cycles after the turn, so bin 0's phase clears, but its phasor, which loads only on the steps, still holds the old search's phase at the new search's first ``derotate``. The first draft of the plan left bin 0 out.
+     - high
+     - Every bin's phasor, bin 0's included, is reset in the cycle after each search start.
+     - the directed test's stop and restart inside one symbol's turn (``make bin-phase-rtl``, ``make bin-phase-netlist``)
+   * - 38
+     - Reset flops can only give a phasor of zero, while bin 0 derotated the first symbol of a search with sine 0 and cosine 511, so a model written from "the NCO is cleared" disagrees with the gated bins by one symbol.
+     - low
+     - Every bin's phasor is zero at the first ``derotate`` of a search. The specification and the bins' model say that the first symbol enters every delay line as zero.
+     - the directed test against the model
+   * - 39
+     - The phasor reset on one spare output drives 40 reset pins against the library's default fanout limit of 8, and a metal-only change cannot call repair to buffer it.
+     - medium
+     - A root gate and five leaf inverters beside the phasor registers, all from spare cells, each leaf driving eight reset pins.
+     - sign-off's electrical check on the ECO (run 012)
+   * - 40
+     - A spare flop for the search-start pulse has its clock on a tie net and no spare clock buffer, so it would add a sink to a full leaf of the frozen clock tree and a register outside the scan chains.
+     - medium
+     - The reset uses ``clear_peak``, a free-clock flop with a reset that is high for exactly the cycle after every search start, and ``test_mode`` holds it off in test.
+     - sign-off's frozen check (clock tree kept), ``make check-scan`` with the ECO's spares, recovery and removal in sign-off's timing (run 012)
+   * - 41
+     - A test that compares two runs with different histories fails on correct RTL, because a core reset restarts DC removal and timing recovery and the searches derotate other symbols. At the ports only the best bin and bin 0's peak are visible, and case 37 shows only when both writes fall in one symbol's busy cycles.
+     - medium
+     - The directed test compares every bin's metric, read by name, with the model fed with the symbols captured at the correlator's input in the same run, on the RTL and on the netlist, with a restart inside one turn, one across an idle cycle, a lock timeout and a core reset in mid-search.
+     - the directed test (``make bin-phase-rtl``, ``make bin-phase-netlist``)

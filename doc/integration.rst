@@ -11,8 +11,9 @@ banking in ``banking.rst``.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package in ``build/tdmr/handoff/package/`` from the
-routed database and from the sign-off run that passed on it. It refuses a run
+``make handoff`` builds the package in ``build/eco/handoff/package/`` from the
+routed database of release 1.1.1 (the ECO described under `Changes after
+release`_) and from the sign-off run that passed on it. It refuses a run
 whose verdict is not PASS, or one that read another DEF, GDS or SDC than the
 ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
 
@@ -162,13 +163,62 @@ cluster within about one pitch. Each cell is named ``spare_ROW_COLUMN_KIND`` (``
 in a band), its tie cells ``spare_..._tieN`` and their nets
 ``spare_..._lowN``.
 
-An ECO on the routed block uses them and changes only the metal and via
-layers: it disconnects the pins that it needs from their ``spare_..._low``
-net, connects them to the changed logic, removes the wires of every net it
-touched and routes those again incrementally. The spare flops are not in the
-scan chains, and their clock pin sits on a tie net like their other inputs,
-so a flop that an ECO takes into use has to be connected to a clock branch
-(and, if it is to be tested, stitched into a chain) by the same change.
+Release 1.1.1 took ten of them into use (see `Changes after release`_), so
+403 remain free, one for every 101.8 logic cells of the placed design and 109
+for each square millimetre of the L, with free cells of every kind. The spares
+in use are listed in the ECO's record, ``build/eco/route/reports/eco.txt``,
+and ``make check-floorplan-eco`` holds the layout to that list: each listed
+spare drives logic, and every other one keeps all its inputs on its tie cell.
+``make check-scan`` with the same list rejects a spare flop in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - use in release 1.1.1
+   * - ``spare_2_5_nor2``, ``spare_2_4_inv``
+     - OR of ``bins_running``'s D and Q into bin 1's clock gate
+   * - ``spare_2_3_inv``, ``spare_2_4_nand2``
+     - ``clear_peak`` AND NOT ``test_mode``, inverted
+   * - ``spare_1_5_nand2``
+     - root of the phasor reset, with the core reset
+   * - ``spare_1_5_inv``, ``spare_1_5_nor2``, ``spare_1_6_inv``, ``spare_1_6_nor2``, ``spare_2_6_nor2``
+     - the five leaves of the phasor reset, eight reset pins each (a NOR2 with one input left on its tie serves as an inverter)
+
+Changes after release
+---------------------
+
+A change to the released block is made as an ECO on its routed database, so
+the placement, the clock tree, the pins and every cell stay as signed off.
+Release 1.1.1 is the first. It mends the correlator bins' phase at the start
+of a search (the specification's Frequency search and Resets) with ten spare
+cells and new wires on 30 nets, and adds no cell.
+
+The change is kept in three parts. ``eco/rtl.patch`` is the change to the
+RTL. Make applies it to a copy under ``build/eco/rtl`` and synthesizes that
+copy, and the netlist it gives is the reference of the ECO's equivalence
+check, its testbench runs and its directed test, while ``rtl/`` stays as
+released. ``flow/eco.tcl`` is the layout stage. It reads release 1.1's routed
+database, finds the registers and nets of the change by name, takes each
+spare cell as the nearest free one of its kind, moves the pins, removes the
+wires of every net that gained or lost a pin, routes those nets again
+incrementally, mends antennas with metal bridges only, and writes the
+database, the DEF and the record of spares and nets. ``signoff/tdmr-eco.toml``
+signs it off with the same limits and a ``[frozen]`` table that holds the
+base layers, placement, clock tree, ports, pins, pin order, outline and the
+top metal layers to release 1.1's layout, with no cell added as its goal.
+
+The next ECO follows the same steps on top of release 1.1.1. Its patch
+applies after ``eco/rtl.patch``, its layout stage reads
+``build/eco/route/tdmr.odb`` and picks among the spares that the record
+leaves free, and its sign-off configuration freezes against
+``build/eco/final/tdmr.def``. A change that needs a register should take one
+of the spare flops, whose clock and reset pins are on tie nets: it has to be
+joined to a branch of the clock tree and, to be tested, stitched into a scan
+chain, which the frozen clock tree and the scan check will show. Spares sit
+on a grid about 218 um apart, so a wire across the grid to the changed logic
+is normal; a leaf that drives more than eight pins breaks the library's
+fanout limit, and ``flow/eco.tcl`` stops on it.
 
 Clocks
 ------
@@ -328,7 +378,7 @@ at every point of the tables, at the halfway points, at the constraints'
 drivers and loads, and at 24 points drawn at random over the tables that the
 margins do not see. It fails when an arc flatters the block by more than
 0.01 ps anywhere, and writes
-``build/tdmr/handoff/view_check_<mode>_<corner>.rst`` with each port group's
+``build/eco/handoff/view_check_<mode>_<corner>.rst`` with each port group's
 margin and the least and largest pessimism of its arcs over all those points.
 In run 011 (release 1.1) no figure of any view flattered the block. The
 margins are 1 to 9.5 ps, and the largest pessimism of any port group in any
@@ -375,12 +425,12 @@ Known weaknesses
 
 - The netlist's equivalence with the RTL rests partly on random simulation
   (see `Netlist`_).
-- The correlator bins' phasor registers keep their contents across a core
-  reset, which can shift the metric of the first correlator output of the
-  next search (the specification's section on resets). It does not reach the
-  ports in any test. Bin 0 likewise turns the first symbol after a search with
-  the last pass's phasor, so with P at least the lock window the first
-  candidate's metric can be a few LSB off.
+- Bin 0 turns the first symbol after a search ends with the last pass's
+  phasor, because its phasor for a symbol is formed while the symbol before it
+  is processed, and release 1.1.1 clears phase and phasor only at a search's
+  start. With ``PREAMBLE_LENGTH`` at least the lock window (never with the
+  reset values, 96 against 1,024), the first candidate's metric can be a few
+  LSB off (the acquisition unit bench's ``quadrant`` test, seeds 17 and 58).
 - Six of 50 drawn mutants survive the testbench, which is locked for release
   1.1 (the list is in the README and ``signoff/pending``). None changed an
   output of any testbench run.

@@ -230,7 +230,17 @@ Acquisition tests 16 frequency offsets, ``f(k) = (k - 8) * BIN_STEP`` for
 ``CORR_BINS`` = N bins side by side, so the search runs in 16/N passes, and bin
 b tests ``k = pass * N + b``. N is 2, 4 or 8, since another value adds bins that
 shorten no search. Each bin's NCO is cleared when the search starts and
-advances by the bin's offset once a symbol until the search ends. The block is
+advances by the bin's offset once a symbol until the search ends. At the first
+symbol of every search each bin holds phase 0 and a phasor of zero, so that
+symbol enters every bin's delay line as zero, and symbol n of the search is
+derotated by n times the bin's offset. This holds for a search after a core
+reset, after a lock or sync timeout, and after acquisition is stopped and
+started again through ``CONTROL``, however quickly. The correlator's metrics
+in a search therefore depend only on the symbols that the search derotated
+and on what its delay lines held before it. Release 1.1.1 brings this in as an
+ECO, described under Resets. In release 1.1 a bin on a gated clock kept its
+phase from the last search, and every bin derotated the first symbol with the
+phasor it held before. The block is
 built with N = 2, the value nearest the planned
 31,000 logic cells at the first synthesis (36,552 cells, against 47,108 for
 N = 4), so a search takes 8 passes. During the search the carrier NCO stands at zero frequency
@@ -543,16 +553,17 @@ A core reset clears the register file and every control and state register
 of the core. The registers without a reset hold data that is written before
 it is read, such as the carrier loop's derotated symbol, error and lock hit,
 the correlator's delay lines and metrics, and the FIFO and buffer memories, so
-their old contents do not reach a result. One pair is an exception, found in
-run 008. The phasor registers of each correlator bin
-(``bin_sin`` and ``bin_cos``) have no reset, and a bin on a gated clock
-derotates the first symbol of the next search with the phasor it held before
-the reset. That symbol falls in the first correlator output the search takes,
-whose metric then depends on what the bin did before the reset (84 after a
-locked history, 90 and 92 from two random start states, in one probe). No
-register read or output word changed in any run. A gated bin also keeps its
-NCO phase across a search restart without a core reset, because its phase
-clear is never seen at an edge of its stopped clock.
+their old contents do not reach a result. The phasor registers of each correlator bin (``bin_sin`` and
+``bin_cos``) are the exception. They are cleared by the core reset and again
+in the cycle after every search start, when ``clear_peak`` is high, so the
+search's first symbol is derotated with a phasor of zero. Their reset is
+``rst_n`` AND NOT (``clear_peak`` AND NOT ``test_mode``), so in test mode
+they see the pin's reset alone. The gated bins' clock gate also opens in the
+idle cycle in which ``bins_running`` is about to set, so their phase clears
+there. Both came with release 1.1.1, an ECO on release 1.1's layout made from
+spare cells. In release 1.1 the phasors had no reset (found in run 008) and a
+gated bin kept its phase across a search restart, because its phase clear was
+never seen at an edge of its stopped clock.
 
 The release cycle itself matters. Moving the end of a core reset by one core
 cycle against the ADC samples starts the symbol stream at another sample, so
@@ -814,7 +825,7 @@ written by ``scripts/gate_table.py``.
      - u_gate
      - accumulator_im, accumulator_re, bin_cos, bin_sin, line, metric, offset_register, phase, rail_i, rail_q, table_index, table_negative
      - 888
-     - ``bins_running``
+     - ``bins_running || bins_running_next`` (``bins_running`` in release 1.1)
      - 0.527
    * - u_acquisition.u_correlator
      - u_input_gate

@@ -1,0 +1,27 @@
+# Sheepshead-TDMR release 1.1.1: the correlator bins' ECO on release 1.1
+include = ["signoff/tdmr.limits.toml", "signoff/tdmr.common.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/tdmr.v"
+def = "build/eco/final/tdmr.def"
+gds = "build/eco/final/tdmr.gds"
+
+# Metal-only: release 1.1's cells stay where they are, the spare cells
+# taken into use among them, and only the changed nets get new wires.
+[frozen]
+start = "build/tdmr/final/tdmr.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1.1 is a metal-only ECO on release 1.1's routed database"
+
+# No cell added: ten spare cells are taken into use. The change moves pins
+# on 30 nets, and the router moved three neighbours to make room.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 33
