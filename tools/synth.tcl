@@ -1,7 +1,8 @@
 # Synthesis of tdmr
-# Arguments: output folder, source list, kit folder
+# Arguments: output folder, source list, kit folder, and for a change after a
+# release the release's record of how it built its operators
 
-lassign $argv out source_list kit
+lassign $argv out source_list kit like
 set top tdmr
 set platform $kit/platform
 file mkdir $out
@@ -46,8 +47,15 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -stages $out/stages
+# An ECO's synthesis builds each operator as the release did, so that its
+# netlist can be proved against the release's layout.
+if {$like ne ""} {
+    synthesize -stages $out/stages -like $like
+} else {
+    synthesize -stages $out/stages
+}
 write_hints $out/hints
+report_choices > $out/choices.txt
 
 # Results
 write_netlist $out/tdmr.v
