@@ -129,10 +129,12 @@ $(ECO)/rtl/files.f: $(ECO_STAMPS)/rtl.inputs
 $(ECO)/design.json: $(ECO)/rtl/files.f
 	$(PYTHON) flow/eco_design.py --design design.json --rtl $(ECO)/rtl --out $@
 
-$(ECO)/synth/tdmr.v: $(ECO)/rtl/files.f $(STAMPS)/synth.inputs
+# Each operator is built as release 1.1's synthesis built it, so that the
+# equivalence check can pair the multipliers of the two netlists.
+$(ECO)/synth/tdmr.v: $(ECO)/rtl/files.f $(BUILD)/synth/tdmr.v
 	mkdir -p $(ECO)/synth
 	$(PYTHON) flow/file_list.py $(ECO)/rtl/files.f > $(ECO)/synth/sources.txt
-	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT))
+	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT),$(BUILD)/synth/choices.txt)
 
 $(ECO_STAMPS)/route.inputs: $(BUILD)/route/tdmr.def FORCE
 	@$(STAMP) $@ $(BUILD)/route/tdmr.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(STAMPS)/route.inputs

@@ -25,3 +25,19 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 33
+
+# Faults of the ECO
+# The first phasor leaf's reset pins tied high again in the ECO's netlist: the
+# directed test of the bins' phase must fail on it.
+[[fault]]
+name = "phasor_reset_cut"
+build = "python3 tests/faults/phasor_reset_cut.py build/eco/final/tdmr.v"
+command = "make bin-phase-netlist"
+says = "BENCH FAIL"
+needs = ["build/eco/final/tdmr.v"]
+
+# A drain one cycle slower, patched into rtl/ and carried into the ECO's copy
+[[fault]]
+patch = "tests/faults/drain_latency.patch"
+build = "make build/eco/design.json"
+fails = "bench"
