@@ -163,8 +163,8 @@ cluster within about one pitch. Each cell is named ``spare_ROW_COLUMN_KIND`` (``
 in a band), its tie cells ``spare_..._tieN`` and their nets
 ``spare_..._lowN``.
 
-Release 1.1.1 took ten of them into use (see `Changes after release`_), so
-403 remain free, one for every 101.8 logic cells of the placed design and 109
+Release 1.1.1 took nine of them into use (see `Changes after release`_), so
+404 remain free, one for every 101.5 logic cells of the placed design and 109
 for each square millimetre of the L, with free cells of every kind. The spares
 in use are listed in the ECO's record, ``build/eco/route/reports/eco.txt``,
 and ``make check-floorplan-eco`` holds the layout to that list: each listed
@@ -178,12 +178,10 @@ spare drives logic, and every other one keeps all its inputs on its tie cell.
      - use in release 1.1.1
    * - ``spare_2_5_nor2``, ``spare_2_4_inv``
      - OR of ``bins_running``'s D and Q into bin 1's clock gate
-   * - ``spare_2_3_inv``, ``spare_2_4_nand2``
-     - ``clear_peak`` AND NOT ``test_mode``, inverted
-   * - ``spare_1_5_nand2``
-     - root of the phasor reset, with the core reset
-   * - ``spare_1_5_inv``, ``spare_1_5_nor2``, ``spare_1_6_inv``, ``spare_1_6_nor2``, ``spare_2_6_nor2``
-     - the five leaves of the phasor reset, eight reset pins each (a NOR2 with one input left on its tie serves as an inverter)
+   * - ``spare_1_5_inv``, ``spare_1_5_nand2``
+     - root of the phasor reset, NOT (``clear_peak`` AND NOT ``test_mode``)
+   * - ``spare_1_5_xor2``, ``spare_1_5_mux2``, ``spare_2_5_mux2``, ``spare_1_6_xor2``, ``spare_1_6_mux2``
+     - the five leaves of the phasor reset, eight reset pins each (an XOR2 or MUX2 with its other inputs left on their ties serves as a buffer)
 
 Changes after release
 ---------------------
@@ -191,8 +189,8 @@ Changes after release
 A change to the released block is made as an ECO on its routed database, so
 the placement, the clock tree, the pins and every cell stay as signed off.
 Release 1.1.1 is the first. It mends the correlator bins' phase at the start
-of a search (the specification's Frequency search and Resets) with ten spare
-cells and new wires on 30 nets, and adds no cell.
+of a search (the specification's Frequency search and Resets) with nine spare
+cells and new wires on 28 nets, and adds no cell.
 
 The change is kept in three parts. ``eco/rtl.patch`` is the change to the
 RTL. Make applies it to a copy under ``build/eco/rtl`` and synthesizes that

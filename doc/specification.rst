@@ -553,17 +553,20 @@ A core reset clears the register file and every control and state register
 of the core. The registers without a reset hold data that is written before
 it is read, such as the carrier loop's derotated symbol, error and lock hit,
 the correlator's delay lines and metrics, and the FIFO and buffer memories, so
-their old contents do not reach a result. The phasor registers of each correlator bin (``bin_sin`` and
-``bin_cos``) are the exception. They are cleared by the core reset and again
-in the cycle after every search start, when ``clear_peak`` is high, so the
-search's first symbol is derotated with a phasor of zero. Their reset is
-``rst_n`` AND NOT (``clear_peak`` AND NOT ``test_mode``), so in test mode
-they see the pin's reset alone. The gated bins' clock gate also opens in the
-idle cycle in which ``bins_running`` is about to set, so their phase clears
-there. Both came with release 1.1.1, an ECO on release 1.1's layout made from
-spare cells. In release 1.1 the phasors had no reset (found in run 008) and a
-gated bin kept its phase across a search restart, because its phase clear was
-never seen at an edge of its stopped clock.
+their old contents do not reach a result. The phasor registers of each
+correlator bin (``bin_sin`` and ``bin_cos``) are the exception. They keep no
+core reset, but are cleared in the cycle after every search start, when
+``clear_peak`` is high, so each search's first symbol is derotated with a
+phasor of zero. Their reset is NOT (``clear_peak`` AND NOT ``test_mode``), so
+test mode holds it off. A core reset ends every search and the next one
+starts with that clear, so a phasor left from before a core reset can only
+turn symbols between the reset and the first search, whose correlator outputs
+no search takes. The gated bins' clock gate also opens in the idle cycle in
+which ``bins_running`` is about to set, so their phase clears there. Both came
+with release 1.1.1, an ECO on release 1.1's layout made from spare cells. In
+release 1.1 the phasors were never cleared (found in run 008) and a gated bin
+kept its phase across a search restart, because its phase clear was never seen
+at an edge of its stopped clock.
 
 The release cycle itself matters. Moving the end of a core reset by one core
 cycle against the ADC samples starts the symbol stream at another sample, so

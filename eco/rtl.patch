@@ -31,7 +31,7 @@ index 8c3055a..44457fe 100644
          .carrier_i      (carrier_i),
          .carrier_q      (carrier_q),
 diff --git a/rtl/tdmr_correlator.sv b/rtl/tdmr_correlator.sv
-index 6c53226..3402ba2 100644
+index 6c53226..1b774ff 100644
 --- a/rtl/tdmr_correlator.sv
 +++ b/rtl/tdmr_correlator.sv
 @@ -10,6 +10,7 @@ module tdmr_correlator #(
@@ -42,7 +42,7 @@ index 6c53226..3402ba2 100644
      input  logic         carrier_valid,
      input  logic [9:0]   carrier_i,
      input  logic [9:0]   carrier_q,
-@@ -184,15 +185,29 @@ module tdmr_correlator #(
+@@ -184,15 +185,31 @@ module tdmr_correlator #(
      // We switch the bin clocks only between symbols, because a bin stopped in the
      // middle of a turn would leave its banks out of order.
      logic bins_running;
@@ -64,17 +64,19 @@ index 6c53226..3402ba2 100644
 +    // The gated bins also get the edge on which bins_running sets, an idle
 +    // cycle in which their phase clears. Every bin's phasor is reset in the
 +    // cycle after a search starts, so the search's first symbol enters each
-+    // delay line as zero. Scan keeps the reset on the pin.
++    // delay line as zero. Every search starts that way, so the phasors need
++    // no core reset, and without one synthesis builds the derotators as it
++    // did in release 1.1. Test mode holds the reset off.
 +    logic bins_gate_enable;
 +    logic phasor_rst_n;
 +
 +    assign bins_gate_enable = bins_running || bins_running_next;
-+    assign phasor_rst_n = rst_n && !(clear_peak && !test_mode);
++    assign phasor_rst_n = !(clear_peak && !test_mode);
 +
      // Bins
      logic [11:0] bin_metric [CORR_BINS];
      logic [11:0] bin_re [CORR_BINS];
-@@ -206,7 +221,7 @@ module tdmr_correlator #(
+@@ -206,7 +223,7 @@ module tdmr_correlator #(
          end else begin : gen_gated
              tdmr_clock_gate u_gate (
                  .clk        (clk),
@@ -83,7 +85,7 @@ index 6c53226..3402ba2 100644
                  .test_enable(scan_en),
                  .gated_clk  (bin_clock)
              );
-@@ -217,6 +232,7 @@ module tdmr_correlator #(
+@@ -217,6 +234,7 @@ module tdmr_correlator #(
          ) u_bin (
              .clk           (bin_clock),
              .rst_n         (rst_n),

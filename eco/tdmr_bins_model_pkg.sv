@@ -27,6 +27,7 @@ package tdmr_bins_model_pkg;
         int unsigned  phase;
         int           sine;
         int           cosine;
+        bit           phasor_known;
 
         // Rails of the inserted symbols, newest at position 0
         int           line_i [BANKS][BANK_DEPTH];
@@ -44,11 +45,13 @@ package tdmr_bins_model_pkg;
             reset();
         endfunction
 
-        // Core reset: phase and phasor clear, the delay line is not reset
+        // Core reset: the phase clears, while the phasor and the delay line
+        // keep what they held until a symbol or a search start sets them
         function void reset();
             phase = 0;
             sine = 0;
             cosine = 0;
+            phasor_known = 1'b0;
             metric = 0;
             metric_known = 1'b0;
             for (int bank = 0; bank < BANKS; bank++) begin
@@ -64,6 +67,7 @@ package tdmr_bins_model_pkg;
             phase = 0;
             sine = 0;
             cosine = 0;
+            phasor_known = 1'b1;
         endfunction
 
         // One symbol through the bin. bank is the symbol's index modulo 4 since the reset,
@@ -86,12 +90,13 @@ package tdmr_bins_model_pkg;
             end
             line_i[bank][0] = last_head_i;
             line_q[bank][0] = last_head_q;
-            known[bank][0] = 1'b1;
+            known[bank][0] = phasor_known;
 
             phase = running ? (phase + offset) % (1 << PHASE_BITS) : 0;
             index = int'(phase >> (PHASE_BITS - 10));
             sine = sine_entry(index);
             cosine = sine_entry(index + 256);
+            phasor_known = 1'b1;
         endfunction
 
         // C = sum conj(p[m]) x[n - P + 1 + m] over the window that ends at symbol index newest.

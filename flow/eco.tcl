@@ -122,8 +122,7 @@ set bins_running [insts_matching {^u_acquisition\.u_correlator\.bins_running\$}]
 set bin_gate [insts_matching {^u_acquisition\.u_correlator\.gen_bin\[1\]\.gen_gated\.u_gate\.u_cell$}]
 set clear_peak [insts_matching {^u_acquisition\.u_search\.clear_peak\$}]
 set phasors [insts_matching {^u_acquisition\.u_correlator\.gen_bin\[\d+\]\.u_bin\.bin_(sin|cos)\[\d+\]\$}]
-set phases [insts_matching {^u_acquisition\.u_correlator\.gen_bin\[\d+\]\.u_bin\.phase\[\d+\]\$}]
-puts "eco: [llength $phasors] phasor registers, [llength $phases] phase registers"
+puts "eco: [llength $phasors] phasor registers"
 
 global_route -start_incremental
 
@@ -145,16 +144,15 @@ set gate_enable [new_net eco_bins_gate_enable $enable_inv Y]
 attach $bin_gate GATE $gate_enable
 
 # Phasor reset
-# phasor_rst_n = rst_n AND NOT (clear_peak AND NOT test_mode). The root gives
-# it inverted, and five inverters beside the registers drive eight reset pins
-# each, the library's fanout limit.
-set start_nand [take_spare nand2 [$clear_peak getLocation]]
-set test_inv [take_spare inv [$start_nand getLocation]]
+# phasor_rst_n = NOT (clear_peak AND NOT test_mode) comes from a NAND2 root
+# near the phasor registers. Five leaves beside the registers buffer it and
+# drive eight reset pins each, the library's fanout limit: spare XOR2 and MUX2
+# cells with their other inputs left on their ties.
+set phasor_centre [centre $phasors]
+set root [take_spare nand2 $phasor_centre]
+set test_inv [take_spare inv [$root getLocation]]
 
-set test_nets {}
-foreach port_net [list [[$block findBTerm test_mode] getNet]] {
-    lappend test_nets $port_net
-}
+set test_nets [list [[$block findBTerm test_mode] getNet]]
 for {set index 0} {$index < [llength $test_nets]} {incr index} {
     foreach iterm [[lindex $test_nets $index] getITerms] {
         set inst [$iterm getInst]
@@ -179,30 +177,9 @@ foreach net $test_nets {
 attach $test_inv A $test_net
 set test_mode_n [new_net eco_test_mode_n $test_inv Y]
 
-attach $start_nand A [pin_net $clear_peak Q]
-attach $start_nand B $test_mode_n
-set start_n [new_net eco_search_start_n $start_nand Y]
-
-set phasor_centre [centre $phasors]
-set root [take_spare nand2 $phasor_centre]
-lassign $phasor_centre centre_x centre_y
-set reset_net NULL
-foreach inst $phases {
-    set net [pin_net $inst RESET_B]
-    if {[load_count $net] >= $max_fanout} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$reset_net eq "NULL" || $distance < $reset_distance} {
-        set reset_net $net
-        set reset_distance $distance
-    }
-}
-if {$reset_net eq "NULL"} {
-    error "eco: every core reset net of the bins is full"
-}
-attach $root A $reset_net
-attach $root B $start_n
-set phasor_reset_n [new_net eco_phasor_reset_n $root Y]
+attach $root A [pin_net $clear_peak Q]
+attach $root B $test_mode_n
+set phasor_reset [new_net eco_phasor_reset $root Y]
 
 set ordered [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
@@ -210,9 +187,13 @@ set ordered [lsort -command {apply {{a b} {
 set leaf_index 0
 for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
     set group [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
-    set leaf [take_spare {inv nor2} [centre $group]]
-    attach $leaf A $phasor_reset_n
-    set leaf_net [new_net eco_phasor_reset$leaf_index $leaf Y]
+    set leaf [take_spare {xor2 mux2} [centre $group]]
+    if {[[$leaf getMaster] getName] eq "sg13g2_mux2_1"} {
+        attach $leaf A0 $phasor_reset
+    } else {
+        attach $leaf A $phasor_reset
+    }
+    set leaf_net [new_net eco_phasor_reset$leaf_index $leaf X]
     foreach register $group {
         attach $register RESET_B $leaf_net
     }
