@@ -16,8 +16,8 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1.1 is a metal-only ECO on release 1.1's routed database"
 
-# No cell added: ten spare cells are taken into use. The change moves pins
-# on 30 nets, and the router moved three neighbours to make room.
+# No cell added: nine spare cells are taken into use. The change moves pins
+# on 28 nets, and the router moved five neighbours to make room.
 [[goal]]
 figure = "cells_added"
 max = 0
