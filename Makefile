@@ -418,6 +418,13 @@ $(RELEASED)/sources.txt:
 	cd $(RELEASED) && $(PYTHON) $(CURDIR)/flow/file_list.py rtl/files.f | sed 's|^|$(abspath $(RELEASED))/|' > sources.txt.tmp
 	mv $(RELEASED)/sources.txt.tmp $@
 
+# The ECO's routed netlist against the patched RTL. Its logic outside the
+# change is release 1.1's synthesis, so the hints come from that synthesis.
+equiv-eco: $(ECO)/equiv/report.json
+$(ECO)/equiv/report.json: $(ECO)/final/tdmr.def $(ECO)/synth/tdmr.v $(EQUIVALENCE_JOB)
+	$(call prove_equivalence,$(ECO)/equiv,$(ECO)/final/tdmr.v,$(BUILD)/synth,$(KIT),$(ECO)/synth/sources.txt)
+.PHONY: equiv-eco
+
 equiv-gating: $(BUILD)/equiv-gating/report.json
 $(BUILD)/equiv-gating/report.json: $(BUILD)/synth/tdmr.v $(GATING_EQUIVALENCE_JOB) $(RELEASED)/sources.txt
 	$(call prove_equivalence,$(BUILD)/equiv-gating,$(BUILD)/synth/tdmr.v,$(BUILD)/synth,$(KIT),$(RELEASED)/sources.txt,$(GATING_EQUIVALENCE_JOB))
