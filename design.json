@@ -88,7 +88,8 @@
       "+test=low_snr",
       "+test=flywheel_overrun +verilator+rand+reset+2 +verilator+seed+13",
       "+test=search_restart",
-      "+test=acquisition"
+      "+test=acquisition",
+      "+test=exact_rails"
     ]
   },
   "spec": "doc/specification.rst",

@@ -677,7 +677,7 @@ module tdmr_tb;
                     logic [29:0] soft_bits;
                     word = drain_word(n, settings);
                     for (int t = 0; t < 5; t++) begin
-                        soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                        soft_bits[6 * t +: 6] = confident_pair(source.data_symbol(frame,
                             int'(settings.number[k]) * int'(settings.slot_length) + 5 * word + t));
                     end
                     if (index < MAX_WORDS) begin
@@ -701,7 +701,7 @@ module tdmr_tb;
                 for (int word = 0; word < length; word++) begin
                     logic [29:0] soft_bits;
                     for (int t = 0; t < 5; t++) begin
-                        soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                        soft_bits[6 * t +: 6] = confident_pair(source.data_symbol(frame,
                             int'(settings.number[k]) * int'(settings.slot_length) + 5 * word + t));
                     end
                     model.write_word(int'(buffer), buffer_word(k, word, length), {2'b00, soft_bits});
@@ -719,7 +719,7 @@ module tdmr_tb;
         entry = nth_active(active, 0);
         for (int shift = -3; shift <= 3; shift++) begin
             for (int t = 0; t < 5; t++) begin
-                soft_bits[6 * t +: 6] = confident_pair(data_bits(source.data_seed, frame,
+                soft_bits[6 * t +: 6] = confident_pair(source.data_symbol(frame,
                     int'(settings.number[entry]) * int'(settings.slot_length) + t + shift));
             end
             if (soft_bits == out_data[29:0]) begin
@@ -2590,27 +2590,29 @@ module tdmr_tb;
     endtask
 
 
-    // Metric M of a clean preamble whose rails reach the correlator at `rail` LSB, turned by
-    // `quarter` quarter turns. sat4(x >>> 5) rounds toward minus infinity, so a negative rail
-    // counts one more than a positive one of the same size.
-    function automatic int preamble_metric(input int rail, input int quarter);
-        int sum_re;
-        int sum_im;
+    // Correlation C at the peak of a preamble sent as `sent`, whose rails reach the correlator at
+    // `rail` LSB turned by `quarter` quarter turns, against the programmed preamble. sat4(x >>> 5)
+    // rounds toward minus infinity, so a negative rail counts one more than a positive one of the
+    // same size.
+    function automatic void preamble_correlation(input int rail, input int quarter, input logic [191:0] sent,
+                                                 output int sum_re, output int sum_im);
         sum_re = 0;
         sum_im = 0;
         for (int m = 0; m < preamble_length; m++) begin
+            logic [1:0] own;
             logic [1:0] bits;
-            int sent_i;
-            int sent_q;
+            int own_i;
+            int own_q;
             int turned_i;
             int turned_q;
             int level_i;
             int level_q;
-            bits = preamble_bits(preamble_pattern, m);
-            sent_i = bits[0] ? -1 : 1;
-            sent_q = bits[1] ? -1 : 1;
-            turned_i = sent_i;
-            turned_q = sent_q;
+            own = preamble_bits(preamble_pattern, m);
+            own_i = own[0] ? -1 : 1;
+            own_q = own[1] ? -1 : 1;
+            bits = preamble_bits(sent, m);
+            turned_i = bits[0] ? -1 : 1;
+            turned_q = bits[1] ? -1 : 1;
             for (int q = 0; q < quarter; q++) begin
                 int previous_i;
                 previous_i = turned_i;
@@ -2621,10 +2623,39 @@ module tdmr_tb;
             level_q = (turned_q * rail) >>> 5;
             level_i = level_i > 7 ? 7 : level_i < -8 ? -8 : level_i;
             level_q = level_q > 7 ? 7 : level_q < -8 ? -8 : level_q;
-            sum_re += sent_i * level_i + sent_q * level_q;
-            sum_im += sent_i * level_q - sent_q * level_i;
+            sum_re += own_i * level_i + own_q * level_q;
+            sum_im += own_i * level_q - own_q * level_i;
         end
-        return (sum_re < 0 ? -sum_re : sum_re) + (sum_im < 0 ? -sum_im : sum_im);
+    endfunction
+
+    function automatic int magnitude(input int value);
+        return value < 0 ? -value : value;
+    endfunction
+
+    // Metric M of a clean preamble
+    function automatic int preamble_metric(input int rail, input int quarter);
+        int sum_re;
+        int sum_im;
+        preamble_correlation(rail, quarter, preamble_pattern, sum_re, sum_im);
+        return magnitude(sum_re) + magnitude(sum_im);
+    endfunction
+
+    // Quadrant of a peak; a tie between |Re C| and |Im C| goes to the real axis
+    function automatic int quadrant_of(input int sum_re, input int sum_im);
+        if (magnitude(sum_re) >= magnitude(sum_im)) begin
+            return sum_re >= 0 ? 0 : 2;
+        end
+        return sum_im >= 0 ? 1 : 3;
+    endfunction
+
+    // Preamble symbol bits turned by `quarter` quarter turns, (I, Q) to (-Q, I) each
+    function automatic logic [1:0] turned_bits(input logic [1:0] bits, input int quarter);
+        logic [1:0] turned;
+        turned = bits;
+        for (int q = 0; q < quarter; q++) begin
+            turned = {turned[0], ~turned[1]};
+        end
+        return turned;
     endfunction
 
     // Poll STATUS until (STATUS & mask) == value, and return the tx symbol then arriving
@@ -2791,6 +2822,157 @@ module tdmr_tb;
         end
     endtask
 
+    // A preamble sent in place of the programmed one for a single tx frame, from the data of the frame before
+    task automatic send_preamble_once(input int frame, input logic [191:0] sent);
+        logic [191:0] programmed;
+        programmed = source.preamble;
+        while (source.symbol < source.slot_start(frame - 1)) begin
+            @(posedge adc_clk);
+        end
+        source.preamble = sent;
+        while (source.symbol < source.slot_start(frame)) begin
+            @(posedge adc_clk);
+        end
+        source.preamble = programmed;
+    endtask
+
+    // Equal rails and a held timing loop, then two preambles at a tie between quadrants. Symbols
+    // with Q equal to I at zero offset and phase reach the carrier loop with equal rails, so its
+    // error is zero in every symbol and the seed of bin 8 holds the frequency at zero for good.
+    // The timing loop pulls in on its proportional term alone, and is then held with its
+    // correction at zero, so the NCO steps exactly four samples an output, the rails stay where
+    // the loop left them and every flywheel metric stays exact.
+    task automatic test_exact_rails();
+        int rail;
+        int expected;
+        int hold_symbols;
+        int polls;
+        int nonzero;
+        int last_tie;
+        longint held_at;
+        default_settings();
+        // The preamble's Q bits on both rails. Rails of 112 LSB reach the correlator as levels 3
+        // and -4, so |Re C| = |Im C| needs 3 times the positive symbols and 4 times the negative
+        // ones to add up to a multiple of 7. This pattern has 32 of each.
+        preamble_length = 64;
+        for (int m = 0; m < 96; m++) begin
+            preamble_pattern[2 * m +: 2] = {2{preamble_pattern[2 * m + 1]}};
+        end
+        // About one turn over the preamble from bin to bin, so bins 7 and 9 sit in a null
+        bin_step = 16383;
+        sync_threshold = 320;
+        sync_window = 64;
+        lock_window = 6;
+        // An integral gain of 1, so that any error moves the frequency word for good
+        carrier_ki = 4;
+        track_ki = 4;
+        run_frames = 3;
+        hold_symbols = 1200;
+        source.amplitude = 180.0;
+        source.noise_on = 1'b0;
+        source.signal_on = 1'b0;
+        source.diagonal = 1'b1;
+        source.phase_deg = 0.0;
+        set_offset(0.0, 8);
+        plusarg_settings();
+        void'($value$plusargs("hold=%d", hold_symbols));
+        rail = $rtoi(0.625 * source.amplitude);
+        open_run();
+
+        // A silent input leaves the timing integral at zero, and a shift of 31 rounds every
+        // error to zero, so the integral stays there
+        reg_write(TIMING_GAINS, 32'h0000_1F04);
+        source.signal_on = 1'b1;
+        start_up();
+        held_at = arriving_symbol() + longint'(hold_symbols);
+        while (arriving_symbol() < held_at) begin
+            ahb.idle(50);
+        end
+        reg_write(TIMING_GAINS, 32'h0000_1F1F);
+        note($sformatf("timing loop held at tx symbol %0d", arriving_symbol()));
+
+        wait_sync(acquisition_us());
+        if (status[7:4] != 4'd8 || status[9:8] != 2'd0) begin
+            fail($sformatf("STATUS 0x%08h in sync: the signal sits exactly on bin 8 at zero phase", status));
+        end
+
+        // The metric at sync, then the frequency over a few frames. Noise alike on both rails
+        // varies the filter sums, so that a fault in the rounding of one rail shows.
+        expected = preamble_metric(rail, 0);
+        reg_read(PEAK);
+        if (int'(read_value) != expected) begin
+            fail($sformatf("PEAK %0d at sync with the timing loop held, a clean preamble at rails of %0d LSB gives %0d",
+                           read_value, rail, expected));
+        end
+        polls = 0;
+        nonzero = 0;
+        source.noise_on = 1'b1;
+        for (int frame = 0; frame < run_frames; frame++) begin
+            int target;
+            target = frames_done + 1;
+            while (frames_done < target) begin
+                reg_read(CARRIER_FREQUENCY);
+                polls++;
+                if (read_value != 32'h0) begin
+                    nonzero++;
+                    if (nonzero <= 4) begin
+                        fail($sformatf("CARRIER_FREQUENCY 0x%08h with equal rails, not zero", read_value));
+                    end
+                end
+                ahb.idle(20);
+            end
+        end
+        source.noise_on = 1'b0;
+        note($sformatf("CARRIER_FREQUENCY zero in %0d of %0d polls", polls - nonzero, polls));
+
+        // The first 32 preamble symbols turned back a quarter and the last `ahead` turned on one
+        // give |Re C| = |Im C|, which the quadrant rule gives to the real axis
+        for (int ahead = 0; ahead < 2; ahead++) begin
+            logic [191:0] sent;
+            int sum_re;
+            int sum_im;
+            int frame;
+            int peak;
+            longint peak_at;
+            sent = preamble_pattern;
+            for (int m = 0; m < preamble_length; m++) begin
+                if (m < 32) begin
+                    sent[2 * m +: 2] = turned_bits(preamble_bits(preamble_pattern, m), 3);
+                end else if (m >= preamble_length - ahead) begin
+                    sent[2 * m +: 2] = turned_bits(preamble_bits(preamble_pattern, m), 1);
+                end
+            end
+            preamble_correlation(rail, 0, sent, sum_re, sum_im);
+            if (magnitude(sum_re) != magnitude(sum_im) || magnitude(sum_re) + magnitude(sum_im) < sync_threshold) begin
+                fail($sformatf("bench: the turned preamble gives Re C %0d, Im C %0d, no tie above the threshold", sum_re, sum_im));
+            end
+            frame = source.frame_of(source.symbol) + 1;
+            send_preamble_once(frame, sent);
+            peak_at = source.slot_start(frame) + 16;
+            while (arriving_symbol() < peak_at) begin
+                ahb.idle(20);
+            end
+            reg_read(PEAK);
+            peak = int'(read_value);
+            read_status();
+            note($sformatf("tx frame %0d: preamble at Re C %0d, Im C %0d, PEAK %0d, ambiguity %0d",
+                           frame, sum_re, sum_im, peak, status[9:8]));
+            if (peak != magnitude(sum_re) + magnitude(sum_im)) begin
+                fail($sformatf("PEAK %0d at a tie, Re C %0d, Im C %0d", peak, sum_re, sum_im));
+            end
+            if (int'(status[9:8]) != quadrant_of(sum_re, sum_im)) begin
+                fail($sformatf("ambiguity %0d after a peak at Re C %0d, Im C %0d, the quadrant rule gives %0d",
+                               status[9:8], sum_re, sum_im, quadrant_of(sum_re, sum_im)));
+            end
+            last_tie = frame;
+        end
+        wait_frame_count(last_tie, "after the ties");
+        finish_run();
+        if (frames_exact < run_frames + 3 || mismatches != 0) begin
+            fail($sformatf("%0d exact frames, %0d mismatches with the original banking", frames_exact, mismatches));
+        end
+    endtask
+
     task automatic run_test();
         case (test)
             "workload":         test_workload();
@@ -2801,6 +2983,7 @@ module tdmr_tb;
             "flywheel_overrun": test_flywheel_overrun();
             "search_restart":   test_search_restart();
             "acquisition":      test_acquisition();
+            "exact_rails":      test_exact_rails();
             default:            fail($sformatf("no test named %s", test));
         endcase
     endtask

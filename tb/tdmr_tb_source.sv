@@ -29,6 +29,9 @@ module tdmr_tb_source
     int           missing_first = -1;
     int           missing_last = -2;
 
+    // Data symbols and noise with Q equal to I, so that both rails carry the same samples
+    logic         diagonal = 1'b0;
+
     // A weaker copy of the preamble from tx symbol decoy_start on, with the symbols in decoy_flips inverted
     longint       decoy_start = -1;
     logic [95:0]  decoy_flips = '0;
@@ -72,6 +75,16 @@ module tdmr_tb_source
 
     function automatic int frame_length();
         return preamble_length + 96 * slot_length;
+    endfunction
+
+    // Bits {b1, b0} of data symbol n of a frame
+    function automatic logic [1:0] data_symbol(input int frame, input int n);
+        logic [1:0] bits;
+        bits = data_bits(data_seed, frame, n);
+        if (diagonal) begin
+            bits[1] = bits[0];
+        end
+        return bits;
     endfunction
 
     // The format before the last change of it, for the symbols sent before that change
@@ -235,7 +248,7 @@ module tdmr_tb_source
             end
             bits = preamble_bits(preamble, position);
         end else begin
-            bits = data_bits(data_seed, frame, position - preamble_length);
+            bits = data_symbol(frame, position - preamble_length);
         end
         value_i = bits[0] ? -1.0 : 1.0;
         value_q = bits[1] ? -1.0 : 1.0;
@@ -324,7 +337,7 @@ module tdmr_tb_source
                     noise_q += shaping[i] * white_q[i];
                 end
                 noise_i *= sigma;
-                noise_q *= sigma;
+                noise_q = diagonal ? noise_i : noise_q * sigma;
             end
 
             adc_i <= quantize(rotated_i + noise_i + dc_i);
