@@ -535,6 +535,25 @@ check-replay-selftest:
 		|| { echo "replay_compare failed for another reason:"; cat $(BUILD)/selftest/replay.txt; exit 1; }
 	@echo "replay_compare rejects the differing logs"
 
+# Strips 0 and 1 with their half select inverted, as in a mutant of the
+# deinterleaver: the proof on one strip must pass and its broken case must fail.
+# The macro model loses its celldefine, since the reader takes such a module
+# for a black box.
+HALF_SWAP = $(CHECKS)/half_swap
+
+.PHONY: check-half-swap
+check-half-swap: $(KIT)/.done
+	@mkdir -p $(HALF_SWAP)
+	sed -e '/`celldefine/d' -e '/`endcelldefine/d' $(KIT)/sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+		> $(HALF_SWAP)/macro.v
+	sby -f --prefix $(HALF_SWAP)/run tests/formal/half_swap.sby > $(HALF_SWAP)/sby.log 2>&1 \
+		|| { tail -20 $(HALF_SWAP)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(HALF_SWAP)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(HALF_SWAP)/run_##' > $(HALF_SWAP)/result.txt
+	@grep -q "^\[proof\] DONE (PASS" $(HALF_SWAP)/result.txt || { echo "half swap: no proof"; exit 1; }
+	@grep -q "^\[broken\] DONE (FAIL" $(HALF_SWAP)/result.txt || { echo "half swap: the broken case passed"; exit 1; }
+	@cat $(HALF_SWAP)/result.txt
+
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:
 	@mkdir -p $(CHECKS)/selftest
