@@ -550,14 +550,21 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
-OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold
+OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold \
+	check-half-swap
 own-checks: $(OWN_CHECKS)
 
 # The same checks on the ECO: its netlist, its patched RTL and its sign-off run
 ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v \
 	XPROP_NETLISTS="$(ECO)/synth/tdmr.v $(ECO)/final/tdmr.v" SPARES_USED=$(ECO_RECORD) \
 	OWN_CHECKS="check-floorplan-eco check-floorplan-eco-selftest check-scan check-xprop check-loop check-replay \
-		gate-timing gate-timing-selftest memory-hold bin-phase-rtl bin-phase-released bin-phase-netlist bin-phase-released-netlist"
+		gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-released bin-phase-netlist \
+		bin-phase-released-netlist"
+
+# The ECO's own checks alone, after its sign-off run
+own-checks-eco:
+	$(MAKE) own-checks $(ECO_OWN_CHECKS)
+.PHONY: own-checks-eco
 SIGNOFF_SCRIPTS += scripts/own_checks.py
 
 check-scan: $(KIT)/.done
