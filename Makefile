@@ -534,6 +534,10 @@ ci-eco: $(ECO)/design.json
 .PHONY: ci-eco
 
 # Checks beside the sign-off command: scan shift, unknowns after reset, carrier loop delay
+# The RTL that the simulation checks read; the ECO's checks name its patched
+# copy here, and leave RTL_LIST, and so the release's synthesis, alone.
+CHECK_RTL_LIST ?= $(RTL_LIST)
+CHECK_SOURCES = $(shell $(PYTHON) flow/file_list.py $(CHECK_RTL_LIST))
 NETLIST ?= $(BUILD)/final/tdmr.v
 XPROP_NETLISTS ?= $(BUILD)/synth/tdmr.v $(BUILD)/final/tdmr.v
 CHECKS := $(BUILD)/checks
@@ -555,7 +559,7 @@ OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gat
 own-checks: $(OWN_CHECKS)
 
 # The same checks on the ECO: its netlist, its patched RTL and its sign-off run
-ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v \
+ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco CHECK_RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v \
 	XPROP_NETLISTS="$(ECO)/synth/tdmr.v $(ECO)/final/tdmr.v" SPARES_USED=$(ECO_RECORD) \
 	OWN_CHECKS="check-floorplan-eco check-floorplan-eco-selftest check-scan check-xprop check-loop check-replay \
 		gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-released bin-phase-netlist \
@@ -592,7 +596,7 @@ check-scan-selftest: $(KIT)/.done
 
 check-xprop: $(KIT)/.done
 	@mkdir -p $(CHECKS)/xprop
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop/rtl.f
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(CHECK_SOURCES) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop/rtl.f
 	$(PYTHON) scripts/run_bench.py --name "unknowns after reset, RTL" --log $(CHECKS)/xprop/rtl.log \
 		-- $(call simulate,xprop_tb,$(CHECKS)/xprop/rtl.f,,FUNCTIONAL)
 	@$(foreach netlist,$(XPROP_NETLISTS),printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(netlist) tests/xprop/xprop_tb.sv \
@@ -634,7 +638,7 @@ BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 
 check-replay: $(KIT)/.done
 	@mkdir -p $(CHECKS)/replay
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) $(BENCH_FILES) > $(CHECKS)/replay/bench.f
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(CHECK_SOURCES) $(BENCH_FILES) > $(CHECKS)/replay/bench.f
 	$(foreach run,first second,$(PYTHON) scripts/run_bench.py --name "replay, $(run) run" --log $(CHECKS)/replay/$(run).log \
 		-- $(call simulate,tdmr_tb,$(CHECKS)/replay/bench.f,$(REPLAY_ARGS)) &&) true
 	$(PYTHON) scripts/replay_compare.py $(CHECKS)/replay/first.log $(CHECKS)/replay/second.log
