@@ -145,7 +145,9 @@ a sample and held for both outputs of a symbol. The Gardner detector gives
 on-time output. The loop filter is ``integral <= sat16(integral + round(e /
 2^TIMING_KI))`` and ``correction = sat16(round(e / 2^TIMING_KP) + integral)``, in
 units of 2^-16 sample, rounded half up. ``TIMING_KP`` and ``TIMING_KI`` reset to
-4 and 10, the values the top-level testbench runs with. In a unit testbench
+4 and 10, the values that every run of the top-level testbench but
+``exact_rails`` uses (that run holds the loop with the largest shifts, so that
+its rails stay exact). In a unit testbench
 with gains of 2 and 13 the loop settled within 217 symbols in 200 trials from
 random phases at up to 200 ppm of sample clock offset. Without an AGC the loop
 gain goes with the square of the amplitude.
