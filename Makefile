@@ -151,11 +151,6 @@ $(ECO)/final/tdmr.gds: $(ECO)/final/tdmr.def
 	klayout -zz -r flow/gds.py -rd design=$(ECO)/final/tdmr.def -rd kit=$(KIT) -rd out=$@ \
 		> $(ECO)/final/gds.log 2>&1 || { tail -20 $(ECO)/final/gds.log; exit 1; }
 
-eco-picture: $(ECO)/final/eco.png
-$(ECO)/final/eco.png: $(ECO)/final/tdmr.def flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen TDMR_BUILD=$(ECO) openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/final/picture.log 2>&1
-.PHONY: eco-picture
-
 # Every stage from a clean tree to the GDS of release 1.1 and of its ECO, then
 # both sign-off runs, each followed by its own checks
 signoff: signoff-release signoff-eco

@@ -15,7 +15,9 @@ Hand-off package
 routed database of release 1.1.1 (the ECO described under `Changes after
 release`_) and from the sign-off run that passed on it. It refuses a run
 whose verdict is not PASS, or one that read another DEF, GDS or SDC than the
-ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
+ones packaged. Release 1.1.1's sign-off is still open (see `Known
+weaknesses`_), so its package is refused for now; release 1.1's package is
+built with ``make handoff HANDOFF_BUILD=build/tdmr HANDOFF_RUN=build/signoff-full``. ``manifest.tsv`` lists every file with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +207,12 @@ database, the DEF and the record of spares and nets. ``signoff/tdmr-eco.toml``
 signs it off with the same limits and a ``[frozen]`` table that holds the
 base layers, placement, clock tree, ports, pins, pin order, outline and the
 top metal layers to release 1.1's layout, with no cell added as its goal.
+Every check of that configuration passes but the equivalence of the routed
+netlist with the resynthesized RTL, which leaves bin 0's seven ``rail_i``
+next states undecided. The layout keeps release 1.1's build of the derotator
+product behind them, and synthesis builds it anew once its phasor registers
+have a reset. Synthesis takes release 1.1's record of its operators
+(``choices.txt``), so the other operators are built alike.
 
 The next ECO follows the same steps on top of release 1.1.1. Its patch
 applies after ``eco/rtl.patch``, its layout stage reads
@@ -421,6 +429,11 @@ functional mode ``test_mode`` and ``scan_en`` must be tied low, and the
 Known weaknesses
 ----------------
 
+- Release 1.1.1 is not signed off: the sign-off's equivalence check of its
+  netlist with the resynthesized patched RTL leaves bin 0's seven ``rail_i``
+  next states undecided (a ``tool:`` row in ``signoff/pending``). Its ``rtl``
+  check compares them with the RTL over random runs, and the directed test
+  compares bin 0's metrics with the model on the netlist.
 - The netlist's equivalence with the RTL rests partly on random simulation
   (see `Netlist`_).
 - Bin 0 turns the first symbol after a search ends with the last pass's
@@ -429,9 +442,9 @@ Known weaknesses
   start. With ``PREAMBLE_LENGTH`` at least the lock window (never with the
   reset values, 96 against 1,024), the first candidate's metric can be a few
   LSB off (the acquisition unit bench's ``quadrant`` test, seeds 17 and 58).
-- Six of 50 drawn mutants survive the testbench, which is locked for release
-  1.1 (the list is in the README and ``signoff/pending``). None changed an
-  output of any testbench run.
+- Three of 50 drawn mutants survive: one is proved to change no output, one
+  shows only outside the specified ``COLUMNS`` range and one needs 8,192
+  dropped frames (the README lists them).
 - Some gated registers keep random values in a simulation that starts the
   core reset low without a falling edge, until their first load; the gates of
   the input stage, timing recovery, carrier loop and register file open during
