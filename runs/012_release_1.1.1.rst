@@ -141,6 +141,17 @@ The phasor reset adds nothing to the worst recovery or removal. Its removal
 check, from ``clear_peak`` through the root and a leaf, had +0.93 ns at the
 fast corner in the development build.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``0ea0a4b`` in
+20.5 minutes, a little over the 20-minute aim: the unit testbenches and their
+self-test, sign-off's lock, design, bench, coverage and mutants on release
+1.1's configuration (mutants 838 s, since the bench's nine runs now take about
+115 s together), the ECO's bench on the patched RTL and the directed test on
+both RTLs, the flow through placement with its checks, ``make equiv``
+(EQUIVALENT) and the early sign-off.
+
 What failed or went unchecked
 -----------------------------
 
@@ -152,6 +163,7 @@ What failed or went unchecked
 - The ECO's configuration draws one survivor that release 1.1's does not:
   bin 1's ``bin_sin`` without its reset. The sign-off testbench cannot read
   the bins' metrics; the directed test fails with the phasor's reset removed.
+- CI took 20.5 minutes, over its 20-minute aim.
 - The directed test runs one set of frame settings, one carrier offset and no
   noise, with ``CORR_BINS`` = 2, and takes the bin step from the value the
   bench wrote; the sync timeout is not exercised.
