@@ -1,8 +1,9 @@
 # Synthesis of tdmr
 # Arguments: output folder, source list, kit folder, and for a change after a
-# release the release's record of how it built its operators
+# release the release's record of how it built its operators and a
+# constraint file read after the block's own, for that build alone
 
-lassign $argv out source_list kit like
+lassign $argv out source_list kit like like_sdc
 set top tdmr
 set platform $kit/platform
 file mkdir $out
@@ -46,6 +47,9 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+if {$like_sdc ne ""} {
+    read_sdc $like_sdc
+}
 
 # An ECO's synthesis builds each operator as the release did, so that its
 # netlist can be proved against the release's layout.

@@ -3,7 +3,8 @@
 THREADS ?= 4
 
 # synthesis: output folder, source list, kit folder, and optionally the release's record of its operators
-synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
+# and a constraint file for that build alone
+synthesize = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # layout step: script, log
