@@ -130,11 +130,15 @@ $(ECO)/design.json: $(ECO)/rtl/files.f
 	$(PYTHON) flow/eco_design.py --design design.json --rtl $(ECO)/rtl --out $@
 
 # Each operator is built as release 1.1's synthesis built it, so that the
-# equivalence check can pair the multipliers of the two netlists.
-$(ECO)/synth/tdmr.v: $(ECO)/rtl/files.f $(BUILD)/synth/tdmr.v
+# equivalence check can pair the multipliers of the two netlists;
+# eco/synthesis.sdc says why this build alone reads it.
+$(ECO_STAMPS)/synth.inputs: $(ECO)/rtl/files.f $(BUILD)/synth/tdmr.v FORCE
+	@$(STAMP) $@ $(ECO_STAMPS)/rtl.inputs $(BUILD)/synth/choices.txt tools/synth.tcl $(CONSTRAINTS) eco/synthesis.sdc \
+		$(STAMPS)/kit.inputs -- CORR_BINS=$(CORR_BINS)
+$(ECO)/synth/tdmr.v: $(ECO_STAMPS)/synth.inputs
 	mkdir -p $(ECO)/synth
 	$(PYTHON) flow/file_list.py $(ECO)/rtl/files.f > $(ECO)/synth/sources.txt
-	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT),$(BUILD)/synth/choices.txt)
+	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT),$(BUILD)/synth/choices.txt,eco/synthesis.sdc)
 
 $(ECO_STAMPS)/route.inputs: $(BUILD)/route/tdmr.def FORCE
 	@$(STAMP) $@ $(BUILD)/route/tdmr.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(STAMPS)/route.inputs
