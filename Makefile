@@ -188,16 +188,16 @@ gate-timing: $(SIGNOFF_RUN)/report.json
 
 # The gate timing must report a miss when the core clock is cut to 3 ns.
 gate-timing-selftest: $(SIGNOFF_RUN)/report.json
-	@mkdir -p $(BUILD)/selftest
+	@mkdir -p $(CHECKS)/selftest
 	sed -E 's/^(create_clock -name clk -period )9\.708/\13.0/' $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc \
-		> $(BUILD)/selftest/fast_clock.sdc
-	@! cmp -s $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc $(BUILD)/selftest/fast_clock.sdc \
+		> $(CHECKS)/selftest/fast_clock.sdc
+	@! cmp -s $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc $(CHECKS)/selftest/fast_clock.sdc \
 		|| { echo "the clock was not cut"; exit 1; }
 	GATES_ODB=$(SIGNOFF_RUN)/layout/final.odb GATES_KIT=$(KIT) GATES_CORNER=slow_1p08V_125C \
-		GATES_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef GATES_SDC=$(BUILD)/selftest/fast_clock.sdc \
-		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl > $(BUILD)/selftest/gate_timing.txt
-	@grep -E '^worst setup -' $(BUILD)/selftest/gate_timing.txt \
-		|| { echo "the gate timing passed a 3 ns clock:"; tail -4 $(BUILD)/selftest/gate_timing.txt; exit 1; }
+		GATES_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef GATES_SDC=$(CHECKS)/selftest/fast_clock.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/gate_timing.tcl > $(CHECKS)/selftest/gate_timing.txt
+	@grep -E '^worst setup -' $(CHECKS)/selftest/gate_timing.txt \
+		|| { echo "the gate timing passed a 3 ns clock:"; tail -4 $(CHECKS)/selftest/gate_timing.txt; exit 1; }
 	@echo "the gate timing reports a miss at a 3 ns clock"
 .PHONY: gate-timing-selftest
 
@@ -558,7 +558,8 @@ OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gat
 own-checks: $(OWN_CHECKS)
 
 # The same checks on the ECO: its netlist, its patched RTL and its sign-off run
-ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco CHECK_RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v \
+# Their work folders lie under build/eco, since make signoff runs both sets side by side.
+ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco CHECK_RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v CHECKS=$(ECO)/checks \
 	XPROP_NETLISTS="$(ECO)/synth/tdmr.v $(ECO)/final/tdmr.v" SPARES_USED=$(ECO_RECORD) \
 	OWN_CHECKS="check-floorplan-eco check-floorplan-eco-selftest check-scan check-xprop check-loop check-replay \
 		gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-released bin-phase-netlist \
