@@ -663,7 +663,8 @@ check-half-swap: $(KIT)/.done
 	@mkdir -p $(HALF_SWAP)
 	sed -e '/`celldefine/d' -e '/`endcelldefine/d' $(KIT)/sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 		> $(HALF_SWAP)/macro.v
-	sby -f --prefix $(HALF_SWAP)/run tests/formal/half_swap.sby > $(HALF_SWAP)/sby.log 2>&1 \
+	sed 's|HALF_SWAP_DIR|$(HALF_SWAP)|' tests/formal/half_swap.sby > $(HALF_SWAP)/half_swap.sby
+	sby -f --prefix $(HALF_SWAP)/run $(HALF_SWAP)/half_swap.sby > $(HALF_SWAP)/sby.log 2>&1 \
 		|| { tail -20 $(HALF_SWAP)/sby.log; exit 1; }
 	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(HALF_SWAP)/sby.log \
 		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(HALF_SWAP)/run_##' > $(HALF_SWAP)/result.txt
