@@ -223,7 +223,7 @@ in ``design.json``) or the flow run that covers the case.
    * - 40
      - A spare flop for the search-start pulse has its clock on a tie net and no spare clock buffer, so it would add a sink to a full leaf of the frozen clock tree and a register outside the scan chains.
      - medium
-     - The reset uses ``clear_peak``, a free-clock flop with a reset that is high for exactly the cycle after every search start, and ``test_mode`` holds it off in test. The plan's reset also took ``rst_n``; it is left out, because every search starts with ``clear_peak`` and a phasor known after a core reset made synthesis build the derotators' products otherwise than release 1.1, which the equivalence check could not pair.
+     - The reset uses ``clear_peak``, a free-clock flop with a reset that is high for exactly the cycle after every search start, and ``test_mode`` holds it off in test. The plan's reset also took ``rst_n``; it is left out, because every search starts with ``clear_peak`` and a phasor known after a core reset made synthesis build the derotators' products otherwise than release 1.1, which the equivalence check could not pair. Without ``rst_n``, bin 0's two products were still built anew until the ECO's synthesis took the new reset arc out of its timing (``eco/synthesis.sdc``); the check then proves every next state (run 013).
      - sign-off's frozen check (clock tree kept), ``make check-scan`` with the ECO's spares, recovery and removal in sign-off's timing (run 012)
    * - 41
      - A test that compares two runs with different histories fails on correct RTL, because a core reset restarts DC removal and timing recovery and the searches derotate other symbols. At the ports only the best bin and bin 0's peak are visible, and case 37 shows only when both writes fall in one symbol's busy cycles.

@@ -207,15 +207,24 @@ database, the DEF and the record of spares and nets. ``signoff/tdmr-eco.toml``
 signs it off with the same limits and a ``[frozen]`` table that holds the
 base layers, placement, clock tree, ports, pins, pin order, outline and the
 top metal layers to release 1.1's layout, with no cell added as its goal.
-Every check of that configuration passes but the equivalence of the routed
-netlist with the resynthesized RTL, which leaves bin 0's seven ``rail_i``
-next states undecided. The layout keeps release 1.1's build of the derotator
-product behind them, and synthesis builds it anew once its phasor registers
-have a reset. Synthesis takes release 1.1's record of its operators
-(``choices.txt``), so the other operators are built alike.
+Synthesis of the patched copy takes release 1.1's record of how it built
+each operator (``choices.txt``) and one constraint file of its own,
+``eco/synthesis.sdc``. The layout keeps release 1.1's build of each bin's
+derotator, a multiply-add on the phasor registers; the new reset adds an arc
+through those registers' reset pins that made their outputs look later to
+synthesis, which then built bin 0's two products anew, and the equivalence
+check could not decide those two builds against each other (seven next
+states of bin 0's ``rail_i``). The file takes that arc out of that build's
+timing alone, every operator is then built as release 1.1 built it, and the
+check proves every next state. No layout step, timing view or sign-off run
+reads the file: sign-off times the arc on the ECO's layout with the block's
+own constraints.
 
 The next ECO follows the same steps on top of release 1.1.1. Its patch
-applies after ``eco/rtl.patch``, its layout stage reads
+applies after ``eco/rtl.patch``, its synthesis takes release 1.1.1's
+``choices.txt`` (the synthesis log counts the operators built alike, see
+``tools/README.rst``; a new reset or enable arc into an operator's inputs
+gets the same treatment as in ``eco/synthesis.sdc``), its layout stage reads
 ``build/eco/route/tdmr.odb`` and picks among the spares that the record
 leaves free, and its sign-off configuration freezes against
 ``build/eco/final/tdmr.def``. A change that needs a register should take one
@@ -429,11 +438,6 @@ functional mode ``test_mode`` and ``scan_en`` must be tied low, and the
 Known weaknesses
 ----------------
 
-- Release 1.1.1 is not signed off: the sign-off's equivalence check of its
-  netlist with the resynthesized patched RTL leaves bin 0's seven ``rail_i``
-  next states undecided (a ``tool:`` row in ``signoff/pending``). Its ``rtl``
-  check compares them with the RTL over random runs, and the directed test
-  compares bin 0's metrics with the model on the netlist.
 - The netlist's equivalence with the RTL rests partly on random simulation
   (see `Netlist`_).
 - Bin 0 turns the first symbol after a search ends with the last pass's

@@ -108,12 +108,22 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 0 router violations, 0 DRC markers
      - 767,346
 
+   * - 013 release 1.1.1 signed off
+     - the same layouts as run 012 (byte-identical DEFs); the ECO's synthesis builds every operator as release 1.1 did, full sign-off of both configurations under the release bars: SIGNOFF PASS for both; hand-off package of the ECO with every Liberty arc checked
+     - +1.424
+     - 0
+     - +0.099 (as run 010)
+     - as run 010
+     - 0 router violations, 0 DRC markers
+     - 767,346
+
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
 ``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``,
 ``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``,
 ``009_power_before_gating.rst``, ``010_clock_gating.rst``,
-``011_release_1.1.rst``, ``012_release_1.1.1.rst``.
+``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
+``013_release_1.1.1_signoff.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off runs: release
 1.1's from run 010 (commit ``be963e6``) and the ECO's from its development
 build before run 012 (commit ``984425b``).
