@@ -174,11 +174,11 @@ the ``3a8cb63`` build, run beside this run's sign-off, had passed too.
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``3a8cb63`` in
-24.2 minutes, with the release run of that commit beside it on the same
-machine (load 20 to 31 on 15 cores); alone it took 20.5 minutes in run 012.
-The later commits change only the own checks' folders, which CI does not
-use, and the documents.
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``a76be64``, the
+commit that records this run, in 14.3 minutes with nothing else running,
+within the 20-minute aim. On a clean clone of ``3a8cb63`` it had passed in
+24.2 minutes with a release run beside it (load 20 to 31 on 15 cores); run
+012's 20.5 minutes also shared the machine.
 
 What failed or went unchecked
 -----------------------------
