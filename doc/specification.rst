@@ -232,17 +232,27 @@ Acquisition tests 16 frequency offsets, ``f(k) = (k - 8) * BIN_STEP`` for
 ``CORR_BINS`` = N bins side by side, so the search runs in 16/N passes, and bin
 b tests ``k = pass * N + b``. N is 2, 4 or 8, since another value adds bins that
 shorten no search. Each bin's NCO is cleared when the search starts and
-advances by the bin's offset once a symbol until the search ends. At the first
-symbol of every search each bin holds phase 0 and a phasor of zero, so that
-symbol enters every bin's delay line as zero, and symbol n of the search is
-derotated by n times the bin's offset. This holds for a search after a core
-reset, after a lock or sync timeout, and after acquisition is stopped and
-started again through ``CONTROL``, however quickly. The correlator's metrics
-in a search therefore depend only on the symbols that the search derotated
-and on what its delay lines held before it. Release 1.1.1 brings this in as an
-ECO, described under Resets. In release 1.1 a bin on a gated clock kept its
-phase from the last search, and every bin derotated the first symbol with the
-phasor it held before. The block is
+advances by the bin's offset once a symbol until the search ends.
+At the first symbol of every search each bin holds phase 0 and a phasor of
+zero, so that symbol enters every bin's delay line as zero, and symbol n of
+the search is derotated by n times the bin's offset. This holds for a search
+after a core reset, after a lock or sync timeout, and after acquisition is
+stopped and started again through ``CONTROL``, however quickly. The phase is
+not cleared between passes. A pass's first symbol is derotated at the phase
+that the bin reached with the previous pass's offset, and each later symbol of
+the pass one offset further on. The correlator's metrics in a search therefore
+depend only on the symbols that the search derotated and on what its delay
+lines held before it.
+
+Tracking starts at the first symbol that the correlator takes in (its
+``derotate`` cycle) after the ``seed`` cycle in which the loop closes. Bin 0
+derotates that symbol and every later one at phase 0, with a sine of zero and
+a cosine of 511, however the symbols fall around the seed. A symbol taken in
+during the seed, or in the seed cycle itself, still belongs to the search.
+Release 1.1 kept a gated bin's phase and every bin's phasor across a search
+restart. Release 1.1.1 cleared them, and release 1.2 also moves bin 0 to
+phase 0 at tracking's first symbol, which it previously derotated with the
+last pass's phasor (two symbols when a symbol fell inside a long seed). The block is
 built with N = 2, the value nearest the planned
 31,000 logic cells at the first synthesis (36,552 cells, against 47,108 for
 N = 4), so a search takes 8 passes. During the search the carrier NCO stands at zero frequency
@@ -295,8 +305,13 @@ computes
 symbol interval. A peak of M sits at the preamble's last symbol. In tracking
 the peak is about 7P for rails of 120 LSB, so ``SYNC_THRESHOLD`` resets to 448
 (0x01C0) for P = 96. A ``PREAMBLE_LENGTH`` above 96 acts as 96. Each bin keeps
-its delay line in four banks by symbol index modulo 4, and turns all banks once
-in 24 steps to form the sum, so the metric is ready 27 cycles after the symbol.
+its delay line in four banks of 24 entries by symbol index modulo 4. A bank
+shifts only when a symbol is inserted into it, and the sum is formed in 24
+steps after the insert. Step t reads entry 23 - t of every bank, where entry 0
+is the newest, so the metric is ready 27 cycles after the symbol. Until
+release 1.1.1 all four banks turned once in every sum, and a core reset in
+the middle of a turn left them turned part way, so for the next 96 symbols
+its metrics differ from release 1.2's. No search accepts those outputs.
 
 During tracking, bin 0 runs at zero offset on the carrier loop's output and
 never stops. It gives frame sync its candidates, its flywheel checks and the
@@ -556,19 +571,19 @@ of the core. The registers without a reset hold data that is written before
 it is read, such as the carrier loop's derotated symbol, error and lock hit,
 the correlator's delay lines and metrics, and the FIFO and buffer memories, so
 their old contents do not reach a result. The phasor registers of each
-correlator bin (``bin_sin`` and ``bin_cos``) are the exception. They keep no
-core reset, but are cleared in the cycle after every search start, when
-``clear_peak`` is high, so each search's first symbol is derotated with a
-phasor of zero. Their reset is NOT (``clear_peak`` AND NOT ``test_mode``), so
-test mode holds it off. A core reset ends every search and the next one
-starts with that clear, so a phasor left from before a core reset can only
-turn symbols between the reset and the first search, whose correlator outputs
-no search takes. The gated bins' clock gate also opens in the idle cycle in
-which ``bins_running`` is about to set, so their phase clears there. Both came
-with release 1.1.1, an ECO on release 1.1's layout made from spare cells. In
-release 1.1 the phasors were never cleared (found in run 008) and a gated bin
-kept its phase across a search restart, because its phase clear was never seen
-at an edge of its stopped clock.
+correlator bin (``bin_sin`` and ``bin_cos``) have no reset either. They are
+cleared in the cycle after every search start, when ``clear_peak`` is high,
+so each search's first symbol is derotated with a phasor of zero, and bin 0's
+are set to phase 0's on ``seed``. A core reset ends every search and the next
+one starts with that clear, so a phasor left from before a core reset can
+only turn symbols between the reset and the first search, whose correlator
+outputs no search takes. The gated bins' clock gate opens for the clear, and
+in the idle cycle in which ``bins_running`` is about to set, so their phase
+clears there. In release 1.1.1 the clear drove the phasors' reset pins, since
+it was made from spare cells in release 1.1's layout. In release 1.1 the
+phasors were never cleared (found in run 008), and a gated bin kept its phase
+across a search restart, because its phase clear was never seen at an edge of
+its stopped clock.
 
 The release cycle itself matters. Moving the end of a core reset by one core
 cycle against the ADC samples starts the symbol stream at another sample, so
