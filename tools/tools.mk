@@ -28,8 +28,6 @@ endpoints_constrained = if grep -E "unconstrained endpoints" $(1) \
 # Equivalence of a netlist with the RTL: work folder, netlist, synthesis folder, kit folder,
 # and optionally the reference's source list (else the synthesis folder's) and the job file
 EQUIVALENCE_JOB = tools/eqcheck.yaml
-# Against release 1.0.1's RTL: more threads and time, since the gates leave few registers alike
-GATING_EQUIVALENCE_JOB = tools/eqcheck_gating.yaml
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides and scan_en is held low.
