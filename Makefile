@@ -109,64 +109,10 @@ routed-picture: $(BUILD)/final/routed.png
 $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
 
-# Release 1.1.1: the correlator bins' phase clear and phasor reset, an ECO on
-# release 1.1's routed database. The patched copy of the RTL is the ECO's
-# reference for synthesis, equivalence and the bench; rtl/ stays as released.
-ECO := build/eco
-ECO_STAMPS := $(ECO)/stamps
-ECO_SCRIPTS = flow/corners.tcl flow/eco.tcl
-
-eco: $(ECO)/final/tdmr.gds $(ECO)/synth/tdmr.v $(ECO)/design.json
-.PHONY: eco
-
-$(ECO_STAMPS)/rtl.inputs: FORCE
-	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) eco/rtl.patch flow/eco_design.py design.json
-$(ECO)/rtl/files.f: $(ECO_STAMPS)/rtl.inputs
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)
-	cp -r rtl $(ECO)/rtl
-	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
-	sed -i 's|^rtl/|$(ECO)/rtl/|' $(ECO)/rtl/files.f
-$(ECO)/design.json: $(ECO)/rtl/files.f
-	$(PYTHON) flow/eco_design.py --design design.json --rtl $(ECO)/rtl --out $@
-
-# Each operator is built as release 1.1's synthesis built it, so that the
-# equivalence check can pair the multipliers of the two netlists;
-# eco/synthesis.sdc says why this build alone reads it.
-$(ECO_STAMPS)/synth.inputs: $(ECO)/rtl/files.f $(BUILD)/synth/tdmr.v FORCE
-	@$(STAMP) $@ $(ECO_STAMPS)/rtl.inputs $(BUILD)/synth/choices.txt tools/synth.tcl $(CONSTRAINTS) eco/synthesis.sdc \
-		$(STAMPS)/kit.inputs -- CORR_BINS=$(CORR_BINS)
-$(ECO)/synth/tdmr.v: $(ECO_STAMPS)/synth.inputs
-	mkdir -p $(ECO)/synth
-	$(PYTHON) flow/file_list.py $(ECO)/rtl/files.f > $(ECO)/synth/sources.txt
-	$(call synthesize,$(ECO)/synth,$(ECO)/synth/sources.txt,$(KIT),$(BUILD)/synth/choices.txt,eco/synthesis.sdc)
-
-$(ECO_STAMPS)/route.inputs: $(BUILD)/route/tdmr.def FORCE
-	@$(STAMP) $@ $(BUILD)/route/tdmr.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(STAMPS)/route.inputs
-$(ECO)/route/tdmr.def: $(ECO_STAMPS)/route.inputs
-	mkdir -p $(ECO)/route
-	TDMR_BUILD=$(ECO) TDMR_RELEASE_BUILD=$(BUILD) $(call layout_threads,flow/eco.tcl,$(ECO)/route/eco.log,$(ROUTE_THREADS))
-
-$(ECO_STAMPS)/final.inputs: $(ECO)/route/tdmr.def FORCE
-	@$(STAMP) $@ $(ECO)/route/tdmr.odb $(FINAL_SCRIPTS) $(CONSTRAINTS) $(ECO_STAMPS)/route.inputs
-$(ECO)/final/tdmr.def: $(ECO_STAMPS)/final.inputs
-	mkdir -p $(ECO)/final
-	TDMR_BUILD=$(ECO) $(call layout,flow/final.tcl,$(ECO)/final/final.log)
-$(ECO)/final/tdmr.gds: $(ECO)/final/tdmr.def
-	klayout -zz -r flow/gds.py -rd design=$(ECO)/final/tdmr.def -rd kit=$(KIT) -rd out=$@ \
-		> $(ECO)/final/gds.log 2>&1 || { tail -20 $(ECO)/final/gds.log; exit 1; }
-
-# Every stage from a clean tree to the GDS of release 1.1 and of its ECO, then
-# both sign-off runs, each followed by its own checks
-signoff: signoff-release signoff-eco
-.PHONY: signoff-release signoff-eco
-
-signoff-release: $(BUILD)/final/tdmr.gds
+# Every stage from a clean tree to the GDS, then the sign-off run and the own checks
+signoff: $(BUILD)/final/tdmr.gds
 	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
-
-signoff-eco: $(ECO)/final/tdmr.gds $(ECO)/synth/tdmr.v $(ECO)/design.json
-	signoff run signoff/tdmr-eco.toml --out build/signoff-eco $(SIGNOFF_FLAGS)
-	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) $(ECO_OWN_CHECKS) &&) true
 
 # Setup and hold of every clock gate's enable in both modes at the slow and
 # fast corners, under the sign-off's own constraints, and each gate's distance
@@ -211,10 +157,8 @@ memory-hold: $(SIGNOFF_RUN)/report.json
 	grep -q "^worst " $(SIGNOFF_RUN)/memory_hold.txt
 
 # Views for the level above, from the routed database and its sign-off run
-# The package is made from the ECO of release 1.1.1 and its sign-off run, unless
-# HANDOFF_BUILD and HANDOFF_RUN name another layout and run.
-HANDOFF_BUILD ?= $(ECO)
-HANDOFF_RUN ?= build/signoff-eco
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_RUN ?= $(SIGNOFF_RUN)
 HANDOFF := $(HANDOFF_BUILD)/handoff
 PACKAGE := $(HANDOFF)/package
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -405,30 +349,6 @@ equiv: $(BUILD)/equiv/report.json
 $(BUILD)/equiv/report.json: $(BUILD)/place/tdmr.def $(EQUIVALENCE_JOB)
 	$(call prove_equivalence,$(BUILD)/equiv,$(BUILD)/place/tdmr.v,$(BUILD)/synth,$(KIT))
 
-# The synthesized netlist against release 1.0.1's RTL, its clock gates taken as
-# enables: the gating of release 1.1 changes no function. The released RTL is
-# taken from its commit.
-RELEASED_COMMIT := 9c22241
-RELEASED := $(BUILD)/released-1.0.1
-$(RELEASED)/sources.txt:
-	rm -rf $(RELEASED) && mkdir -p $(RELEASED)
-	git cat-file -e $(RELEASED_COMMIT)^{commit} || { echo "release 1.0.1's commit $(RELEASED_COMMIT) is not in this clone"; exit 1; }
-	git archive $(RELEASED_COMMIT) rtl | tar -x -C $(RELEASED)
-	cd $(RELEASED) && $(PYTHON) $(CURDIR)/flow/file_list.py rtl/files.f | sed 's|^|$(abspath $(RELEASED))/|' > sources.txt.tmp
-	mv $(RELEASED)/sources.txt.tmp $@
-
-# The ECO's routed netlist against the patched RTL. Its logic outside the
-# change is release 1.1's synthesis, so the hints come from that synthesis.
-equiv-eco: $(ECO)/equiv/report.json
-$(ECO)/equiv/report.json: $(ECO)/final/tdmr.def $(ECO)/synth/tdmr.v $(EQUIVALENCE_JOB)
-	$(call prove_equivalence,$(ECO)/equiv,$(ECO)/final/tdmr.v,$(BUILD)/synth,$(KIT),$(ECO)/synth/sources.txt)
-.PHONY: equiv-eco
-
-equiv-gating: $(BUILD)/equiv-gating/report.json
-$(BUILD)/equiv-gating/report.json: $(BUILD)/synth/tdmr.v $(GATING_EQUIVALENCE_JOB) $(RELEASED)/sources.txt
-	$(call prove_equivalence,$(BUILD)/equiv-gating,$(BUILD)/synth/tdmr.v,$(BUILD)/synth,$(KIT),$(RELEASED)/sources.txt,$(GATING_EQUIVALENCE_JOB))
-.PHONY: equiv-gating
-
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(BUILD)/place/tdmr.def
 	signoff run signoff/tdmr.toml --early $(BUILD)/place/tdmr.def --out build/signoff-early
@@ -438,29 +358,6 @@ check-floorplan: $(BUILD)/place/tdmr.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/tdmr.def --lef $(KIT_LEF) \
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
 		--flow flow/floorplan.tcl flow/place.tcl
-
-# The ECO's routed layout against the same floorplan, with the spares that
-# its record lists in use and the density of those left
-ECO_RECORD := $(ECO)/route/reports/eco.txt
-check-floorplan-eco: $(ECO)/final/tdmr.def $(BUILD)/place/tdmr.def
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/tdmr.def --lef $(KIT_LEF) \
-		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
-		--flow flow/floorplan.tcl flow/place.tcl flow/eco.tcl --spares-used $(ECO_RECORD) --placed-def $(BUILD)/place/tdmr.def
-
-# The check must reject a spare off its ties that the ECO's record leaves out.
-check-floorplan-eco-selftest: $(ECO)/final/tdmr.def $(BUILD)/place/tdmr.def
-	@mkdir -p $(ECO)/selftest
-	grep -v "^spare $$(grep -m1 '^spare ' $(ECO_RECORD) | cut -d' ' -f2) " $(ECO_RECORD) > $(ECO)/selftest/spare_unlisted.txt
-	@! cmp -s $(ECO_RECORD) $(ECO)/selftest/spare_unlisted.txt || { echo "no spare to leave out"; exit 1; }
-	@if $(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/tdmr.def --lef $(KIT_LEF) \
-		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
-		--flow flow/floorplan.tcl flow/place.tcl flow/eco.tcl --spares-used $(ECO)/selftest/spare_unlisted.txt \
-		--placed-def $(BUILD)/place/tdmr.def > $(ECO)/selftest/spare_unlisted.log 2>&1; then \
-		echo "check_floorplan passed a spare in use that the record leaves out"; exit 1; fi
-	@grep -F "$$(cat tests/cases/spare_unlisted.expect)" $(ECO)/selftest/spare_unlisted.log \
-		|| { echo "check_floorplan failed for another reason:"; cat $(ECO)/selftest/spare_unlisted.log; exit 1; }
-	@echo "check_floorplan rejects a spare in use that the ECO's record leaves out"
-.PHONY: check-floorplan-eco check-floorplan-eco-selftest
 
 # The check must reject a macro in the notch and a DEF line it cannot read.
 check-floorplan-selftest: $(KIT)/.done
@@ -498,8 +395,25 @@ check-floorplan-spares-selftest: $(BUILD)/place/tdmr.def
 		|| { echo "check_floorplan failed the design without spares for another reason:"; cat $(BUILD)/selftest/no_spares.txt; exit 1; }
 	@echo "check_floorplan rejects the design without spare cells"
 
+# Logic cells after synthesis, less macros, buffers and tie cells
+LOGIC_CELLS_MAX := 35000
+check-cells: $(BUILD)/synth/tdmr.v
+	$(PYTHON) scripts/logic_cells.py $(BUILD)/synth/cells.txt --max $(LOGIC_CELLS_MAX)
+
+# The count must reject a netlist one cell over and a line it cannot read.
+check-cells-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@for case in cells_over_limit cells_unparsed_line; do \
+		if $(PYTHON) scripts/logic_cells.py tests/cases/$$case.txt --max $(LOGIC_CELLS_MAX) > $(BUILD)/selftest/$$case.txt 2>&1; then \
+			echo "the cell count passed the bad case $$case"; exit 1; fi; \
+		grep -F "$$(cat tests/cases/$$case.expect)" $(BUILD)/selftest/$$case.txt \
+			|| { echo "the cell count failed $$case for another reason:"; cat $(BUILD)/selftest/$$case.txt; exit 1; }; \
+	done
+	@echo "the cell count rejects both bad cases"
+.PHONY: check-cells check-cells-selftest
+
 # Synthesis through placement, held to the constraints, the floorplan and the RTL
-ci-flow: $(BUILD)/place/tdmr.def check-floorplan-selftest check-floorplan-spares-selftest endpoints-selftest slip-summary-selftest check-replay-selftest
+ci-flow: $(BUILD)/place/tdmr.def check-cells check-cells-selftest check-floorplan-selftest check-floorplan-spares-selftest endpoints-selftest slip-summary-selftest check-replay-selftest
 	@$(call constraints_matched,$(BUILD)/floorplan/floorplan.log)
 	@$(call constraints_matched,$(BUILD)/place/place.log)
 	@$(call endpoints_constrained,$(BUILD)/place/reports/check_setup.rpt)
@@ -520,21 +434,12 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) unit-tests unit-tests-selftest
 	signoff run signoff/tdmr.toml --only $(CI_CHECKS) --out build/signoff-ci
-	$(MAKE) ci-eco
+	$(MAKE) bin-phase-rtl bin-phase-released
 	$(MAKE) ci-flow
 	$(MAKE) early
 .PHONY: ci
 
-# The ECO's RTL: its configuration's bench on the patched copy, and the
-# directed test on the patched and the released RTL
-ci-eco: $(ECO)/design.json
-	signoff run signoff/tdmr-eco.toml --only lock,design,bench --out build/signoff-ci-eco
-	$(MAKE) bin-phase-rtl bin-phase-released
-.PHONY: ci-eco
-
 # Checks beside the sign-off command: scan shift, unknowns after reset, carrier loop delay
-# The RTL that the simulation checks read; the ECO's checks name its patched
-# copy here, and leave RTL_LIST, and so the release's synthesis, alone.
 CHECK_RTL_LIST ?= $(RTL_LIST)
 CHECK_SOURCES = $(shell $(PYTHON) flow/file_list.py $(CHECK_RTL_LIST))
 NETLIST ?= $(BUILD)/final/tdmr.v
@@ -553,22 +458,10 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
-OWN_CHECKS ?= check-floorplan check-scan check-xprop check-loop check-replay gate-timing gate-timing-selftest memory-hold \
-	check-half-swap
+OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
+	gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-netlist bin-phase-released
 own-checks: $(OWN_CHECKS)
 
-# The same checks on the ECO: its netlist, its patched RTL and its sign-off run
-# Their work folders lie under build/eco, since make signoff runs both sets side by side.
-ECO_OWN_CHECKS = SIGNOFF_RUN=build/signoff-eco CHECK_RTL_LIST=$(ECO)/rtl/files.f NETLIST=$(ECO)/final/tdmr.v CHECKS=$(ECO)/checks \
-	XPROP_NETLISTS="$(ECO)/synth/tdmr.v $(ECO)/final/tdmr.v" SPARES_USED=$(ECO_RECORD) \
-	OWN_CHECKS="check-floorplan-eco check-floorplan-eco-selftest check-scan check-xprop check-loop check-replay \
-		gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-released bin-phase-netlist \
-		bin-phase-released-netlist"
-
-# The ECO's own checks alone, after its sign-off run
-own-checks-eco:
-	$(MAKE) own-checks $(ECO_OWN_CHECKS)
-.PHONY: own-checks-eco
 SIGNOFF_SCRIPTS += scripts/own_checks.py
 
 check-scan: $(KIT)/.done

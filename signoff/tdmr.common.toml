@@ -1,4 +1,4 @@
-# Modes, macros, scan, goals, crossings and exceptions of release 1.1 and its ECO
+# Modes, macros, scan, goals, crossings and exceptions
 
 [[mode]]
 name = "func"
@@ -29,10 +29,10 @@ modes = ["func"]
 input_ns = [0.0, 4.854]
 output_ns = [0.0, 4.854]
 
-# Workload power at the typical corner, release 1.1
+# Workload power at the typical corner, release 1.2
 [[goal]]
 figure = "power_mw"
-max = 24.0
+max = 14.0
 
 # Crossings
 [[crossing]]
