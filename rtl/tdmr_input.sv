@@ -54,8 +54,10 @@ module tdmr_input (
     // Gates of registers with a reset also open while rst_n is low. Where the
     // reset synchronizer starts low, a simulator sees no falling edge of
     // rst_n, and those registers take their reset values only on a clock edge.
-    // They keep their own load conditions, so the edge that ends the reset
-    // loads nothing.
+    // Such an edge always meets the reset branch, so a register that loads on
+    // every other term of its gate's enable loads on every gated edge and has
+    // no hold multiplexer. A register that loads on fewer terms keeps its own
+    // condition.
     logic level_enable;
     logic step_enable;
     logic estimate_enable;
@@ -120,7 +122,7 @@ module tdmr_input (
             level_q <= 10'sd0;
             residual_i <= 19'sd0;
             residual_q <= 19'sd0;
-        end else if (fifo_valid) begin
+        end else begin
             level_i <= saturate(centered_i);
             level_q <= saturate(centered_q);
             residual_i <= $signed({raw_i, 8'd0}) - dc_i;
@@ -173,9 +175,7 @@ module tdmr_input (
                 step_i <= 18'(residual_i >>> dc_shift);
                 step_q <= 18'(residual_q >>> dc_shift);
             end
-            if (valid_1 || valid_2) begin
-                product <= full_product[19:10];
-            end
+            product <= full_product[19:10];
         end
     end
 
@@ -214,7 +214,7 @@ module tdmr_input (
             if (dc_shift == 4'd0) begin
                 dc_i <= 18'sd0;
                 dc_q <= 18'sd0;
-            end else if (valid_2) begin
+            end else begin
                 dc_i <= dc_i + step_i;
                 dc_q <= dc_q + step_q;
             end
@@ -254,7 +254,7 @@ module tdmr_input (
         if (!rst_n) begin
             sample_i <= 10'd0;
             sample_q <= 10'd0;
-        end else if (valid_3) begin
+        end else begin
             sample_i <= level_i;
             if (corrected_q > 12'sd511) begin
                 sample_q <= 10'h1ff;
