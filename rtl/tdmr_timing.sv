@@ -26,8 +26,10 @@ module tdmr_timing (
     // Gates of registers with a reset also open while rst_n is low. Where the
     // reset synchronizer starts low, a simulator sees no falling edge of
     // rst_n, and those registers take their reset values only on a clock edge.
-    // They keep their own load conditions, so the edge that ends the reset
-    // loads nothing.
+    // Such an edge always meets the reset branch, so a register that loads on
+    // every other term of its gate's enable loads on every gated edge and has
+    // no hold multiplexer. A register that loads on fewer terms keeps its own
+    // condition.
     logic nco_enable;
     logic symbol_enable;
     logic detector_enable;
@@ -76,14 +78,12 @@ module tdmr_timing (
             position <= 19'h10000;
             on_time_next <= 1'b1;
             held_correction <= 16'sd0;
-        end else if (sample_valid) begin
-            if (request) begin
-                position <= position + step;
-                on_time_next <= ~on_time_next;
-                held_correction <= step_correction;
-            end else begin
-                position[18:16] <= position[18:16] - 3'd1;
-            end
+        end else if (request) begin
+            position <= position + step;
+            on_time_next <= ~on_time_next;
+            held_correction <= step_correction;
+        end else begin
+            position[18:16] <= position[18:16] - 3'd1;
         end
     end
 
@@ -147,7 +147,7 @@ module tdmr_timing (
             symbol_q <= 10'd0;
             difference_i <= 11'sd0;
             difference_q <= 11'sd0;
-        end else if (on_time_result) begin
+        end else begin
             symbol_i <= result_i;
             symbol_q <= result_q;
             difference_i <= $signed(symbol_i) - $signed(result_i);
@@ -298,7 +298,7 @@ module tdmr_timing (
         if (!rst_n) begin
             proportional <= 21'sd0;
             integral_step <= 21'sd0;
-        end else if (detector_valid) begin
+        end else begin
             proportional <= $signed(proportional_scaled[21:1]) + 21'(proportional_scaled[0]);
             integral_step <= $signed(integral_scaled[21:1]) + 21'(integral_scaled[0]);
         end
@@ -320,7 +320,7 @@ module tdmr_timing (
     always_ff @(posedge integral_clock or negedge rst_n) begin
         if (!rst_n) begin
             integral <= 16'sd0;
-        end else if (proportional_valid) begin
+        end else begin
             integral <= saturate(integral_sum);
         end
     end
@@ -341,7 +341,7 @@ module tdmr_timing (
     always_ff @(posedge correction_clock or negedge rst_n) begin
         if (!rst_n) begin
             correction <= 16'sd0;
-        end else if (integral_valid) begin
+        end else begin
             correction <= saturate(correction_sum);
         end
     end
