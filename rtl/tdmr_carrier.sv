@@ -54,8 +54,10 @@ module tdmr_carrier (
     // Gates of registers with a reset also open while rst_n is low. Where the
     // reset synchronizer starts low, a simulator sees no falling edge of
     // rst_n, and those registers take their reset values only on a clock edge.
-    // They keep their own load conditions, so the edge that ends the reset
-    // loads nothing.
+    // Such an edge always meets the reset branch, so a register that loads on
+    // every other term of its gate's enable loads on every gated edge and has
+    // no hold multiplexer. A register that loads on fewer terms keeps its own
+    // condition.
     logic derotator_enable;
     logic error_enable;
     logic filter_enable;
@@ -193,7 +195,7 @@ module tdmr_carrier (
             end else if (!loop_closed) begin
                 integral <= '0;
                 frequency <= '0;
-            end else if (valid2) begin
+            end else begin
                 integral <= integral + integral_step;
                 frequency <= frequency_sum[23:4];
             end
@@ -228,7 +230,7 @@ module tdmr_carrier (
         end else begin
             if (!loop_closed) begin
                 phase <= '0;
-            end else if (valid3) begin
+            end else begin
                 phase <= phase + frequency;
             end
         end
@@ -279,7 +281,7 @@ module tdmr_carrier (
         if (!rst_n) begin
             table_cos <= 10'sd511;
             table_sin <= '0;
-        end else if (valid4 || !loop_closed) begin
+        end else begin
             table_cos <= cos_negative ? -$signed(cos_magnitude) : $signed(cos_magnitude);
             table_sin <= sin_negative ? -$signed(sin_magnitude) : $signed(sin_magnitude);
         end
@@ -302,7 +304,7 @@ module tdmr_carrier (
         if (!rst_n) begin
             phasor_cos <= 10'sd511;
             phasor_sin <= '0;
-        end else if (valid5 || !loop_closed) begin
+        end else begin
             phasor_cos <= table_cos;
             phasor_sin <= table_sin;
         end
@@ -405,25 +407,21 @@ module tdmr_carrier (
             window_count <= '0;
             hit_count <= '0;
             locked <= 1'b0;
-        end else begin
-            if (!loop_closed) begin
-                window_count <= '0;
-                hit_count <= '0;
+        end else if (!loop_closed) begin
+            window_count <= '0;
+            hit_count <= '0;
+            locked <= 1'b0;
+        end else if (window_end) begin
+            window_count <= '0;
+            hit_count <= '0;
+            if (lock_found) begin
+                locked <= 1'b1;
+            end else if (locked && window_hits < off_threshold) begin
                 locked <= 1'b0;
-            end else if (valid3) begin
-                if (window_end) begin
-                    window_count <= '0;
-                    hit_count <= '0;
-                    if (lock_found) begin
-                        locked <= 1'b1;
-                    end else if (locked && window_hits < off_threshold) begin
-                        locked <= 1'b0;
-                    end
-                end else begin
-                    window_count <= window_count + 10'd1;
-                    hit_count <= window_hits;
-                end
             end
+        end else begin
+            window_count <= window_count + 10'd1;
+            hit_count <= window_hits;
         end
     end
 
