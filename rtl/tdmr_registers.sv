@@ -126,9 +126,11 @@ module tdmr_registers (
     //
     // Each gate also opens while rst_n is low. A simulator that acts on reset
     // edges alone sees none when the core reset starts low at power-on, and
-    // would leave the registers behind a closed gate out of reset. Each
-    // register keeps its own load condition, so an open gate alone never
-    // loads it.
+    // would leave the registers behind a closed gate out of reset. An edge
+    // that the reset opens always meets the reset branch, so the registers
+    // load on every gated edge and have no hold multiplexer. The live words
+    // that share a gate take their next values, which hold every word not
+    // written.
     logic                      in_reset;
     logic                      sync_threshold_enable;
     logic                      sync_window_enable;
@@ -201,7 +203,7 @@ module tdmr_registers (
     always_ff @(posedge sync_threshold_clock or negedge rst_n) begin
         if (!rst_n) begin
             sync_threshold <= 16'h01C0;
-        end else if (written[word(SYNC_ADDRESS)]) begin
+        end else begin
             sync_threshold <= write_data[15:0];
         end
     end
@@ -223,7 +225,7 @@ module tdmr_registers (
         if (!rst_n) begin
             sync_window <= 11'd256;
             miss_limit <= 4'd3;
-        end else if (written[word(SYNC_WINDOW_ADDRESS)]) begin
+        end else begin
             sync_window <= write_data[10:0];
             miss_limit <= write_data[19:16];
         end
@@ -245,7 +247,7 @@ module tdmr_registers (
     always_ff @(posedge bin_step_clock or negedge rst_n) begin
         if (!rst_n) begin
             bin_step <= 16'h1555;
-        end else if (written[word(SEARCH_ADDRESS)]) begin
+        end else begin
             bin_step <= write_data[15:0];
         end
     end
@@ -268,7 +270,7 @@ module tdmr_registers (
             lock_on <= 6'd24;
             lock_off <= 6'd21;
             lock_window <= 4'd10;
-        end else if (written[word(LOCK_ADDRESS)]) begin
+        end else begin
             lock_on <= write_data[5:0];
             lock_off <= write_data[13:8];
             lock_window <= write_data[19:16];
@@ -291,7 +293,7 @@ module tdmr_registers (
     always_ff @(posedge lock_timeout_clock or negedge rst_n) begin
         if (!rst_n) begin
             lock_timeout <= 20'd16384;
-        end else if (written[word(LOCK_TIMEOUT_ADDRESS)]) begin
+        end else begin
             lock_timeout <= write_data[19:0];
         end
     end
@@ -312,7 +314,7 @@ module tdmr_registers (
     always_ff @(posedge sync_timeout_clock or negedge rst_n) begin
         if (!rst_n) begin
             sync_timeout <= 20'd524288;
-        end else if (written[word(SYNC_TIMEOUT_ADDRESS)]) begin
+        end else begin
             sync_timeout <= write_data[19:0];
         end
     end
@@ -336,7 +338,7 @@ module tdmr_registers (
             carrier_ki <= 5'd2;
             track_kp <= 5'd4;
             track_ki <= 5'd0;
-        end else if (written[word(CARRIER_GAINS_ADDRESS)]) begin
+        end else begin
             carrier_kp <= write_data[4:0];
             carrier_ki <= write_data[12:8];
             track_kp <= write_data[20:16];
@@ -361,7 +363,7 @@ module tdmr_registers (
         if (!rst_n) begin
             iq_gain <= 10'd0;
             iq_phase <= 10'd0;
-        end else if (written[word(IQ_CORRECTION_ADDRESS)]) begin
+        end else begin
             iq_gain <= write_data[9:0];
             iq_phase <= write_data[25:16];
         end
@@ -581,7 +583,7 @@ module tdmr_registers (
             quant_shift <= 4'd2;
             channel_number <= 56'd0;
             channel_enable <= 8'd0;
-        end else if (apply) begin
+        end else begin
             preamble_length <= next_preamble_length;
             slot_length <= next_slot_length;
             preamble <= next_preamble_bits;
@@ -651,7 +653,7 @@ module tdmr_registers (
             overrun_count <= 16'd0;
         end else if (written[word(OVERRUN_COUNT_ADDRESS)]) begin
             overrun_count <= {15'd0, overrun_event};
-        end else if (overrun_event & ~&overrun_count) begin
+        end else begin
             overrun_count <= overrun_count + 16'd1;
         end
     end
@@ -672,7 +674,7 @@ module tdmr_registers (
     always_ff @(posedge frame_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= 16'd0;
-        end else if (frame_drained_event) begin
+        end else begin
             frame_count <= frame_count + 16'd1;
         end
     end
