@@ -704,8 +704,15 @@ the core reset starts low at power-on, and would leave registers behind a
 closed gate out of reset. The gates over registers with a reset in the input
 stage, timing recovery, carrier loop and register file therefore also open
 while the core reset is low, and frame sync's while the receiver is disabled.
-Those registers keep their own load conditions, so an open gate alone loads
-nothing. ``scan_en`` opens every gate, so shift clocks every flop.
+An edge that the core reset opens meets the registers' reset branch, and in
+silicon the asynchronous reset holds them through it. In those four units a
+register that loads under every other term of its gate's enable is therefore
+written to load on every edge of its gated clock, and has no hold
+multiplexer. A register that loads under only some of the terms keeps its own
+load condition and its multiplexer, as the carrier loop's lock flag does
+behind the lock window's gate. Frame sync's decision registers keep theirs,
+since the disabled receiver opens their gate without loading them.
+``scan_en`` opens every gate, so shift clocks every flop.
 
 The table lists every gate. The duty is the share of the workload in which
 the gate's enable is high, on the routed netlist of run 010; the table is
