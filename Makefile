@@ -829,7 +829,7 @@ $(SLIPS)/%.figures: FORCE
 # tests/cases/bin_phase_released.expect.
 BIN_PHASE := $(BUILD)/bin-phase
 RELEASED_SOURCES = $(shell $(PYTHON) flow/file_list.py rtl/files.f)
-BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv eco/tdmr_bins_model_pkg.sv eco/bin_phase_tb.sv
+BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv tests/bins/tdmr_bins_model_pkg.sv tests/bins/bin_phase_tb.sv
 # The clock gate's own model comes after the cell models and replaces the kit's.
 BIN_PHASE_GATES = $(SRAM_MODELS) $(CELL_MODELS) $(CLOCK_GATE_MODEL)
 BIN_PHASE_RELEASED_NETLIST ?= $(BUILD)/final/tdmr.v

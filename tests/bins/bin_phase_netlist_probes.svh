@@ -1,4 +1,4 @@
-// Netlist probes of bin_phase_tb, written by eco/netlist_probes.py
+// Netlist probes of bin_phase_tb, written by tests/bins/netlist_probes.py
 
 assign derotate = dut.\u_acquisition.u_correlator.derotate ;
 assign metric_valid = dut.\u_acquisition.u_correlator.metric_valid ;

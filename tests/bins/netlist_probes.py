@@ -22,7 +22,7 @@ BUSES = [
 
 
 def main():
-    lines = ["// Netlist probes of bin_phase_tb, written by eco/netlist_probes.py", ""]
+    lines = ["// Netlist probes of bin_phase_tb, written by tests/bins/netlist_probes.py", ""]
     for target, name in SCALARS:
         lines.append(f"assign {target} = dut.\\{name} ;")
     for target, name, width in BUSES:
