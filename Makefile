@@ -821,59 +821,88 @@ $(SLIPS)/%.figures: FORCE
 		-- $(call simulate,carrier_slips_tb,tests/unit/carrier_slips.f,$(SLIP_GAINS) $(slip_$*))
 	@grep -E '^(setup|pull-in|lock share|slips|phase check):|^target ' $(SLIPS)/$*.log > $@
 
-# Directed test of the bins' phase at each search start
+# Directed test of the bins' phase, in searches and in tracking
 # The bench reads the correlator's registers by name, so it stands beside the
-# sign-off bench. bin-phase-rtl runs it on the ECO's patched copy of rtl/, and
-# bin-phase-netlist on the ECO's netlist. The two *-released targets must see
-# it fail on release 1.1 in every kind of search start listed in
-# tests/cases/bin_phase_released.expect.
+# sign-off bench. Each target runs it twice: the whole scenario at P = 13, and
+# at P = 96 only until every entry of every bank has been read by 16 compared
+# metrics, since at P = 13 the metrics read entries 0 to 3 alone. The
+# *-released targets must see it fail on release 1.1.1 with every line of
+# tests/cases/bin_phase_released.expect in the log.
 BIN_PHASE := $(BUILD)/bin-phase
-RELEASED_SOURCES = $(shell $(PYTHON) flow/file_list.py rtl/files.f)
 BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv tests/bins/tdmr_bins_model_pkg.sv tests/bins/bin_phase_tb.sv
 # The clock gate's own model comes after the cell models and replaces the kit's.
 BIN_PHASE_GATES = $(SRAM_MODELS) $(CELL_MODELS) $(CLOCK_GATE_MODEL)
-BIN_PHASE_RELEASED_NETLIST ?= $(BUILD)/final/tdmr.v
+BIN_PHASE_ENTRIES := +preamble_length=96 +scenario=entries
 BIN_PHASE_EXPECT := tests/cases/bin_phase_released.expect
-NETLIST_UNDER_TEST ?= $(ECO)/final/tdmr.v
+NETLIST_UNDER_TEST ?= $(BUILD)/final/tdmr.v
 
-# Bench on RTL: name, file list, log
+# Release 1.1.1's RTL is release 1.1's with the ECO's patch, both taken from
+# the commit that signed it off.
+RELEASE_1_1_1 := 17d7e90
+BIN_PHASE_RELEASED := $(BIN_PHASE)/release-1.1.1
+BIN_PHASE_RELEASED_NETLIST ?= $(ECO)/final/tdmr.v
+
+# Bench on RTL: name, file list, log, plusargs
 bin_phase_rtl_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --log $(3) \
-	-- $(call simulate,bin_phase_tb,$(2),,FUNCTIONAL)
-# Bench on a netlist: name, file list, log, netlist
-bin_phase_netlist_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --require $(4) --log $(3) \
-	-- $(call simulate_gates,bin_phase_tb,$(2),,FUNCTIONAL NETLIST)
+	-- $(call simulate,bin_phase_tb,$(2),$(4),FUNCTIONAL)
+# Bench on a netlist: name, file list, log, netlist, plusargs
+bin_phase_netlist_bench = $(PYTHON) scripts/run_bench.py --name "$(1)" --require $(4) --timeout 3600 --log $(3) \
+	-- $(call simulate_gates,bin_phase_tb,$(2),$(5),FUNCTIONAL NETLIST)
 # Every line of the expect file, a regular expression, in a log: log, what failed
 bin_phase_expected = while IFS= read -r line; do grep -qE "$$line" $(1) \
 	|| { echo "the bins' phase test failed $(2) for another reason, no line with: $$line"; tail -20 $(1); exit 1; }; done \
 	< $(BIN_PHASE_EXPECT)
+# A netlist that is not there stops the target: netlist
+bin_phase_netlist_present = test -f $(1) || { echo "missing netlist $(1): the layout must be built first"; exit 1; }
 
-.PHONY: bin-phase-rtl bin-phase-released bin-phase-netlist bin-phase-released-netlist
+.PHONY: bin-phase-rtl bin-phase-rtl-p13 bin-phase-rtl-p96 bin-phase-netlist bin-phase-netlist-p13 bin-phase-netlist-p96 \
+	bin-phase-released bin-phase-released-netlist
 
-bin-phase-rtl: $(KIT)/.done $(ECO)/rtl/files.f
+bin-phase-rtl: bin-phase-rtl-p13 bin-phase-rtl-p96
+bin-phase-netlist: bin-phase-netlist-p13 bin-phase-netlist-p96
+
+$(BIN_PHASE)/rtl.f: $(KIT)/.done FORCE
 	@mkdir -p $(BIN_PHASE)
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $$($(PYTHON) flow/file_list.py $(ECO)/rtl/files.f) \
-		$(BIN_PHASE_BENCH) > $(BIN_PHASE)/patched.f
-	$(call bin_phase_rtl_bench,bins' phase on the patched RTL,$(BIN_PHASE)/patched.f,$(BIN_PHASE)/patched.log)
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RTL_SOURCES) $(BIN_PHASE_BENCH) > $@
 
-bin-phase-released: $(KIT)/.done
-	@mkdir -p $(BIN_PHASE)
-	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(RELEASED_SOURCES) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
-	@if $(call bin_phase_rtl_bench,bins' phase on release 1.1's RTL,$(BIN_PHASE)/released.f,$(BIN_PHASE)/released.log) \
-		> $(BIN_PHASE)/released.txt 2>&1; then echo "the bins' phase test passed release 1.1's RTL"; exit 1; fi
-	@$(call bin_phase_expected,$(BIN_PHASE)/released.log,release 1.1's RTL)
-	@echo "the bins' phase test fails release 1.1's RTL at every kind of search start"
+bin-phase-rtl-p13: $(BIN_PHASE)/rtl.f
+	$(call bin_phase_rtl_bench,bins' phase on the RTL at P = 13,$<,$(BIN_PHASE)/rtl-p13.log)
 
-bin-phase-netlist: $(KIT)/.done
-	@test -f $(NETLIST_UNDER_TEST) || { echo "missing netlist $(NETLIST_UNDER_TEST)"; exit 1; }
+bin-phase-rtl-p96: $(BIN_PHASE)/rtl.f
+	$(call bin_phase_rtl_bench,bins' entries on the RTL at P = 96,$<,$(BIN_PHASE)/rtl-p96.log,$(BIN_PHASE_ENTRIES))
+
+$(BIN_PHASE)/netlist.f: $(KIT)/.done FORCE
+	@$(call bin_phase_netlist_present,$(NETLIST_UNDER_TEST))
 	@mkdir -p $(BIN_PHASE)
-	@printf '%s\n' $(BIN_PHASE_GATES) $(NETLIST_UNDER_TEST) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/netlist.f
-	$(call bin_phase_netlist_bench,bins' phase on $(NETLIST_UNDER_TEST),$(BIN_PHASE)/netlist.f,$(BIN_PHASE)/netlist.log,$(NETLIST_UNDER_TEST))
+	@printf '%s\n' $(BIN_PHASE_GATES) $(NETLIST_UNDER_TEST) $(BIN_PHASE_BENCH) > $@
+
+bin-phase-netlist-p13: $(BIN_PHASE)/netlist.f
+	$(call bin_phase_netlist_bench,bins' phase on $(NETLIST_UNDER_TEST) at P = 13,$<,$(BIN_PHASE)/netlist-p13.log,$(NETLIST_UNDER_TEST))
+
+bin-phase-netlist-p96: $(BIN_PHASE)/netlist.f
+	$(call bin_phase_netlist_bench,bins' entries on $(NETLIST_UNDER_TEST) at P = 96,$<,$(BIN_PHASE)/netlist-p96.log,$(NETLIST_UNDER_TEST),$(BIN_PHASE_ENTRIES))
+
+$(BIN_PHASE_RELEASED)/files.f:
+	git cat-file -e $(RELEASE_1_1_1)^{commit} || { echo "release 1.1.1's commit $(RELEASE_1_1_1) is not in this clone"; exit 1; }
+	rm -rf $(BIN_PHASE_RELEASED) && mkdir -p $(BIN_PHASE_RELEASED)
+	git archive $(RELEASE_1_1_1) rtl eco/rtl.patch | tar -x -C $(BIN_PHASE_RELEASED)
+	patch -d $(BIN_PHASE_RELEASED) -p1 --quiet --no-backup-if-mismatch < $(BIN_PHASE_RELEASED)/eco/rtl.patch
+	sed 's|^rtl/|$(BIN_PHASE_RELEASED)/rtl/|' $(BIN_PHASE_RELEASED)/rtl/files.f > $@.tmp
+	mv $@.tmp $@
+
+bin-phase-released: $(KIT)/.done $(BIN_PHASE_RELEASED)/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $$($(PYTHON) flow/file_list.py $(BIN_PHASE_RELEASED)/files.f) \
+		$(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
+	@if $(call bin_phase_rtl_bench,bins' phase on release 1.1.1's RTL,$(BIN_PHASE)/released.f,$(BIN_PHASE)/released.log) \
+		> $(BIN_PHASE)/released.txt 2>&1; then echo "the bins' phase test passed release 1.1.1's RTL"; exit 1; fi
+	@$(call bin_phase_expected,$(BIN_PHASE)/released.log,release 1.1.1's RTL)
+	@echo "the bins' phase test fails release 1.1.1's RTL at tracking's first symbol and at every 42-cycle gap"
 
 bin-phase-released-netlist: $(KIT)/.done
-	@test -f $(BIN_PHASE_RELEASED_NETLIST) || { echo "missing release 1.1's netlist $(BIN_PHASE_RELEASED_NETLIST)"; exit 1; }
+	@$(call bin_phase_netlist_present,$(BIN_PHASE_RELEASED_NETLIST))
 	@mkdir -p $(BIN_PHASE)
 	@printf '%s\n' $(BIN_PHASE_GATES) $(BIN_PHASE_RELEASED_NETLIST) $(BIN_PHASE_BENCH) > $(BIN_PHASE)/released-netlist.f
-	@if $(call bin_phase_netlist_bench,bins' phase on release 1.1's netlist,$(BIN_PHASE)/released-netlist.f,$(BIN_PHASE)/released-netlist.log,$(BIN_PHASE_RELEASED_NETLIST)) \
-		> $(BIN_PHASE)/released-netlist.txt 2>&1; then echo "the bins' phase test passed release 1.1's netlist"; exit 1; fi
-	@$(call bin_phase_expected,$(BIN_PHASE)/released-netlist.log,release 1.1's netlist)
-	@echo "the bins' phase test fails release 1.1's netlist at every kind of search start"
+	@if $(call bin_phase_netlist_bench,bins' phase on release 1.1.1's netlist,$(BIN_PHASE)/released-netlist.f,$(BIN_PHASE)/released-netlist.log,$(BIN_PHASE_RELEASED_NETLIST)) \
+		> $(BIN_PHASE)/released-netlist.txt 2>&1; then echo "the bins' phase test passed release 1.1.1's netlist"; exit 1; fi
+	@$(call bin_phase_expected,$(BIN_PHASE)/released-netlist.log,release 1.1.1's netlist)
+	@echo "the bins' phase test fails release 1.1.1's netlist at tracking's first symbol and at every 42-cycle gap"

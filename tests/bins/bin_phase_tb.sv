@@ -1,13 +1,13 @@
 `timescale 1ns/1ps
 
-// Every correlator bin's metric against the bins model, around each kind of search start
+// Every correlator bin's metric against the bins' model, in each kind of search and in tracking
 module bin_phase_tb;
 
     import tdmr_tb_pkg::*;
     import tdmr_bins_model_pkg::*;
 
     localparam int BINS = 2;
-    localparam int MAX_SEARCHES = 32;
+    localparam int MAX_SEARCHES = 64;
 
     // Registers
     localparam logic [11:0] CONTROL = 12'h004;
@@ -16,6 +16,7 @@ module bin_phase_tb;
     localparam logic [11:0] PREAMBLE0 = 12'h040;
     localparam logic [11:0] SEARCH = 12'h068;
     localparam logic [11:0] LOCK_TIMEOUT = 12'h070;
+    localparam logic [11:0] TIMING_GAINS = 12'h078;
     localparam logic [11:0] SYNC_TIMEOUT = 12'h084;
 
     // Search states
@@ -25,23 +26,29 @@ module bin_phase_tb;
     localparam logic [2:0] STATE_SEED = 3'd3;
     localparam logic [2:0] STATE_TRACK = 3'd4;
 
+    // Timing loop held with the largest shifts, so that every symbol is eight samples
+    // after the one before, and with the proportional shift at 0 for one symbol
+    localparam logic [31:0] TIMING_HELD = 32'h0000_1F1F;
+    localparam logic [31:0] TIMING_KICK = 32'h0000_1F00;
+
     // Settings
     int           preamble_length = 13;
     int           slot_length = 5;
     int unsigned  bin_step = 32'h3555;
     int           lock_timeout = 10;
     logic [191:0] preamble = '0;
+    string        scenario = "full";
 
     // Clocks
     localparam real CLK_PERIOD = 9.708;
     localparam real ADC_PERIOD = 67.93;
     localparam real HCLK_PERIOD = 20.0;
     localparam int SYMBOL_CYCLES = 56;
-    localparam real TIME_LIMIT = 8.0e6;
 
     logic clk = 1'b0;
     logic adc_clk = 1'b0;
     logic hclk = 1'b0;
+    real  adc_period = ADC_PERIOD;
 
     initial begin
         #1.3;
@@ -50,7 +57,7 @@ module bin_phase_tb;
 
     initial begin
         #7.1;
-        forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
+        forever #(adc_period / 2.0) adc_clk = ~adc_clk;
     end
 
     initial begin
@@ -163,6 +170,16 @@ module bin_phase_tb;
         return state == STATE_TRACK ? 0 : int'(base);
     endfunction
 
+    // Best bin k from the base at the seed, f(k) = (k - 8) * BIN_STEP
+    function automatic int best_bin(input logic [19:0] base);
+        return ((int'(base) + 8 * int'(bin_step)) % (1 << 20)) / int'(bin_step);
+    endfunction
+
+    // Symbols of a search up to its last pass's last: 16 / N passes of one frame and P - 1
+    function automatic int last_pass_symbol();
+        return 16 / BINS * (96 * slot_length + 2 * preamble_length - 1);
+    endfunction
+
     // Results
     int     errors = 0;
     int     mismatches = 0;
@@ -187,10 +204,23 @@ module bin_phase_tb;
 
     int          searches = 0;
     int          search_outputs = 0;
+    int          search_symbols = 0;
     string       search_kind [MAX_SEARCHES + 1];
     int          compared [MAX_SEARCHES + 1][BINS];
-    int          differing [MAX_SEARCHES + 1][BINS];
+    int          differing [MAX_SEARCHES + 1][BINS][2];
     int          largest [MAX_SEARCHES + 1][BINS];
+
+    // End of each search: best bin, cycles from the last pass's last symbol to the next,
+    // and the seed cycle against that next symbol's derotate cycle
+    int          search_k [MAX_SEARCHES + 1];
+    int          search_gap [MAX_SEARCHES + 1];
+    longint      search_next [MAX_SEARCHES + 1];
+    longint      search_seed [MAX_SEARCHES + 1];
+    longint      last_pass_cycle = -1;
+    longint      seed_cycle = -1;
+    bit          tracking = 1'b0;
+    int          tracking_symbols = 0;
+    bit          symbol_in_tracking = 1'b0;
 
     longint      last_derotate = -1000;
     longint      enable_fall = -1;
@@ -198,6 +228,7 @@ module bin_phase_tb;
     logic        enable_previous = 1'b0;
     bit          stop_within_turn = 1'b0;
     bit          stop_seen = 1'b0;
+    longint      stop_cycle = -1000;
     longint      running_fall = -1;
     logic        running_previous = 1'b0;
     int          stopped_symbols = 0;
@@ -211,34 +242,47 @@ module bin_phase_tb;
         end
         search_kind[0] = "before the first search";
         for (int s = 0; s <= MAX_SEARCHES; s++) begin
+            search_k[s] = -1;
+            search_gap[s] = -1;
+            search_next[s] = -1;
+            search_seed[s] = -1;
             for (int b = 0; b < BINS; b++) begin
                 compared[s][b] = 0;
-                differing[s][b] = 0;
+                differing[s][b] = '{0, 0};
                 largest[s][b] = 0;
             end
         end
     end
 
-    // Core reset: bins restart with phase and phasor at zero and delay lines unknown
+    // Core reset: the bins restart at phase 0 with their phasors unknown
     always @(negedge rst_n) begin
+        bit within_turn;
+        within_turn = cycle - last_derotate < 28;
         for (int b = 0; b < BINS; b++) begin
-            models[b].reset();
+            models[b].reset(within_turn);
         end
         symbols = 0;
         settings_known = 1'b0;
         reset_since_search = 1'b1;
         reset_in_search = searching(state_history[0]);
+        seed_cycle = -1;
+        tracking = 1'b0;
         if (cycle > 0) begin
-            $display("bin-phase: core reset in cycle %0d, search state %0d", cycle, state_history[0]);
+            $display("bin-phase: core reset in cycle %0d, search state %0d, %0d cycles after the last symbol%s", cycle,
+                     state_history[0], cycle - last_derotate, within_turn ? ", inside its turn" : "");
         end
     end
 
     // Samples at the falling edge of clk, where RTL and netlist values have settled
+    event cycle_done;
+
     always @(negedge clk) begin
         cycle++;
         if (rst_n) begin
             watch_enable();
             watch_running();
+            watch_seed();
+            watch_stop();
             if (clear_peak === 1'b1) begin
                 search_started();
             end
@@ -253,6 +297,7 @@ module bin_phase_tb;
         state_history[0] = search_state;
         base_history[1] = base_history[0];
         base_history[0] = search_base;
+        -> cycle_done;
     end
 
     function automatic string kind_of_start();
@@ -278,10 +323,14 @@ module bin_phase_tb;
         string evidence;
         if (searches == MAX_SEARCHES) begin
             fail("too many searches for the bench's tables");
-            $finish;
+            finish_run();
         end
         searches++;
         search_outputs = 0;
+        search_symbols = 0;
+        last_pass_cycle = -1;
+        seed_cycle = -1;
+        tracking = 1'b0;
         search_kind[searches] = kind_of_start();
         if (search_state !== STATE_SEARCH) begin
             fail($sformatf("search %0d: state %b after clear_peak, not SEARCH", searches, search_state));
@@ -316,8 +365,30 @@ module bin_phase_tb;
         stopped_symbols = 0;
     endtask
 
+    // The seed is the first cycle in TRACK, in which the loop closes
+    task automatic watch_seed();
+        if (search_state === STATE_TRACK && state_history[0] !== STATE_TRACK && searches > 0 && seed_cycle < 0) begin
+            seed_cycle = cycle;
+            search_seed[searches] = cycle;
+            search_k[searches] = best_bin(search_base);
+        end
+    endtask
+
+    // A stop in the cycles around a derotate leaves bin 0's next phasor open: the
+    // specification gives no phase to symbols after a stop, and bin 0 forms the
+    // phasor in the two cycles after the derotate.
+    task automatic watch_stop();
+        if (searching(state_history[0]) && search_state === STATE_IDLE) begin
+            stop_cycle = cycle;
+            if (cycle - last_derotate <= 2) begin
+                models[0].forget_phasor();
+            end
+        end
+    endtask
+
     task automatic take_symbol();
         bit running;
+        bit first_tracking;
         int unsigned offset;
         int carrier_i;
         int carrier_q;
@@ -330,7 +401,31 @@ module bin_phase_tb;
         if ($isunknown({symbol_i, symbol_q, search_state, search_base, state_history[0], base_history[0], state_history[1]})) begin
             fail($sformatf("symbol %0d: the symbol, search state or base at the correlator is unknown", symbols));
         end
-        last_derotate = cycle;
+
+        // Tracking starts at the first symbol after the seed cycle
+        first_tracking = seed_cycle >= 0 && !tracking && cycle > seed_cycle;
+        if (first_tracking) begin
+            tracking = 1'b1;
+            tracking_symbols = 0;
+        end
+        if (tracking) begin
+            tracking_symbols++;
+        end
+        symbol_in_tracking = tracking;
+
+        if (searches > 0 && !tracking && seed_cycle < 0) begin
+            search_symbols++;
+            if (search_symbols == last_pass_symbol()) begin
+                last_pass_cycle = cycle;
+            end
+        end
+        if (last_pass_cycle >= 0 && search_gap[searches] < 0 && cycle > last_pass_cycle) begin
+            search_gap[searches] = int'(cycle - last_pass_cycle);
+            search_next[searches] = cycle;
+            if (search_state === STATE_SEARCH) begin
+                fail($sformatf("search %0d went on past its symbol %0d", searches, last_pass_symbol()));
+            end
+        end
 
         for (int b = 0; b < BINS; b++) begin
             bin_running[b] = b == 0 || running;
@@ -344,7 +439,13 @@ module bin_phase_tb;
             end else begin
                 offset = (base_frequency(state_history[0], base_history[0]) + b * bin_step) % (1 << 20);
             end
+            if (b == 0 && first_tracking) begin
+                models[b].track();
+            end
             models[b].symbol(carrier_i, carrier_q, symbols & 3, offset, running);
+            if (b == 0 && cycle - stop_cycle <= 1) begin
+                models[b].forget_phasor();
+            end
             if (settings_known) begin
                 models[b].correlate(symbols, preamble_length, preamble);
             end else begin
@@ -354,27 +455,35 @@ module bin_phase_tb;
         if (!running) begin
             stopped_symbols++;
         end
+        last_derotate = cycle;
         symbols++;
         all_symbols++;
     endtask
 
     task automatic compare_outputs();
+        string where;
+        int part;
         outputs++;
         search_outputs++;
+        part = symbol_in_tracking ? 1 : 0;
+        where = symbol_in_tracking ? $sformatf("tracking output %0d (k %0d, gap %0d)", tracking_symbols, search_k[searches],
+                                               search_gap[searches])
+                                   : $sformatf("output %0d", search_outputs);
         for (int b = 0; b < BINS; b++) begin
             if (!models[b].metric_known) begin
                 continue;
             end
             compared[searches][b]++;
+            models[b].compared();
             if (models[b].metric > largest[searches][b]) begin
                 largest[searches][b] = models[b].metric;
             end
             if (metric[b] !== 12'(models[b].metric)) begin
                 mismatches++;
-                differing[searches][b]++;
-                if (differing[searches][b] <= 3) begin
-                    $error("bin-phase: bin %0d, search %0d (%s), output %0d: metric %0d, model %0d (head of this symbol %0d %0d%s)",
-                           b, searches, search_kind[searches], search_outputs, metric[b], models[b].metric,
+                differing[searches][b][part]++;
+                if (differing[searches][b][part] <= 3) begin
+                    $error("bin-phase: bin %0d, search %0d (%s), %s: metric %0d, model %0d (head of this symbol %0d %0d%s)",
+                           b, searches, search_kind[searches], where, metric[b], models[b].metric,
                            models[b].last_head_i, models[b].last_head_q, bin_running[b] ? "" : ", bin stopped");
                 end
             end
@@ -425,6 +534,7 @@ module bin_phase_tb;
         write_register(SEARCH, bin_step);
         write_register(LOCK_TIMEOUT, 32'(lock_timeout));
         write_register(SYNC_TIMEOUT, 32'h0);
+        write_register(TIMING_GAINS, TIMING_HELD);
         write_register(COMMIT, 32'h1);
         settings_known = 1'b1;
     endtask
@@ -452,6 +562,22 @@ module bin_phase_tb;
         end
         if (searches == searches_before) begin
             fail($sformatf("%s: no search start within %0d symbols", what, symbol_limit));
+        end
+    endtask
+
+    // Waits for the derotate of symbol number count of the current search, or for
+    // another search
+    task automatic wait_search_symbol(input int count);
+        int search;
+        search = searches;
+        while (searches == search && !(search_symbols >= count && last_derotate == cycle)) begin
+            @(cycle_done);
+        end
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) begin
+            @(cycle_done);
         end
     endtask
 
@@ -513,14 +639,158 @@ module bin_phase_tb;
         wait_search(8, "search after the core reset");
     endtask
 
-    initial begin
-        int search_symbols;
+    // Last symbol of a search's last pass followed by the next 42 cycles later
+    //
+    // The timing loop is held, so symbols come exactly eight samples apart. For the
+    // symbol after the last pass's last to come after seven, one correction of the
+    // timing NCO must be -0.5 sample, the most it takes: the proportional shift is
+    // set to 0 for the one Gardner error that steps that symbol, and the error is made
+    // large and negative. The signal is moved two samples early, boosted to clip, and
+    // its symbols around there alternate, so that every rail crosses zero. The ADC
+    // clock runs faster than one sample in six cycles meanwhile, so that the FIFO
+    // keeps a backlog and the core takes the seven samples six cycles apart. The NCO
+    // keeps its fraction, and the signal is moved back by the samples not slipped.
+    localparam int EARLY_SAMPLES = 2;
+    localparam real BOOSTED_AMPLITUDE = 1000.0;
+    localparam real FAST_ADC_PERIOD = 52.0;
 
-        for (int m = 0; m < 96; m++) begin
-            preamble[2 * m +: 2] = mix64(64'h4249_4E50_4841_5345 + 64'(m))[1:0];
+    longint alternate_first = -1;
+    longint alternate_last = -2;
+    int     gap_searches [16];
+
+    function automatic real alternating(input longint transmitted);
+        return transmitted % 2 ? -1.0 : 1.0;
+    endfunction
+
+    // A symbol made in the source's ring is replaced while its first sample goes out,
+    // before the samples that weigh it
+    always @(posedge adc_clk) begin
+        #1.0;
+        if (source.sample % 8 == 1 && source.symbol + 4 >= alternate_first && source.symbol + 4 <= alternate_last) begin
+            source.ring_i[(source.symbol + 4) % 16] = alternating(source.symbol + 4);
+            source.ring_q[(source.symbol + 4) % 16] = alternating(source.symbol + 4);
         end
-        search_symbols = 8 * (96 * slot_length + 2 * preamble_length - 1);
+    end
 
+    // Moves the signal by whole samples, none across a symbol's first sample, between
+    // two samples of the source
+    task automatic shift_signal(input int samples);
+        do begin
+            @(posedge adc_clk);
+            #1.0;
+        end while (!(source.sample % 8 >= 1 - (samples < 0 ? samples : 0) && source.sample % 8 <= 7 - (samples > 0 ? samples : 0)));
+        source.sample = source.sample + samples;
+    endtask
+
+    task automatic shorten_last_gap();
+        int     search;
+        int     last;
+        longint newest;
+        longint kick_cycle;
+        int     slipped;
+
+        search = searches;
+        last = last_pass_symbol();
+
+        // Symbols of the source 4 behind its newest reach the correlator
+        wait_search_symbol(last - 12);
+        if (searches != search) begin
+            return;
+        end
+        @(posedge adc_clk);
+        #1.0;
+        newest = source.symbol;
+        alternate_first = newest + 2;
+        alternate_last = newest + 9;
+        for (longint transmitted = alternate_first; transmitted <= newest + 4; transmitted++) begin
+            source.ring_i[transmitted % 16] = alternating(transmitted);
+            source.ring_q[transmitted % 16] = alternating(transmitted);
+        end
+        shift_signal(EARLY_SAMPLES);
+        source.amplitude = BOOSTED_AMPLITUDE;
+
+        // The Gardner error formed 9 cycles after symbol n's derotate sets how far
+        // symbol n + 2 comes after n + 1. The writes land 6 to 8 cycles after they
+        // are made.
+        wait_search_symbol(last - 3);
+        adc_period = FAST_ADC_PERIOD;
+        wait_search_symbol(last - 2);
+        wait_cycles(10);
+        write_register(TIMING_GAINS, TIMING_KICK);
+        wait_search_symbol(last - 1);
+        kick_cycle = cycle + 9;
+        wait_cycles(10);
+        write_register(TIMING_GAINS, TIMING_HELD);
+        if (searches != search) begin
+            fail($sformatf("search %0d ended before its last pass's last symbol", search));
+        end
+
+        while (searches == search && search_gap[search] < 0) begin
+            @(cycle_done);
+        end
+        adc_period = ADC_PERIOD;
+        source.amplitude = 200.0;
+        alternate_first = -1;
+        alternate_last = -2;
+        slipped = search_gap[search] == 42 ? 1 : 0;
+        $display("bin-phase: search %0d: Gardner error in cycle %0d taken whole, the symbol after the last pass's last %0d cycles on",
+                 search, kick_cycle, search_gap[search]);
+        if (search_gap[search] != 42 && search_gap[search] != 48) begin
+            fail($sformatf("search %0d: the symbol after the last pass's last came %0d cycles on, neither 42 nor 48",
+                           search, search_gap[search]));
+        end
+        shift_signal(slipped - EARLY_SAMPLES);
+    endtask
+
+    // Searches in turn aimed at k = 9 to 15 by the signal's frequency offset, until each
+    // has ended once with a 42-cycle gap. The first is the search in progress, and each
+    // later one starts on the lock timeout. The search picks the aimed k or a neighbour.
+    function automatic int wanted_k();
+        for (int k = 9; k <= 15; k++) begin
+            if (gap_searches[k] == 0) begin
+                return k;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic real offset_of(input int k);
+        return real'(k - 8) * real'(bin_step) / 1048576.0;
+    endfunction
+
+    function automatic string seed_against_next(input int search);
+        longint offset;
+        offset = search_seed[search] - search_next[search];
+        if (offset == 0) begin
+            return "in that symbol's derotate cycle";
+        end
+        return $sformatf("%0d cycles %s that symbol's derotate", offset < 0 ? -offset : offset, offset < 0 ? "before" : "after");
+    endfunction
+
+    task automatic short_gap_case();
+        int wanted;
+        wanted = wanted_k();
+        for (int attempt = 1; attempt <= 40; attempt++) begin
+            shorten_last_gap();
+            while (seed_cycle < 0) begin
+                @(cycle_done);
+            end
+            $display("bin-phase: search %0d aimed at k %0d ends at k %0d, next symbol %0d cycles after the last pass's last, seed %s",
+                     searches, wanted, search_k[searches], search_gap[searches], seed_against_next(searches));
+            if (search_gap[searches] == 42 && search_k[searches] >= 0 && search_k[searches] < 16) begin
+                gap_searches[search_k[searches]]++;
+            end
+            wanted = wanted_k();
+            if (wanted < 0) begin
+                return;
+            end
+            source.offset = offset_of(wanted);
+            wait_search(lock_timeout + 8, "lock timeout after a search for a 42-cycle gap");
+        end
+    endtask
+
+    // Runs
+    task automatic power_on();
         source.preamble_length = preamble_length;
         source.slot_length = slot_length;
         source.preamble = preamble;
@@ -531,7 +801,6 @@ module bin_phase_tb;
         source.offset = 3.4 * real'(bin_step) / 1048576.0;
         source.reconfigure();
 
-        // Power-on
         #0.2;
         rst_n = 1'b0;
         adc_rst_n = 1'b0;
@@ -543,8 +812,14 @@ module bin_phase_tb;
         #0.5;
         hresetn = 1'b1;
         wait_bridge();
+
+        // The timing loop is held before the signal starts, so its integral stays at zero
         program_settings();
         source.running = 1'b1;
+    endtask
+
+    task automatic full_run();
+        power_on();
         wait_outputs(3 * preamble_length, "bins idle after power-on");
 
         write_register(CONTROL, 32'h1);
@@ -554,31 +829,84 @@ module bin_phase_tb;
         restart_within_turn();
         wait_outputs(3 * preamble_length, "search after a stop within one turn");
 
-        restart_across_idle();
-        wait_outputs(3 * preamble_length, "search after a stop across idle cycles");
-
         // No lock can come in LOCK_TIMEOUT symbols, since the lock window is 64 symbols or more
-        wait_search(search_symbols + 100, "lock timeout");
+        restart_across_idle();
+        while (seed_cycle < 0) begin
+            @(cycle_done);
+        end
+        source.offset = offset_of(wanted_k());
+        wait_search(lock_timeout + 8, "lock timeout");
+        short_gap_case();
+        wait_search(lock_timeout + 8, "lock timeout after the searches for a 42-cycle gap");
         wait_outputs(3 * preamble_length, "search after the lock timeout");
 
         core_reset_in_search();
-        wait_outputs(3 * preamble_length, "search after the core reset");
+        wait_outputs(4 * 24 + 3 * preamble_length, "search after the core reset");
+    endtask
 
-        finish_run();
-    end
+    // Every entry of every bank of every bin read by enough compared metrics
+    localparam int ENTRY_METRICS = 16;
+
+    function automatic bit entries_covered();
+        for (int b = 0; b < BINS; b++) begin
+            if (models[b].fewest_reached(BANK_DEPTH) < ENTRY_METRICS) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic entries_run();
+        longint limit;
+        power_on();
+        write_register(CONTROL, 32'h1);
+        wait_search(8, "search from idle");
+        limit = cycle + longint'(4 * 24 + 2 * ENTRY_METRICS) * SYMBOL_CYCLES * 2;
+        while (!entries_covered() && cycle < limit) begin
+            @(cycle_done);
+        end
+    endtask
 
     initial begin
-        #(TIME_LIMIT);
-        fail($sformatf("no end after %0.1f ms", TIME_LIMIT / 1.0e6));
+        real time_limit;
+        void'($value$plusargs("preamble_length=%d", preamble_length));
+        void'($value$plusargs("scenario=%s", scenario));
+        for (int m = 0; m < 96; m++) begin
+            preamble[2 * m +: 2] = mix64(64'h4249_4E50_4841_5345 + 64'(m))[1:0];
+        end
+        for (int k = 0; k < 16; k++) begin
+            gap_searches[k] = 0;
+        end
+        $display("bin-phase: P = %0d, S = %0d, %s run", preamble_length, slot_length, scenario);
+
+        fork
+            begin
+                if (scenario == "entries") begin
+                    entries_run();
+                end else if (scenario == "full") begin
+                    full_run();
+                end else begin
+                    fail($sformatf("no run named %s", scenario));
+                end
+            end
+            begin
+                time_limit = (scenario == "entries" ? 2.0e6 : 200.0e6);
+                #(time_limit);
+                fail($sformatf("no end after %0.1f ms", time_limit / 1.0e6));
+            end
+        join_any
         finish_run();
     end
 
     task automatic finish_run();
-        string kinds [5];
+        string kinds [$];
         int total;
 
-        kinds = '{"from idle after power-on", "stop and restart within one turn", "stop and restart across idle cycles",
-                  "lock timeout from tracking", "from idle after a core reset in mid-search"};
+        kinds = '{"from idle after power-on"};
+        if (scenario == "full") begin
+            kinds = '{"from idle after power-on", "stop and restart within one turn", "stop and restart across idle cycles",
+                      "lock timeout from tracking", "from idle after a core reset in mid-search"};
+        end
         foreach (kinds[k]) begin
             bit found;
             found = 1'b0;
@@ -593,23 +921,48 @@ module bin_phase_tb;
         total = 0;
         for (int s = 0; s <= searches; s++) begin
             string counts;
+            string ending;
             int outputs_compared;
             outputs_compared = 0;
             counts = "";
             for (int b = 0; b < BINS; b++) begin
                 counts = {counts, $sformatf("%sbin %0d: %0d, %0d differ, largest %0d", b == 0 ? "" : "; ", b,
-                                            compared[s][b], differing[s][b], largest[s][b])};
+                                            compared[s][b], differing[s][b][0] + differing[s][b][1], largest[s][b])};
                 outputs_compared = compared[s][b] > outputs_compared ? compared[s][b] : outputs_compared;
                 total += compared[s][b];
                 if (s > 0 && compared[s][b] == 0) begin
                     fail($sformatf("search %0d compared no output of bin %0d", s, b));
                 end
             end
-            $display("bin-phase: search %0d (%s): %0d outputs compared (%s)", s, search_kind[s], outputs_compared, counts);
+            ending = search_k[s] < 0 ? "" : $sformatf(", k %0d, gap %0d, seed at %0d", search_k[s], search_gap[s],
+                                                       search_seed[s] - search_next[s]);
+            $display("bin-phase: search %0d (%s%s): %0d outputs compared (%s)", s, search_kind[s], ending, outputs_compared, counts);
         end
         if (total == 0) begin
             fail("no output compared");
         end
+
+        for (int b = 0; b < BINS; b++) begin
+            $display("bin-phase: bin %0d: entries 0 to %0d of every bank read by compared metrics, each entry below %0d by at least %0d",
+                     b, models[b].entries_reached() - 1, models[b].entries_reached(), models[b].fewest_reached(models[b].entries_reached()));
+        end
+        if (scenario == "entries" && !entries_covered()) begin
+            fail($sformatf("an entry of a bank was read by fewer than %0d compared metrics", ENTRY_METRICS));
+        end
+
+        if (scenario == "full") begin
+            string seen;
+            seen = "";
+            for (int k = 9; k <= 15; k++) begin
+                if (gap_searches[k] > 0) begin
+                    seen = {seen, $sformatf(" %0d", k)};
+                end else begin
+                    fail($sformatf("no search with k %0d ended with a symbol 42 cycles after its last pass's last", k));
+                end
+            end
+            $display("bin-phase: k seen with a 42-cycle gap after the last pass's last symbol:%s", seen);
+        end
+
         if (mismatches > 0) begin
             problems.push_back($sformatf("%0d metrics differ from the model", mismatches));
         end
