@@ -131,6 +131,7 @@ module tdmr_acquisition #(
         .pass           (pass),
         .accept         (accept),
         .clear_peak     (clear_peak),
+        .seed           (seed),
         .metric_valid   (metric_valid),
         .metric         (metric),
         .correlation_re (correlation_re),

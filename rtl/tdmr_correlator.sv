@@ -21,6 +21,7 @@ module tdmr_correlator #(
     input  logic [2:0]   pass,
     input  logic         accept,
     input  logic         clear_peak,
+    input  logic         seed,
     output logic         metric_valid,
     output logic [11:0]  metric,
     output logic [11:0]  correlation_re,
@@ -182,14 +183,21 @@ module tdmr_correlator #(
 
     // Bin clocks
     // We switch the bin clocks only between symbols, because a bin stopped in the
-    // middle of a turn would leave its banks out of order.
+    // middle of a turn would leave its banks out of order. The gate also passes
+    // the edge on which bins_running sets, an idle cycle in which the phase
+    // clears, and the phasor clear after a search start.
     logic bins_running;
+    logic bins_running_next;
+    logic bins_gate_enable;
+
+    assign bins_running_next = (!carrier_valid && !derotate && !insert && !stepping && !finish) ? searching : bins_running;
+    assign bins_gate_enable = bins_running || bins_running_next || clear_peak;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bins_running <= 1'b0;
-        end else if (!carrier_valid && !derotate && !insert && !stepping && !finish) begin
-            bins_running <= searching;
+        end else begin
+            bins_running <= bins_running_next;
         end
     end
 
@@ -206,7 +214,7 @@ module tdmr_correlator #(
         end else begin : gen_gated
             tdmr_clock_gate u_gate (
                 .clk        (clk),
-                .enable     (bins_running),
+                .enable     (bins_gate_enable),
                 .test_enable(scan_en),
                 .gated_clk  (bin_clock)
             );
@@ -218,6 +226,9 @@ module tdmr_correlator #(
             .clk           (bin_clock),
             .rst_n         (rst_n),
             .scan_en       (scan_en),
+            .searching     (searching),
+            .clear_peak    (clear_peak),
+            .seed          (seed),
             .derotate      (derotate),
             .carrier_i     (symbol_i),
             .carrier_q     (symbol_q),

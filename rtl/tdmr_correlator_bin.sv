@@ -9,6 +9,9 @@ module tdmr_correlator_bin #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        searching,
+    input  logic        clear_peak,
+    input  logic        seed,
     input  logic        derotate,
     input  logic [9:0]  carrier_i,
     input  logic [9:0]  carrier_q,
@@ -47,6 +50,7 @@ module tdmr_correlator_bin #(
     // Bin 0 has clock gates of its own, each opened by the loads of the
     // registers behind it. Bins 1 and up run on the correlator's bin gate.
     logic [19:0] phase;
+    logic [9:0]  phase_angle;
     logic        symbol_clock;
     logic        line_clock;
 
@@ -79,8 +83,14 @@ module tdmr_correlator_bin #(
             end
         end
 
-        // Table index, phasor, rails and metric: load once or twice a symbol.
-        assign symbol_enable = derotate || insert || first_step || second_step || finish;
+        // Tracking runs at phase 0 from its first symbol on, whatever phase
+        // the search left behind, so every phasor formed outside the search
+        // is phase 0's.
+        assign phase_angle = searching ? phase[19:10] : 10'd0;
+
+        // Table index, phasor, rails and metric: load once or twice a symbol,
+        // and the phasor also on a search start and on the seed.
+        assign symbol_enable = derotate || insert || first_step || second_step || finish || clear_peak || seed;
 
         tdmr_clock_gate u_symbol_gate (
             .clk        (clk),
@@ -90,7 +100,7 @@ module tdmr_correlator_bin #(
         );
 
         a_symbol_gate: assert property (@(posedge clk) disable iff (!rst_n)
-            (insert || first_step || second_step || derotate || finish) |-> symbol_enable)
+            (insert || first_step || second_step || clear_peak || seed || derotate || finish) |-> symbol_enable)
             else $error("correlator bin 0: table, phasor, rails or metric load with their gate closed");
 
         // Banks and accumulators: shift and add in the turn, and one bank
@@ -115,6 +125,7 @@ module tdmr_correlator_bin #(
     end else begin : gen_free
         assign symbol_clock = clk;
         assign line_clock = clk;
+        assign phase_angle = phase[19:10];
 
         // NCO
         always_ff @(posedge clk or negedge rst_n) begin
@@ -137,8 +148,9 @@ module tdmr_correlator_bin #(
     logic signed [9:0] table_value;
     logic signed [9:0] bin_sin;
     logic signed [9:0] bin_cos;
+    logic        seed_phasor;
 
-    assign angle = insert ? phase[19:10] : phase[19:10] + 10'd256;
+    assign angle = insert ? phase_angle : phase_angle + 10'd256;
 
     tdmr_sine_table u_table (
         .angle (table_index[7:0]),
@@ -154,11 +166,27 @@ module tdmr_correlator_bin #(
             table_index <= angle[8] ? 9'd256 - 9'(angle[7:0]) : 9'(angle[7:0]);
             table_negative <= angle[9];
         end
-        if (first_step) begin
-            bin_sin <= table_value;
-        end
-        if (second_step) begin
-            bin_cos <= table_value;
+    end
+
+    // Phasor
+    // The seed sets bin 0 to phase 0 over any step of a symbol in progress,
+    // because that symbol's table index may still hold the search's phase.
+    assign seed_phasor = BIN == 0 && seed;
+
+    always_ff @(posedge symbol_clock) begin
+        if (clear_peak) begin
+            bin_sin <= '0;
+            bin_cos <= '0;
+        end else if (seed_phasor) begin
+            bin_sin <= '0;
+            bin_cos <= 10'sd511;
+        end else begin
+            if (first_step) begin
+                bin_sin <= table_value;
+            end
+            if (second_step) begin
+                bin_cos <= table_value;
+            end
         end
     end
 
