@@ -689,7 +689,9 @@ check-loop-selftest:
 
 # Unit testbenches, one run for each test of each bench. The benches that
 # take no +test= run their own scenario and the variants their plusargs give.
-# With -j4 the runs go side by side, at one simulator thread each.
+# A test named TEST_seedN runs TEST with +seed=N, so that any seed can be run
+# as its own target. With -j4 the runs go side by side, at one simulator
+# thread each.
 UNIT := $(CHECKS)/unit
 UNIT_BENCHES := adc_fifo input timing carrier backend acquisition ahb
 UNIT_SCENARIO_BENCHES := adc_fifo input timing
@@ -722,7 +724,9 @@ unit_tests_backend := basic rotation flow catchup resync large edge
 
 unit_top_acquisition := acquisition_tb
 unit_list_acquisition := tests/unit/acquisition.f
-unit_tests_acquisition := acquire quadrant flywheel restart noise short
+# Seeds 17 and 58 of the quadrant test failed release 1.1.1, whose bin 0
+# derotated tracking's first symbol with the last pass's phasor.
+unit_tests_acquisition := acquire quadrant flywheel restart noise short quadrant_seed17 quadrant_seed58
 
 unit_top_ahb := tdmr_ahb_tb
 unit_list_ahb := tests/unit/tdmr_ahb_tb.f
@@ -731,7 +735,9 @@ unit_tests_ahb := registers commit events latency resets
 UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(addprefix $(bench).,$(unit_tests_$(bench))))
 unit_bench_of = $(firstword $(subst ., ,$(1)))
 unit_test_of = $(lastword $(subst ., ,$(1)))
-unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),+test=$(call unit_test_of,$(1)))
+unit_seeded = $(subst _seed, ,$(1))
+unit_test_args = $(if $(findstring _seed,$(1)),+test=$(firstword $(call unit_seeded,$(1))) +seed=$(lastword $(call unit_seeded,$(1))),+test=$(1))
+unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),$(call unit_test_args,$(call unit_test_of,$(1))))
 
 # One bench run, judged by its exit and its BENCH lines: name, log, top, file list, plusargs
 unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 300 --log $(2) \
