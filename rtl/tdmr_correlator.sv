@@ -1,9 +1,10 @@
 // Preamble correlator with CORR_BINS frequency bins side by side.
 // A shared controller takes every bin through the same 28-cycle symbol timeline
 // (input register, derotation, insertion, 24 correlation steps, metric) and
-// supplies the preamble symbols for each step. After each accepted output we scan
-// the bin metrics one a cycle into the best (k, metric) of the search, and bins 1
-// to CORR_BINS-1 stop on their clock gates outside the search.
+// supplies the preamble symbols and the delay-line entry for each step. After
+// each accepted output we scan the bin metrics one a cycle into the best
+// (k, metric) of the search, and bins 1 to CORR_BINS-1 stop on their clock gates
+// outside the search.
 module tdmr_correlator #(
     parameter int CORR_BINS = 4
 ) (
@@ -128,6 +129,7 @@ module tdmr_correlator #(
     logic [3:0]        class_valid;
     logic [3:0]        preamble_valid;
     logic [7:0]        preamble_sign;
+    logic [23:0]       read_select;
 
     assign symbols = preamble_length > 7'd96 ? 7'd96 : preamble_length;
 
@@ -139,8 +141,8 @@ module tdmr_correlator #(
         end
     end
 
-    // Rows, rotation and preamble symbols: load on the derotation, the
-    // insertion and each step.
+    // Rows, rotation, preamble symbols and entry select: load on the
+    // derotation, the insertion and each step.
     assign row_enable = derotate || insert || stepping;
 
     tdmr_clock_gate u_row_gate (
@@ -151,7 +153,10 @@ module tdmr_correlator #(
     );
 
     a_row_gate: assert property (@(posedge clk) disable iff (!rst_n) (derotate || insert || stepping) |-> row_enable)
-        else $error("correlator: rows or preamble symbols load with their gate closed");
+        else $error("correlator: rows, preamble symbols or entry select load with their gate closed");
+
+    a_read_select: assert property (@(posedge clk) disable iff (!rst_n) stepping |-> $onehot(read_select))
+        else $error("correlator: entry select not one-hot in step %0d", $sampled(step));
 
     always_ff @(posedge row_clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,6 +166,7 @@ module tdmr_correlator #(
             bank_rotation <= '0;
             preamble_valid <= '0;
             preamble_sign <= '0;
+            read_select <= '0;
         end else begin
             if (derotate) begin
                 for (int class_index = 0; class_index < 4; class_index++) begin
@@ -178,14 +184,21 @@ module tdmr_correlator #(
                     preamble_sign[2*bank +: 2] <= class_symbol[2'(bank) + bank_rotation];
                 end
             end
+
+            // Entry 23 - t for step t, set up a cycle ahead
+            if (insert) begin
+                read_select <= 24'(1) << 23;
+            end else if (stepping) begin
+                read_select <= read_select >> 1;
+            end
         end
     end
 
     // Bin clocks
     // We switch the bin clocks only between symbols, because a bin stopped in the
-    // middle of a turn would leave its banks out of order. The gate also passes
-    // the edge on which bins_running sets, an idle cycle in which the phase
-    // clears, and the phasor clear after a search start.
+    // middle of a symbol would keep a half-made phasor or sum. The gate also
+    // passes the edge on which bins_running sets, an idle cycle in which the
+    // phase clears, and the phasor clear after a search start.
     logic bins_running;
     logic bins_running_next;
     logic bins_gate_enable;
@@ -208,9 +221,11 @@ module tdmr_correlator #(
 
     for (genvar b = 0; b < CORR_BINS; b++) begin : gen_bin
         logic bin_clock;
+        logic bin_running;
 
         if (b == 0) begin : gen_free
             assign bin_clock = clk;
+            assign bin_running = 1'b1;
         end else begin : gen_gated
             tdmr_clock_gate u_gate (
                 .clk        (clk),
@@ -218,14 +233,18 @@ module tdmr_correlator #(
                 .test_enable(scan_en),
                 .gated_clk  (bin_clock)
             );
+
+            assign bin_running = bins_running;
         end
 
         tdmr_correlator_bin #(
             .BIN(b)
         ) u_bin (
-            .clk           (bin_clock),
+            .clk           (clk),
+            .bin_clk       (bin_clock),
             .rst_n         (rst_n),
             .scan_en       (scan_en),
+            .running       (bin_running),
             .searching     (searching),
             .clear_peak    (clear_peak),
             .seed          (seed),
@@ -235,6 +254,7 @@ module tdmr_correlator #(
             .insert        (insert),
             .insert_bank   (insert_bank),
             .rotate        (stepping),
+            .read_select   (read_select),
             .first_step    (first_step),
             .second_step   (second_step),
             .finish        (finish),

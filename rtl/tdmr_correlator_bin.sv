@@ -1,14 +1,17 @@
 // One frequency bin of the preamble correlator.
 // The bin derotates the carrier output with its own NCO, quantizes each symbol to
-// 4-bit rails and keeps the last 96 in four banks by symbol index modulo 4.
-// After each new symbol the banks turn once around in 24 steps while the four
-// bank tails are correlated with the preamble symbols from the controller.
+// 4-bit rails and keeps the last 96 in four banks by symbol index modulo 4. A bank
+// shifts only when a symbol is inserted into it, and in the 24 steps after each
+// insert we read one entry of every bank through a one-hot multiplexer and
+// correlate it with the preamble symbols from the controller.
 module tdmr_correlator_bin #(
     parameter int BIN = 0
 ) (
     input  logic        clk,
+    input  logic        bin_clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        running,
     input  logic        searching,
     input  logic        clear_peak,
     input  logic        seed,
@@ -18,6 +21,7 @@ module tdmr_correlator_bin #(
     input  logic        insert,
     input  logic [1:0]  insert_bank,
     input  logic        rotate,
+    input  logic [23:0] read_select,
     input  logic        first_step,
     input  logic        second_step,
     input  logic        finish,
@@ -39,7 +43,7 @@ module tdmr_correlator_bin #(
     end else begin : gen_offset
         logic [19:0] offset_register;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge bin_clk) begin
             offset_register <= base_frequency + 20'(BIN) * {4'd0, bin_step};
         end
 
@@ -48,16 +52,17 @@ module tdmr_correlator_bin #(
 
     // Clocks and NCO
     // Bin 0 has clock gates of its own, each opened by the loads of the
-    // registers behind it. Bins 1 and up run on the correlator's bin gate.
+    // registers behind it. Bins 1 and up run on the correlator's bin gate,
+    // apart from their banks.
     logic [19:0] phase;
     logic [9:0]  phase_angle;
     logic        symbol_clock;
-    logic        line_clock;
+    logic        accumulator_clock;
 
     if (BIN == 0) begin : gen_gates
         logic phase_enable;
         logic symbol_enable;
-        logic line_enable;
+        logic accumulator_enable;
         logic phase_clock;
 
         // Phase: clears outside the search and steps on each symbol.
@@ -103,32 +108,25 @@ module tdmr_correlator_bin #(
             (insert || first_step || second_step || clear_peak || seed || derotate || finish) |-> symbol_enable)
             else $error("correlator bin 0: table, phasor, rails or metric load with their gate closed");
 
-        // Banks and accumulators: shift and add in the turn, and one bank
-        // shifts on the insert.
-        assign line_enable = rotate || insert;
+        // Accumulators: add in every step.
+        assign accumulator_enable = rotate;
 
-        tdmr_clock_gate u_line_gate (
+        tdmr_clock_gate u_accumulator_gate (
             .clk        (clk),
-            .enable     (line_enable),
+            .enable     (accumulator_enable),
             .test_enable(scan_en),
-            .gated_clk  (line_clock)
+            .gated_clk  (accumulator_clock)
         );
 
-        for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
-            a_line_gate: assert property (@(posedge clk) disable iff (!rst_n)
-                (rotate || (insert && insert_bank == 2'(bank))) |-> line_enable)
-                else $error("correlator bin 0: bank %0d shifts with its gate closed", bank);
-        end
-
-        a_accumulator_gate: assert property (@(posedge clk) disable iff (!rst_n) rotate |-> line_enable)
+        a_accumulator_gate: assert property (@(posedge clk) disable iff (!rst_n) rotate |-> accumulator_enable)
             else $error("correlator bin 0: accumulators load with their gate closed");
     end else begin : gen_free
-        assign symbol_clock = clk;
-        assign line_clock = clk;
+        assign symbol_clock = bin_clk;
+        assign accumulator_clock = bin_clk;
         assign phase_angle = phase[19:10];
 
         // NCO
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge bin_clk or negedge rst_n) begin
             if (!rst_n) begin
                 phase <= '0;
             end else if (phase_clear) begin
@@ -217,23 +215,50 @@ module tdmr_correlator_bin #(
     endfunction
 
     // Delay line in four banks
-    logic [7:0] line [4][24];
+    // Each bank has a gate of its own on the free clock, opened by an insert
+    // into it. A stopped bin inserts nothing.
     logic [7:0] head;
+    logic [7:0] read_entry [4];
 
     assign head = {saturate4(rail_i), saturate4(rail_q)};
 
-    always_ff @(posedge line_clock) begin
-        for (int bank = 0; bank < 4; bank++) begin
-            if (rotate || (insert && insert_bank == 2'(bank))) begin
-                line[bank][0] <= rotate ? line[bank][23] : head;
-                for (int position = 1; position < 24; position++) begin
-                    line[bank][position] <= line[bank][position-1];
-                end
+    for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
+        logic [7:0] line [24];
+        logic       bank_enable;
+        logic       bank_clock;
+
+        assign bank_enable = insert && insert_bank == 2'(bank) && running;
+
+        tdmr_clock_gate u_bank_gate (
+            .clk        (clk),
+            .enable     (bank_enable),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clock)
+        );
+
+        a_bank_gate: assert property (@(posedge clk) disable iff (!rst_n)
+            (insert && insert_bank == 2'(bank) && running) |-> bank_enable)
+            else $error("correlator bin %0d: bank %0d shifts with its gate closed", BIN, bank);
+
+        always_ff @(posedge bank_clock) begin
+            line[0] <= head;
+            for (int entry = 1; entry < 24; entry++) begin
+                line[entry] <= line[entry-1];
             end
+        end
+
+        // Entry read in this step, one-hot AND-OR
+        always_comb begin
+            logic [7:0] selected;
+            selected = '0;
+            for (int entry = 0; entry < 24; entry++) begin
+                selected = selected | (line[entry] & {8{read_select[entry]}});
+            end
+            read_entry[bank] = selected;
         end
     end
 
-    // Preamble terms at the bank tails
+    // Preamble terms at the entries read
     logic signed [5:0] term_re [4];
     logic signed [5:0] term_im [4];
     logic signed [7:0] step_re;
@@ -243,19 +268,19 @@ module tdmr_correlator_bin #(
         step_re = '0;
         step_im = '0;
         for (int bank = 0; bank < 4; bank++) begin
-            logic signed [5:0] tail_i;
-            logic signed [5:0] tail_q;
+            logic signed [5:0] read_i;
+            logic signed [5:0] read_q;
             logic signed [5:0] signed_i;
             logic signed [5:0] signed_q;
             logic signed [5:0] crossed_i;
             logic signed [5:0] crossed_q;
 
-            tail_i = preamble_valid[bank] ? 6'($signed(line[bank][23][7:4])) : 6'sd0;
-            tail_q = preamble_valid[bank] ? 6'($signed(line[bank][23][3:0])) : 6'sd0;
-            signed_i = preamble_sign[2*bank] ? -tail_i : tail_i;
-            signed_q = preamble_sign[2*bank+1] ? -tail_q : tail_q;
-            crossed_i = preamble_sign[2*bank+1] ? -tail_i : tail_i;
-            crossed_q = preamble_sign[2*bank] ? -tail_q : tail_q;
+            read_i = preamble_valid[bank] ? 6'($signed(read_entry[bank][7:4])) : 6'sd0;
+            read_q = preamble_valid[bank] ? 6'($signed(read_entry[bank][3:0])) : 6'sd0;
+            signed_i = preamble_sign[2*bank] ? -read_i : read_i;
+            signed_q = preamble_sign[2*bank+1] ? -read_q : read_q;
+            crossed_i = preamble_sign[2*bank+1] ? -read_i : read_i;
+            crossed_q = preamble_sign[2*bank] ? -read_q : read_q;
             term_re[bank] = signed_i + signed_q;
             term_im[bank] = crossed_q - crossed_i;
             step_re = step_re + 8'(term_re[bank]);
@@ -269,7 +294,7 @@ module tdmr_correlator_bin #(
     logic        [11:0] magnitude_re;
     logic        [11:0] magnitude_im;
 
-    always_ff @(posedge line_clock) begin
+    always_ff @(posedge accumulator_clock) begin
         if (rotate) begin
             accumulator_re <= (first_step ? 12'sd0 : accumulator_re) + 12'(step_re);
             accumulator_im <= (first_step ? 12'sd0 : accumulator_im) + 12'(step_im);
