@@ -20,6 +20,19 @@ patch = "tests/faults/withdrawn_macro.patch"
 command = "make synth"
 says = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# Bin 1's read multiplexer with entries 8 and 9 of bank 2 swapped, which only
+# metrics over more than 32 preamble symbols read, so the P = 96 run must see it
+[[fault]]
+patch = "tests/faults/bin_entry_swap.patch"
+command = "make bin-phase-rtl-p96"
+says = "BENCH FAIL"
+
+# Bin 1's bank 3 also shifting on the inserts into bank 2
+[[fault]]
+patch = "tests/faults/bin_bank_gate.patch"
+command = "make bin-phase-rtl-p13"
+says = "BENCH FAIL"
+
 # A seventh register in the carrier loop
 [[fault]]
 patch = "tests/faults/carrier_loop_register.patch"
