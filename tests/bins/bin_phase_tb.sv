@@ -639,20 +639,18 @@ module bin_phase_tb;
         wait_search(8, "search after the core reset");
     endtask
 
-    // Last symbol of a search's last pass followed by the next 42 cycles later
-    //
-    // The timing loop is held, so symbols come exactly eight samples apart. For the
-    // symbol after the last pass's last to come after seven, one correction of the
-    // timing NCO must be -0.5 sample, the most it takes: the proportional shift is
-    // set to 0 for the one Gardner error that steps that symbol, and the error is made
-    // large and negative. The signal is moved two samples early, boosted to clip, and
-    // its symbols around there alternate, so that every rail crosses zero. The ADC
-    // clock runs faster than one sample in six cycles meanwhile, so that the FIFO
-    // keeps a backlog and the core takes the seven samples six cycles apart. The NCO
-    // keeps its fraction, and the signal is moved back by the samples not slipped.
+    // A 42-cycle gap after the last pass's last symbol
+    // With the timing loop held, symbols come eight samples apart. One correction of
+    // -0.5 sample, the most the NCO takes, brings the next symbol after seven, and
+    // leaves the NCO's fraction as it was. We set the proportional shift to 0 for the
+    // one Gardner error that steps that symbol, and make the error large and negative:
+    // the signal runs two samples early, boosted to clip, with alternating symbols.
+    // A fast ADC clock keeps a backlog in the FIFO, so the core reads the seven
+    // samples six cycles apart. The signal then moves back by the samples not slipped.
     localparam int EARLY_SAMPLES = 2;
     localparam real BOOSTED_AMPLITUDE = 1000.0;
     localparam real FAST_ADC_PERIOD = 52.0;
+    localparam int GAP_SEARCHES = 40;
 
     longint alternate_first = -1;
     longint alternate_last = -2;
@@ -692,7 +690,7 @@ module bin_phase_tb;
         search = searches;
         last = last_pass_symbol();
 
-        // Symbols of the source 4 behind its newest reach the correlator
+        // The correlator takes the source's symbol four before its newest
         wait_search_symbol(last - 12);
         if (searches != search) begin
             return;
@@ -709,9 +707,8 @@ module bin_phase_tb;
         shift_signal(EARLY_SAMPLES);
         source.amplitude = BOOSTED_AMPLITUDE;
 
-        // The Gardner error formed 9 cycles after symbol n's derotate sets how far
-        // symbol n + 2 comes after n + 1. The writes land 6 to 8 cycles after they
-        // are made.
+        // The Gardner error formed 9 cycles after symbol n's derotate sets the gap
+        // from n + 1 to n + 2. A write lands 6 to 8 cycles after it starts.
         wait_search_symbol(last - 3);
         adc_period = FAST_ADC_PERIOD;
         wait_search_symbol(last - 2);
@@ -770,7 +767,7 @@ module bin_phase_tb;
     task automatic short_gap_case();
         int wanted;
         wanted = wanted_k();
-        for (int attempt = 1; attempt <= 40; attempt++) begin
+        for (int attempt = 1; attempt <= GAP_SEARCHES; attempt++) begin
             shorten_last_gap();
             while (seed_cycle < 0) begin
                 @(cycle_done);
@@ -829,11 +826,12 @@ module bin_phase_tb;
         restart_within_turn();
         wait_outputs(3 * preamble_length, "search after a stop within one turn");
 
-        // No lock can come in LOCK_TIMEOUT symbols, since the lock window is 64 symbols or more
         restart_across_idle();
         while (seed_cycle < 0) begin
             @(cycle_done);
         end
+
+        // No lock can come in LOCK_TIMEOUT symbols, since the lock window is 64 symbols or more
         source.offset = offset_of(wanted_k());
         wait_search(lock_timeout + 8, "lock timeout");
         short_gap_case();
