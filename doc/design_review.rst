@@ -12,7 +12,9 @@ changed the architecture. Cases 28 to 31 come from reading the release 1.0
 hand-off as a chip team would, and cases 32 to 36 from reading the plan for
 release 1.1's clock gates, whose first draft opened each gate on its unit's
 strobe. Cases 37 to 41 come from reading the plan for release 1.1.1, the ECO
-that mends case 31, against the released RTL and the spare cells. The plan and the specification carry every fix
+that mends case 31, against the released RTL and the spare cells, and cases
+42 to 47 from two readings of the plan for release 1.2, each with the
+released RTL, the ECO's patch, the specification and runs 010 and 013. The plan and the specification carry every fix
 below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
@@ -230,3 +232,33 @@ in ``design.json``) or the flow run that covers the case.
      - medium
      - The directed test compares every bin's metric, read by name, with the model fed with the symbols captured at the correlator's input in the same run, on the RTL and on the netlist, with a restart inside one turn, one across an idle cycle, a lock timeout and a core reset in mid-search.
      - the directed test (``make bin-phase-rtl``, ``make bin-phase-netlist``)
+   * - 42
+     - The last pass's metric is out 28 cycles after its symbol, the seed starts at 32 and lasts k cycles for best bin k, and ``bins_running`` stays set through it. A symbol 42 cycles after the last one is derotated at 43, so for k of 11 or more bin 0 still holds the last pass's phase there, and the phasor formed in that symbol's turn comes from a phase stepped by a seeding offset: two tracking symbols are wrong, not one. A fix keyed on the loop closing is overwritten by the turn's loads (k = 11) or meets ``derotate`` in the same cycle (k = 10).
+     - high
+     - Tracking's first symbol is the first ``derotate`` after ``seed``, and bin 0 derotates it and every later symbol at phase 0 (sine 0, cosine 511) whatever the spacing. Bin 0's phasor takes phase 0's on ``seed``, and every phasor it forms outside the search comes from phase 0.
+     - BINS_42
+   * - 43
+     - The read path adds a 5-to-24 decode of ``step``, a select fanned out to 64 multiplexer inputs over both bins and a three-level AND-OR in front of the negation, the term sums and the 12-bit accumulation, about 1.5 to 1.8 ns in a cycle that already holds an estimated 6.5 to 7 ns of logic.
+     - medium
+     - A one-hot select, registered one step ahead, in a 24-bit ring that the insert loads and each step shifts, shared by the bins. The read path's slow-corner slack is reported on its own.
+     - BINS_43
+   * - 44
+     - A core reset in step 5 of a turn leaves release 1.1.1's banks, which have no reset, turned by six entries, while release 1.2's never turn, so the two releases' metrics differ for the next 96 symbols, against the plan's claim that every register outside the banks loads the same values in the same cycles.
+     - low
+     - The claim excepts a core reset in mid-turn. No search accepts those outputs, and any comparison with release 1.1.1 leaves them out.
+     - BINS_44
+   * - 45
+     - The bins' directed test runs at P = 13, whose rows start at step 20 for class 0 and 21 for the others, so only entries 0 to 3 of each bank ever reach a metric. Bin 1's read multiplexer swapping entries 8 and 9 of bank 2, or bin 1's bank 3 shifting on step 0, leaves every metric equal to the model, and nothing else checks bin 1's metric exactly.
+     - high
+     - The directed test also runs at P = 96, where every step carries a row, and a planted read-index fault sits where P = 13 cannot see it.
+     - BINS_45
+   * - 46
+     - Release 1.1.1's bins' model derotates tracking's first symbol with the previous phasor, as its RTL does, and the lock-timeout part of the test compares about ten tracking outputs whose windows hold that symbol, so a correct release 1.2 RTL would fail the moved test.
+     - medium
+     - The bins' model follows case 42, and release 1.1.1's expected failures gain that case.
+     - BINS_46
+   * - 47
+     - "Every target of release 1.1.1 holds" takes in the ECO's own goals (no cell added, at most 33 nets rerouted, frozen base layers, placement and clock tree), which a rebuild from synthesis breaks.
+     - low
+     - The plan names the locked limits, release 1.1.1's sign-off figures and checks, and the two new goals, not the ECO's goals.
+     - the release 1.2 sign-off configuration (``signoff/tdmr.toml``), RUN14
