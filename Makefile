@@ -147,6 +147,32 @@ gate-timing-selftest: $(SIGNOFF_RUN)/report.json
 	@echo "the gate timing reports a miss at a 3 ns clock"
 .PHONY: gate-timing-selftest
 
+# Setup of the correlator's read path at the slow corner, on the sign-off
+# run's database, extraction and constraints
+read-path: $(SIGNOFF_RUN)/report.json
+	READ_ODB=$(SIGNOFF_RUN)/layout/final.odb READ_KIT=$(KIT) READ_CORNER=slow_1p08V_125C \
+		READ_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+		READ_SDC=$(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/read_path.tcl > $(SIGNOFF_RUN)/read_path.txt; \
+		status=$$?; grep -E "^(select|banks|worst|read_path)" $(SIGNOFF_RUN)/read_path.txt; exit $$status
+	@grep -q "^worst " $(SIGNOFF_RUN)/read_path.txt || { echo "the read path report has no worst line"; exit 1; }
+.PHONY: read-path
+
+# The read path report must show a miss when the core clock is cut to 3 ns.
+read-path-selftest: $(SIGNOFF_RUN)/report.json
+	@mkdir -p $(CHECKS)/selftest
+	sed -E 's/^(create_clock -name clk -period )9\.708/\13.0/' $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc \
+		> $(CHECKS)/selftest/read_path_fast_clock.sdc
+	@! cmp -s $(SIGNOFF_RUN)/timing/func/slow_1p08V_125C/effective.sdc $(CHECKS)/selftest/read_path_fast_clock.sdc \
+		|| { echo "the clock was not cut"; exit 1; }
+	@if READ_ODB=$(SIGNOFF_RUN)/layout/final.odb READ_KIT=$(KIT) READ_CORNER=slow_1p08V_125C \
+		READ_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef READ_SDC=$(CHECKS)/selftest/read_path_fast_clock.sdc \
+		openroad -no_init -no_splash -threads 4 -exit scripts/read_path.tcl > $(CHECKS)/selftest/read_path.txt 2>&1; then \
+		echo "the read path report passed a 3 ns clock"; exit 1; fi
+	@grep -F "read_path: the read path misses setup" $(CHECKS)/selftest/read_path.txt \
+		|| { echo "the read path report failed for another reason:"; tail -5 $(CHECKS)/selftest/read_path.txt; exit 1; }
+.PHONY: read-path-selftest
+
 # Hold into the six SRAMs at the fast corner, on the sign-off run's database
 # and extraction (the sign-off reports only the worst endpoint of all)
 memory-hold: $(SIGNOFF_RUN)/report.json
@@ -459,7 +485,8 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest check-loop check-loop-selftest check-replay check-replay-selftest own-checks
 
 OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
-	gate-timing gate-timing-selftest memory-hold check-half-swap bin-phase-rtl bin-phase-netlist bin-phase-released
+	gate-timing gate-timing-selftest memory-hold read-path read-path-selftest check-half-swap bin-phase-rtl bin-phase-netlist \
+	bin-phase-released
 own-checks: $(OWN_CHECKS)
 
 SIGNOFF_SCRIPTS += scripts/own_checks.py
