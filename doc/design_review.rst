@@ -186,12 +186,12 @@ in ``design.json``) or the flow run that covers the case.
      - Timing recovery gated on the sample or symbol strobe: the timing error detector forms its error one bit a cycle for 11 cycles after an on-time output, but the strobes give about 9 edges a symbol, so ``detector_valid`` never rises, the correction stays 0, and at 200 ppm the sampling point slips one sample in 625 symbols and lock is lost.
      - high
      - The detector's gate opens on ``result_valid`` and while ``detector_count`` is not 0, and each loop filter register's gate on the valid bit before it.
-     - per-gate assertions; ``make equiv-gating``; ``acquisition``, ``low_snr``, ``workload``
+     - per-gate assertions; ``make equiv-gating`` at release 1.1 (run 010); ``acquisition``, ``low_snr``, ``workload``
    * - 33
      - Correlator bin 0 and its controller gated on insert, rotate or finish: ``derotate`` loads in a cycle with none of them, so no turn starts and the search never ends, and ``bins_running`` loads between symbols, so bin 1 never runs and bin 0's phase clear holds it at zero offset.
      - high
      - The controller stays on the free clock. Bin 0's gates open on every load of its registers, ``derotate``, the turn and ``finish`` among them.
-     - per-gate assertions; ``make equiv-gating``; ``acquisition``, ``search_restart``
+     - per-gate assertions; ``make equiv-gating`` at release 1.1 (run 010); ``acquisition``, ``search_restart``
    * - 34
      - Carrier loop gated on the OR of ``valid1`` to ``valid5``: the seed arrives 34 to 49 cycles after a symbol, when all are low, so the loop closes at zero frequency and an offset of four bins never locks. Without ``symbol_valid`` in the OR, ``valid1`` never sets.
      - high
@@ -201,12 +201,12 @@ in ``design.json``) or the flow run that covers the case.
      - Frame sync, the soft-symbol buffer and the demux gated on symbol valid: the metric arrives 28 cycles after the symbol and ``candidate`` and ``confirm`` one cycle later, so no frame is found. With only those added, the demux advances once a symbol and never drains its backlog (case 2), and 21 setup cycles a frame overrun a 2,032-symbol window.
      - high
      - Frame sync opens on ``metric_valid`` and its own pulses, the buffer's pointers on writes, reads and the sync pulses, the demux sequencer on its read grant and setup state, so it still catches up at a symbol a cycle.
-     - per-gate assertions; ``make equiv-gating``; ``workload``, ``drain_channels``, ``flywheel_overrun``
+     - per-gate assertions; ``make equiv-gating`` at release 1.1 (run 010); ``workload``, ``drain_channels``, ``flywheel_overrun``
    * - 36
      - Register file gated on AHB write strobes: ``COMMIT`` outside sync copies the live set in the cycle after the write, and status bits and counters load on events, so the active channel enables stay 0, ``irq`` never rises and counters lose events.
      - high
      - Each written register's gate opens on its write strobe, the active set's on ``apply``, each counter's on its event and its clear.
-     - per-gate assertions; ``make equiv-gating``; the register and interrupt checks of every bench run
+     - per-gate assertions; ``make equiv-gating`` at release 1.1 (run 010); the register and interrupt checks of every bench run
    * - 37
      - Acquisition stopped at the start of a symbol and started again about 15 cycles later: ``bins_running`` stays 1 through the busy cycles, falls and rises again in the idle cycles after the turn, so bin 0's phase clears, but its phasor, which loads only on the steps, still holds the old search's phase at the new search's first ``derotate``. The first draft of the plan left bin 0 out.
      - high
@@ -236,29 +236,29 @@ in ``design.json``) or the flow run that covers the case.
      - The last pass's metric is out 28 cycles after its symbol, the seed starts at 32 and lasts k cycles for best bin k, and ``bins_running`` stays set through it. A symbol 42 cycles after the last one is derotated at 43, so for k of 11 or more bin 0 still holds the last pass's phase there, and the phasor formed in that symbol's turn comes from a phase stepped by a seeding offset: two tracking symbols are wrong, not one. A fix keyed on the loop closing is overwritten by the turn's loads (k = 11) or meets ``derotate`` in the same cycle (k = 10).
      - high
      - Tracking's first symbol is the first ``derotate`` after ``seed``, and bin 0 derotates it and every later symbol at phase 0 (sine 0, cosine 511) whatever the spacing. Bin 0's phasor takes phase 0's on ``seed``, and every phasor it forms outside the search comes from phase 0.
-     - BINS_42
+     - the bins' directed test with a symbol 42 cycles after the last pass's last symbol for best bins 9 to 15 (``make bin-phase-rtl``, ``make bin-phase-netlist``), which fails on release 1.1.1 (``make bin-phase-released``); the acquisition unit bench's ``quadrant`` test on seeds 1 to 100 (run 014), with seeds 17 and 58 in ``make unit-tests``
    * - 43
      - The read path adds a 5-to-24 decode of ``step``, a select fanned out to 64 multiplexer inputs over both bins and a three-level AND-OR in front of the negation, the term sums and the 12-bit accumulation, about 1.5 to 1.8 ns in a cycle that already holds an estimated 6.5 to 7 ns of logic.
      - medium
      - A one-hot select, registered one step ahead, in a 24-bit ring that the insert loads and each step shifts, shared by the bins. The read path's slow-corner slack is reported on its own.
-     - BINS_43
+     - sign-off timing and ``make read-path`` (+1.167 ns from the ring, +1.722 ns from the banks, run 014)
    * - 44
      - A core reset in step 5 of a turn leaves release 1.1.1's banks, which have no reset, turned by six entries, while release 1.2's never turn, so the two releases' metrics differ for the next 96 symbols, against the plan's claim that every register outside the banks loads the same values in the same cycles.
      - low
      - The claim excepts a core reset in mid-turn. No search accepts those outputs, and any comparison with release 1.1.1 leaves them out.
-     - BINS_44
+     - the bins' directed test, whose model takes no metric after a core reset in mid-turn until every bank has taken 24 inserts
    * - 45
      - The bins' directed test runs at P = 13, whose rows start at step 20 for class 0 and 21 for the others, so only entries 0 to 3 of each bank ever reach a metric. Bin 1's read multiplexer swapping entries 8 and 9 of bank 2, or bin 1's bank 3 shifting on step 0, leaves every metric equal to the model, and nothing else checks bin 1's metric exactly.
      - high
      - The directed test also runs at P = 96, where every step carries a row, and a planted read-index fault sits where P = 13 cannot see it.
-     - BINS_45
+     - ``make bin-phase-rtl-p96``; the sign-off fault ``tests/faults/bin_entry_swap.patch`` (bin 1's entries 8 and 9 of bank 2 swapped), which passes at P = 13 and fails at P = 96, and ``tests/faults/bin_bank_gate.patch``
    * - 46
      - Release 1.1.1's bins' model derotates tracking's first symbol with the previous phasor, as its RTL does, and the lock-timeout part of the test compares about ten tracking outputs whose windows hold that symbol, so a correct release 1.2 RTL would fail the moved test.
      - medium
      - The bins' model follows case 42, and release 1.1.1's expected failures gain that case.
-     - BINS_46
+     - the bins' directed test on release 1.2's RTL and netlist, and on release 1.1.1's RTL (``make bin-phase-released``)
    * - 47
      - "Every target of release 1.1.1 holds" takes in the ECO's own goals (no cell added, at most 33 nets rerouted, frozen base layers, placement and clock tree), which a rebuild from synthesis breaks.
      - low
      - The plan names the locked limits, release 1.1.1's sign-off figures and checks, and the two new goals, not the ECO's goals.
-     - the release 1.2 sign-off configuration (``signoff/tdmr.toml``), RUN14
+     - the release 1.2 sign-off configuration (``signoff/tdmr.toml``), run 014

@@ -11,13 +11,10 @@ banking in ``banking.rst``.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package in ``build/eco/handoff/package/`` from the
-routed database of release 1.1.1 (the ECO described under `Changes after
-release`_) and from the sign-off run that passed on it. It refuses a run
-whose verdict is not PASS, or one that read another DEF, GDS or SDC than the
-ones packaged. Release 1.1.1's sign-off is still open (see `Known
-weaknesses`_), so its package is refused for now; release 1.1's package is
-built with ``make handoff HANDOFF_BUILD=build/tdmr HANDOFF_RUN=build/signoff-full``. ``manifest.tsv`` lists every file with its size and SHA-256.
+``make handoff`` builds the package in ``build/tdmr/handoff/package/`` from the
+routed database of release 1.2 and from the sign-off run that passed on it. It
+refuses a run whose verdict is not PASS, or one that read another DEF, GDS or
+SDC than the ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +65,7 @@ SRAM pin from reset in full, but not their next states one by one, and it too
 holds ``scan_en`` and ``test_mode`` at 0. Release 1.1's clock gates change no
 function: its synthesized netlist is proved equivalent to release 1.0.1's RTL
 in the same way, with each clock gate taken as the enable of its registers
-(``make equiv-gating``, run 010). The scan path is checked by shifting
+(``make equiv-gating`` of release 1.1, run 010). The scan path is checked by shifting
 every chain in simulation instead (``make check-scan``).
 
 Outline and pins
@@ -157,83 +154,53 @@ Spare cells
 The rows hold spare cells for metal-only changes: clusters of a NAND2, a NOR2,
 an inverter, an AOI22 (``sg13g2_a22oi_1``), an XOR2, a MUX2 and a resettable
 flop (``sg13g2_dfrbpq_1``), with their inputs on tie-low cells of their own
-and their outputs open. There are 59 clusters, 413 spare cells and 177 tie
-cells, one spare cell for every 99 logic cells of the placed design. They
-stand on a grid of about 218 um over the whole L, and in a row along each
-strip's register band in the channels, so every part of the logic has a
-cluster within about one pitch. Each cell is named ``spare_ROW_COLUMN_KIND`` (``spare_strip2_3_xor2``
-in a band), its tie cells ``spare_..._tieN`` and their nets
-``spare_..._lowN``.
-
-Release 1.1.1 took nine of them into use (see `Changes after release`_), so
-404 remain free, one for every 101.5 logic cells of the placed design and 109
-for each square millimetre of the L, with free cells of every kind. The spares
-in use are listed in the ECO's record, ``build/eco/route/reports/eco.txt``,
-and ``make check-floorplan-eco`` holds the layout to that list: each listed
-spare drives logic, and every other one keeps all its inputs on its tie cell.
-``make check-scan`` with the same list rejects a spare flop in use.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare cell
-     - use in release 1.1.1
-   * - ``spare_2_5_nor2``, ``spare_2_4_inv``
-     - OR of ``bins_running``'s D and Q into bin 1's clock gate
-   * - ``spare_1_5_inv``, ``spare_1_5_nand2``
-     - root of the phasor reset, NOT (``clear_peak`` AND NOT ``test_mode``)
-   * - ``spare_1_5_xor2``, ``spare_1_5_mux2``, ``spare_2_5_mux2``, ``spare_1_6_xor2``, ``spare_1_6_mux2``
-     - the five leaves of the phasor reset, eight reset pins each (an XOR2 or MUX2 with its other inputs left on their ties serves as a buffer)
+and their outputs open. Release 1.2 has 60 clusters, 420 spare cells and
+180 tie cells, one spare cell for every 88 logic cells of the placed design,
+all of them free. They stand on a grid of about 233 um over the whole L, and
+in a row along each strip's register band in the channels, so every part of
+the logic has a cluster within about one pitch. Each cell is named
+``spare_ROW_COLUMN_KIND`` (``spare_strip2_3_xor2`` in a band), its tie cells
+``spare_..._tieN`` and their nets ``spare_..._lowN``. ``make check-floorplan``
+counts them and checks that every input of each free spare sits on its own
+tie cell.
 
 Changes after release
 ---------------------
 
 A change to the released block is made as an ECO on its routed database, so
 the placement, the clock tree, the pins and every cell stay as signed off.
-Release 1.1.1 is the first. It mends the correlator bins' phase at the start
-of a search (the specification's Frequency search and Resets) with nine spare
-cells and new wires on 28 nets, and adds no cell.
+Release 1.1.1 was one, on release 1.1: it mended the correlator bins' phase
+at the start of a search with nine spare cells and new wires on 28 nets.
+Release 1.2 is a full-layer revision that takes that change into the RTL, so
+its ECO stage, patch and configuration are not part of this release's build.
+They stay at tag ``v1.1.1`` as the pattern for the next ECO.
 
-The change is kept in three parts. ``eco/rtl.patch`` is the change to the
-RTL. Make applies it to a copy under ``build/eco/rtl`` and synthesizes that
-copy, and the netlist it gives is the reference of the ECO's equivalence
-check, its testbench runs and its directed test, while ``rtl/`` stays as
-released. ``flow/eco.tcl`` is the layout stage. It reads release 1.1's routed
-database, finds the registers and nets of the change by name, takes each
-spare cell as the nearest free one of its kind, moves the pins, removes the
-wires of every net that gained or lost a pin, routes those nets again
-incrementally, mends antennas with metal bridges only, and writes the
-database, the DEF and the record of spares and nets. ``signoff/tdmr-eco.toml``
-signs it off with the same limits and a ``[frozen]`` table that holds the
-base layers, placement, clock tree, ports, pins, pin order, outline and the
-top metal layers to release 1.1's layout, with no cell added as its goal.
-Synthesis of the patched copy takes release 1.1's record of how it built
-each operator (``choices.txt``) and one constraint file of its own,
-``eco/synthesis.sdc``. The layout keeps release 1.1's build of each bin's
-derotator, a multiply-add on the phasor registers; the new reset adds an arc
-through those registers' reset pins that made their outputs look later to
-synthesis, which then built bin 0's two products anew, and the equivalence
-check could not decide those two builds against each other (seven next
-states of bin 0's ``rail_i``). The file takes that arc out of that build's
-timing alone, every operator is then built as release 1.1 built it, and the
-check proves every next state. No layout step, timing view or sign-off run
-reads the file: sign-off times the arc on the ECO's layout with the block's
-own constraints.
+The next ECO on release 1.2 is made the same way, in three parts. A patch to
+``rtl/`` is applied by make to a copy, and that copy is synthesized with
+release 1.2's record of how it built each operator (``choices.txt`` of
+``build/tdmr/synth``, the fourth argument of the synthesis script, see
+``tools/README.rst``), so that the equivalence check can pair the unchanged
+logic. A new reset or enable arc into an operator's registers can make
+synthesis rebuild that operator; a constraint file read only by that
+synthesis (its fifth argument) takes such an arc out of its timing, as
+release 1.1.1's ``eco/synthesis.sdc`` did. The layout stage, after
+``flow/eco.tcl`` of tag ``v1.1.1``, reads ``build/tdmr/route/tdmr.odb``,
+finds the nets of the change by name, takes the nearest free spare of each
+kind, removes the wires of every net that gained or lost a pin, routes them
+again incrementally and writes the database, the DEF and the record of the
+spares in use. Its sign-off configuration, after that tag's
+``signoff/tdmr-eco.toml``, includes the same locked limits and freezes the
+base layers, placement, clock tree, ports, pins and outline to
+``build/tdmr/final/tdmr.def``, with its own goals for cells added and nets
+rerouted. ``scripts/check_floorplan.py`` and ``scripts/check_scan.py`` take
+the record of spares in use (``--spares-used``).
 
-The next ECO follows the same steps on top of release 1.1.1. Its patch
-applies after ``eco/rtl.patch``, its synthesis takes release 1.1.1's
-``choices.txt`` (the synthesis log counts the operators built alike, see
-``tools/README.rst``; a new reset or enable arc into an operator's inputs
-gets the same treatment as in ``eco/synthesis.sdc``), its layout stage reads
-``build/eco/route/tdmr.odb`` and picks among the spares that the record
-leaves free, and its sign-off configuration freezes against
-``build/eco/final/tdmr.def``. A change that needs a register should take one
-of the spare flops, whose clock and reset pins are on tie nets: it has to be
-joined to a branch of the clock tree and, to be tested, stitched into a scan
-chain, which the frozen clock tree and the scan check will show. Spares sit
-on a grid about 218 um apart, so a wire across the grid to the changed logic
-is normal; a leaf that drives more than eight pins breaks the library's
-fanout limit, and ``flow/eco.tcl`` stops on it.
+A change that needs a register should take one of the spare flops, whose clock
+and reset pins are on tie nets: it has to be joined to a branch of the clock
+tree and, to be tested, stitched into a scan chain, which the frozen clock
+tree and the scan check will show. Spares sit on a grid about 233 um apart,
+so a wire across the grid to the changed logic is normal, and a spare that
+drives more than eight pins breaks the library's fanout limit.
 
 Clocks
 ------
@@ -393,7 +360,7 @@ at every point of the tables, at the halfway points, at the constraints'
 drivers and loads, and at 24 points drawn at random over the tables that the
 margins do not see. It fails when an arc flatters the block by more than
 0.01 ps anywhere, and writes
-``build/eco/handoff/view_check_<mode>_<corner>.rst`` with each port group's
+``build/tdmr/handoff/view_check_<mode>_<corner>.rst`` with each port group's
 margin and the least and largest pessimism of its arcs over all those points.
 In run 011 (release 1.1) no figure of any view flattered the block. The
 margins are 1 to 9.5 ps, and the largest pessimism of any port group in any
@@ -440,19 +407,13 @@ Known weaknesses
 
 - The netlist's equivalence with the RTL rests partly on random simulation
   (see `Netlist`_).
-- Bin 0 turns the first symbol after a search ends with the last pass's
-  phasor, because its phasor for a symbol is formed while the symbol before it
-  is processed, and release 1.1.1 clears phase and phasor only at a search's
-  start. With ``PREAMBLE_LENGTH`` at least the lock window (never with the
-  reset values, 96 against 1,024), the first candidate's metric can be a few
-  LSB off (the acquisition unit bench's ``quadrant`` test, seeds 17 and 58).
-- Three of 50 drawn mutants survive: one is proved to change no output, one
-  shows only outside the specified ``COLUMNS`` range and one needs 8,192
-  dropped frames (the README lists them).
-- Some gated registers keep random values in a simulation that starts the
-  core reset low without a falling edge, until their first load; the gates of
-  the input stage, timing recovery, carrier loop and register file open during
-  reset for that reason, and silicon resets every register asynchronously.
+- Six of 50 drawn mutants survive: one is proved to change no output, one
+  shows only outside the specified ``COLUMNS`` range, one needs 8,192
+  dropped frames, two are caught by the project's own tests, and two change
+  nothing visible by reasoning (the README lists them).
+- Behind the gates that also open while the core reset is low, registers
+  without a hold multiplexer rely on the reset still holding at the edge at
+  which it is released, which the sign-off's removal check covers.
 - Right after a pull-in from one bin off, the carrier loop can slip before the
   tracking gains have taken out the remaining frequency error: 11 and 12 of
   two sets of 2,400 trials at 4 dB slipped, all within 3,729 symbols of lock,

@@ -715,7 +715,7 @@ since the disabled receiver opens their gate without loading them.
 ``scan_en`` opens every gate, so shift clocks every flop.
 
 The table lists every gate. The duty is the share of the workload in which
-the gate's enable is high, on the routed netlist of run 010; the table is
+the gate's enable is high, on the routed netlist of run 014; the table is
 written by ``scripts/gate_table.py``.
 
 .. list-table::
@@ -830,12 +830,36 @@ written by ``scripts/gate_table.py``.
      - 22
      - ``~loop_closed | valid3 | ~rst_n``
      - 0.540
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin.gen_bank[0]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.004
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin.gen_bank[1]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.004
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin.gen_bank[2]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.004
+   * - u_acquisition.u_correlator.gen_bin[0].u_bin.gen_bank[3]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.004
    * - u_acquisition.u_correlator.gen_bin[0].u_bin
-     - u_line_gate
-     - accumulator_im, accumulator_re, line
-     - 792
-     - ``rotate || insert``
-     - 0.447
+     - u_accumulator_gate
+     - accumulator_im, accumulator_re
+     - 24
+     - ``rotate``
+     - 0.429
    * - u_acquisition.u_correlator.gen_bin[0].u_bin
      - u_phase_gate
      - phase
@@ -846,14 +870,38 @@ written by ``scripts/gate_table.py``.
      - u_symbol_gate
      - bin_cos, bin_sin, metric, rail_i, rail_q, table_index, table_negative
      - 56
-     - ``derotate || insert || first_step || second_step || finish``
+     - ``derotate || insert || first_step || second_step || finish || clear_peak || seed``
      - 0.089
    * - u_acquisition.u_correlator.gen_bin[1]
      - u_gate
-     - accumulator_im, accumulator_re, bin_cos, bin_sin, line, metric, offset_register, phase, rail_i, rail_q, table_index, table_negative
-     - 888
-     - ``bins_running || bins_running_next`` (``bins_running`` in release 1.1)
+     - accumulator_im, accumulator_re, bin_cos, bin_sin, metric, offset_register, phase, rail_i, rail_q, table_index, table_negative
+     - 120
+     - ``bins_running || bins_running_next || clear_peak``
      - 0.527
+   * - u_acquisition.u_correlator.gen_bin[1].u_bin.gen_bank[0]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.002
+   * - u_acquisition.u_correlator.gen_bin[1].u_bin.gen_bank[1]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.002
+   * - u_acquisition.u_correlator.gen_bin[1].u_bin.gen_bank[2]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.002
+   * - u_acquisition.u_correlator.gen_bin[1].u_bin.gen_bank[3]
+     - u_bank_gate
+     - line
+     - 192
+     - ``insert && insert_bank == 2'(bank) && running``
+     - 0.002
    * - u_acquisition.u_correlator
      - u_input_gate
      - symbol_i, symbol_q
@@ -868,8 +916,8 @@ written by ``scripts/gate_table.py``.
      - 0.036
    * - u_acquisition.u_correlator
      - u_row_gate
-     - bank_rotation, preamble_sign, preamble_valid, row
-     - 38
+     - bank_rotation, preamble_sign, preamble_valid, read_select, row
+     - 62
      - ``derotate || insert || stepping``
      - 0.464
    * - u_acquisition.u_frame_sync
@@ -1215,7 +1263,9 @@ written by ``scripts/gate_table.py``.
      - ``detector_valid | ~rst_n``
      - 0.018
 
-The 81 gates clock 5,971 of the 6,497 register bits.
+89 gates over 5995 register bits.
+
+The 89 gates clock 5,995 of the 6,521 register bits.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, the three
 functional clocks) and ``shift`` (both at 1, every clock at 50 ns). Each mode

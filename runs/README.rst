@@ -117,13 +117,21 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 0 router violations, 0 DRC markers
      - 767,346
 
+   * - 014 release 1.2
+     - full-layer revision from synthesis (bins' phase and tracking start in the RTL, banks that shift only on an insert, hold multiplexers dropped), full sign-off: every check but the record and one stale fault patch in the development build
+     - +1.167 (the read path)
+     - 0
+     - +0.067
+     - none
+     - 0 router violations, 0 DRC markers
+     - 742,641
+
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
 ``005_handoff_views.rst``, ``006_receiver_fixes_and_closure.rst``,
 ``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``,
 ``009_power_before_gating.rst``, ``010_clock_gating.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
-``013_release_1.1.1_signoff.rst``.
-``signoff.csv`` holds the figures of the last recorded sign-off runs: release
-1.1's from run 010 (commit ``be963e6``) and the ECO's from its development
-build before run 012 (commit ``984425b``).
+``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off run, release
+1.2's development build in run 014.
