@@ -217,27 +217,27 @@ between them.
      - routed tree at the registers, slow (ns)
    * - ``clk``
      - 9.708 ns (103 MHz)
-     - 1.62 to 2.14 / 1.02 to 1.37 / 0.69 to 0.95
-     - 1.79 to 2.13, mean 1.98
+     - 1.39 to 1.80 / 0.89 to 1.16 / 0.61 to 0.81
+     - 1.53 to 1.79, mean 1.66
    * - ``adc_clk``
      - 67.93 ns (14.72 MHz)
-     - 0.45 to 0.54 / 0.30 to 0.36 / 0.20 to 0.25
-     - 0.52 to 0.53, mean 0.52
+     - 0.38 to 0.43 / 0.25 to 0.29 / 0.18 to 0.21
+     - 0.41 to 0.42, mean 0.41
    * - ``hclk``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.36 to 0.46 / 0.24 to 0.30 / 0.16 to 0.21
-     - 0.44 to 0.45, mean 0.45
+     - 0.38 to 0.45 / 0.25 to 0.30 / 0.17 to 0.20
+     - 0.41 to 0.44, mean 0.43
 
 The insertion delays are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin in the functional views, the
 earliest and the latest register with the 5% early and late derates of the
 block's sign-off, read at a clock slew of 0.02 ns at the pin. They grow by
 about 0.2 ns at 0.64 ns of slew. The chip's clock tree should treat each
-clock pin as one sink with that insertion delay. Release 1.1's clock gates
-sit in the tree of ``clk``, so its branches behind a gate are one gate
-deeper, and its insertion delay is 0.26 to 0.43 ns longer than release
-1.0.1's (1.36 to 1.71 ns at the slow corner). The timing arcs of the ports
-count from the block's clock pin and already include the internal tree, so
+clock pin as one sink with that insertion delay. Release 1.2's clock tree is
+built anew from its own netlist, and its insertion delay at ``clk`` is 0.23
+to 0.34 ns shorter than release 1.1.1's (1.62 to 2.14 ns at the slow
+corner), so a chip timed with release 1.1.1's views must take release 1.2's
+again. The timing arcs of the ports count from the block's clock pin and already include the internal tree, so
 the chip needs no other latency figure for them.
 
 The block's own port budgets (in ``interface.rst``) count from the mean clock
@@ -407,10 +407,10 @@ Known weaknesses
 
 - The netlist's equivalence with the RTL rests partly on random simulation
   (see `Netlist`_).
-- Six of 50 drawn mutants survive: one is proved to change no output, one
-  shows only outside the specified ``COLUMNS`` range, one needs 8,192
-  dropped frames, two are caught by the project's own tests, and two change
-  nothing visible by reasoning (the README lists them).
+- Six of 50 drawn mutants survive the sign-off testbench: one is proved to
+  change no output, one shows only outside the specified ``COLUMNS`` range,
+  one needs 8,192 dropped frames, two are caught by the project's own tests,
+  and one changes nothing visible by reasoning (the README lists them).
 - Behind the gates that also open while the core reset is low, registers
   without a hold multiplexer rely on the reset still holding at the edge at
   which it is released, which the sign-off's removal check covers.

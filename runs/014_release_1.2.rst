@@ -145,3 +145,117 @@ configuration. ``read_select`` without its reset and the carrier table's
 gate held open change nothing at any output by reasoning: the ring is read
 only in the steps, which an insert starts by loading it, and the table's
 extra loads come after the phasor has taken its value. Neither is proved.
+
+Release run
+-----------
+
+Commands, in order, on a fresh clone of ``d727887`` with an empty
+``build/``::
+
+    make -k -j2 signoff SIGNOFF_FLAGS=--release
+    make -j8 handoff
+    make handoff-selftest
+    make -k check-floorplan-selftest check-floorplan-spares-selftest slip-summary-selftest \
+        check-replay-selftest check-scan-selftest check-xprop-selftest check-loop-selftest \
+        endpoints-selftest unit-tests-selftest
+
+``make signoff`` built the block from synthesis and signed it off under the
+release bars in 36 minutes, own checks included. The routed DEF is
+byte-identical to the development build's. From the report::
+
+    PASS  equiv        6 of 6 items passed, 221 s
+            registers: 6521 of 6521 registers' next states proved equal to the synthesised netlist
+    PASS  mutants      2 of 2 items passed, 1308 s
+            all: 29 of 30 caught; control: 15 of 20 caught (75 %)
+    PASS  drc          3 of 3 items passed, 1382 s
+    PASS  goals        5 of 5 items passed, 0 s
+            power_mw 10.754 (at most 14)
+    PASS  faults       7 of 7 items passed, 135 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tdmr: 31 passed; not applicable: frozen, rebuilt, levels
+
+This run set the carrier table's gate held open aside by rule and redrew it,
+so five control mutants survive here. Every own check passed: the floorplan
+(51.6% placed, 420 spares, one per 88 logic cells), the logic cells (29,983
+of 35,000) and their self-test, the scan chains, unknowns after reset on the
+RTL and both netlists, the carrier loop at 6 cycles, the replay, the gate
+timing and its self-test, the hold into the SRAMs, the read path and its
+self-test, the half-select proof, and the bins' directed test, passing on
+the RTL and the routed netlist at P = 13 and P = 96 and failing on release
+1.1.1's RTL. From them::
+
+    func_slow_1p08V_125C: worst setup 2.515 ns at u_back_end.u_deinterleaver.u_drain_address.u_walk_gate.u_cell worst hold 0.636 ns at clockgate$_10
+    func_fast_1p32V_m40C: worst setup 4.043 ns at u_back_end.u_deinterleaver.u_drain_address.u_walk_gate.u_cell worst hold 0.230 ns at clockgate$_10
+    worst 0.144 ns at u_back_end.u_deinterleaver.u_strip1.u_sram.u_macro/A_DIN[35]
+    select    24 registers  worst setup   1.167 ns
+    the bins' phase test fails release 1.1.1's RTL at tracking's first symbol and at every 42-cycle gap
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1.1 (run 013)
+     - release 1.2
+   * - setup slack, slow corner
+     - +1.4235 ns
+     - +1.1669 ns (the read path)
+   * - hold slack, fast corner
+     - +0.0988 ns
+     - +0.0667 ns
+   * - recovery, removal
+     - +4.252 ns, +0.139 ns
+     - +2.510 ns, +0.128 ns
+   * - workload power, typical corner
+     - 17.474 mW
+     - 10.754 mW
+   * - logic cells after synthesis
+     - 33,184 (release 1.1's synthesis)
+     - 29,983
+   * - placed cells, cell area
+     - 44,474, 767,346 um2
+     - 40,578, 742,641 um2
+   * - wire length
+     - 3,782,048 um
+     - 3,765,380 um
+   * - IR drop, worse rail
+     - 0.070%
+     - 0.046%
+   * - coverage, lines and branches
+     - 99.5%, 97.1%
+     - 99.5%, 99.1%
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 15 of 20
+   * - equivalence with the synthesized netlist
+     - 6,497 of 6,497 next states
+     - 6,521 of 6,521 next states
+   * - DRC markers, router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+Hand-off
+--------
+
+``make -j8 handoff`` (23 minutes) built the package of 21 files from the
+release run's database and sign-off (``build/tdmr/handoff/package``), read
+every view back and compared every arc of the six Liberty views with the
+block's own timing. No figure flatters the block; the largest pessimism is
+27.6 ps::
+
+    view_check: 123781 figures of 55 port groups in build/tdmr/handoff/package/tdmr_func_slow_1p08V_125C.lib, none flatters the block; largest pessimism 0.0276 ns
+    view_check: 123781 figures of 55 port groups in build/tdmr/handoff/package/tdmr_func_fast_1p32V_m40C.lib, none flatters the block; largest pessimism 0.0166 ns
+    view_check: 123393 figures of 53 port groups in build/tdmr/handoff/package/tdmr_shift_slow_1p08V_125C.lib, none flatters the block; largest pessimism 0.0276 ns
+    readback_gds: build/tdmr/handoff/package/tdmr.gds has the top cell tdmr, the DEF's bounding box and the floorplan's L, and an empty notch
+
+Each view was written in a session of its own for its corner. The clock
+insertion delays of the functional views at a 0.02 ns clock slew, and the
+routed tree's arrival at the registers (``make clock-arrivals``, slow
+corner)::
+
+    clk      slow 1.39 to 1.80 ns, typical 0.89 to 1.16 ns, fast 0.61 to 0.81 ns
+    adc_clk  slow 0.38 to 0.43 ns, typical 0.25 to 0.29 ns, fast 0.18 to 0.21 ns
+    hclk     slow 0.38 to 0.45 ns, typical 0.25 to 0.30 ns, fast 0.17 to 0.20 ns
+    clk at slow_1p08V_125C: 6228 register clock pins, 1.525 to 1.787 ns, mean 1.663 ns; 6 without an arrival
+
+The six pins without an arrival are the SRAMs' tied BIST clocks.
+``make handoff-selftest`` rejected all nine bad cases.

@@ -118,7 +118,7 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - 767,346
 
    * - 014 release 1.2
-     - full-layer revision from synthesis (bins' phase and tracking start in the RTL, banks that shift only on an insert, hold multiplexers dropped), full sign-off: every check but the record and one stale fault patch in the development build
+     - full-layer revision from synthesis (bins' phase and tracking start in the RTL, banks that shift only on an insert, hold multiplexers dropped), full sign-off: the development build failed the record and one stale fault patch alone; the release run of ``d727887`` SIGNOFF PASS under the release bars, hand-off package with every Liberty arc checked
      - +1.167 (the read path)
      - 0
      - +0.067
@@ -134,4 +134,4 @@ Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
 ``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, release
-1.2's development build in run 014.
+1.2's development build in run 014, which the release run matched.
