@@ -259,3 +259,28 @@ corner)::
 
 The six pins without an arrival are the SRAMs' tied BIST clocks.
 ``make handoff-selftest`` rejected all nine bad cases.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` and a bare environment passed on a clean
+clone of ``a850978``, the commit that records this run, in 13.3 minutes with
+nothing else running, within the 20-minute aim. It now runs the bins'
+directed test on the RTL and on release 1.1.1's RTL and the cell count, and
+no longer the ECO's bench.
+
+What failed or went unchecked
+-----------------------------
+
+- The development run drew the carrier table's gate held open as a survivor
+  and caught 14 of 20 control mutants, the bar exactly; the release run set
+  that mutant aside and caught 15 of 20. ``read_select`` without its reset
+  survives both, and changes no output by reasoning only.
+- Registers without a hold multiplexer behind the gates that open in reset
+  rely on the reset still holding at the edge at which it is released. The
+  sign-off's removal check covers it in silicon; in zero-delay simulation of
+  the routed netlist the order of events was not traced.
+- The bins' directed test covers the 42-cycle gap only for best bins 9 to 15,
+  and its P = 96 run one search from power-on. It is built for two bins.
+- The read path is now the block's least setup slack (+1.167 ns); the ring's
+  24 bits each drive 64 multiplexer inputs through repair buffers.
