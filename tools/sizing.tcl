@@ -20,7 +20,9 @@ flow_source $platform/setRC.tcl
 set channel [open $source_list]
 set sources [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
-if {$top eq "tdmr" || $top eq "tdmr_acquisition" || $top eq "tdmr_correlator"} {
+if {$top eq "tdmr"} {
+    read_rtl -top $top -define TDMR_CORR_BINS=$bins $sources
+} elseif {$top eq "tdmr_acquisition" || $top eq "tdmr_correlator"} {
     read_rtl -top $top -parameter CORR_BINS=$bins $sources
 } else {
     read_rtl -top $top $sources

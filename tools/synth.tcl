@@ -28,8 +28,9 @@ flow_source $platform/setRC.tcl
 set channel [open $source_list]
 set sources [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
-if {[info exists env(CORR_BINS)]} {
-    read_rtl -top $top -parameter CORR_BINS=$env(CORR_BINS) $sources
+# The configuration's bin count, a define of the RTL (2 when unset)
+if {[info exists env(TDMR_CORR_BINS)]} {
+    read_rtl -top $top -define TDMR_CORR_BINS=$env(TDMR_CORR_BINS) $sources
 } else {
     read_rtl -top $top $sources
 }

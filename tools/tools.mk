@@ -53,11 +53,14 @@ check_tools = for tool in gatesyn laypnr eqcheck; do \
 SIMULATION_THREADS ?= 4
 simulation_threads = --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
 
+# Defines of every simulation: the configuration's bin count
+SIM_DEFINES ?= TDMR_CORR_BINS=$(TDMR_CORR_BINS)
+
 # Simulator, four-state: top, file list, plusargs, defines
-simulate = poppy sim $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate = poppy sim $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4) $(SIM_DEFINES)) $(3)
 
 # Simulator on gate netlists, the cell models without their timing: top, file list, plusargs, defines
-simulate_gates = poppy sim -nospecify $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4)) $(3)
+simulate_gates = poppy sim -nospecify $(simulation_threads) --top $(1) -f $(2) $(addprefix -D,$(4) $(SIM_DEFINES)) $(3)
 
 # Synthesis of one unit alone: output folder, top, source list, kit folder, constraints
 synthesize_unit = gatesyn --run-record $(1)/synth.record.json tools/synth_unit.tcl $(1) $(2) $(3) $(4) $(5) \
