@@ -1,16 +1,27 @@
 # Sheepshead-TDMR implementation flow
 
-BUILD := build/tdmr
+# Configurations of the one RTL: tdmr, the main one, with two correlator
+# bins, and the derivative tdmr-bins4 with four. CONFIG picks one for every
+# target that builds or checks a single configuration; its bin count reaches
+# the RTL, the benches and synthesis as the define TDMR_CORR_BINS.
+CONFIGS := tdmr tdmr-bins4
+CONFIG ?= tdmr
+corr_bins_tdmr := 2
+corr_bins_tdmr-bins4 := 4
+CORR_BINS := $(corr_bins_$(CONFIG))
+ifeq ($(CORR_BINS),)
+$(error unknown configuration CONFIG=$(CONFIG): one of $(CONFIGS))
+endif
+export TDMR_CORR_BINS := $(CORR_BINS)
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+
+BUILD := build/$(CONFIG)
 KIT := build/kit
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 PYTHON ?= python3
 
 include tools/tools.mk
-
-ifdef CORR_BINS
-export CORR_BINS
-endif
 
 export TDMR_KIT := $(KIT)
 export TDMR_BUILD := $(BUILD)
@@ -33,8 +44,8 @@ ROUTE_THREADS := 8
 SIGNOFF_SCRIPTS ?=
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Sign-off run read by the own checks and the hand-off
-SIGNOFF_RUN ?= build/signoff-full
+# Sign-off run of the configuration, read by the own checks and the hand-off
+SIGNOFF_RUN ?= build/signoff-$(CONFIG)
 
 .DELETE_ON_ERROR:
 .PHONY: memory-hold clock-arrivals all kit synth floorplan place cts route final routed-picture signoff handoff picture equiv early ci-flow check-floorplan check-floorplan-selftest check-floorplan-spares-selftest tools-present clean FORCE
@@ -52,7 +63,7 @@ $(KIT)/.done: $(STAMPS)/kit.inputs
 # Synthesis
 synth: $(BUILD)/synth/tdmr.v
 $(STAMPS)/synth.inputs: $(KIT)/.done FORCE
-	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS) $(STAMPS)/kit.inputs -- CORR_BINS=$(CORR_BINS)
+	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS) $(STAMPS)/kit.inputs -- TDMR_CORR_BINS=$(CORR_BINS)
 $(BUILD)/synth/tdmr.v: $(STAMPS)/synth.inputs
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/file_list.py $(RTL_LIST) > $(BUILD)/synth/sources.txt
@@ -109,10 +120,18 @@ routed-picture: $(BUILD)/final/routed.png
 $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
 
-# Every stage from a clean tree to the GDS, then the sign-off run and the own checks
-signoff: $(BUILD)/final/tdmr.gds
-	signoff run signoff/tdmr.toml --out build/signoff-full $(SIGNOFF_FLAGS)
-	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+# Every stage from a clean tree to the GDS, then the sign-off run and the own
+# checks, for both configurations (side by side with -j2 or more)
+SIGNOFF_TARGETS := $(addprefix signoff-,$(CONFIGS))
+.PHONY: signoff-config $(SIGNOFF_TARGETS)
+signoff: $(SIGNOFF_TARGETS)
+$(SIGNOFF_TARGETS): signoff-%: $(KIT)/.done
+	$(MAKE) --no-print-directory CONFIG=$* signoff-config
+
+# One configuration: CONFIG
+signoff-config: $(BUILD)/final/tdmr.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) CONFIG=$(CONFIG) &&) true
 
 # Setup and hold of every clock gate's enable in both modes at the slow and
 # fast corners, under the sign-off's own constraints, and each gate's distance
@@ -377,7 +396,7 @@ $(BUILD)/equiv/report.json: $(BUILD)/place/tdmr.def $(EQUIVALENCE_JOB)
 
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(BUILD)/place/tdmr.def
-	signoff run signoff/tdmr.toml --early $(BUILD)/place/tdmr.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/tdmr.def --out build/signoff-early-$(CONFIG)
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/tdmr.def

@@ -1,7 +1,13 @@
 // Sheepshead-TDMR: QPSK TDM demodulator and deinterleaver
-module tdmr #(
-    parameter int CORR_BINS = 2
-) (
+//
+// The number of correlator bins is a configuration, not a parameter of the
+// top: tdmr has 2 (the default) and the derivative tdmr-bins4 has 4, set by
+// the define TDMR_CORR_BINS in its design description, for the RTL and the
+// bench alike.
+`ifndef TDMR_CORR_BINS
+`define TDMR_CORR_BINS 2
+`endif
+module tdmr (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        adc_clk,
@@ -29,6 +35,8 @@ module tdmr #(
     input  logic [7:0]  scan_in,
     output logic [7:0]  scan_out
 );
+
+    localparam int CORR_BINS = `TDMR_CORR_BINS;
 
     // Reset synchronizers
     logic core_rst_n;
