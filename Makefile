@@ -18,6 +18,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 BUILD := build/$(CONFIG)
 KIT := build/kit
 STAMPS := $(BUILD)/stamps
+KIT_STAMP := build/stamps/kit.inputs
 RTL_LIST ?= rtl/files.f
 PYTHON ?= python3
 
@@ -54,16 +55,16 @@ all: place
 
 # Kit copy
 kit: $(KIT)/.done
-$(STAMPS)/kit.inputs: FORCE
+$(KIT_STAMP): FORCE
 	@$(STAMP) $@ flow/kit_setup.py
-$(KIT)/.done: $(STAMPS)/kit.inputs
+$(KIT)/.done: $(KIT_STAMP)
 	$(PYTHON) flow/kit_setup.py $(KIT)
 	touch $@
 
 # Synthesis
 synth: $(BUILD)/synth/tdmr.v
 $(STAMPS)/synth.inputs: $(KIT)/.done FORCE
-	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS) $(STAMPS)/kit.inputs -- TDMR_CORR_BINS=$(CORR_BINS)
+	@$(STAMP) $@ $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS) $(KIT_STAMP) -- TDMR_CORR_BINS=$(CORR_BINS)
 $(BUILD)/synth/tdmr.v: $(STAMPS)/synth.inputs
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/file_list.py $(RTL_LIST) > $(BUILD)/synth/sources.txt
@@ -72,7 +73,7 @@ $(BUILD)/synth/tdmr.v: $(STAMPS)/synth.inputs
 # Floorplan: outline, macros, scan flops, regions, pins, grid
 floorplan: $(BUILD)/floorplan/tdmr.def
 $(STAMPS)/floorplan.inputs: $(BUILD)/synth/tdmr.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth/tdmr.v $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(STAMPS)/kit.inputs
+	@$(STAMP) $@ $(BUILD)/synth/tdmr.v $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(KIT_STAMP)
 $(BUILD)/floorplan/tdmr.def: $(STAMPS)/floorplan.inputs
 	mkdir -p $(BUILD)/floorplan
 	$(PYTHON) flow/outline.py --netlist $(BUILD)/synth/tdmr.v --liberty $(SLOW_CELLS) --macro-lef $(MACRO_LEF) \
@@ -206,18 +207,29 @@ HANDOFF_BUILD ?= $(BUILD)
 HANDOFF_RUN ?= $(SIGNOFF_RUN)
 HANDOFF := $(HANDOFF_BUILD)/handoff
 PACKAGE := $(HANDOFF)/package
+# File names and headers name the configuration; the cell in every view is
+# tdmr, so that a chip top instantiates either package alike.
+PACKAGE_NAME := $(CONFIG)
+PACKAGE_HEADER := Configuration $(CONFIG), $(CORR_BINS) correlator bins, cell tdmr
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 TECH_LEF := $(KIT)/platform/lef/sg13g2_tech.lef
-PACKAGE_FILES := tdmr.gds tdmr.lef tdmr.v report.json signoff_summary.txt banking.rst \
-	$(foreach corner,$(HANDOFF_CORNERS),tdmr_$(corner).spef \
-		$(foreach mode,$(HANDOFF_MODES),tdmr_$(mode)_$(corner).lib tdmr_$(mode)_$(corner).sdc))
+PACKAGE_FILES := $(addprefix $(PACKAGE_NAME),.gds .lef .v) report.json signoff_summary.txt banking.rst \
+	$(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE_NAME)_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),$(PACKAGE_NAME)_$(mode)_$(corner).lib $(PACKAGE_NAME)_$(mode)_$(corner).sdc))
 VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 OUTPUT_LOADS := *=0.020 hreadyout=0.050 hresp=0.050 hrdata*=0.050 irq=0.050
 
 .PHONY: handoff-readback handoff-selftest
 
-handoff: $(PACKAGE)/manifest.tsv handoff-readback $(foreach view,$(VIEWS),$(HANDOFF)/view_check_$(view).rst)
+HANDOFF_TARGETS := $(addprefix handoff-,$(CONFIGS))
+.PHONY: handoff-config $(HANDOFF_TARGETS)
+handoff: $(HANDOFF_TARGETS)
+$(HANDOFF_TARGETS): handoff-%: $(KIT)/.done
+	$(MAKE) --no-print-directory CONFIG=$* handoff-config
+
+# One configuration: CONFIG
+handoff-config: $(PACKAGE)/manifest.tsv handoff-readback $(foreach view,$(VIEWS),$(HANDOFF)/view_check_$(view).rst)
 	@cat $(PACKAGE)/signoff_summary.txt | tail -1
 	@cat $(PACKAGE)/manifest.tsv
 
@@ -235,27 +247,29 @@ $(PACKAGE)/signoff_summary.txt: $(HANDOFF_RUN)/report.json $(HANDOFF_BUILD)/fina
 
 $(PACKAGE)/report.json: $(HANDOFF_RUN)/report.json $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr.gds: $(HANDOFF_BUILD)/final/tdmr.gds $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/$(PACKAGE_NAME).gds: $(HANDOFF_BUILD)/final/tdmr.gds $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr.v: $(HANDOFF_BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/$(PACKAGE_NAME).v: $(HANDOFF_BUILD)/final/tdmr.v $(PACKAGE)/signoff_summary.txt
+	{ echo "// $(PACKAGE_HEADER)"; cat $<; } > $@
+$(PACKAGE)/$(PACKAGE_NAME)_%.spef: $(HANDOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr_%.spef: $(HANDOFF_RUN)/parasitics/%.spef $(PACKAGE)/signoff_summary.txt
+$(PACKAGE)/$(PACKAGE_NAME)_%.lib: $(HANDOFF)/tdmr_%.lib $(PACKAGE)/signoff_summary.txt
 	cp $< $@
-$(PACKAGE)/tdmr_%.lib: $(HANDOFF)/tdmr_%.lib $(PACKAGE)/signoff_summary.txt
-	cp $< $@
-$(PACKAGE)/tdmr.lef: $(HANDOFF)/tdmr.lef
+$(PACKAGE)/$(PACKAGE_NAME).lef: $(HANDOFF)/tdmr.lef
 	mkdir -p $(PACKAGE)
 	cp $< $@
 $(PACKAGE)/banking.rst: doc/banking.rst
 	mkdir -p $(PACKAGE)
 	cp $< $@
-$(PACKAGE)/tdmr_func_%.sdc: $(HANDOFF_RUN)/timing/func/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
-	$(PYTHON) flow/flatten_sdc.py --sdc constraints/func.sdc --effective $< --corner $* --out $@
-$(PACKAGE)/tdmr_shift_%.sdc: $(HANDOFF_RUN)/timing/shift/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
-	$(PYTHON) flow/flatten_sdc.py --sdc constraints/shift.sdc --effective $< --corner $* --out $@
+$(PACKAGE)/$(PACKAGE_NAME)_func_%.sdc: $(HANDOFF_RUN)/timing/func/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+	$(PYTHON) flow/flatten_sdc.py --sdc constraints/func.sdc --effective $< --corner $* \
+		--configuration "$(PACKAGE_HEADER)" --out $@
+$(PACKAGE)/$(PACKAGE_NAME)_shift_%.sdc: $(HANDOFF_RUN)/timing/shift/%/effective.sdc $(CONSTRAINTS) flow/flatten_sdc.py $(PACKAGE)/signoff_summary.txt
+	$(PYTHON) flow/flatten_sdc.py --sdc constraints/shift.sdc --effective $< --corner $* \
+		--configuration "$(PACKAGE_HEADER)" --out $@
 
 $(PACKAGE)/manifest.tsv: $(addprefix $(PACKAGE)/,$(PACKAGE_FILES)) flow/manifest.py
-	$(PYTHON) flow/manifest.py --folder $(PACKAGE) --out $@ $(PACKAGE_FILES)
+	$(PYTHON) flow/manifest.py --folder $(PACKAGE) --configuration "$(PACKAGE_HEADER)" --out $@ $(PACKAGE_FILES)
 
 # The models are written without the slow library's driving cell on the
 # inputs, which would otherwise be counted into every arc.
@@ -299,9 +313,9 @@ $(HANDOFF)/tdmr_$(1)_%.lib: $(HANDOFF)/layout_%.lib $(HANDOFF)/arcs_$(1)_%.txt $
 	$(PYTHON) flow/timing_view.py --skeleton $(HANDOFF)/layout_$$*.lib \
 		--arcs $(HANDOFF)/arcs_$(1)_$$*.txt $(HANDOFF)/arcs_sdc_$(1)_$$*.txt \
 		--clock-slews $(VIEW_CLOCK_SLEWS) --data-slews $(VIEW_DATA_SLEWS) --loads $(VIEW_LOADS) \
-		--library tdmr_$(1)_$$* --margins $(HANDOFF)/margins_$(1)_$$*.txt --out $$@
-$(HANDOFF)/view_check_$(1)_%.rst: $(PACKAGE)/tdmr_$(1)_%.lib $(HANDOFF)/arcs_$(1)_%.txt $(HANDOFF)/arcs_sdc_$(1)_%.txt scripts/view_check.py
-	$(PYTHON) scripts/view_check.py --liberty $(PACKAGE)/tdmr_$(1)_$$*.lib \
+		--library $(subst -,_,$(PACKAGE_NAME))_$(1)_$$* --configuration "$(PACKAGE_HEADER)" --margins $(HANDOFF)/margins_$(1)_$$*.txt --out $$@
+$(HANDOFF)/view_check_$(1)_%.rst: $(PACKAGE)/$(PACKAGE_NAME)_$(1)_%.lib $(HANDOFF)/arcs_$(1)_%.txt $(HANDOFF)/arcs_sdc_$(1)_%.txt scripts/view_check.py
+	$(PYTHON) scripts/view_check.py --liberty $(PACKAGE)/$(PACKAGE_NAME)_$(1)_$$*.lib \
 		--arcs $(HANDOFF)/arcs_$(1)_$$*.txt $(HANDOFF)/arcs_sdc_$(1)_$$*.txt --margins $(HANDOFF)/margins_$(1)_$$*.txt \
 		--source "$(1) mode, $$* corner, routed DEF with sha256 $$$$(sha256sum $(HANDOFF_BUILD)/final/tdmr.def | cut -c1-12), signed off in $(HANDOFF_RUN)" --out $$@
 endef
@@ -316,7 +330,7 @@ $(HANDOFF)/layout_%.lib: $(HANDOFF_BUILD)/final/tdmr.def $(HANDOFF_RUN)/parasiti
 
 $(HANDOFF)/tdmr.lef: $(HANDOFF)/layout_slow_1p08V_125C.lib flow/abstract.py flow/floorplan.toml
 	$(PYTHON) flow/abstract.py --lef $(HANDOFF)/tdmr.raw.lef --outline $(BUILD)/floorplan/outline.json \
-		--settings flow/floorplan.toml --out $@
+		--settings flow/floorplan.toml --configuration "$(PACKAGE_HEADER)" --out $@
 
 # Clock arrival at each clock's registers, slow corner, on the routed block
 # with the SDC of the timing views, beside the views' insertion delays
@@ -334,20 +348,20 @@ readback_views = READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEF=$(1) READBACK_LIBERT
 	openroad -no_init -no_splash -threads 1 -exit scripts/readback_views.tcl > $(3) 2>&1
 readback_gds = klayout -zz -r scripts/readback_gds.py -rd gds=$(1) -rd design=$(HANDOFF_BUILD)/final/tdmr.def \
 	-rd outline=$(BUILD)/floorplan/outline.json > $(2) 2>&1
-readback_sdc = READBACK_KIT=$(KIT) READBACK_NETLIST=$(PACKAGE)/tdmr.v READBACK_CORNER=$(1) READBACK_SDC=$(2) \
+readback_sdc = READBACK_KIT=$(KIT) READBACK_NETLIST=$(PACKAGE)/$(PACKAGE_NAME).v READBACK_CORNER=$(1) READBACK_SDC=$(2) \
 	sta -no_init -no_splash -exit scripts/readback_sdc.tcl > $(3) 2>&1 && ! grep -E "^(Warning|Error)" $(3)
 
-$(READBACK)/chip.v: $(PACKAGE)/tdmr.v scripts/readback_top.py
+$(READBACK)/chip.v: $(PACKAGE)/$(PACKAGE_NAME).v scripts/readback_top.py
 	mkdir -p $(READBACK)
-	$(PYTHON) scripts/readback_top.py --netlist $(PACKAGE)/tdmr.v --verilog $@ --ports $(READBACK)/ports.txt
+	$(PYTHON) scripts/readback_top.py --netlist $(PACKAGE)/$(PACKAGE_NAME).v --verilog $@ --ports $(READBACK)/ports.txt
 
 handoff-readback: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
-	@$(foreach view,$(VIEWS),$(call readback_views,$(PACKAGE)/tdmr.lef,$(PACKAGE)/tdmr_$(view).lib,$(READBACK)/views_$(view).log) \
+	@$(foreach view,$(VIEWS),$(call readback_views,$(PACKAGE)/$(PACKAGE_NAME).lef,$(PACKAGE)/$(PACKAGE_NAME)_$(view).lib,$(READBACK)/views_$(view).log) \
 		|| { cat $(READBACK)/views_$(view).log; exit 1; }; tail -1 $(READBACK)/views_$(view).log;)
-	@$(call readback_gds,$(PACKAGE)/tdmr.gds,$(READBACK)/gds.log) || { cat $(READBACK)/gds.log; exit 1; }
+	@$(call readback_gds,$(PACKAGE)/$(PACKAGE_NAME).gds,$(READBACK)/gds.log) || { cat $(READBACK)/gds.log; exit 1; }
 	@tail -1 $(READBACK)/gds.log
 	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-		$(call readback_sdc,$(corner),$(PACKAGE)/tdmr_$(mode)_$(corner).sdc,$(READBACK)/sdc_$(mode)_$(corner).log) \
+		$(call readback_sdc,$(corner),$(PACKAGE)/$(PACKAGE_NAME)_$(mode)_$(corner).sdc,$(READBACK)/sdc_$(mode)_$(corner).log) \
 		|| { cat $(READBACK)/sdc_$(mode)_$(corner).log; exit 1; }; tail -1 $(READBACK)/sdc_$(mode)_$(corner).log;))
 
 # Each read-back check, the view check and the abstract's own check must reject a bad case.
@@ -358,28 +372,36 @@ SELFTEST := $(HANDOFF)/selftest
 expect_failure = if $(2); then echo "the check passed the bad case $(1)"; exit 1; fi; \
 	grep -F "$$(cat tests/cases/$(1).expect)" $(3) || { echo "the check failed $(1) for another reason:"; cat $(3); exit 1; }
 
-handoff-selftest: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
+HANDOFF_SELFTEST_TARGETS := $(addprefix handoff-selftest-,$(CONFIGS))
+.PHONY: handoff-selftest-config $(HANDOFF_SELFTEST_TARGETS)
+handoff-selftest: $(HANDOFF_SELFTEST_TARGETS)
+$(HANDOFF_SELFTEST_TARGETS): handoff-selftest-%: $(KIT)/.done
+	$(MAKE) --no-print-directory CONFIG=$* handoff-selftest-config
+
+# One configuration: CONFIG
+handoff-selftest-config: $(PACKAGE)/manifest.tsv $(READBACK)/chip.v
 	@mkdir -p $(SELFTEST)
 	$(PYTHON) tests/cases/bad_views.py abstract_pin_off_edge $(HANDOFF)/tdmr.raw.lef $(SELFTEST)/abstract_pin_off_edge.lef
-	$(PYTHON) tests/cases/bad_views.py lef_missing_pin $(PACKAGE)/tdmr.lef $(SELFTEST)/lef_missing_pin.lef
-	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/tdmr_func_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
-	$(PYTHON) tests/cases/bad_views.py sdc_unknown_pin $(PACKAGE)/tdmr_func_slow_1p08V_125C.sdc $(SELFTEST)/sdc_unknown_pin.sdc
-	$(PYTHON) tests/cases/bad_views.py view_early_arc_late $(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib $(SELFTEST)/view_early_arc_late.lib
+	$(PYTHON) tests/cases/bad_views.py lef_missing_pin $(PACKAGE)/$(PACKAGE_NAME).lef $(SELFTEST)/lef_missing_pin.lef
+	$(PYTHON) tests/cases/bad_views.py liberty_wrong_direction $(PACKAGE)/$(PACKAGE_NAME)_func_slow_1p08V_125C.lib $(SELFTEST)/liberty_wrong_direction.lib
+	$(PYTHON) tests/cases/bad_views.py sdc_unknown_pin $(PACKAGE)/$(PACKAGE_NAME)_func_slow_1p08V_125C.sdc $(SELFTEST)/sdc_unknown_pin.sdc
+	$(PYTHON) tests/cases/bad_views.py view_early_arc_late $(PACKAGE)/$(PACKAGE_NAME)_func_fast_1p32V_m40C.lib $(SELFTEST)/view_early_arc_late.lib
 	$(PYTHON) tests/cases/bad_views.py arcs_unparsed_line $(HANDOFF)/arcs_func_fast_1p32V_m40C.txt $(SELFTEST)/arcs_unparsed_line.arcs
 	$(foreach case,gds_renamed_top gds_notch_shape,klayout -zz -r tests/cases/bad_gds.py -rd edit=$(case) \
-		-rd good=$(PACKAGE)/tdmr.gds -rd bad=$(SELFTEST)/$(case).gds &&) true
+		-rd good=$(PACKAGE)/$(PACKAGE_NAME).gds -rd bad=$(SELFTEST)/$(case).gds &&) true
 	@$(call expect_failure,abstract_pin_off_edge,$(PYTHON) flow/abstract.py --lef $(SELFTEST)/abstract_pin_off_edge.lef \
-		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml --out $(SELFTEST)/abstract.lef \
+		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml --configuration self-test \
+		--out $(SELFTEST)/abstract.lef \
 		> $(SELFTEST)/abstract_pin_off_edge.txt 2>&1,$(SELFTEST)/abstract_pin_off_edge.txt)
-	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/tdmr_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
-	@$(call expect_failure,lef_rectangular,$(call readback_views,$(HANDOFF)/tdmr.raw.lef,$(PACKAGE)/tdmr_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_rectangular.txt),$(SELFTEST)/lef_rectangular.txt)
-	@$(call expect_failure,liberty_wrong_direction,$(call readback_views,$(PACKAGE)/tdmr.lef,$(SELFTEST)/liberty_wrong_direction.lib,$(SELFTEST)/liberty_wrong_direction.txt),$(SELFTEST)/liberty_wrong_direction.txt)
+	@$(call expect_failure,lef_missing_pin,$(call readback_views,$(SELFTEST)/lef_missing_pin.lef,$(PACKAGE)/$(PACKAGE_NAME)_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_missing_pin.txt),$(SELFTEST)/lef_missing_pin.txt)
+	@$(call expect_failure,lef_rectangular,$(call readback_views,$(HANDOFF)/tdmr.raw.lef,$(PACKAGE)/$(PACKAGE_NAME)_func_slow_1p08V_125C.lib,$(SELFTEST)/lef_rectangular.txt),$(SELFTEST)/lef_rectangular.txt)
+	@$(call expect_failure,liberty_wrong_direction,$(call readback_views,$(PACKAGE)/$(PACKAGE_NAME).lef,$(SELFTEST)/liberty_wrong_direction.lib,$(SELFTEST)/liberty_wrong_direction.txt),$(SELFTEST)/liberty_wrong_direction.txt)
 	@$(call expect_failure,sdc_unknown_pin,$(call readback_sdc,slow_1p08V_125C,$(SELFTEST)/sdc_unknown_pin.sdc,$(SELFTEST)/sdc_unknown_pin.txt),$(SELFTEST)/sdc_unknown_pin.txt)
 	@$(foreach case,gds_renamed_top gds_notch_shape,\
 		$(call expect_failure,$(case),$(call readback_gds,$(SELFTEST)/$(case).gds,$(SELFTEST)/$(case).txt),$(SELFTEST)/$(case).txt);)
 	@$(call expect_failure,view_early_arc_late,$(call view_check,$(SELFTEST)/view_early_arc_late.lib,$(HANDOFF)/arcs_func_fast_1p32V_m40C.txt,$(SELFTEST)/view_early_arc_late),$(SELFTEST)/view_early_arc_late.txt)
-	@$(call expect_failure,arcs_unparsed_line,$(call view_check,$(PACKAGE)/tdmr_func_fast_1p32V_m40C.lib,$(SELFTEST)/arcs_unparsed_line.arcs,$(SELFTEST)/arcs_unparsed_line),$(SELFTEST)/arcs_unparsed_line.txt)
-	@echo "the read-back and view checks reject all nine bad cases"
+	@$(call expect_failure,arcs_unparsed_line,$(call view_check,$(PACKAGE)/$(PACKAGE_NAME)_func_fast_1p32V_m40C.lib,$(SELFTEST)/arcs_unparsed_line.arcs,$(SELFTEST)/arcs_unparsed_line),$(SELFTEST)/arcs_unparsed_line.txt)
+	@echo "the read-back and view checks reject all nine bad cases of $(CONFIG)'s package"
 
 # Kept for a closer look at the characterization
 .SECONDARY: $(foreach view,$(VIEWS),$(HANDOFF)/arcs_$(view).txt $(HANDOFF)/arcs_sdc_$(view).txt $(HANDOFF)/slews_$(view).txt) \
@@ -402,7 +424,7 @@ early: $(BUILD)/place/tdmr.def
 check-floorplan: $(BUILD)/place/tdmr.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/tdmr.def --lef $(KIT_LEF) \
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
-		--flow flow/floorplan.tcl flow/place.tcl
+		--configuration $(CONFIG) --flow flow/floorplan.tcl flow/place.tcl
 
 # The check must reject a macro in the notch and a DEF line it cannot read.
 check-floorplan-selftest: $(KIT)/.done
@@ -434,27 +456,28 @@ check-floorplan-spares-selftest: $(BUILD)/place/tdmr.def
 	$(PYTHON) tests/faults/remove_spares.py $(BUILD)/place/tdmr.def $(BUILD)/selftest/no_spares.def
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/selftest/no_spares.def --lef $(KIT_LEF) \
 		--outline $(BUILD)/floorplan/outline.json --settings flow/floorplan.toml \
-		--flow flow/floorplan.tcl flow/place.tcl > $(BUILD)/selftest/no_spares.txt 2>&1; then \
+		--configuration $(CONFIG) --flow flow/floorplan.tcl flow/place.tcl > $(BUILD)/selftest/no_spares.txt 2>&1; then \
 		echo "check_floorplan passed the design without spare cells"; exit 1; fi
 	@grep -F "$$(cat tests/cases/no_spares.expect)" $(BUILD)/selftest/no_spares.txt \
 		|| { echo "check_floorplan failed the design without spares for another reason:"; cat $(BUILD)/selftest/no_spares.txt; exit 1; }
 	@echo "check_floorplan rejects the design without spare cells"
 
-# Logic cells after synthesis, less macros, buffers and tie cells
-LOGIC_CELLS_MAX := 35000
+# Logic cells after synthesis, less macros, buffers and tie cells, at most
+# about 8% over each configuration's estimate
+logic_cells_max_tdmr := 35000
+logic_cells_max_tdmr-bins4 := 42000
+LOGIC_CELLS_MAX := $(logic_cells_max_$(CONFIG))
 check-cells: $(BUILD)/synth/tdmr.v
 	$(PYTHON) scripts/logic_cells.py $(BUILD)/synth/cells.txt --max $(LOGIC_CELLS_MAX)
 
-# The count must reject a netlist one cell over and a line it cannot read.
+# The count must reject, at each configuration's ceiling, a netlist one cell
+# over, and a line it cannot read.
+cells_case = $(PYTHON) scripts/logic_cells.py tests/cases/$(1).txt --max $(2) > $(BUILD)/selftest/$(1).txt 2>&1
 check-cells-selftest:
 	@mkdir -p $(BUILD)/selftest
-	@for case in cells_over_limit cells_unparsed_line; do \
-		if $(PYTHON) scripts/logic_cells.py tests/cases/$$case.txt --max $(LOGIC_CELLS_MAX) > $(BUILD)/selftest/$$case.txt 2>&1; then \
-			echo "the cell count passed the bad case $$case"; exit 1; fi; \
-		grep -F "$$(cat tests/cases/$$case.expect)" $(BUILD)/selftest/$$case.txt \
-			|| { echo "the cell count failed $$case for another reason:"; cat $(BUILD)/selftest/$$case.txt; exit 1; }; \
-	done
-	@echo "the cell count rejects both bad cases"
+	@$(foreach config,$(CONFIGS),$(call expect_failure,cells_over_limit_$(config),$(call cells_case,cells_over_limit_$(config),$(logic_cells_max_$(config))),$(BUILD)/selftest/cells_over_limit_$(config).txt);)
+	@$(call expect_failure,cells_unparsed_line,$(call cells_case,cells_unparsed_line,$(LOGIC_CELLS_MAX)),$(BUILD)/selftest/cells_unparsed_line.txt)
+	@echo "the cell count rejects one cell over $(foreach config,$(CONFIGS),$(logic_cells_max_$(config)) ($(config)),) and an unparsed line"
 .PHONY: check-cells check-cells-selftest
 
 # Synthesis through placement, held to the constraints, the floorplan and the RTL

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--outline", required=True, help="outline.json of the floorplan")
     parser.add_argument("--settings", required=True, help="floorplan.toml with the pin edges")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--configuration", required=True, help="the configuration's line for the header")
     args = parser.parse_args()
 
     outline = json.loads(Path(args.outline).read_text())
@@ -157,7 +158,7 @@ def main():
         out.append(f"    LAYER {layer} ;")
         out.extend(f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in clipped)
     out.extend(lines[obs_end:])
-    Path(args.out).write_text("\n".join(out) + "\n")
+    Path(args.out).write_text(f"# {args.configuration}\n" + "\n".join(out) + "\n")
     signal = sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND"))
     print(f"abstract: {args.out}, {signal} signal pins on their edges, obstructions over the L")
 

@@ -252,6 +252,7 @@ def main():
     parser.add_argument("--data-slews", required=True, type=float, nargs="+")
     parser.add_argument("--loads", required=True, type=float, nargs="+")
     parser.add_argument("--library", required=True)
+    parser.add_argument("--configuration", required=True, help="the configuration's line for the header")
     parser.add_argument("--margins", required=True, help="table of the margins added")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -341,7 +342,8 @@ def main():
     missing = sorted(set(by_port) - seen)
     if missing:
         fail(f"ports with arcs but no pin in {args.skeleton}: {', '.join(missing)}")
-    comment = ["/* Port arcs, clock insertion and period: the block's own timing under its sign-off",
+    comment = [f"/* {args.configuration} */",
+               "/* Port arcs, clock insertion and period: the block's own timing under its sign-off",
                "   constraints, extraction, derates and uncertainty (flow/characterize.tcl), written by",
                "   flow/timing_view.py. Pins, capacitance, limits and pulse width from the layout tool's view. */"]
     output[header + 1:header + 1] = comment

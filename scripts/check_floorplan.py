@@ -497,6 +497,7 @@ def main():
     parser.add_argument("--flow", nargs="+", required=True, help="layout scripts that set the routing layers")
     parser.add_argument("--spares-used", help="record of an ECO that lists the spare cells it took into use")
     parser.add_argument("--placed-def", help="with --spares-used: the released placement, whose logic cells the spares serve")
+    parser.add_argument("--configuration", help="a table of [check] that overrides its bounds for this configuration")
     args = parser.parse_args()
 
     if args.spares_used and not args.placed_def:
@@ -547,7 +548,12 @@ def main():
         size = master["size"]
         cell_area += size[0] * size[1]
     utilization = cell_area / l_area if l_area else 0.0
-    bounds = settings["check"]
+    bounds = {key: value for key, value in settings["check"].items() if not isinstance(value, dict)}
+    if args.configuration:
+        overrides = settings["check"].get(args.configuration)
+        if overrides is not None and not isinstance(overrides, dict):
+            sys.exit(f"check_floorplan: [check] {args.configuration} is not a table")
+        bounds.update(overrides or {})
     report.result("utilization", bounds["utilization_min"] <= utilization <= bounds["utilization_max"],
                   f"{100 * utilization:.1f}% of the L ({cell_area:.0f} of {l_area:.0f} um2), "
                   f"allowed {100 * bounds['utilization_min']:.0f} to {100 * bounds['utilization_max']:.0f}%")
