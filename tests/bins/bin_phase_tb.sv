@@ -1,12 +1,16 @@
 `timescale 1ns/1ps
 
+`ifndef TDMR_CORR_BINS
+`define TDMR_CORR_BINS 2
+`endif
+
 // Every correlator bin's metric against the bins' model, in each kind of search and in tracking
 module bin_phase_tb;
 
     import tdmr_tb_pkg::*;
     import tdmr_bins_model_pkg::*;
 
-    localparam int BINS = 2;
+    localparam int BINS = `TDMR_CORR_BINS;
     localparam int MAX_SEARCHES = 64;
 
     // Registers
@@ -153,8 +157,9 @@ module bin_phase_tb;
     assign symbol_i = dut.u_acquisition.u_correlator.symbol_i;
     assign symbol_q = dut.u_acquisition.u_correlator.symbol_q;
     assign metric_valid = dut.u_acquisition.u_correlator.metric_valid;
-    assign metric[0] = dut.u_acquisition.u_correlator.gen_bin[0].u_bin.metric;
-    assign metric[1] = dut.u_acquisition.u_correlator.gen_bin[1].u_bin.metric;
+    for (genvar b = 0; b < BINS; b++) begin : gen_metric
+        assign metric[b] = dut.u_acquisition.u_correlator.gen_bin[b].u_bin.metric;
+    end
     assign clear_peak = dut.u_acquisition.u_search.clear_peak;
     assign search_state = dut.u_acquisition.u_search.state;
     assign search_base = dut.u_acquisition.u_search.base;
@@ -652,9 +657,20 @@ module bin_phase_tb;
     localparam real FAST_ADC_PERIOD = 52.0;
     localparam int GAP_SEARCHES = 40;
 
+    // Best bins of the gap case. The seed rises 31 + N + k cycles after the last pass's
+    // last carrier output and the next symbol's derotate 43 cycles after it, so k from
+    // 11 - N to 15 puts the seed on every cycle from one before that derotate to past its
+    // second step, three cycles after it. At N = 4 the last pass's bins (12 to 15) alone
+    // would all seed after the second step.
+    localparam int GAP_FIRST_K = 11 - BINS;
+    localparam int GAP_LAST_K = 15;
+    localparam int SEED_EARLIEST = GAP_FIRST_K + BINS - 12;
+    localparam int SEED_LATEST = GAP_LAST_K + BINS - 12;
+
     longint alternate_first = -1;
     longint alternate_last = -2;
     int     gap_searches [16];
+    int     gap_seeds [int];
 
     function automatic real alternating(input longint transmitted);
         return transmitted % 2 ? -1.0 : 1.0;
@@ -739,11 +755,11 @@ module bin_phase_tb;
         shift_signal(slipped - EARLY_SAMPLES);
     endtask
 
-    // Searches in turn aimed at k = 9 to 15 by the signal's frequency offset, until each
-    // has ended once with a 42-cycle gap. The first is the search in progress, and each
+    // Searches in turn aimed at k = GAP_FIRST_K to 15 by the signal's frequency offset, until
+    // each has ended once with a 42-cycle gap. The first is the search in progress, and each
     // later one starts on the lock timeout. The search picks the aimed k or a neighbour.
     function automatic int wanted_k();
-        for (int k = 9; k <= 15; k++) begin
+        for (int k = GAP_FIRST_K; k <= GAP_LAST_K; k++) begin
             if (gap_searches[k] == 0) begin
                 return k;
             end
@@ -776,6 +792,9 @@ module bin_phase_tb;
                      searches, wanted, search_k[searches], search_gap[searches], seed_against_next(searches));
             if (search_gap[searches] == 42 && search_k[searches] >= 0 && search_k[searches] < 16) begin
                 gap_searches[search_k[searches]]++;
+                if (search_k[searches] >= GAP_FIRST_K) begin
+                    gap_seeds[int'(search_seed[searches] - search_next[searches])]++;
+                end
             end
             wanted = wanted_k();
             if (wanted < 0) begin
@@ -875,7 +894,19 @@ module bin_phase_tb;
         for (int k = 0; k < 16; k++) begin
             gap_searches[k] = 0;
         end
-        $display("bin-phase: P = %0d, S = %0d, %s run", preamble_length, slot_length, scenario);
+        $display("bin-phase: N = %0d, P = %0d, S = %0d, %s run", BINS, preamble_length, slot_length, scenario);
+        if (BINS < 2 || 16 % BINS != 0) begin
+            fail($sformatf("%0d bins do not divide the 16 into passes", BINS));
+        end
+`ifdef NETLIST
+        if (BINS > PROBED_BINS) begin
+            fail($sformatf("the netlist probes read %0d bins, not %0d", PROBED_BINS, BINS));
+        end
+`endif
+        if (scenario == "full") begin
+            $display("bin-phase: 42-cycle gap planned for k %0d to %0d, seed %0d to %0d cycles from the next symbol's derotate",
+                     GAP_FIRST_K, GAP_LAST_K, SEED_EARLIEST, SEED_LATEST);
+        end
 
         fork
             begin
@@ -951,7 +982,7 @@ module bin_phase_tb;
         if (scenario == "full") begin
             string seen;
             seen = "";
-            for (int k = 9; k <= 15; k++) begin
+            for (int k = GAP_FIRST_K; k <= GAP_LAST_K; k++) begin
                 if (gap_searches[k] > 0) begin
                     seen = {seen, $sformatf(" %0d", k)};
                 end else begin
@@ -959,6 +990,16 @@ module bin_phase_tb;
                 end
             end
             $display("bin-phase: k seen with a 42-cycle gap after the last pass's last symbol:%s", seen);
+
+            seen = "";
+            for (int offset = SEED_EARLIEST; offset <= SEED_LATEST; offset++) begin
+                if (gap_seeds.exists(offset)) begin
+                    seen = {seen, $sformatf(" %0d", offset)};
+                end else begin
+                    fail($sformatf("no search with a 42-cycle gap put its seed %0d cycles from the next symbol's derotate", offset));
+                end
+            end
+            $display("bin-phase: seed against the next symbol's derotate, in cycles:%s", seen);
         end
 
         if (mismatches > 0) begin

@@ -3,6 +3,10 @@
 
 import sys
 
+# The specification allows 2, 4 or 8 correlator bins. Bins the netlist lacks sit in
+# generate branches that the bench's bin count leaves out.
+PROBED_BINS = 8
+
 SCALARS = [
     ("derotate", "u_acquisition.u_correlator.derotate"),
     ("metric_valid", "u_acquisition.u_correlator.metric_valid"),
@@ -16,22 +20,35 @@ BUSES = [
     ("symbol_q", "u_acquisition.u_correlator.symbol_q", 10),
     ("search_state", "u_acquisition.u_search.state", 3),
     ("search_base", "u_acquisition.u_search.base", 20),
-    ("metric[0]", "u_acquisition.u_correlator.gen_bin[0].u_bin.metric", 12),
-    ("metric[1]", "u_acquisition.u_correlator.gen_bin[1].u_bin.metric", 12),
 ]
+
+METRIC_WIDTH = 12
+
+
+def bus(target, name, width, indent):
+    bits = [f"dut.\\{name}[{index}] " for index in range(width - 1, -1, -1)]
+    rows = [", ".join(bits[start:start + 4]) for start in range(0, width, 4)]
+    lines = [f"{indent}assign {target} = {{"]
+    lines.append(",\n".join(f"{indent}    {row}" for row in rows))
+    lines.append(f"{indent}}};")
+    return lines
 
 
 def main():
     lines = ["// Netlist probes of bin_phase_tb, written by tests/bins/netlist_probes.py", ""]
+    lines.append(f"localparam int PROBED_BINS = {PROBED_BINS};")
+    lines.append("")
     for target, name in SCALARS:
         lines.append(f"assign {target} = dut.\\{name} ;")
     for target, name, width in BUSES:
-        bits = [f"dut.\\{name}[{index}] " for index in range(width - 1, -1, -1)]
-        rows = [", ".join(bits[start:start + 4]) for start in range(0, width, 4)]
         lines.append("")
-        lines.append(f"assign {target} = {{")
-        lines.append(",\n".join(f"    {row}" for row in rows))
-        lines.append("};")
+        lines.extend(bus(target, name, width, ""))
+    for index in range(PROBED_BINS):
+        name = f"u_acquisition.u_correlator.gen_bin[{index}].u_bin.metric"
+        lines.append("")
+        lines.append(f"if (BINS > {index}) begin : gen_metric_{index}")
+        lines.extend(bus(f"metric[{index}]", name, METRIC_WIDTH, "    "))
+        lines.append("end")
     sys.stdout.write("\n".join(lines) + "\n")
 
 
