@@ -505,7 +505,7 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
 	gate-timing gate-timing-selftest memory-hold read-path read-path-selftest check-half-swap bin-phase-rtl bin-phase-netlist \
-	bin-phase-released
+	$(if $(filter tdmr,$(CONFIG)),bin-phase-released)
 own-checks: $(OWN_CHECKS)
 
 SIGNOFF_SCRIPTS += scripts/own_checks.py
@@ -768,11 +768,14 @@ $(SLIPS)/%.figures: FORCE
 
 # Directed test of the bins' phase, in searches and in tracking
 # The bench reads the correlator's registers by name, so it stands beside the
-# sign-off bench. Each target runs it twice: the whole scenario at P = 13, and
-# at P = 96 only until every entry of every bank has been read by 16 compared
-# metrics, since at P = 13 the metrics read entries 0 to 3 alone. The
-# *-released targets must see it fail on release 1.1.1 with every line of
-# tests/cases/bin_phase_released.expect in the log.
+# sign-off bench, and takes the configuration's bin count N from
+# TDMR_CORR_BINS. Each target runs it twice: the whole scenario at P = 13,
+# whose 42-cycle gap case ends searches at best bins 11 - N to 15, and at
+# P = 96 only until every entry of every bank of every bin has been read by 16
+# compared metrics, since at P = 13 the metrics read entries 0 to 3 alone.
+# bin-phase-released must see it fail on release 1.1.1 with every line of
+# tests/cases/bin_phase_released.expect in the log. That release had two bins,
+# so the target runs with CONFIG=tdmr alone.
 BIN_PHASE := $(BUILD)/bin-phase
 BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv tests/bins/tdmr_bins_model_pkg.sv tests/bins/bin_phase_tb.sv
 # The clock gate's own model comes after the cell models and replaces the kit's.
@@ -834,6 +837,7 @@ $(BIN_PHASE_RELEASED)/files.f:
 	sed 's|^rtl/|$(BIN_PHASE_RELEASED)/rtl/|' $(BIN_PHASE_RELEASED)/rtl/files.f > $@.tmp
 	mv $@.tmp $@
 
+ifeq ($(CONFIG),tdmr)
 bin-phase-released: $(KIT)/.done $(BIN_PHASE_RELEASED)/files.f
 	@printf '%s\n' $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $$($(PYTHON) flow/file_list.py $(BIN_PHASE_RELEASED)/files.f) \
 		$(BIN_PHASE_BENCH) > $(BIN_PHASE)/released.f
@@ -841,3 +845,7 @@ bin-phase-released: $(KIT)/.done $(BIN_PHASE_RELEASED)/files.f
 		> $(BIN_PHASE)/released.txt 2>&1; then echo "the bins' phase test passed release 1.1.1's RTL"; exit 1; fi
 	@$(call bin_phase_expected,$(BIN_PHASE)/released.log,release 1.1.1's RTL)
 	@echo "the bins' phase test fails release 1.1.1's RTL at tracking's first symbol and at every 42-cycle gap"
+else
+bin-phase-released:
+	@echo "bin-phase-released runs release 1.1.1's two-bin RTL, so it takes CONFIG=tdmr, not CONFIG=$(CONFIG)"; exit 1
+endif
