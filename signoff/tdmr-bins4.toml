@@ -9,3 +9,18 @@ patience = 4
 synth = "build/tdmr-bins4/synth/tdmr.v"
 def = "build/tdmr-bins4/final/tdmr.def"
 gds = "build/tdmr-bins4/final/tdmr.gds"
+
+# Faults of the derivative's bins
+# Bin 3's read multiplexer takes entry 16 of bank 1 where it should take entry
+# 17, which only metrics over more than 68 preamble symbols read, so the P = 96
+# run must see it and the P = 13 run passes it
+[[fault]]
+patch = "tests/faults/bin3_entry_index.patch"
+command = "make CONFIG=tdmr-bins4 bin-phase-rtl-p96"
+says = "BENCH FAIL"
+
+# Bin 2's bank 0 also shifting on the inserts into bank 3
+[[fault]]
+patch = "tests/faults/bin2_bank_gate.patch"
+command = "make CONFIG=tdmr-bins4 bin-phase-rtl-p13"
+says = "BENCH FAIL"
