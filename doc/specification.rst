@@ -249,6 +249,12 @@ Tracking starts at the first symbol that the correlator takes in (its
 derotates that symbol and every later one at phase 0, with a sine of zero and
 a cosine of 511, however the symbols fall around the seed. A symbol taken in
 during the seed, or in the seed cycle itself, still belongs to the search.
+The seed comes N + k + 3 cycles after the last pass's last correlator output,
+once the peak scan has read the N bins and f(k) has been built in k adds. The
+next symbol's ``derotate`` can come 15 cycles after that output, when it
+follows the previous symbol by 42 cycles, so with k from 11 - N to 15 the seed
+falls on every cycle from one before that ``derotate`` to after the symbol's
+phasor is formed three cycles later (k = 9 to 15 at N = 2, 7 to 15 at N = 4).
 Release 1.1 kept a gated bin's phase and every bin's phasor across a search
 restart. Release 1.1.1 cleared them, and release 1.2 also moves bin 0 to
 phase 0 at tracking's first symbol, which it previously derotated with the
