@@ -117,6 +117,13 @@ $(BUILD)/final/tdmr.gds: $(BUILD)/final/tdmr.def
 	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final/tdmr.def -rd kit=$(KIT) -rd out=$@ \
 		> $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
+# Global-route congestion of the clock-tree database, drawn over the cells
+congestion-picture: $(BUILD)/cts/reports/congestion.png
+$(BUILD)/cts/reports/congestion.png: $(BUILD)/cts/tdmr.def flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/congestion_picture.tcl > $(BUILD)/cts/congestion_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/cts/congestion_picture.log; exit 1; }
+.PHONY: congestion-picture
+
 routed-picture: $(BUILD)/final/routed.png
 $(BUILD)/final/routed.png: $(BUILD)/final/tdmr.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1
