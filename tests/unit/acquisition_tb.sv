@@ -1,8 +1,10 @@
 // Acquisition group testbench: search, lock, frame sync, flywheel and restart
-module acquisition_tb #(
-    parameter int BINS = 4
-);
+`ifndef TDMR_CORR_BINS
+`define TDMR_CORR_BINS 2
+`endif
+module acquisition_tb;
 
+    localparam int  BINS = `TDMR_CORR_BINS;
     localparam real TWO_PI = 6.283185307179586;
     localparam int  SLOT = 5;
     localparam int  PASSES = 16 / BINS;
@@ -778,6 +780,11 @@ module acquisition_tb #(
     initial begin
         string test;
         int    seed_value;
+        int    expected_bins;
+        if ($value$plusargs("bins=%d", expected_bins) && expected_bins != BINS) begin
+            $fatal(1, "BENCH FAIL: built with %0d correlator bins, not %0d", BINS, expected_bins);
+        end
+        $display("correlator bins %0d, %0d passes", BINS, PASSES);
         if ($value$plusargs("seed=%d", seed_value)) begin
             void'($urandom(seed_value));
         end
