@@ -632,7 +632,8 @@ check-loop-selftest:
 # as its own target. With -j4 the runs go side by side, at one simulator
 # thread each.
 UNIT := $(CHECKS)/unit
-UNIT_BENCHES := adc_fifo input timing carrier backend acquisition ahb
+OTHER_BINS := $(filter-out $(CORR_BINS),$(foreach config,$(CONFIGS),$(corr_bins_$(config))))
+UNIT_BENCHES := adc_fifo input timing carrier backend acquisition acquisition$(OTHER_BINS) ahb
 UNIT_SCENARIO_BENCHES := adc_fifo input timing
 
 unit_top_adc_fifo := tdmr_adc_fifo_tb
@@ -663,9 +664,19 @@ unit_tests_backend := basic rotation flow catchup resync large edge
 
 unit_top_acquisition := acquisition_tb
 unit_list_acquisition := tests/unit/acquisition.f
-# Seeds 17 and 58 of the quadrant test failed release 1.1.1, whose bin 0
-# derotated tracking's first symbol with the last pass's phasor.
+# Seeds 17 and 58 of the quadrant test failed release 1.1.1 at four bins,
+# whose bin 0 derotated tracking's first symbol with the last pass's phasor.
 unit_tests_acquisition := acquire quadrant flywheel restart noise short quadrant_seed17 quadrant_seed58
+unit_plusargs_acquisition := +bins=$(CORR_BINS)
+
+# The acquisition bench runs again at the other configuration's bin count, as
+# acquisition4 in tdmr and acquisition2 in tdmr-bins4, so that either
+# configuration's unit tests cover both sizes of the correlator.
+unit_top_acquisition$(OTHER_BINS) := $(unit_top_acquisition)
+unit_list_acquisition$(OTHER_BINS) := $(unit_list_acquisition)
+unit_tests_acquisition$(OTHER_BINS) := $(unit_tests_acquisition)
+unit_plusargs_acquisition$(OTHER_BINS) := +bins=$(OTHER_BINS)
+$(UNIT)/acquisition$(OTHER_BINS).%.pass: TDMR_CORR_BINS := $(OTHER_BINS)
 
 unit_top_ahb := tdmr_ahb_tb
 unit_list_ahb := tests/unit/tdmr_ahb_tb.f
@@ -676,7 +687,8 @@ unit_bench_of = $(firstword $(subst ., ,$(1)))
 unit_test_of = $(lastword $(subst ., ,$(1)))
 unit_seeded = $(subst _seed, ,$(1))
 unit_test_args = $(if $(findstring _seed,$(1)),+test=$(firstword $(call unit_seeded,$(1))) +seed=$(lastword $(call unit_seeded,$(1))),+test=$(1))
-unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),$(call unit_test_args,$(call unit_test_of,$(1))))
+unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),$(call unit_test_args,$(call unit_test_of,$(1)))) \
+	$(unit_plusargs_$(call unit_bench_of,$(1)))
 
 # One bench run, judged by its exit and its BENCH lines: name, log, top, file list, plusargs
 unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 300 --log $(2) \
