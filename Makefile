@@ -699,6 +699,28 @@ unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 3
 unit-tests: $(foreach run,$(UNIT_RUNS),$(UNIT)/$(run).pass)
 	@echo "all $(words $(UNIT_RUNS)) unit bench runs pass"
 
+# Quadrant test on seeds 1 to 100 at both bin counts, three runs side by side.
+# The passes are cleared first, so that a run that never started counts as
+# failed.
+QUADRANT_SEEDS ?= $(shell seq 1 100)
+QUADRANT_JOBS ?= 3
+QUADRANT_RUNS = $(foreach bench,acquisition acquisition$(OTHER_BINS),$(foreach seed,$(QUADRANT_SEEDS),$(bench).quadrant_seed$(seed)))
+
+.PHONY: quadrant-seeds
+quadrant-seeds:
+	@mkdir -p $(UNIT)
+	@rm -f $(foreach run,$(QUADRANT_RUNS),$(UNIT)/$(run).pass)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(QUADRANT_JOBS) $(foreach run,$(QUADRANT_RUNS),$(UNIT)/$(run).pass) \
+		> $(UNIT)/quadrant_seeds.txt 2>&1; status=$$?; \
+	failed=""; for run in $(QUADRANT_RUNS); do test -f $(UNIT)/$$run.pass || failed="$$failed $$run"; done; \
+	grep "^run_bench:" $(UNIT)/quadrant_seeds.txt; \
+	echo "quadrant test: $$(( $(words $(QUADRANT_RUNS)) - $$(echo $$failed | wc -w) )) of $(words $(QUADRANT_RUNS)) runs pass" \
+		"(seeds $(firstword $(QUADRANT_SEEDS)) to $(lastword $(QUADRANT_SEEDS)) at $(CORR_BINS) and $(OTHER_BINS) bins," \
+		"$$(( $$(date +%s) - start )) s)$${failed:+, failing:$$failed}"; \
+	test -z "$$failed" || exit 1; \
+	test $$status -eq 0 || { tail -5 $(UNIT)/quadrant_seeds.txt; exit 1; }
+
 # The backend bench's file list names the SRAM models under $PDK_ROOT, so an
 # unset PDK_ROOT takes /opt/pdk, as the kit copy does.
 $(UNIT)/%.pass: SIMULATION_THREADS := 1
