@@ -732,7 +732,10 @@ $(UNIT)/%.pass: FORCE
 	@touch $@
 
 # Frame sync without the cap of its window at one symbol short of a frame, in
-# the acquisition bench's test with a 16-symbol preamble
+# the acquisition bench's test with a 16-symbol preamble. Then release 1.1.1's
+# acquisition RTL, whose bin 0 derotated tracking's first symbol with the last
+# pass's phasor, in the quadrant test. That release still has a test_mode
+# port, so a copy of the bench ties it low.
 unit-tests-selftest: SIMULATION_THREADS := 1
 unit-tests-selftest:
 	@mkdir -p $(CHECKS)/selftest
@@ -746,6 +749,16 @@ unit-tests-selftest:
 		|| { echo "the unit benches failed the uncapped window for another reason:"; cat $(CHECKS)/selftest/uncapped_window.txt; exit 1; }
 	@tail -1 $(CHECKS)/selftest/uncapped_window.txt
 	@echo "the unit benches reject a window of a whole frame"
+	@$(MAKE) -s --no-print-directory $(BIN_PHASE_RELEASED)/files.f
+	@sed -E "s/^( *\.scan_en +\(1'b0\),)$$/\1 .test_mode(1'b0),/" tests/unit/acquisition_tb.sv > $(CHECKS)/selftest/acquisition_tb_released.sv
+	@grep -q "test_mode" $(CHECKS)/selftest/acquisition_tb_released.sv || { echo "the bench copy has no test_mode"; exit 1; }
+	@sed -e 's|^rtl/|$(BIN_PHASE_RELEASED)/rtl/|' -e 's|^tests/unit/acquisition_tb.sv$$|$(CHECKS)/selftest/acquisition_tb_released.sv|' \
+		tests/unit/acquisition.f > $(CHECKS)/selftest/acquisition_released.f
+	@if $(call unit_bench,acquisition.quadrant on release 1.1.1,$(CHECKS)/selftest/released_quadrant.log,acquisition_tb,$(CHECKS)/selftest/acquisition_released.f,+test=quadrant +seed=1 +bins=$(CORR_BINS)) \
+		> $(CHECKS)/selftest/released_quadrant.txt 2>&1; then echo "the unit benches passed release 1.1.1's tracking phasor"; exit 1; fi
+	@grep -F -m1 -f tests/cases/released_tracking_phasor.expect $(CHECKS)/selftest/released_quadrant.log \
+		|| { echo "the unit benches failed release 1.1.1 for another reason:"; cat $(CHECKS)/selftest/released_quadrant.txt; exit 1; }
+	@echo "the unit benches reject release 1.1.1's phasor on tracking's first symbol"
 
 # Carrier cycle slips at Es/N0 4 dB, with the reset gains of CARRIER_GAINS
 # unless SLIP_GAINS names others. The first two cases seed the loop exactly,

@@ -302,6 +302,34 @@ module acquisition_tb;
         end
     end
 
+    // Bin 0 in tracking
+    // Tracking starts at the first symbol that the correlator takes in after
+    // the seed cycle. Once P tracking symbols fill the delay line, bin 0's
+    // metric must equal the reference at every output. A candidate rarely falls
+    // that early, so without this a wrong phasor on tracking's first symbol
+    // passes most seeds.
+    bit seed_seen;
+    int tracking_start = -1;
+    int tracking_outputs;
+
+    always @(negedge clk) begin
+        if (!rst_n || !dut.loop_closed) begin
+            seed_seen = 1'b0;
+            tracking_start = -1;
+        end else begin
+            if (seed_seen && tracking_start < 0 && dut.u_correlator.derotate) begin
+                tracking_start = rx_count - 1;
+            end
+            seed_seen |= dut.seed;
+            if (dut.metric_valid && tracking_start >= 0 && rx_count - tracking_start >= preamble_symbols) begin
+                tracking_outputs++;
+                check(int'(dut.metric) == reference_metric[(rx_count - 1) % HISTORY],
+                      $sformatf("bin 0 metric %0d at tracking output %0d, reference %0d", dut.metric,
+                                rx_count - 1 - tracking_start, reference_metric[(rx_count - 1) % HISTORY]));
+            end
+        end
+    end
+
     // Waiting with a budget in symbols
     string waiting_for;
     int    deadline;
@@ -809,6 +837,7 @@ module acquisition_tb;
         if (test == "all" || test == "short") begin
             test_short();
         end
+        $display("bin 0 metric checked at %0d tracking outputs", tracking_outputs);
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
