@@ -662,7 +662,8 @@ check-loop-selftest:
 # as its own target. With -j4 the runs go side by side, at one simulator
 # thread each.
 UNIT := $(CHECKS)/unit
-UNIT_BENCHES := adc_fifo input timing carrier backend acquisition ahb
+OTHER_BINS := $(filter-out $(CORR_BINS),$(foreach config,$(CONFIGS),$(corr_bins_$(config))))
+UNIT_BENCHES := adc_fifo input timing carrier backend acquisition acquisition$(OTHER_BINS) ahb
 UNIT_SCENARIO_BENCHES := adc_fifo input timing
 
 unit_top_adc_fifo := tdmr_adc_fifo_tb
@@ -693,9 +694,19 @@ unit_tests_backend := basic rotation flow catchup resync large edge
 
 unit_top_acquisition := acquisition_tb
 unit_list_acquisition := tests/unit/acquisition.f
-# Seeds 17 and 58 of the quadrant test failed release 1.1.1, whose bin 0
-# derotated tracking's first symbol with the last pass's phasor.
+# Seeds 17 and 58 of the quadrant test failed release 1.1.1 at four bins,
+# whose bin 0 derotated tracking's first symbol with the last pass's phasor.
 unit_tests_acquisition := acquire quadrant flywheel restart noise short quadrant_seed17 quadrant_seed58
+unit_plusargs_acquisition := +bins=$(CORR_BINS)
+
+# The acquisition bench runs again at the other configuration's bin count, as
+# acquisition4 in tdmr and acquisition2 in tdmr-bins4, so that either
+# configuration's unit tests cover both sizes of the correlator.
+unit_top_acquisition$(OTHER_BINS) := $(unit_top_acquisition)
+unit_list_acquisition$(OTHER_BINS) := $(unit_list_acquisition)
+unit_tests_acquisition$(OTHER_BINS) := $(unit_tests_acquisition)
+unit_plusargs_acquisition$(OTHER_BINS) := +bins=$(OTHER_BINS)
+$(UNIT)/acquisition$(OTHER_BINS).%.pass: TDMR_CORR_BINS := $(OTHER_BINS)
 
 unit_top_ahb := tdmr_ahb_tb
 unit_list_ahb := tests/unit/tdmr_ahb_tb.f
@@ -706,7 +717,8 @@ unit_bench_of = $(firstword $(subst ., ,$(1)))
 unit_test_of = $(lastword $(subst ., ,$(1)))
 unit_seeded = $(subst _seed, ,$(1))
 unit_test_args = $(if $(findstring _seed,$(1)),+test=$(firstword $(call unit_seeded,$(1))) +seed=$(lastword $(call unit_seeded,$(1))),+test=$(1))
-unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),$(call unit_test_args,$(call unit_test_of,$(1))))
+unit_args = $(if $(filter $(call unit_bench_of,$(1)),$(UNIT_SCENARIO_BENCHES)),$(unit_args_$(1)),$(call unit_test_args,$(call unit_test_of,$(1)))) \
+	$(unit_plusargs_$(call unit_bench_of,$(1)))
 
 # One bench run, judged by its exit and its BENCH lines: name, log, top, file list, plusargs
 unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 300 --log $(2) \
@@ -716,6 +728,28 @@ unit_bench = $(PYTHON) scripts/run_bench.py --name "unit bench $(1)" --timeout 3
 
 unit-tests: $(foreach run,$(UNIT_RUNS),$(UNIT)/$(run).pass)
 	@echo "all $(words $(UNIT_RUNS)) unit bench runs pass"
+
+# Quadrant test on seeds 1 to 100 at both bin counts, three runs side by side.
+# The passes are cleared first, so that a run that never started counts as
+# failed.
+QUADRANT_SEEDS ?= $(shell seq 1 100)
+QUADRANT_JOBS ?= 3
+QUADRANT_RUNS = $(foreach bench,acquisition acquisition$(OTHER_BINS),$(foreach seed,$(QUADRANT_SEEDS),$(bench).quadrant_seed$(seed)))
+
+.PHONY: quadrant-seeds
+quadrant-seeds:
+	@mkdir -p $(UNIT)
+	@rm -f $(foreach run,$(QUADRANT_RUNS),$(UNIT)/$(run).pass)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(QUADRANT_JOBS) $(foreach run,$(QUADRANT_RUNS),$(UNIT)/$(run).pass) \
+		> $(UNIT)/quadrant_seeds.txt 2>&1; status=$$?; \
+	failed=""; for run in $(QUADRANT_RUNS); do test -f $(UNIT)/$$run.pass || failed="$$failed $$run"; done; \
+	grep "^run_bench:" $(UNIT)/quadrant_seeds.txt; \
+	echo "quadrant test: $$(( $(words $(QUADRANT_RUNS)) - $$(echo $$failed | wc -w) )) of $(words $(QUADRANT_RUNS)) runs pass" \
+		"(seeds $(firstword $(QUADRANT_SEEDS)) to $(lastword $(QUADRANT_SEEDS)) at $(CORR_BINS) and $(OTHER_BINS) bins," \
+		"$$(( $$(date +%s) - start )) s)$${failed:+, failing:$$failed}"; \
+	test -z "$$failed" || exit 1; \
+	test $$status -eq 0 || { tail -5 $(UNIT)/quadrant_seeds.txt; exit 1; }
 
 # The backend bench's file list names the SRAM models under $PDK_ROOT, so an
 # unset PDK_ROOT takes /opt/pdk, as the kit copy does.
@@ -728,7 +762,10 @@ $(UNIT)/%.pass: FORCE
 	@touch $@
 
 # Frame sync without the cap of its window at one symbol short of a frame, in
-# the acquisition bench's test with a 16-symbol preamble
+# the acquisition bench's test with a 16-symbol preamble. Then release 1.1.1's
+# acquisition RTL, whose bin 0 derotated tracking's first symbol with the last
+# pass's phasor, in the quadrant test. That release still has a test_mode
+# port, so a copy of the bench ties it low.
 unit-tests-selftest: SIMULATION_THREADS := 1
 unit-tests-selftest:
 	@mkdir -p $(CHECKS)/selftest
@@ -742,6 +779,16 @@ unit-tests-selftest:
 		|| { echo "the unit benches failed the uncapped window for another reason:"; cat $(CHECKS)/selftest/uncapped_window.txt; exit 1; }
 	@tail -1 $(CHECKS)/selftest/uncapped_window.txt
 	@echo "the unit benches reject a window of a whole frame"
+	@$(MAKE) -s --no-print-directory $(BIN_PHASE_RELEASED)/files.f
+	@sed -E "s/^( *\.scan_en +\(1'b0\),)$$/\1 .test_mode(1'b0),/" tests/unit/acquisition_tb.sv > $(CHECKS)/selftest/acquisition_tb_released.sv
+	@grep -q "test_mode" $(CHECKS)/selftest/acquisition_tb_released.sv || { echo "the bench copy has no test_mode"; exit 1; }
+	@sed -e 's|^rtl/|$(BIN_PHASE_RELEASED)/rtl/|' -e 's|^tests/unit/acquisition_tb.sv$$|$(CHECKS)/selftest/acquisition_tb_released.sv|' \
+		tests/unit/acquisition.f > $(CHECKS)/selftest/acquisition_released.f
+	@if $(call unit_bench,acquisition.quadrant on release 1.1.1,$(CHECKS)/selftest/released_quadrant.log,acquisition_tb,$(CHECKS)/selftest/acquisition_released.f,+test=quadrant +seed=1 +bins=$(CORR_BINS)) \
+		> $(CHECKS)/selftest/released_quadrant.txt 2>&1; then echo "the unit benches passed release 1.1.1's tracking phasor"; exit 1; fi
+	@grep -F -m1 -f tests/cases/released_tracking_phasor.expect $(CHECKS)/selftest/released_quadrant.log \
+		|| { echo "the unit benches failed release 1.1.1 for another reason:"; cat $(CHECKS)/selftest/released_quadrant.txt; exit 1; }
+	@echo "the unit benches reject release 1.1.1's phasor on tracking's first symbol"
 
 # Carrier cycle slips at Es/N0 4 dB, with the reset gains of CARRIER_GAINS
 # unless SLIP_GAINS names others. The first two cases seed the loop exactly,

@@ -1,8 +1,10 @@
 // Acquisition group testbench: search, lock, frame sync, flywheel and restart
-module acquisition_tb #(
-    parameter int BINS = 4
-);
+`ifndef TDMR_CORR_BINS
+`define TDMR_CORR_BINS 2
+`endif
+module acquisition_tb;
 
+    localparam int  BINS = `TDMR_CORR_BINS;
     localparam real TWO_PI = 6.283185307179586;
     localparam int  SLOT = 5;
     localparam int  PASSES = 16 / BINS;
@@ -297,6 +299,34 @@ module acquisition_tb #(
             restarts += int'(search_restart_event);
             check(!(sync_event && !confirm) && !(sync_lost_event && !sync_lost), "event and pulse disagree");
             check(in_sync == (sync_state == 2'd3), "in_sync and sync_state disagree");
+        end
+    end
+
+    // Bin 0 in tracking
+    // Tracking starts at the first symbol that the correlator takes in after
+    // the seed cycle. Once P tracking symbols fill the delay line, bin 0's
+    // metric must equal the reference at every output. A candidate rarely falls
+    // that early, so without this a wrong phasor on tracking's first symbol
+    // passes most seeds.
+    bit seed_seen;
+    int tracking_start = -1;
+    int tracking_outputs;
+
+    always @(negedge clk) begin
+        if (!rst_n || !dut.loop_closed) begin
+            seed_seen = 1'b0;
+            tracking_start = -1;
+        end else begin
+            if (seed_seen && tracking_start < 0 && dut.u_correlator.derotate) begin
+                tracking_start = rx_count - 1;
+            end
+            seed_seen |= dut.seed;
+            if (dut.metric_valid && tracking_start >= 0 && rx_count - tracking_start >= preamble_symbols) begin
+                tracking_outputs++;
+                check(int'(dut.metric) == reference_metric[(rx_count - 1) % HISTORY],
+                      $sformatf("bin 0 metric %0d at tracking output %0d, reference %0d", dut.metric,
+                                rx_count - 1 - tracking_start, reference_metric[(rx_count - 1) % HISTORY]));
+            end
         end
     end
 
@@ -778,6 +808,11 @@ module acquisition_tb #(
     initial begin
         string test;
         int    seed_value;
+        int    expected_bins;
+        if ($value$plusargs("bins=%d", expected_bins) && expected_bins != BINS) begin
+            $fatal(1, "BENCH FAIL: built with %0d correlator bins, not %0d", BINS, expected_bins);
+        end
+        $display("correlator bins %0d, %0d passes", BINS, PASSES);
         if ($value$plusargs("seed=%d", seed_value)) begin
             void'($urandom(seed_value));
         end
@@ -802,6 +837,7 @@ module acquisition_tb #(
         if (test == "all" || test == "short") begin
             test_short();
         end
+        $display("bin 0 metric checked at %0d tracking outputs", tracking_outputs);
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
