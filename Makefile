@@ -506,12 +506,19 @@ FORCE:
 
 # Test command of the README, as CI runs it
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The derivative gets its bench, bins' test, synthesis, cell count and flow
+# through placement with the early check; its coverage, mutants and layout
+# past placement are left to make signoff.
 ci:
-	$(MAKE) unit-tests unit-tests-selftest
+	$(MAKE) CONFIG=tdmr unit-tests unit-tests-selftest
 	signoff run signoff/tdmr.toml --only $(CI_CHECKS) --out build/signoff-ci
-	$(MAKE) bin-phase-rtl bin-phase-released
-	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) CONFIG=tdmr bin-phase-rtl bin-phase-released
+	$(MAKE) CONFIG=tdmr ci-flow
+	$(MAKE) CONFIG=tdmr early
+	signoff run signoff/tdmr-bins4.toml --only lock,design,bench --out build/signoff-ci-tdmr-bins4
+	$(MAKE) CONFIG=tdmr-bins4 bin-phase-rtl
+	$(MAKE) CONFIG=tdmr-bins4 ci-flow
+	$(MAKE) CONFIG=tdmr-bins4 early
 .PHONY: ci
 
 # Checks beside the sign-off command: scan shift, unknowns after reset, carrier loop delay

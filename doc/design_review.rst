@@ -14,7 +14,12 @@ release 1.1's clock gates, whose first draft opened each gate on its unit's
 strobe. Cases 37 to 41 come from reading the plan for release 1.1.1, the ECO
 that mends case 31, against the released RTL and the spare cells, and cases
 42 to 47 from two readings of the plan for release 1.2, each with the
-released RTL, the ECO's patch, the specification and runs 010 and 013. The plan and the specification carry every fix
+released RTL, the ECO's patch, the specification and runs 010 and 013.
+Cases 48 to 50 come from a reading of the plan for release 1.3's derivative
+``tdmr-bins4`` with the released correlator, bins, search and top, the
+specification's search, correlator and floorplan sections, runs 001 and 014,
+the sign-off testbench, the design description and the sign-off
+configurations. The plan and the specification carry every fix
 below. The last column names the testbench run (``+test=NAME``
 in ``design.json``) or the flow run that covers the case.
 
@@ -262,3 +267,18 @@ in ``design.json``) or the flow run that covers the case.
      - low
      - The plan names the locked limits, release 1.1.1's sign-off figures and checks, and the two new goals, not the ECO's goals.
      - the release 1.2 sign-off configuration (``signoff/tdmr.toml``), run 014
+   * - 48
+     - The derivative synthesizes to about 38,000 to 39,000 logic cells, and the logic-cell check holds every synthesis to 35,000, so the derivative's CI flow would stop after synthesis and its sign-off would fail, though the plan asks it to pass every check of release 1.2.
+     - medium
+     - The logic-cell check takes its ceiling from the configuration: 35,000 for ``tdmr`` and 42,000 for ``tdmr-bins4``.
+     - ``make check-cells`` for each configuration (29,983 and 38,919 logic cells, run 015) and ``make check-cells-selftest``, which rejects one cell over each ceiling
+   * - 49
+     - The seed rises 31 + N + k cycles after the last pass's last symbol. A symbol 42 cycles later has its ``derotate`` at 43 and its ``second_step`` at 46, so at N = 4 the seed meets it only for k = 8 to 11, and a sweep over the last pass's bins (k = 12 to 15) misses every case that release 1.2 covered at N = 2.
+     - medium
+     - The best bin is swept from 11 - N to 15, a range the test derives from N, and the test fails unless the seed fell on every cycle from one before the symbol's ``derotate`` to after its ``second_step``.
+     - the bins' directed test at N = 2 (k = 9 to 15, seed offsets -1 to +5 from ``derotate``) and N = 4 (k = 7 to 15, offsets -1 to +7), on the RTL and on the routed netlist (``make bin-phase-rtl``, ``make bin-phase-netlist`` for each configuration)
+   * - 50
+     - Each bin has 888 flops, not 768, so the two further bins add 1,776 scan flops (113,000 um2) and 166,000 to 192,000 um2 in all, 4.5 to 5.2 points of the L, not about 4. Placed utilization reaches 56 to 57% and leaves 1 to 2 points below the floorplan check's ceiling of 58%.
+     - low
+     - The specification derives the derivative's area from every flop and the measured average logic cell, states the margin to 58% and sets the derivative's window (54 to 58%) with 58% as its ceiling.
+     - ``make check-floorplan`` on the derivative (56.8% placed, run 015); the specification's area table

@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Sheepshead-TDMR is one flat hard block, ``tdmr``, on IHP SG13G2. It is an L
+Sheepshead-TDMR is one flat hard block, ``tdmr``, on IHP SG13G2, in two
+configurations (``tdmr`` and ``tdmr-bins4``, see `Hand-off package`_). It is an L
 of 3,144.96 x 1,572.48 um with the northeast quarter cut out for the tuner ADC,
 powered from its own TopMetal2 stripes, with three asynchronous clocks and
 three resets. This page gives what the chip needs to place, route, power, time
@@ -11,32 +12,57 @@ banking in ``banking.rst``.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package in ``build/tdmr/handoff/package/`` from the
-routed database of release 1.2 and from the sign-off run that passed on it. It
-refuses a run whose verdict is not PASS, or one that read another DEF, GDS or
-SDC than the ones packaged. ``manifest.tsv`` lists every file with its size and SHA-256.
+The block comes in two configurations built from one RTL, ``tdmr`` with two
+correlator bins and the derivative ``tdmr-bins4`` with four, whose frequency
+search takes 4 passes of a frame instead of 8 (``specification.rst``,
+Configurations). Both have the same outline, pins, supplies, clocks and
+registers, so everything on this page holds for both unless a figure is given
+for each. ``make handoff`` builds one package for each configuration, in
+``build/tdmr/handoff/package/`` and ``build/tdmr-bins4/handoff/package/``,
+from the routed database of release 1.3 and from the sign-off run that passed
+on it. It refuses a run whose verdict is not PASS, or one that read another
+DEF, GDS or SDC than the ones packaged. ``manifest.tsv`` lists every file with
+its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
+   * - file (``<config>`` is ``tdmr`` or ``tdmr-bins4``)
      - contents
-   * - ``tdmr.gds``
+   * - ``<config>.gds``
      - layout, top cell ``tdmr``, standard cells and SRAMs merged in
-   * - ``tdmr.lef``
+   * - ``<config>.lef``
      - abstract of the L (see `Outline and pins`_)
-   * - ``tdmr_func_<corner>.lib``, ``tdmr_shift_<corner>.lib``
+   * - ``<config>_func_<corner>.lib``, ``<config>_shift_<corner>.lib``
      - timing models of functional mode and of scan shift, at the slow, typical and fast corners (see `Timing views`_)
-   * - ``tdmr.v``
+   * - ``<config>.v``
      - final netlist, without filler cells (see `Netlist`_)
-   * - ``tdmr_<corner>.spef``
+   * - ``<config>_<corner>.spef``
      - the sign-off run's parasitics of each corner
-   * - ``tdmr_func_<corner>.sdc``, ``tdmr_shift_<corner>.sdc``
+   * - ``<config>_func_<corner>.sdc``, ``<config>_shift_<corner>.sdc``
      - constraints of each mode as sign-off timed them, in one file each
    * - ``report.json``, ``signoff_summary.txt``
      - the sign-off report and its verdict lines
    * - ``banking.rst``
      - the deinterleaver's memory map
+
+The two packages are told apart by their file names and by the first line of
+every text view, which names the configuration, its number of bins and the
+cell (``Configuration tdmr-bins4, 4 correlator bins, cell tdmr`` as a comment
+in the Liberty, LEF, netlist, SDC and manifest files). The Liberty libraries
+are named after the configuration too (``tdmr_bins4_func_slow_1p08V_125C``),
+and ``report.json`` and the verdict line of ``signoff_summary.txt`` carry the
+sign-off configuration's name. The GDS and SPEF files carry it in their file
+names only, and their SHA-256 in the manifest ties them to the package.
+
+The cell is ``tdmr`` in both packages, in the GDS, LEF, Liberty and netlist
+alike. We keep the name because the two configurations fit the same slot in
+a chip: same outline, pins, supplies and timing budgets, so a chip top
+instantiates either one in the same way, and a chip team can swap packages
+without editing its netlist. Renaming the cell would also mean editing the
+signed-off GDS and netlist after sign-off, so that the packaged files would no
+longer be the ones the sign-off judged. The price is that one chip cannot hold
+both configurations, since their cells would clash by name.
 
 The build also reads every view back as a chip team would. The LEF and each
 Liberty view are linked in a small top with every netlist port and direction,

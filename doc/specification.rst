@@ -12,6 +12,58 @@ closed at 103 MHz at the slow corner. Ports, registers and what is seen at
 them are in ``interface.rst``. The banking of the deinterleaver is drawn in
 ``banking.rst``.
 
+Configurations
+--------------
+
+The RTL is built in two configurations that differ only in the number of
+correlator bins N. The main one, ``tdmr``, has two bins. The derivative
+``tdmr-bins4`` has four, which halves the search after a channel change or a
+lost signal. N reaches the RTL as the define ``TDMR_CORR_BINS``, which
+``rtl/tdmr.sv`` sets to 2 when it is not given. The derivative's design
+description (``designs/tdmr-bins4.json``) defines it as 4 for the RTL and the
+testbench, and the Makefile passes it to synthesis and every simulation from
+``CONFIG``. Both configurations keep the top module ``tdmr``, its pins and
+hierarchy, the outline, macros, floorplan and flow, so the constraints and
+every own check serve both.
+
+We planned the block at about 31,000 logic cells with four bins. At the first
+synthesis four bins came to 47,108 logic cells, so the block was built with
+two. Release 1.2 removed the delay lines' rotate and hold multiplexers and
+stops bins 1 to N - 1 in tracking, so a bin now costs about 4,500 logic cells
+and four bins fit the same outline. Logic cells are counted after synthesis
+without macros, buffers and tie cells (``make check-cells``), and the ceiling
+of each configuration is about 8% over its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - N
+     - search passes
+     - estimate (logic cells)
+     - at synthesis (logic cells)
+     - ceiling
+     - flops
+   * - ``tdmr``
+     - 2
+     - 8
+     - 31,000
+     - 29,983
+     - 35,000
+     - 6,521
+   * - ``tdmr-bins4``
+     - 4
+     - 4
+     - 38,000 to 39,000
+     - 38,919
+     - 42,000
+     - 8,297
+
+Each bin beyond bin 0 has 888 flops, 768 in its four delay-line banks and 120
+behind its clock gate. The two
+further bins of the derivative add exactly 1,776 flops and 7,160 other logic
+cells.
+
 Clocks and rates
 ----------------
 
@@ -258,10 +310,10 @@ phasor is formed three cycles later (k = 9 to 15 at N = 2, 7 to 15 at N = 4).
 Release 1.1 kept a gated bin's phase and every bin's phasor across a search
 restart. Release 1.1.1 cleared them, and release 1.2 also moves bin 0 to
 phase 0 at tracking's first symbol, which it previously derotated with the
-last pass's phasor (two symbols when a symbol fell inside a long seed). The block is
-built with N = 2, the value nearest the planned
-31,000 logic cells at the first synthesis (36,552 cells, against 47,108 for
-N = 4), so a search takes 8 passes. During the search the carrier NCO stands at zero frequency
+last pass's phasor (two symbols when a symbol fell inside a long seed). The main
+configuration ``tdmr`` has N = 2, so a search takes 8 passes, and the
+derivative ``tdmr-bins4`` has N = 4 and searches in 4 (see Configurations).
+During the search the carrier NCO stands at zero frequency
 and phase, and the loop is open.
 
 A pass lasts one frame plus ``P - 1`` symbols, and its first ``P - 1``
@@ -1362,6 +1414,40 @@ change needs a reason from a report, a review or a failing test. The one
 change since (run 006) came from the review cases 13 to 17 of
 ``design_review.rst``, each with its failing test or measured figure, and
 kept the outline, which is now also a locked goal of the sign-off.
+
+The derivative ``tdmr-bins4`` is built in the same outline. Its area follows
+from the two configurations' synthesis, with one point of the L being
+37,090 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - points of the L
+   * - 1,776 scan flops of the two further bins, 63.50 um2 each
+     - 112,783
+     - 3.04
+   * - 7,160 other logic cells, at their measured average of 9.56 um2
+     - 68,430
+     - 1.84
+   * - added in all
+     - 181,213
+     - 4.89
+   * - ``tdmr`` placed (run 014)
+     -
+     - 51.6
+   * - ``tdmr-bins4`` placed, predicted
+     -
+     - 56.5
+   * - ``tdmr-bins4`` placed, measured (run 015)
+     -
+     - 56.8
+
+That leaves 1.2 points below the floorplan check's ceiling of 58% for the
+clock trees and hold buffers that come after placement. The derivative's
+window in ``flow/floorplan.toml`` starts 2.5 points below the prediction, at
+54%, and keeps 58% as its ceiling.
 
 SRAMs keep their orientation family (R0 or MX, never rotated), and all their
 pins lie on one long edge on Metal2, so each pin edge faces logic. Every SRAM
