@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Correlator bins of the configuration, as the design description defines them
+`ifndef TDMR_CORR_BINS
+`define TDMR_CORR_BINS 2
+`endif
+
 // Self-checking top-level testbench of tdmr
 module tdmr_tb;
 
@@ -45,8 +50,8 @@ module tdmr_tb;
 
     localparam int LAG = 6;
 
-    // The block is built with two correlator bins, so a search takes eight passes
-    localparam int SEARCH_PASSES = 8;
+    localparam int CORR_BINS = `TDMR_CORR_BINS;
+    localparam int SEARCH_PASSES = 16 / CORR_BINS;
     localparam int MAX_WORDS = 4096;
     localparam int MAX_EPOCHS = 16;
 
@@ -1229,6 +1234,8 @@ module tdmr_tb;
     // Start of a run: settings, COMMIT, and ENABLE with a preamble across the first bin change
     typedef enum int {ACROSS_BIN_CHANGE, SOON_AFTER_LOCK} placement_t;
 
+    realtime enable_time = 0.0;
+
     task automatic start_up(input placement_t placement = SOON_AFTER_LOCK);
         longint now;
         int pass;
@@ -1238,6 +1245,7 @@ module tdmr_tb;
         source.reconfigure();
         @(posedge hclk);
         ahb.write(CONTROL, 32'h1);
+        enable_time = $realtime;
         shadow[CONTROL >> 2] = 32'h1;
         now = arriving_symbol();
         pass = source.frame_length() + preamble_length - 1;
@@ -1330,7 +1338,55 @@ module tdmr_tb;
         end
     endtask
 
+    // Search length from the end of the ENABLE write to the first STATUS read with SEARCHING low.
+    // The search waits up to a symbol for its first correlator output, and the seed and the reads
+    // add a fraction of one, so it may measure up to 3 symbols over 16/N passes. It measures short
+    // only by the little that the write takes after the core has taken it.
+    localparam real SEARCH_EARLY = 1.0;
+    localparam real SEARCH_LATE = 3.0;
+
+    logic search_measured = 1'b0;
+    real  search_symbols = 0.0;
+    int   search_passes = 0;
+
+    task automatic measure_search();
+        real    pass_symbols;
+        real    expected;
+        real    elapsed;
+        longint arrived;
+        pass_symbols = real'(source.frame_length() + preamble_length - 1);
+        expected = real'(SEARCH_PASSES) * pass_symbols;
+        poll_status(32'h8, 32'h8, 4.0 * symbol_us(), "SEARCHING after ENABLE", arrived);
+
+        // STATUS every 2 us until 32 symbols before the expected end, then back to back
+        forever begin
+            read_status();
+            elapsed = ($realtime - enable_time) / (1000.0 * symbol_us());
+            if (!status[3] || elapsed > expected - 32.0) begin
+                break;
+            end
+            ahb.idle(100);
+        end
+        if (status[3]) begin
+            poll_status(32'h8, 32'h0, (pass_symbols + 32.0) * symbol_us(), "the end of the search", arrived);
+        end
+
+        search_symbols = ($realtime - enable_time) / (1000.0 * symbol_us());
+        search_passes = $rtoi(search_symbols / pass_symbols + 0.5);
+        search_measured = 1'b1;
+        note($sformatf("search of %0.1f symbols (%0.3f ms), %0d passes of %0.0f symbols with %0d bins",
+                       search_symbols, search_symbols * symbol_us() / 1000.0, search_passes, pass_symbols, CORR_BINS));
+        if (search_symbols < expected - SEARCH_EARLY || search_symbols > expected + SEARCH_LATE) begin
+            fail($sformatf("the search takes %0.1f symbols, %0d passes of a frame and P - 1 take %0.0f (%0.0f under to %0.0f over)",
+                           search_symbols, SEARCH_PASSES, expected, SEARCH_EARLY, SEARCH_LATE));
+        end
+    endtask
+
     task automatic print_figures();
+        if (search_measured) begin
+            $display("FIGURE search_passes %0d", search_passes);
+            $display("FIGURE search_symbols %0.1f", search_symbols);
+        end
         if (adc_count > 0) begin
             $display("FIGURE sample_cycles %0.4f", real'(clk_count) / real'(adc_count));
         end
@@ -1860,6 +1916,7 @@ module tdmr_tb;
         open_run();
         start_up(ACROSS_BIN_CHANGE);
         span_open = 1'b1;
+        measure_search();
         wait_sync(acquisition_us());
         wait_frames(run_frames, frame_us() * (run_frames + 2));
         span_open = 1'b0;
