@@ -9,3 +9,8 @@ patience = 4
 synth = "build/tdmr-bins4/synth/tdmr.v"
 def = "build/tdmr-bins4/final/tdmr.def"
 gds = "build/tdmr-bins4/final/tdmr.gds"
+
+# Search length in passes, from the bench's workload run: 16 / 4 bins
+[[goal]]
+figure = "bench_search_passes"
+max = 4

@@ -8,6 +8,11 @@ synth = "build/tdmr/synth/tdmr.v"
 def = "build/tdmr/final/tdmr.def"
 gds = "build/tdmr/final/tdmr.gds"
 
+# Search length in passes, from the bench's workload run: 16 / 2 bins
+[[goal]]
+figure = "bench_search_passes"
+max = 8
+
 # Faults of this design
 # A drain one cycle slower than the original banking
 [[fault]]
