@@ -1937,6 +1937,11 @@ module tdmr_tb;
         longint boundary;
         int base;
         default_settings();
+        // Tuner DC of a fifth of the signal's rails, which moves the soft bits unless DC removal
+        // follows it. The workload's smaller offset does not.
+        source.dc_i = 100.0;
+        source.dc_q = -70.0;
+        dc_shift = 10;
         plusarg_settings();
         open_run();
         start_up();
