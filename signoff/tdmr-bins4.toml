@@ -10,6 +10,11 @@ synth = "build/tdmr-bins4/synth/tdmr.v"
 def = "build/tdmr-bins4/final/tdmr.def"
 gds = "build/tdmr-bins4/final/tdmr.gds"
 
+# Search length in passes, from the bench's workload run: 16 / 4 bins
+[[goal]]
+figure = "bench_search_passes"
+max = 4
+
 # Faults of the derivative's bins
 # Bin 3's read multiplexer takes entry 16 of bank 1 where it should take entry
 # 17, which only metrics over more than 68 preamble symbols read, so the P = 96
