@@ -29,3 +29,18 @@ says = "BENCH FAIL"
 patch = "tests/faults/bin2_bank_gate.patch"
 command = "make CONFIG=tdmr-bins4 bin-phase-rtl-p13"
 says = "BENCH FAIL"
+
+# Bit 2 of bin 3's bank 1 entries stuck at 1, a mutant that leaves the best
+# bin where it was, so the sign-off testbench passes it
+[[fault]]
+patch = "tests/faults/bin3_line_bit.patch"
+command = "make CONFIG=tdmr-bins4 bin-phase-rtl-p13"
+says = "BENCH FAIL"
+
+# Bit 3 of the matched filter's second coefficient lane inverted, a mutant
+# that the sign-off testbench passes at four bins: the timing unit bench
+# compares every symbol with its model
+[[fault]]
+patch = "tests/faults/filter_coefficient_bit.patch"
+command = "make CONFIG=tdmr-bins4 build/tdmr-bins4/checks/unit/timing.default.pass"
+says = "BENCH FAIL"
