@@ -611,6 +611,35 @@ check-half-swap: $(KIT)/.done
 	@grep -q "^\[broken\] DONE (FAIL" $(HALF_SWAP)/result.txt || { echo "half swap: the broken case passed"; exit 1; }
 	@cat $(HALF_SWAP)/result.txt
 
+# Correlator against one whose read_select ring keeps its value through the
+# reset. The copies lose their concurrent assertions, which the proof's reader
+# does not take, and the checks below fail if an edit finds nothing to change.
+READ_SELECT = $(CHECKS)/read_select_reset
+STRIP_ASSERTIONS = sed '/assert property/,/else \$$error/d'
+
+.PHONY: check-read-select-reset check-survivors
+check-read-select-reset:
+	@mkdir -p $(READ_SELECT)
+	$(STRIP_ASSERTIONS) rtl/tdmr_correlator.sv > $(READ_SELECT)/tdmr_correlator.sv
+	sed -e 's/^module tdmr_correlator #/module tdmr_correlator_mutant #/' -e "/read_select <= '0;/d" \
+		$(READ_SELECT)/tdmr_correlator.sv > $(READ_SELECT)/correlator_mutant.sv
+	sed -e "s/read_select <= 24'(1) << 23;/read_select <= read_select;/" \
+		$(READ_SELECT)/correlator_mutant.sv > $(READ_SELECT)/correlator_broken.sv
+	@! grep -q 'assert property' $(READ_SELECT)/tdmr_correlator.sv || { echo "read_select: an assertion is left"; exit 1; }
+	@test $$(diff $(READ_SELECT)/tdmr_correlator.sv $(READ_SELECT)/correlator_mutant.sv | grep -c '^>') = 1 \
+		|| { echo "read_select: the mutant is not one edit"; exit 1; }
+	@! cmp -s $(READ_SELECT)/correlator_mutant.sv $(READ_SELECT)/correlator_broken.sv \
+		|| { echo "read_select: the broken case is the mutant"; exit 1; }
+	sed 's|READ_SELECT_DIR|$(READ_SELECT)|' tests/formal/read_select_reset.sby > $(READ_SELECT)/read_select_reset.sby
+	sby -f --prefix $(READ_SELECT)/run $(READ_SELECT)/read_select_reset.sby > $(READ_SELECT)/sby.log 2>&1 \
+		|| { tail -20 $(READ_SELECT)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(READ_SELECT)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(READ_SELECT)/run_##' > $(READ_SELECT)/result.txt
+	@grep -q "^\[proof_bins2\] DONE (PASS" $(READ_SELECT)/result.txt || { echo "read_select: no proof for two bins"; exit 1; }
+	@grep -q "^\[proof_bins4\] DONE (PASS" $(READ_SELECT)/result.txt || { echo "read_select: no proof for four bins"; exit 1; }
+	@grep -q "^\[broken\] DONE (FAIL" $(READ_SELECT)/result.txt || { echo "read_select: the broken case passed"; exit 1; }
+	@cat $(READ_SELECT)/result.txt
+
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:
 	@mkdir -p $(CHECKS)/selftest
