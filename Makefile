@@ -640,6 +640,41 @@ check-read-select-reset:
 	@grep -q "^\[broken\] DONE (FAIL" $(READ_SELECT)/result.txt || { echo "read_select: the broken case passed"; exit 1; }
 	@cat $(READ_SELECT)/result.txt
 
+# Carrier loop against one whose sine table gate is held open, and the
+# search's part of the argument
+CARRIER_GATE = $(CHECKS)/carrier_gate
+
+.PHONY: check-carrier-gate
+check-carrier-gate:
+	@mkdir -p $(CARRIER_GATE)
+	$(STRIP_ASSERTIONS) rtl/tdmr_carrier.sv > $(CARRIER_GATE)/tdmr_carrier.sv
+	$(STRIP_ASSERTIONS) rtl/tdmr_search.sv > $(CARRIER_GATE)/tdmr_search.sv
+	sed -e 's/^module tdmr_carrier (/module tdmr_carrier_mutant (/' \
+		-e "s/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = 1'b1;/" \
+		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_open.sv
+	sed -e 's/^module tdmr_carrier (/module tdmr_carrier_mutant (/' \
+		-e 's/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = valid3 | ~loop_closed | ~rst_n;/' \
+		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_early.sv
+	sed -e 's/state <= SEARCH;/state <= SEED;/' $(CARRIER_GATE)/tdmr_search.sv > $(CARRIER_GATE)/search_skip.sv
+	@! grep -q 'assert property' $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/tdmr_search.sv \
+		|| { echo "carrier gate: an assertion is left"; exit 1; }
+	@for variant in carrier_open carrier_early; do \
+		test $$(diff $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/$$variant.sv | grep -c '^>') = 2 \
+			|| { echo "carrier gate: $$variant is not the two edits"; exit 1; }; done
+	@! cmp -s $(CARRIER_GATE)/tdmr_search.sv $(CARRIER_GATE)/search_skip.sv || { echo "carrier gate: no search edit"; exit 1; }
+	sed 's|CARRIER_GATE_DIR|$(CARRIER_GATE)|' tests/formal/carrier_gate.sby > $(CARRIER_GATE)/carrier_gate.sby
+	sby -f -j 3 --prefix $(CARRIER_GATE)/run $(CARRIER_GATE)/carrier_gate.sby > $(CARRIER_GATE)/sby.log 2>&1 \
+		|| { tail -20 $(CARRIER_GATE)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(CARRIER_GATE)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(CARRIER_GATE)/run_##' > $(CARRIER_GATE)/result.txt
+	@for task in proof search; do grep -q "^\[$$task\] DONE (PASS" $(CARRIER_GATE)/result.txt \
+		|| { echo "carrier gate: no proof in $$task"; exit 1; }; done
+	@for task in broken free_loop search_broken; do grep -q "^\[$$task\] DONE (FAIL" $(CARRIER_GATE)/result.txt \
+		|| { echo "carrier gate: $$task did not fail"; exit 1; }; done
+	@cat $(CARRIER_GATE)/result.txt
+
+check-survivors: check-read-select-reset check-carrier-gate
+
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:
 	@mkdir -p $(CHECKS)/selftest
