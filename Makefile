@@ -505,7 +505,7 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
 	gate-timing gate-timing-selftest memory-hold read-path read-path-selftest check-half-swap bin-phase-rtl bin-phase-netlist \
-	bin-phase-released
+	bin-phase-released check-read-select-reset check-carrier-gate
 own-checks: $(OWN_CHECKS)
 
 SIGNOFF_SCRIPTS += scripts/own_checks.py
@@ -653,12 +653,12 @@ check-carrier-gate:
 		-e "s/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = 1'b1;/" \
 		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_open.sv
 	sed -e 's/^module tdmr_carrier (/module tdmr_carrier_mutant (/' \
-		-e 's/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = valid3 | ~loop_closed | ~rst_n;/' \
-		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_early.sv
+		-e "s/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = 1'b0;/" \
+		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_closed.sv
 	sed -e 's/state <= SEARCH;/state <= SEED;/' $(CARRIER_GATE)/tdmr_search.sv > $(CARRIER_GATE)/search_skip.sv
 	@! grep -q 'assert property' $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/tdmr_search.sv \
 		|| { echo "carrier gate: an assertion is left"; exit 1; }
-	@for variant in carrier_open carrier_early; do \
+	@for variant in carrier_open carrier_closed; do \
 		test $$(diff $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/$$variant.sv | grep -c '^>') = 2 \
 			|| { echo "carrier gate: $$variant is not the two edits"; exit 1; }; done
 	@! cmp -s $(CARRIER_GATE)/tdmr_search.sv $(CARRIER_GATE)/search_skip.sv || { echo "carrier gate: no search edit"; exit 1; }

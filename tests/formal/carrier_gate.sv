@@ -109,6 +109,36 @@ module carrier_gate (
     end
 `endif
 
+    // Bounded tasks: one run, forced so that a wrong table shows within a
+    // few cycles; a free search stalled for minutes on the multipliers in
+    // the loop's cone. Reset in cycle 0, then a seed of a quarter turn and a
+    // zero symbol in cycle 1, whose valid3 steps the phase in cycle 4 and
+    // whose valid5 loads the phasor in cycle 6. The loop stays closed, or
+    // with the assumption on loop_closed dropped it opens in cycle 5 only,
+    // and again from cycle 7.
+`ifdef WITNESS
+    logic [4:0] cycle = '0;
+
+    always_ff @(posedge clk) begin
+        if (cycle != '1) begin
+            cycle <= cycle + 5'd1;
+        end
+    end
+
+    always @(*) begin
+        assume (rst_n == (cycle != '0));
+        assume (seed == (cycle == 5'd1));
+        assume (seed_frequency == 20'h40000);
+        assume (symbol_valid == (cycle == 5'd1));
+        assume (symbol_i == '0 && symbol_q == '0);
+`ifdef FREE_LOOP
+        assume (loop_closed == !(cycle == 5'd5 || cycle >= 5'd7));
+`else
+        assume (loop_closed);
+`endif
+    end
+`endif
+
     // Value that the table register takes at the next edge
     function automatic logic [19:0] table_next(input logic cos_negative, input logic [9:0] cos_magnitude,
                                                input logic sin_negative, input logic [9:0] sin_magnitude);
