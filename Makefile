@@ -542,7 +542,7 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
 	gate-timing gate-timing-selftest memory-hold read-path read-path-selftest check-half-swap bin-phase-rtl bin-phase-netlist \
-	$(if $(filter tdmr,$(CONFIG)),bin-phase-released)
+	check-read-select-reset check-carrier-gate $(if $(filter tdmr,$(CONFIG)),bin-phase-released)
 own-checks: $(OWN_CHECKS)
 
 SIGNOFF_SCRIPTS += scripts/own_checks.py
@@ -647,6 +647,70 @@ check-half-swap: $(KIT)/.done
 	@grep -q "^\[proof\] DONE (PASS" $(HALF_SWAP)/result.txt || { echo "half swap: no proof"; exit 1; }
 	@grep -q "^\[broken\] DONE (FAIL" $(HALF_SWAP)/result.txt || { echo "half swap: the broken case passed"; exit 1; }
 	@cat $(HALF_SWAP)/result.txt
+
+# Correlator against one whose read_select ring keeps its value through the
+# reset. The copies lose their concurrent assertions, which the proof's reader
+# does not take, and the checks below fail if an edit finds nothing to change.
+READ_SELECT = $(CHECKS)/read_select_reset
+STRIP_ASSERTIONS = sed '/assert property/,/else \$$error/d'
+
+.PHONY: check-read-select-reset check-survivors
+check-read-select-reset:
+	@mkdir -p $(READ_SELECT)
+	$(STRIP_ASSERTIONS) rtl/tdmr_correlator.sv > $(READ_SELECT)/tdmr_correlator.sv
+	sed -e 's/^module tdmr_correlator #/module tdmr_correlator_mutant #/' -e "/read_select <= '0;/d" \
+		$(READ_SELECT)/tdmr_correlator.sv > $(READ_SELECT)/correlator_mutant.sv
+	sed -e "s/read_select <= 24'(1) << 23;/read_select <= read_select;/" \
+		$(READ_SELECT)/correlator_mutant.sv > $(READ_SELECT)/correlator_broken.sv
+	@! grep -q 'assert property' $(READ_SELECT)/tdmr_correlator.sv || { echo "read_select: an assertion is left"; exit 1; }
+	@test $$(diff $(READ_SELECT)/tdmr_correlator.sv $(READ_SELECT)/correlator_mutant.sv | grep -c '^>') = 1 \
+		|| { echo "read_select: the mutant is not one edit"; exit 1; }
+	@! cmp -s $(READ_SELECT)/correlator_mutant.sv $(READ_SELECT)/correlator_broken.sv \
+		|| { echo "read_select: the broken case is the mutant"; exit 1; }
+	sed 's|READ_SELECT_DIR|$(READ_SELECT)|' tests/formal/read_select_reset.sby > $(READ_SELECT)/read_select_reset.sby
+	sby -f --prefix $(READ_SELECT)/run $(READ_SELECT)/read_select_reset.sby > $(READ_SELECT)/sby.log 2>&1 \
+		|| { tail -20 $(READ_SELECT)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(READ_SELECT)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(READ_SELECT)/run_##' > $(READ_SELECT)/result.txt
+	@grep -q "^\[proof_bins2\] DONE (PASS" $(READ_SELECT)/result.txt || { echo "read_select: no proof for two bins"; exit 1; }
+	@grep -q "^\[proof_bins4\] DONE (PASS" $(READ_SELECT)/result.txt || { echo "read_select: no proof for four bins"; exit 1; }
+	@grep -q "^\[broken\] DONE (FAIL" $(READ_SELECT)/result.txt || { echo "read_select: the broken case passed"; exit 1; }
+	@cat $(READ_SELECT)/result.txt
+
+# Carrier loop against one whose sine table gate is held open, and the
+# search's part of the argument
+CARRIER_GATE = $(CHECKS)/carrier_gate
+
+.PHONY: check-carrier-gate
+check-carrier-gate:
+	@mkdir -p $(CARRIER_GATE)
+	$(STRIP_ASSERTIONS) rtl/tdmr_carrier.sv > $(CARRIER_GATE)/tdmr_carrier.sv
+	$(STRIP_ASSERTIONS) rtl/tdmr_search.sv > $(CARRIER_GATE)/tdmr_search.sv
+	sed -e 's/^module tdmr_carrier (/module tdmr_carrier_mutant (/' \
+		-e "s/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = 1'b1;/" \
+		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_open.sv
+	sed -e 's/^module tdmr_carrier (/module tdmr_carrier_mutant (/' \
+		-e "s/assign table_enable = valid4 | ~loop_closed | ~rst_n;/assign table_enable = 1'b0;/" \
+		$(CARRIER_GATE)/tdmr_carrier.sv > $(CARRIER_GATE)/carrier_closed.sv
+	sed -e 's/state <= SEARCH;/state <= SEED;/' $(CARRIER_GATE)/tdmr_search.sv > $(CARRIER_GATE)/search_skip.sv
+	@! grep -q 'assert property' $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/tdmr_search.sv \
+		|| { echo "carrier gate: an assertion is left"; exit 1; }
+	@for variant in carrier_open carrier_closed; do \
+		test $$(diff $(CARRIER_GATE)/tdmr_carrier.sv $(CARRIER_GATE)/$$variant.sv | grep -c '^>') = 2 \
+			|| { echo "carrier gate: $$variant is not the two edits"; exit 1; }; done
+	@! cmp -s $(CARRIER_GATE)/tdmr_search.sv $(CARRIER_GATE)/search_skip.sv || { echo "carrier gate: no search edit"; exit 1; }
+	sed 's|CARRIER_GATE_DIR|$(CARRIER_GATE)|' tests/formal/carrier_gate.sby > $(CARRIER_GATE)/carrier_gate.sby
+	sby -f -j 3 --prefix $(CARRIER_GATE)/run $(CARRIER_GATE)/carrier_gate.sby > $(CARRIER_GATE)/sby.log 2>&1 \
+		|| { tail -20 $(CARRIER_GATE)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(CARRIER_GATE)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(CARRIER_GATE)/run_##' > $(CARRIER_GATE)/result.txt
+	@for task in proof search; do grep -q "^\[$$task\] DONE (PASS" $(CARRIER_GATE)/result.txt \
+		|| { echo "carrier gate: no proof in $$task"; exit 1; }; done
+	@for task in broken free_loop search_broken; do grep -q "^\[$$task\] DONE (FAIL" $(CARRIER_GATE)/result.txt \
+		|| { echo "carrier gate: $$task did not fail"; exit 1; }; done
+	@cat $(CARRIER_GATE)/result.txt
+
+check-survivors: check-read-select-reset check-carrier-gate
 
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:
