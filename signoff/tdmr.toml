@@ -38,8 +38,8 @@ patch = "tests/faults/bin_bank_gate.patch"
 command = "make bin-phase-rtl-p13"
 says = "BENCH FAIL"
 
-# The input stage's estimate gate held closed, as the sign-off's surviving
-# mutant of estimate_enable does: the input unit bench's gate assertion fails
+# The input stage's estimate gate held closed, as the sign-off's mutant of
+# estimate_enable does: the input unit bench's gate assertion fails
 [[fault]]
 patch = "tests/faults/estimate_gate_closed.patch"
 command = "make build/tdmr/checks/unit/input.default.pass"
