@@ -34,7 +34,7 @@ EQUIVALENCE_JOB = tools/eqcheck.yaml
 prove_equivalence = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/inputs \
 	&& cp $(4)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(4)/sram/lib/*_slow_1p08V_125C.lib $$work/inputs/ \
 	&& cp -r $(3)/hints $$work/inputs/hints \
-	&& gatesyn ref --top tdmr --lib $$work/inputs/sg13g2_stdcell_slow_1p08V_125C.lib \
+	&& gatesyn ref --top tdmr -D TDMR_CORR_BINS=$(TDMR_CORR_BINS) --lib $$work/inputs/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--lib $$work/inputs/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
 		--lib $$work/inputs/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 		--remove-port scan_out -o $$work/inputs/reference.v --findings $$work/reference.findings \
