@@ -125,6 +125,14 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - none
      - 0 router violations, 0 DRC markers
      - 742,641
+   * - 015 release 1.3, ``tdmr-bins4``
+     - the four-bin derivative from synthesis in the same outline and flow, full sign-off of both configurations (``tdmr`` byte-identical to release 1.2); 677 tracks over the adjusted capacity at global route, none over the real capacity
+     - +1.302 (the read path)
+     - 0
+     - +0.073
+     - none
+     - 0 router violations, 0 DRC markers
+     - 942,848
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
@@ -132,6 +140,7 @@ Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``007_release_1.0.rst``, ``008_views_replay_release_1.0.1.rst``,
 ``009_power_before_gating.rst``, ``010_clock_gating.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
-``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``.
-``signoff.csv`` holds the figures of the last recorded sign-off run, release
-1.2's development build in run 014, which the release run matched.
+``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``,
+``015_release_1.3.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off runs, one
+set for each configuration, from the development builds of run 015.
