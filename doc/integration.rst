@@ -158,9 +158,10 @@ stripes and must reach every one of them, since the block's own figure
 assumes all 21 of each rail held at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail, from the pads to
-the block's cells. Run 010 measured 0.070% (0.85 mV) on the worse rail at the
-typical corner on the workload, 17.5 mW (release 1.0.1 drew 36.4 mW, and 0.091%
-on ``VDD``). Most registers sit behind clock gates, so the block's current
+the block's cells. Run 015 measured 0.046% (0.55 mV) on the worse rail of
+``tdmr`` at the typical corner on the workload, 10.75 mW, and 0.072%
+(0.87 mV) on ``VSS`` of ``tdmr-bins4``, 12.00 mW (release 1.1 drew 17.5 mW
+and release 1.0.1 36.4 mW). Most registers sit behind clock gates, so the block's current
 steps with the data rate: it draws more while the correlator searches and a
 drain runs than between symbols. The
 block claims 0.5% of the limit, over five times its measured figure, and leaves 2.5% for the chip from its
@@ -241,18 +242,30 @@ between them.
      - period
      - Liberty insertion delay, slow / typical / fast (ns)
      - routed tree at the registers, slow (ns)
-   * - ``clk``
+   * - ``clk``, ``tdmr``
      - 9.708 ns (103 MHz)
      - 1.39 to 1.80 / 0.89 to 1.16 / 0.61 to 0.81
      - 1.53 to 1.79, mean 1.66
-   * - ``adc_clk``
+   * - ``clk``, ``tdmr-bins4``
+     - 9.708 ns (103 MHz)
+     - 1.58 to 2.06 / 1.02 to 1.33 / 0.71 to 0.92
+     - 1.73 to 2.05, mean 1.95
+   * - ``adc_clk``, ``tdmr``
      - 67.93 ns (14.72 MHz)
      - 0.38 to 0.43 / 0.25 to 0.29 / 0.18 to 0.21
      - 0.41 to 0.42, mean 0.41
-   * - ``hclk``
+   * - ``adc_clk``, ``tdmr-bins4``
+     - 67.93 ns (14.72 MHz)
+     - 0.44 to 0.52 / 0.29 to 0.34 / 0.20 to 0.24
+     - 0.48 to 0.51, mean 0.49
+   * - ``hclk``, ``tdmr``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
      - 0.38 to 0.45 / 0.25 to 0.30 / 0.17 to 0.20
      - 0.41 to 0.44, mean 0.43
+   * - ``hclk``, ``tdmr-bins4``
+     - 20 ns (50 MHz), 10 to 50 MHz allowed
+     - 0.39 to 0.45 / 0.25 to 0.29 / 0.17 to 0.20
+     - 0.42 to 0.44, mean 0.42
 
 The insertion delays are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin in the functional views, the
@@ -263,7 +276,9 @@ clock pin as one sink with that insertion delay. Release 1.2's clock tree is
 built anew from its own netlist, and its insertion delay at ``clk`` is 0.23
 to 0.34 ns shorter than release 1.1.1's (1.62 to 2.14 ns at the slow
 corner), so a chip timed with release 1.1.1's views must take release 1.2's
-again. The timing arcs of the ports count from the block's clock pin and already include the internal tree, so
+again. Release 1.3's ``tdmr`` has release 1.2's layout and insertion delays.
+The derivative's tree is 0.19 to 0.26 ns later at ``clk`` (slow corner), so a
+chip that swaps packages must take the new views and time again. The timing arcs of the ports count from the block's clock pin and already include the internal tree, so
 the chip needs no other latency figure for them.
 
 The block's own port budgets (in ``interface.rst``) count from the mean clock

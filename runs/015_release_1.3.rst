@@ -209,6 +209,37 @@ gate held open is proved harmless while the loop stays open for two cycles
 or more, which the search is proved to keep (``make check-carrier-gate``,
 10 s). ``runs/signoff.csv`` now holds both configurations' figures.
 
+Release run
+-----------
+
+From a clean clone of ``2649130`` with an empty ``build/``, ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` built both configurations from synthesis
+and signed both off in 45 minutes, each SIGNOFF PASS with 31 checks passed
+(the record among them) and its own checks passing, the two new proofs and
+the bins' test on the routed netlists included::
+
+    SIGNOFF PASS tdmr: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tdmr-bins4: 31 passed; not applicable: frozen, rebuilt, levels
+
+The sign-off figures equal the development run's. Every self-test outside
+the own checks (floorplan, spares, endpoints, scan, unknowns, loop, replay,
+slips and unit benches) rejected its bad cases for both configurations.
+``make -j8 handoff`` then built both 21-file packages from the release
+run's databases in 56 minutes and read every view back. No Liberty figure
+of either package flatters its block, and the largest pessimism of any port
+group is 27.6 ps in both (slow corner). ``make handoff-selftest`` rejected
+all nine bad cases of each package. Every text view's first line names its
+configuration::
+
+    library (tdmr_bins4_func_slow_1p08V_125C) {
+    /* Configuration tdmr-bins4, 4 correlator bins, cell tdmr */
+
+The derivative's clock tree reaches its registers later than ``tdmr``'s, as
+it serves 1,776 more flops at ``clk`` (slow corner,
+``make clock-arrivals``)::
+
+    clk at slow_1p08V_125C: 8004 register clock pins, 1.731 to 2.045 ns, mean 1.953 ns; 6 without an arrival
+
 Unchecked
 ---------
 
