@@ -240,6 +240,14 @@ it serves 1,776 more flops at ``clk`` (slow corner,
 
     clk at slow_1p08V_125C: 8004 register clock pins, 1.731 to 2.045 ns, mean 1.953 ns; 6 without an arrival
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``2c7265c``
+in 959 s (16.0 minutes) with nothing else running, the derivative's bench,
+bins' test, flow through placement, equivalence proof and early check
+included. Beside the release run it had taken 28.7 minutes on ``2649130``.
+
 Unchecked
 ---------
 
