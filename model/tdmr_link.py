@@ -194,6 +194,8 @@ def study(args):
     if args.rail is None:
         args.rail = 0.625 * args.amplitude
     rng = np.random.default_rng(args.seed)
+    # A PREAMBLE_LENGTH above 96 acts as 96
+    args.preamble = min(args.preamble, 96)
     preamble = rng.integers(0, 2, size=(args.preamble, 2))
     frame = args.preamble + 96 * args.slot
     frames = args.frames

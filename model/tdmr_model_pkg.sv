@@ -30,8 +30,13 @@ package tdmr_model_pkg;
         return int'(settings.slot_length) / 5;
     endfunction
 
+    // A PREAMBLE_LENGTH above 96 acts as 96
+    function automatic int effective_preamble_length(input int written);
+        return written > 96 ? 96 : written;
+    endfunction
+
     function automatic int frame_symbols(input settings_t settings);
-        return int'(settings.preamble_length) + 96 * int'(settings.slot_length);
+        return effective_preamble_length(int'(settings.preamble_length)) + 96 * int'(settings.slot_length);
     endfunction
 
     function automatic int words_per_frame(input settings_t settings);

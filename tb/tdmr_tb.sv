@@ -485,6 +485,11 @@ module tdmr_tb;
     int          expected_bin = 8;
     int          run_frames = 6;
 
+    // Preamble symbols that the FRAME field stands for
+    function automatic int preamble_symbols();
+        return effective_preamble_length(preamble_length);
+    endfunction
+
     function automatic settings_t live_settings();
         settings_t settings;
         settings.preamble_length = 7'(preamble_length);
@@ -756,7 +761,7 @@ module tdmr_tb;
         end else begin
             candidate = source.frame_of(now - longint'(position) - 1);
         end
-        if (!queued_behind && (position < -24 || position > source.preamble_length + 40)) begin
+        if (!queued_behind && (position < -24 || position > source.preamble_symbols() + 40)) begin
             fail($sformatf("a drain starts at symbol %0d of a tx frame, not after slot 95", position));
         end
         if (queued_behind && !low_snr) begin
@@ -1248,13 +1253,13 @@ module tdmr_tb;
         enable_time = $realtime;
         shadow[CONTROL >> 2] = 32'h1;
         now = arriving_symbol();
-        pass = source.frame_length() + preamble_length - 1;
+        pass = source.frame_length() + preamble_symbols() - 1;
         if (placement == ACROSS_BIN_CHANGE) begin
             // Pass 0 starts now, and pass 1 a frame and P - 1 symbols later, in the middle of a preamble
-            source.place(now + longint'(pass) - longint'(preamble_length / 2) - longint'(source.frame_length()));
+            source.place(now + longint'(pass) - longint'(preamble_symbols() / 2) - longint'(source.frame_length()));
         end else begin
             // A preamble ends a little after the lock that follows the last pass, to save a frame
-            source.place(now + SEARCH_PASSES * longint'(pass) + longint'(3 << lock_window) - longint'(preamble_length)
+            source.place(now + SEARCH_PASSES * longint'(pass) + longint'(3 << lock_window) - longint'(preamble_symbols())
                          - SEARCH_PASSES * longint'(source.frame_length()));
         end
         measuring = 1'b1;
@@ -1354,7 +1359,7 @@ module tdmr_tb;
         real    expected;
         real    elapsed;
         longint arrived;
-        pass_symbols = real'(source.frame_length() + preamble_length - 1);
+        pass_symbols = real'(source.frame_length() + preamble_symbols() - 1);
         expected = real'(SEARCH_PASSES) * pass_symbols;
         poll_status(32'h8, 32'h8, 4.0 * symbol_us(), "SEARCHING after ENABLE", arrived);
 
@@ -1955,7 +1960,7 @@ module tdmr_tb;
                || source.position_of(arriving_symbol()) > source.frame_length() / 2) begin
             ahb.idle(50);
         end
-        boundary = source.slot_start(source.frame_of(arriving_symbol()) + 1) - longint'(preamble_length);
+        boundary = source.slot_start(source.frame_of(arriving_symbol()) + 1) - longint'(preamble_symbols());
         preamble_length = 64;
         slot_length = 20;
         rows = 2;
@@ -2474,7 +2479,7 @@ module tdmr_tb;
         // Each quarter turn lands on the first preamble symbol, so every frame stays exact
         for (int step = 1; step <= 4; step++) begin
             frame = source.frame_of(source.symbol) + 1;
-            while (source.symbol < source.slot_start(frame) - longint'(preamble_length)) begin
+            while (source.symbol < source.slot_start(frame) - longint'(preamble_symbols())) begin
                 @(posedge adc_clk);
             end
             source.phase_deg += 90.0;
@@ -2660,7 +2665,7 @@ module tdmr_tb;
                                                  output int sum_re, output int sum_im);
         sum_re = 0;
         sum_im = 0;
-        for (int m = 0; m < preamble_length; m++) begin
+        for (int m = 0; m < preamble_symbols(); m++) begin
             logic [1:0] own;
             logic [1:0] bits;
             int own_i;
@@ -2802,9 +2807,9 @@ module tdmr_tb;
         source.decoy_flips[46] = 1'b1;
         source.decoy_flips[61] = 1'b1;
         source.decoy_start = source.symbol + 24;
-        source.place(source.decoy_start + longint'(preamble_length) + 40);
-        decoy_end = source.decoy_start + longint'(preamble_length) - 1;
-        preamble_end = source.origin + longint'(preamble_length) - 1;
+        source.place(source.decoy_start + longint'(preamble_symbols()) + 40);
+        decoy_end = source.decoy_start + longint'(preamble_symbols()) - 1;
+        preamble_end = source.origin + longint'(preamble_symbols()) - 1;
         poll_status(32'h6, 32'h4, 400.0 * symbol_us(), "a candidate", candidate_at);
         poll_status(32'h6, 32'h6, real'(sync_window + 400) * symbol_us(), "sync", confirmed);
         note($sformatf("decoy ends at tx symbol %0d, preamble at %0d; candidate seen at %0d, sync at %0d",
@@ -2841,7 +2846,7 @@ module tdmr_tb;
             int window_cap;
             longint candidate_end;
             longint turned_at;
-            window_cap = preamble_length + 96 * slot_length - 1;
+            window_cap = preamble_symbols() + 96 * slot_length - 1;
             reg_write(SYNC_WINDOW, 32'(1) << 16 | 32'h7FF);
             frame = source.frame_of(source.symbol) + 1;
             while (source.symbol < source.slot_start(frame - 1) + 8) begin
@@ -2851,7 +2856,7 @@ module tdmr_tb;
             source.missing_last = frame;
             gaps_allowed = 1'b1;
             candidate_end = source.slot_start(frame + 1) - 1;
-            while (source.symbol < source.slot_start(frame + 2) - longint'(preamble_length)) begin
+            while (source.symbol < source.slot_start(frame + 2) - longint'(preamble_symbols())) begin
                 @(posedge adc_clk);
             end
             source.phase_deg += 90.0;
@@ -2997,10 +3002,10 @@ module tdmr_tb;
             int peak;
             longint peak_at;
             sent = preamble_pattern;
-            for (int m = 0; m < preamble_length; m++) begin
+            for (int m = 0; m < preamble_symbols(); m++) begin
                 if (m < 32) begin
                     sent[2 * m +: 2] = turned_bits(preamble_bits(preamble_pattern, m), 3);
-                end else if (m >= preamble_length - ahead) begin
+                end else if (m >= preamble_symbols() - ahead) begin
                     sent[2 * m +: 2] = turned_bits(preamble_bits(preamble_pattern, m), 1);
                 end
             end

@@ -1,6 +1,7 @@
 // QPSK frames at eight samples a symbol, shaped, offset in carrier, with noise, into 10-bit samples
 module tdmr_tb_source
     import tdmr_tb_pkg::*;
+    import tdmr_model_pkg::*;
 (
     input  logic       adc_clk,
     output logic [9:0] adc_i,
@@ -10,7 +11,8 @@ module tdmr_tb_source
     localparam int SPAN = 4;
     localparam int NOISE_TAPS = 33;
 
-    // Settings, written by the testbench
+    // Settings, written by the testbench. preamble_length is the FRAME field, and the source
+    // sends the preamble symbols that it stands for.
     logic         running = 1'b0;
     int           preamble_length = 32;
     int           slot_length = 5;
@@ -73,8 +75,12 @@ module tdmr_tb_source
         end
     end
 
+    function automatic int preamble_symbols();
+        return effective_preamble_length(preamble_length);
+    endfunction
+
     function automatic int frame_length();
-        return preamble_length + 96 * slot_length;
+        return preamble_symbols() + 96 * slot_length;
     endfunction
 
     // Bits {b1, b0} of data symbol n of a frame
@@ -130,7 +136,7 @@ module tdmr_tb_source
         if (earlier && frame < frame_base) begin
             return earlier_origin + longint'(frame - earlier_base) * earlier_length + earlier_preamble;
         end
-        return origin + longint'(frame - frame_base) * frame_length() + preamble_length;
+        return origin + longint'(frame - frame_base) * frame_length() + preamble_symbols();
     endfunction
 
     // Frames are renumbered from a new origin, past every number used before
@@ -240,15 +246,15 @@ module tdmr_tb_source
         if (!signal_on) begin
             return;
         end
-        if (decoy_start >= 0 && n >= decoy_start && n < decoy_start + longint'(preamble_length)) begin
+        if (decoy_start >= 0 && n >= decoy_start && n < decoy_start + longint'(preamble_symbols())) begin
             bits = preamble_bits(preamble, int'(n - decoy_start)) ^ {2{decoy_flips[int'(n - decoy_start)]}};
-        end else if (position < preamble_length) begin
+        end else if (position < preamble_symbols()) begin
             if (frame >= missing_first && frame <= missing_last) begin
                 return;
             end
             bits = preamble_bits(preamble, position);
         end else begin
-            bits = data_symbol(frame, position - preamble_length);
+            bits = data_symbol(frame, position - preamble_symbols());
         end
         value_i = bits[0] ? -1.0 : 1.0;
         value_q = bits[1] ? -1.0 : 1.0;
@@ -299,7 +305,7 @@ module tdmr_tb_source
                     earlier_origin = origin;
                     earlier_base = frame_base;
                     earlier_length = frame_length();
-                    earlier_preamble = preamble_length;
+                    earlier_preamble = preamble_symbols();
                     frame_base = reformat_base();
                     origin = reformat_at;
                     preamble_length = reformat_preamble;
