@@ -89,7 +89,8 @@
       "+test=flywheel_overrun +verilator+rand+reset+2 +verilator+seed+13",
       "+test=search_restart",
       "+test=acquisition",
-      "+test=exact_rails"
+      "+test=exact_rails",
+      "+test=preamble_above_96"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3040,6 +3040,59 @@ module tdmr_tb;
         end
     endtask
 
+    // COMMIT in sync of a FRAME whose P differs from the active one only above 96. Nothing
+    // effective changes, so sync is held and every frame drains exact, with none left out.
+    task automatic commit_preamble_in_sync(input int written);
+        int first;
+        int previous;
+        previous = preamble_length;
+        while (source.position_of(arriving_symbol()) < source.frame_length() / 4
+               || source.position_of(arriving_symbol()) > source.frame_length() / 2) begin
+            ahb.idle(50);
+        end
+        reg_write(IRQ_STATUS, 32'h1F);
+        preamble_length = written;
+        reg_write(FRAME, 32'(slot_length) << 16 | 32'(preamble_length));
+        commit(1'b1);
+        first = epoch_first[epochs - 1];
+        wait_frame_count(first + 1, $sformatf("after a COMMIT of P = %0d in sync", written));
+        read_status();
+        reg_read(IRQ_STATUS);
+        if (sync_state(status) != 3 || read_value[IRQ_SYNC_LOST]) begin
+            fail($sformatf("a COMMIT in sync of P = %0d over P = %0d drops sync: STATUS 0x%08h, IRQ_STATUS 0x%08h",
+                           written, previous, status, read_value));
+        end
+        reg_expect(FRAME, 32'(slot_length) << 16 | 32'(preamble_length), "FRAME after a COMMIT in sync");
+    endtask
+
+    // PREAMBLE_LENGTH above 96 acts as 96: a search and frames at P = 97, then COMMITs in sync
+    // of P = 127, of 96 and of 97 over that 96, with every frame exact
+    task automatic test_preamble_above_96();
+        default_settings();
+        preamble_length = 97;
+        slot_length = 5;
+        bin_step = 32'h1555;
+        random_offset(1, 14);
+        sync_threshold = 504;
+        lock_window = 8;
+        sync_window = 64;
+        plusarg_settings();
+        open_run();
+        start_up();
+        measure_search();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+
+        commit_preamble_in_sync(127);
+        commit_preamble_in_sync(96);
+        commit_preamble_in_sync(97);
+        finish_run();
+        if (frames_exact < 10 || frames_unchecked != 0 || mismatches != 0) begin
+            fail($sformatf("%0d exact frames, %0d not checked, %0d mismatches with the original banking",
+                           frames_exact, frames_unchecked, mismatches));
+        end
+    endtask
+
     task automatic run_test();
         case (test)
             "workload":         test_workload();
@@ -3051,6 +3104,7 @@ module tdmr_tb;
             "search_restart":   test_search_restart();
             "acquisition":      test_acquisition();
             "exact_rails":      test_exact_rails();
+            "preamble_above_96": test_preamble_above_96();
             default:            fail($sformatf("no test named %s", test));
         endcase
     endtask
