@@ -327,7 +327,13 @@ module tdmr_ahb_tb;
         logic [55:0] numbers;
         logic [7:0] enables;
         logic [31:0] control;
+        logic [31:0] frame;
+        logic [6:0] symbols;
         control = field(CONTROL_ADDRESS, 0);
+
+        // FRAME reads back as written, and a PREAMBLE_LENGTH above 96 reaches the core as 96
+        frame = field(FRAME_ADDRESS, 1);
+        symbols = frame[6:0] > 7'd96 ? 7'd96 : frame[6:0];
         for (int j = 0; j < 6; j++) begin
             preamble_bits[32*j +: 32] = field(PREAMBLE_ADDRESS + 12'(4 * j), 1);
         end
@@ -348,13 +354,14 @@ module tdmr_ahb_tb;
             || {iq_phase, 6'd0, iq_gain} !== field(IQ_CORRECTION_ADDRESS, 0)) begin
             fail($sformatf("%s: immediate register fields differ from the model", where));
         end
-        if ({slot_length, 9'd0, preamble_length} !== field(FRAME_ADDRESS, 1)
+        if (slot_length !== frame[27:16] || preamble_length !== symbols
             || {columns, 6'd0, rows} !== field(INTERLEAVE_ADDRESS, 1)
             || quant_shift !== field(QUANT_ADDRESS, 1)
             || preamble !== preamble_bits
             || channel_number !== numbers
             || channel_enable !== enables) begin
-            fail($sformatf("%s: active frame settings differ from the model", where));
+            fail($sformatf("%s: active frame settings differ from the model (P %0d for FRAME 0x%08h)",
+                           where, preamble_length, frame));
         end
     endtask
 
@@ -657,6 +664,10 @@ module tdmr_ahb_tb;
         $display("commit: at once while not in sync");
         @(negedge clk);
         in_sync = 1'b0;
+        write_register(FRAME_ADDRESS, 32'h0500_0070);
+        write_register(COMMIT_ADDRESS, 32'd1);
+        check_active("P = 112 committed out of sync");
+        check_register(FRAME_ADDRESS);
         write_register(FRAME_ADDRESS, 32'h0500_0020);
         write_register(CHANNEL_ADDRESS + 12'h004, 32'h0000_0155);
         check_active("live writes before commit");
@@ -716,6 +727,20 @@ module tdmr_ahb_tb;
         check_active("S");
         if (resync_pulses != pulses + 1) begin
             fail("no resync for a new S");
+        end
+
+        $display("commit: P above 96 in sync, which acts as the active 96");
+        for (int n = 0; n < 2; n++) begin
+            write_register(FRAME_ADDRESS, n == 0 ? 32'h0005_0061 : 32'h0005_007F);
+            write_register(COMMIT_ADDRESS, 32'd1);
+            pulses = resync_pulses;
+            pulse_frame_start();
+            model_apply();
+            check_active($sformatf("P = %0d", n == 0 ? 97 : 127));
+            check_register(FRAME_ADDRESS);
+            if (resync_pulses != pulses) begin
+                fail($sformatf("resync for P = %0d committed over P = %0d, both acting as 96", n == 0 ? 97 : 127, n == 0 ? 96 : 97));
+            end
         end
 
         $display("commit: live write on the frame start edge");
