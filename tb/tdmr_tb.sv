@@ -625,8 +625,7 @@ module tdmr_tb;
     int          frames_missing = 0;
     logic        gaps_allowed = 1'b0;
     int          overrun_expected = 0;
-    int          dont_care_first = 1000000;
-    int          dont_care_last = -1000000;
+    logic        unchecked_frames [int];
     logic [31:0] expected_words [MAX_WORDS];
     logic        previous_valid = 1'b0;
     logic        previous_ready = 1'b0;
@@ -784,7 +783,7 @@ module tdmr_tb;
         matched = frame_expected_words > 0 && out_data[29:0] == expected_words[0][29:0];
         frame_index = candidate;
         content_checked = !low_snr;
-        if (candidate >= dont_care_first && candidate <= dont_care_last) begin
+        if (unchecked_frames.exists(candidate)) begin
             content_checked = 1'b0;
             if (!low_snr) begin
                 int shift;
@@ -1659,7 +1658,7 @@ module tdmr_tb;
     // after it fell, and the first accesses start at the next edge; without hresetn they start
     // when the last reset ends. Returns when every domain has left reset and the accesses are done.
     task automatic reset_pulse(input logic core, input logic adc, input logic host, input string what,
-                               input logic write_first, input logic [31:0] fresh);
+                               input logic write_first, input logic [31:0] fresh, input real adc_low_ns = 0.0);
         if (core) rst_n = 1'b0;
         if (adc) adc_rst_n = 1'b0;
         if (host) hresetn = 1'b0;
@@ -1670,7 +1669,7 @@ module tdmr_tb;
                 wait_core_out_of_reset();
             end
             if (adc) begin
-                #(4.0 * adc_period);
+                #(adc_low_ns > 0.0 ? adc_low_ns : 4.0 * adc_period);
                 adc_rst_n = 1'b1;
                 repeat (2) @(posedge adc_clk);
             end
@@ -2184,34 +2183,125 @@ module tdmr_tb;
         end
     endtask
 
-    // adc_rst_n alone in traffic, then all three resets together in traffic
+    // adc_rst_n low for low_ns in the middle of a frame's slots, with an AHB write open and, with
+    // hold_drain, the frame before it waiting in the drain until then. The frame that holds the
+    // gap is the one left unchecked: it may be dropped or carry what the ADC gave.
+    task automatic adc_reset_in_slots(input real low_ns, input logic hold_drain, input string what,
+                                      output int gap_frame);
+        logic pending_error;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        int first;
+        int last;
+        old_value = shadow[SCRATCH >> 2];
+        new_value = 32'h0001_2345;
+        if (hold_drain) begin
+            while (!in_frame) begin
+                @(posedge clk);
+            end
+            ready_mode = READY_LOW;
+        end
+        first = source.preamble_symbols() + 2 * 96 * slot_length / 5;
+        last = source.preamble_symbols() + 3 * 96 * slot_length / 5;
+        while (source.position_of(source.symbol) < first || source.position_of(source.symbol) > last) begin
+            @(posedge adc_clk);
+        end
+        gaps_allowed = 1'b1;
+        @(posedge hclk);
+        fork
+            begin
+                ahb.write(SCRATCH, new_value);
+                pending_error = ahb.error;
+            end
+            begin
+                ahb.idle(2);
+                #3.0;
+                gap_frame = source.frame_of(source.symbol);
+                unchecked_frames[gap_frame] = 1'b1;
+                note($sformatf("%s at tx symbol %0d of tx frame %0d%s", what, source.position_of(source.symbol),
+                               gap_frame, hold_drain ? ", tx frame before it waiting in the drain" : ""));
+                reset_pulse(1'b0, 1'b1, 1'b0, what, 1'b0, 32'h0002_2000, low_ns);
+            end
+        join
+        if (pending_error) begin
+            fail($sformatf("%s: an AHB write ended in ERROR though no bridge half was reset", what));
+        end else if (after_read_value !== new_value) begin
+            fail($sformatf("%s: a write that ended OKAY reads back 0x%08h, not 0x%08h", what, after_read_value, new_value));
+        end
+        ready_mode = READY_HIGH;
+        check_shadow($sformatf("after %s", what));
+        reg_write(SCRATCH, old_value);
+    endtask
+
+    // After a gap in the samples, sync may be held for up to MISS_LIMIT preambles. Every frame
+    // delivered in that time but the gap's own is checked, and once sync is found again the
+    // next two frames must drain exact.
+    task automatic resync_after_gap(input int gap_frame, input string what);
+        longint give_up;
+        int exact;
+        give_up = source.slot_start(gap_frame + miss_limit + 1);
+        forever begin
+            read_status();
+            if (sync_state(status) != 3 || arriving_symbol() > give_up) begin
+                break;
+            end
+            ahb.idle(50);
+        end
+        note($sformatf("%s: STATUS 0x%08h at tx symbol %0d of tx frame %0d", what, status,
+                       source.position_of(arriving_symbol()), source.frame_of(arriving_symbol())));
+        wait_sync(acquisition_us(), 1'b0);
+        exact = frames_exact;
+        wait_frames(1, frame_us() * 3);
+        if (frame_index <= gap_frame) begin
+            exact = frames_exact;
+            wait_frames(1, frame_us() * 2);
+        end
+        gaps_allowed = 1'b0;
+        wait_frames(1, frame_us() * 2);
+        if (frames_exact < exact + 2) begin
+            fail($sformatf("%s: %0d exact frames of the two after the gap's own once sync is found again",
+                           what, frames_exact - exact));
+        end
+    endtask
+
+    // adc_rst_n alone in the middle of a frame's slots, at its minimum length and at 3 us, and
+    // in the confirmation window; then all three resets together in traffic
     task automatic test_reset_adc();
         int frame;
+        int gap_frame;
+        longint arrived;
         default_settings();
-        miss_limit = 2;
+        preamble_length = 96;
+        bin_step = 32'h1555;
+        random_offset(1, 14);
+        sync_threshold = 504;
         plusarg_settings();
         open_run();
         start_up();
         wait_sync(acquisition_us());
-        wait_frames(1, frame_us() * 3);
-        // The reset falls in the next frame; samples are lost, so that frame and the ones after it
-        // may be cut or slip by a symbol until sync is found again
-        frame = last_frame;
-        dont_care_first = frame + 2;
-        dont_care_last = frame + miss_limit + 2;
+
+        adc_reset_in_slots(4.0 * adc_period, 1'b1, "adc_rst_n of 272 ns", gap_frame);
+        resync_after_gap(gap_frame, "after adc_rst_n of 272 ns");
+        adc_reset_in_slots(3000.0, 1'b0, "adc_rst_n of 3 us", gap_frame);
+        resync_after_gap(gap_frame, "after adc_rst_n of 3 us");
+
+        // MISS_LIMIT 1 and one preamble left out, so sync is lost and the next preamble is the
+        // candidate; adc_rst_n falls as soon as STATUS shows it
+        reg_write(SYNC_WINDOW, 32'(1) << 16 | 32'(sync_window));
+        frame = source.frame_of(source.symbol) + 1;
+        source.missing_first = frame;
+        source.missing_last = frame;
         gaps_allowed = 1'b1;
-        reset_in_traffic(1'b0, 1'b1, 1'b0, "adc_rst_n");
-        check_shadow("after adc_rst_n");
-        read_status();
-        note($sformatf("after adc_rst_n: STATUS 0x%08h", status));
-        while (source.frame_of(arriving_symbol()) <= dont_care_last) begin
-            ahb.idle(200);
-        end
-        last_frame = -1000;
-        gaps_allowed = 1'b0;
-        wait_sync(acquisition_us(), 1'b0);
-        wait_frames(2, frame_us() * 4);
-        if (frames_exact < 4) begin
+        poll_status(32'h6, 32'h4, frame_us() * 3.0, "a candidate after a missing preamble", arrived);
+        gap_frame = source.frame_of(source.symbol);
+        unchecked_frames[gap_frame] = 1'b1;
+        note($sformatf("adc_rst_n of 272 ns in the confirmation window, at tx symbol %0d of tx frame %0d",
+                       source.position_of(source.symbol), gap_frame));
+        reset_pulse(1'b0, 1'b1, 1'b0, "adc_rst_n in the confirmation window", 1'b0, 32'h0002_3000);
+        reg_write(SYNC_WINDOW, 32'(miss_limit) << 16 | 32'(sync_window));
+        reg_write(SCRATCH, 32'(lock_timeout));
+        resync_after_gap(gap_frame, "after adc_rst_n in the confirmation window");
+        if (frames_exact < 6) begin
             fail($sformatf("only %0d exact frames around adc_rst_n", frames_exact));
         end
 
