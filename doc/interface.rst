@@ -205,17 +205,17 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``CONTROL``
      - RW
      - 0 ``ENABLE``
-     - 1 starts acquisition; 0 stops it, clears the search and sync state and holds the carrier NCO at zero, while a frame already in the drain is still delivered
+     - 1 starts acquisition, and writing 1 while ``ENABLE`` is 1 changes nothing; 0 stops it, clears the search, lock and sync state and holds the carrier NCO at zero, while a frame already in the drain is still delivered
    * - 0x008
      - ``STATUS``
      - RO
      - 0 ``LOCKED``, 2:1 ``SYNC_STATE``, 3 ``SEARCHING``, 7:4 ``BEST_BIN``, 9:8 ``AMBIGUITY``, 10 ``DRAINING``, 11 ``COMMIT_PENDING``
-     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO; ``DRAINING`` is 1 from the hand-off of a frame until its last read is issued; ``SEARCHING`` is 1 from the start of a search until the loop closes at the seeded offset
+     - ``SYNC_STATE``: 0 waiting for lock, 1 hunting, 2 candidate, 3 in sync; ``BEST_BIN`` is the k that seeded the NCO; ``DRAINING`` is 1 from the hand-off of a frame until its last read is issued; ``SEARCHING`` is 1 from the start of a search until the loop closes at the seeded offset. ``LOCKED`` clears one core cycle after a search starts or ``ENABLE`` falls, and ``SYNC_STATE`` follows a change of ``LOCKED`` one cycle later, so for one cycle a read can show them out of step.
    * - 0x00C
      - ``COMMIT``
      - WO
      - 0 ``COMMIT``
-     - writing 1 copies the frame settings at the next frame start
+     - writing 1 copies the frame settings at the next frame start; reads as zero
    * - 0x010
      - ``FRAME``
      - RW F
@@ -310,7 +310,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``FRAME_COUNT``
      - RO
      - 15:0
-     - frames drained, counted when the last read is issued, wrapping
+     - frames drained, counted at the clock edge after the one that issues the last read, wrapping
    * - 0x0A0
      - ``CARRIER_FREQUENCY``
      - RO
@@ -373,6 +373,8 @@ Where requests meet
      - cannot happen: they always use different frame buffers
    * - a frame completes while the other buffer still drains
      - the frame is dropped and counted, and the overrun interrupt is raised
+   * - a frame completes at the edge at which the drain issues the other buffer's last read
+     - the frame is dropped and counted, and the drain takes frames from the next edge on
    * - ``out_ready`` low while words are in flight
      - the words wait in the queue, none is lost or repeated
    * - two selection entries name the same channel

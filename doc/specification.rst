@@ -403,8 +403,8 @@ degrees.
 Once in sync, the flywheel expects a peak every ``P + 96 * S`` symbols. A
 metric of at least ``SYNC_THRESHOLD`` at the expected symbol is a hit and
 updates q for the frame that follows. A miss leaves q as it was. After
-``MISS_LIMIT`` consecutive misses, or on loss of lock, sync is lost and frame
-sync hunts again.
+``MISS_LIMIT`` consecutive misses sync is lost and frame sync hunts again. On
+a loss of lock sync is lost and frame sync waits for lock.
 
 Soft-symbol buffer
 ~~~~~~~~~~~~~~~~~~
@@ -542,9 +542,9 @@ Receiver performance
 ~~~~~~~~~~~~~~~~~~~~
 
 Es/N0 is the symbol energy over the noise density at the matched filter, with
-the noise band-limited to 0.75 of the symbol rate ahead of the ADC. The lowest
-specified Es/N0 is 4 dB. There the block must acquire from any offset inside the
-search range, hold lock and sync, and give hard decisions (soft bit of 4 or
+the noise low-pass filtered on each rail to 0.75 of the symbol rate
+(``|f| < 0.75 Rs``) ahead of the ADC. The lowest specified Es/N0 is 4 dB.
+There the block must acquire from any offset inside the search range, hold lock and sync, and give hard decisions (soft bit of 4 or
 more read as 1) with an error rate no worse than ideal QPSK with 1 dB of
 implementation loss (7.86%). A carrier cycle slip rotates whole channel
 blocks until the next preamble corrects the quadrant, so slips must be rare
