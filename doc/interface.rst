@@ -220,7 +220,7 @@ specification describes, and a read of one returns its live value. Other RW fiel
      - ``FRAME``
      - RW F
      - 6:0 ``PREAMBLE_LENGTH``, 27:16 ``SLOT_LENGTH``
-     - P (8 to 96, reset 96) and S (5 to 2,560, a multiple of 5, reset 2,560)
+     - P (8 to 96, reset 96; above 96 acts as 96 and reads back as written) and S (5 to 2,560, a multiple of 5, reset 2,560)
    * - 0x014
      - ``INTERLEAVE``
      - RW F
@@ -386,7 +386,7 @@ Where requests meet
    * - ``hclk`` stopped over a core reset with no transfer in progress
      - no transfer is repeated; a transfer in the first two ``hclk`` edges after the restart may end with ERROR, a write in it done whole or not at all
    * - ADC samples while either FIFO half is in reset
-     - dropped
+     - dropped; after ``adc_rst_n`` alone, frame sync hunts again and the frame in progress is discarded
    * - ``CONTROL`` written 0 and then 1 within one symbol, or a lock or sync timeout, while the correlator turns its banks
      - a new search starts at the next correlator output, and every bin starts it at phase 0 with its first symbol entered as zero (release 1.1.1; in release 1.1 the gated bins kept their phase and every bin its last phasor)
 

@@ -362,7 +362,7 @@ computes
 ``M = |Re C| + |Im C|``. The sum is formed over several cycles within the
 symbol interval. A peak of M sits at the preamble's last symbol. In tracking
 the peak is about 7P for rails of 120 LSB, so ``SYNC_THRESHOLD`` resets to 448
-(0x01C0) for P = 96. A ``PREAMBLE_LENGTH`` above 96 acts as 96. Each bin keeps
+(0x01C0) for P = 96. Each bin keeps
 its delay line in four banks of 24 entries by symbol index modulo 4. A bank
 shifts only when a symbol is inserted into it, and the sum is formed in 24
 steps after the insert. Step t reads entry 23 - t of every bank, where entry 0
@@ -404,7 +404,10 @@ Once in sync, the flywheel expects a peak every ``P + 96 * S`` symbols. A
 metric of at least ``SYNC_THRESHOLD`` at the expected symbol is a hit and
 updates q for the frame that follows. A miss leaves q as it was. After
 ``MISS_LIMIT`` consecutive misses sync is lost and frame sync hunts again. On
-a loss of lock sync is lost and frame sync waits for lock.
+a loss of lock sync is lost and frame sync waits for lock. While ``adc_rst_n``
+holds the FIFO's core half in reset, samples are lost and the symbol count
+from the peak no longer matches the frame, so frame sync drops sync or its
+candidate and hunts again, and the demux discards the frame in progress.
 
 Soft-symbol buffer
 ~~~~~~~~~~~~~~~~~~
@@ -536,7 +539,9 @@ including the frame start edge is part of that copy. A ``COMMIT`` on that edge
 joins a commit already pending, and otherwise waits for the next frame start. If
 the copy changes P, S or any preamble register (bits beyond symbol P - 1
 included) while frame sync is in sync, frame sync drops sync and hunts again
-with the new settings.
+with the new settings. The copy takes a ``PREAMBLE_LENGTH`` above 96 as 96,
+so every unit sees the same frame, ``FRAME`` reads back as written, and a copy
+that moves P only between values of 96 and above changes nothing.
 
 Receiver performance
 ~~~~~~~~~~~~~~~~~~~~
@@ -613,7 +618,7 @@ domain does not change them while they are sampled.
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
      - the ADC register and both halves of the FIFO
-     - the core, which sees a gap in the samples; after a gap as short as the minimum reset the loops may stay locked and the flywheel may keep sync, and a frame shifted by the lost symbols can be delivered before sync drops
+     - the core, which sees a gap in the samples; the loops keep running and may stay locked, and frame sync hunts again, so no frame is delivered with symbols from both sides of the gap
    * - ``hresetn``
      - 4 periods of ``hclk`` (80 ns)
      - the AHB slave, both halves of the bridge, the interrupt synchronizer

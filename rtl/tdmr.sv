@@ -93,6 +93,8 @@ module tdmr (
     logic [55:0]  channel_number;
     logic [7:0]   channel_enable;
     logic         resync;
+    logic         adc_in_reset;
+    logic         frame_resync;
 
     // Status and events
     logic         locked;
@@ -141,8 +143,13 @@ module tdmr (
         .iq_phase    (iq_phase),
         .sample_valid(sample_valid),
         .sample_i    (sample_i),
-        .sample_q    (sample_q)
+        .sample_q    (sample_q),
+        .adc_in_reset(adc_in_reset)
     );
+
+    // Samples are lost while the ADC domain's reset holds the FIFO, so frame
+    // sync drops the frame timing it counted before the gap and hunts again.
+    assign frame_resync = resync | adc_in_reset;
 
     // Matched filter and timing recovery
     tdmr_timing u_timing (
@@ -186,7 +193,7 @@ module tdmr (
         .preamble_length     (preamble_length),
         .slot_length         (slot_length),
         .preamble            (preamble),
-        .resync              (resync),
+        .resync              (frame_resync),
         .carrier_valid       (carrier_valid),
         .carrier_i           (carrier_i),
         .carrier_q           (carrier_q),

@@ -12,7 +12,8 @@ module tdmr_adc_fifo (
     input  logic        test_mode,
     input  logic [19:0] write_data,
     output logic        read_valid,
-    output logic [19:0] read_data
+    output logic [19:0] read_data,
+    output logic        adc_in_reset
 );
 
     // Reset of each half
@@ -47,6 +48,9 @@ module tdmr_adc_fifo (
     // built of gates can glitch an asynchronous clear.
     assign write_rst_n = adc_rst_n & (core_ready_in_adc | test_mode);
     assign read_rst_n = rst_n & (adc_ready_in_core | test_mode);
+
+    // Read half held by the ADC domain's reset
+    assign adc_in_reset = ~adc_ready_in_core;
 
     // Write half
     logic        read_ready;

@@ -121,7 +121,6 @@ module tdmr_correlator #(
     // so in step t it meets preamble class (b + bank_rotation) mod 4 at row
     // t + row_start. A row outside 0 to 23 lies outside the preamble and adds
     // nothing.
-    logic [6:0]        symbols;
     logic signed [5:0] row_start [4];
     logic signed [5:0] row [4];
     logic [1:0]        bank_rotation;
@@ -131,11 +130,9 @@ module tdmr_correlator #(
     logic [7:0]        preamble_sign;
     logic [23:0]       read_select;
 
-    assign symbols = preamble_length > 7'd96 ? 7'd96 : preamble_length;
-
     always_comb begin
         for (int class_index = 0; class_index < 4; class_index++) begin
-            row_start[class_index] = $signed(6'((symbols + 7'd3 - 7'(class_index)) >> 2)) - 6'sd24;
+            row_start[class_index] = $signed(6'((preamble_length + 7'd3 - 7'(class_index)) >> 2)) - 6'sd24;
             class_valid[class_index] = !row[class_index][5] && row[class_index][4:0] < 5'd24;
             class_symbol[class_index] = class_valid[class_index] ? preamble[8*row[class_index][4:0] + 2*class_index +: 2] : 2'b00;
         end
@@ -172,7 +169,7 @@ module tdmr_correlator #(
                 for (int class_index = 0; class_index < 4; class_index++) begin
                     row[class_index] <= row_start[class_index];
                 end
-                bank_rotation <= 2'(symbols - 7'd1) - next_bank;
+                bank_rotation <= 2'(preamble_length - 7'd1) - next_bank;
             end else begin
                 for (int class_index = 0; class_index < 4; class_index++) begin
                     row[class_index] <= row[class_index] + 6'sd1;

@@ -17,7 +17,8 @@ module tdmr_input (
     input  logic [9:0] iq_phase,
     output logic       sample_valid,
     output logic [9:0] sample_i,
-    output logic [9:0] sample_q
+    output logic [9:0] sample_q,
+    output logic       adc_in_reset
 );
 
     // ADC register
@@ -36,14 +37,15 @@ module tdmr_input (
     logic [19:0] fifo_data;
 
     tdmr_adc_fifo u_fifo (
-        .adc_clk   (adc_clk),
-        .adc_rst_n (adc_rst_n),
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .write_data(adc_sample),
-        .read_valid(fifo_valid),
-        .read_data (fifo_data)
+        .adc_clk     (adc_clk),
+        .adc_rst_n   (adc_rst_n),
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .write_data  (adc_sample),
+        .read_valid  (fifo_valid),
+        .read_data   (fifo_data),
+        .adc_in_reset(adc_in_reset)
     );
 
     // Clock gates

@@ -537,6 +537,7 @@ module tdmr_registers (
     logic apply;
     logic [191:0] next_preamble_bits;
     logic frame_changed;
+    logic [6:0] active_preamble_length;
 
     assign apply = commit_pending & (~in_sync | frame_start);
 
@@ -556,7 +557,11 @@ module tdmr_registers (
         end
     end
 
-    assign frame_changed = (next_preamble_length != preamble_length)
+    // The whole core takes a preamble above 96 symbols as 96, so the active
+    // copy holds the capped length and a COMMIT compares that.
+    assign active_preamble_length = next_preamble_length > 7'd96 ? 7'd96 : next_preamble_length;
+
+    assign frame_changed = (active_preamble_length != preamble_length)
                          | (next_slot_length != slot_length)
                          | (next_preamble_bits != preamble);
 
@@ -584,7 +589,7 @@ module tdmr_registers (
             channel_number <= 56'd0;
             channel_enable <= 8'd0;
         end else begin
-            preamble_length <= next_preamble_length;
+            preamble_length <= active_preamble_length;
             slot_length <= next_slot_length;
             preamble <= next_preamble_bits;
             rows <= next_rows;
