@@ -925,7 +925,7 @@ $(SLIPS)/%.figures: FORCE
 # tests/cases/bin_phase_released.expect in the log. That release had two bins,
 # so the target runs with CONFIG=tdmr alone.
 BIN_PHASE := $(BUILD)/bin-phase
-BIN_PHASE_BENCH := tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv tests/bins/tdmr_bins_model_pkg.sv tests/bins/bin_phase_tb.sv
+BIN_PHASE_BENCH := model/tdmr_model_pkg.sv tb/tdmr_tb_pkg.sv tb/tdmr_tb_source.sv tb/tdmr_tb_ahb.sv tests/bins/tdmr_bins_model_pkg.sv tests/bins/bin_phase_tb.sv
 # The clock gate's own model comes after the cell models and replaces the kit's.
 BIN_PHASE_GATES = $(SRAM_MODELS) $(CELL_MODELS) $(CLOCK_GATE_MODEL)
 BIN_PHASE_ENTRIES := +preamble_length=96 +scenario=entries
