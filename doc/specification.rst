@@ -48,14 +48,14 @@ of each configuration is about 8% over its estimate.
      - 2
      - 8
      - 31,000
-     - 29,983
+     - 29,890
      - 35,000
      - 6,521
    * - ``tdmr-bins4``
      - 4
      - 4
      - 38,000 to 39,000
-     - 38,919
+     - 38,826
      - 42,000
      - 8,297
 
@@ -1439,17 +1439,17 @@ from the two configurations' synthesis, with one point of the L being
    * - added in all
      - 181,213
      - 4.89
-   * - ``tdmr`` placed (run 014)
+   * - ``tdmr`` placed (run 016)
      -
      - 51.6
    * - ``tdmr-bins4`` placed, predicted
      -
      - 56.5
-   * - ``tdmr-bins4`` placed, measured (run 015)
+   * - ``tdmr-bins4`` placed, measured (run 016)
      -
-     - 56.8
+     - 56.9
 
-That leaves 1.2 points below the floorplan check's ceiling of 58% for the
+That leaves 1.1 points below the floorplan check's ceiling of 58% for the
 clock trees and hold buffers that come after placement. The derivative's
 window in ``flow/floorplan.toml`` starts 2.5 points below the prediction, at
 54%, and keeps 58% as its ceiling.

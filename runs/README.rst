@@ -133,6 +133,14 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - none
      - 0 router violations, 0 DRC markers
      - 942,848
+   * - 016 release 1.3.1, both configurations
+     - the active preamble capped at 96 and frame sync's hunt after an ADC-domain reset, both layouts from synthesis in the same flow, full sign-off of both; 404 and 286 tracks over the adjusted capacity at global route
+     - +1.394 (``tdmr``, an SRAM read); +1.366 (``tdmr-bins4``)
+     - 0
+     - +0.093; +0.082
+     - none
+     - 0 router violations, 0 DRC markers
+     - 739,709; 945,879
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
@@ -141,6 +149,6 @@ Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``009_power_before_gating.rst``, ``010_clock_gating.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
 ``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``,
-``015_release_1.3.rst``.
+``015_release_1.3.rst``, ``016_release_1.3.1.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off runs, one
-set for each configuration, from the development builds of run 015.
+set for each configuration, from the development builds of run 016.
