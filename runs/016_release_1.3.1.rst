@@ -121,3 +121,47 @@ input into the register file's preamble. The mutant draw follows the
 netlist, so ``tdmr``'s draw no longer holds the carrier table's gate, which
 ``make check-carrier-gate`` still proves harmless; its survivors are those
 of release 1.3 otherwise.
+
+Release run
+-----------
+
+From a clean clone of ``f0fe1be`` with an empty ``build/``, ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` built both configurations from synthesis
+and signed both off in 32 minutes, beside the CI run below, each with its
+own checks passing, the three proofs and the bins' test on the routed
+netlists included::
+
+    SIGNOFF PASS tdmr: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tdmr-bins4: 31 passed; not applicable: frozen, rebuilt, levels
+
+The sign-off figures equal the development run's. Every self-test outside
+the own checks (floorplan, spares, endpoints, scan, unknowns, loop, replay,
+slips and unit benches) rejected its bad cases for both configurations.
+``make -j8 handoff`` then built both 21-file packages from the release
+run's databases in 32 minutes and read every view back. No Liberty figure
+of either package flatters its block, and the largest pessimism of any port
+group is 11.2 ps in ``tdmr`` and 10.3 ps in ``tdmr-bins4`` (slow corner).
+``make handoff-selftest`` rejected all nine bad cases of each package. The
+new clock trees reach the registers at ``clk`` (slow corner, ``make
+clock-arrivals``)::
+
+    tdmr:       clk at slow_1p08V_125C: 6228 register clock pins, 1.636 to 1.861 ns, mean 1.771 ns; 6 without an arrival
+    tdmr-bins4: clk at slow_1p08V_125C: 8004 register clock pins, 1.470 to 1.786 ns, mean 1.667 ns; 6 without an arrival
+
+``tdmr``'s tree is 0.11 ns later than release 1.3's and the derivative's
+0.28 ns earlier, so the integration notes give both packages' insertion
+delays anew.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``f0fe1be``
+in 1,289 s (21.5 minutes) beside the release run.
+
+Unchecked
+---------
+
+CI leaves out the derivative's coverage, mutants, faults and every stage
+after placement. ``preamble_above_96`` runs a search only at P = 97, and
+``reset_adc`` does not require sync to drop after a gap; the README lists
+both with the other weaknesses.
