@@ -156,7 +156,9 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``f0fe1be``
-in 1,289 s (21.5 minutes) beside the release run.
+in 1,289 s (21.5 minutes) beside the release run, and on a clean clone of
+``251093f``, which adds only this record's release section and the
+documents, in 604 s (10.1 minutes) with nothing else running.
 
 Unchecked
 ---------
