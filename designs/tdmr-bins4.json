@@ -96,7 +96,8 @@
       "+test=search_restart",
       "+test=acquisition",
       "+test=exact_rails",
-      "+test=preamble_above_96"
+      "+test=preamble_above_96",
+      "+test=adc_gap_preamble +watchdog_us=15000"
     ]
   },
   "spec": "doc/specification.rst",

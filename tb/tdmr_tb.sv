@@ -626,6 +626,7 @@ module tdmr_tb;
     logic        gaps_allowed = 1'b0;
     int          overrun_expected = 0;
     logic        unchecked_frames [int];
+    logic        exact_frames [int];
     logic [31:0] expected_words [MAX_WORDS];
     logic        previous_valid = 1'b0;
     logic        previous_ready = 1'b0;
@@ -883,6 +884,7 @@ module tdmr_tb;
         frames_done++;
         if (content_checked) begin
             frames_exact++;
+            exact_frames[frame_index] = 1'b1;
         end else begin
             frames_unchecked++;
         end
@@ -3183,6 +3185,149 @@ module tdmr_tb;
         end
     endtask
 
+    // adc_rst_n gaps against a preamble's end
+    int gap_frames [$];
+
+    // Time at which the device registers the centre sample of tx frame j's last preamble symbol.
+    // The source makes sample m - 1 at the adc_clk edge after which its count reads m, and the
+    // ADC register takes it at the next edge.
+    task automatic preamble_end_time(input int frame, output realtime at);
+        longint centre;
+        realtime taken;
+        @(posedge adc_clk);
+        taken = $realtime;
+        #1.0;
+        centre = 8 * (source.slot_start(frame) - 1) + longint'($rtoi(8.0 * source.timing + 0.5));
+        at = taken + real'(centre - source.sample + 2) * adc_period;
+    endtask
+
+    // adc_rst_n low for low_ns from offset symbols after the centre of the last preamble symbol,
+    // in sync and two frames or more after the last gap. No frame is excused, so each frame after
+    // the gap must drain exact or not at all.
+    task automatic adc_gap_at_preamble(input real offset, input real low_ns, output logic carry_on);
+        int      frame;
+        realtime preamble_end;
+        realtime start;
+        longint  gap_end;
+        longint  deadline;
+        logic    dropped;
+        string   what;
+
+        carry_on = 1'b0;
+        frame = source.frame_of(source.symbol);
+        if (gap_frames.size() > 0 && frame < gap_frames[$] + 2) begin
+            frame = gap_frames[$] + 2;
+        end
+        forever begin
+            preamble_end_time(frame, preamble_end);
+            // A quarter sample after the edge, to keep clear of it
+            start = preamble_end + offset * 8.0 * adc_period + adc_period / 4.0;
+            if (start > $realtime + 2000.0) begin
+                break;
+            end
+            frame++;
+        end
+        what = $sformatf("adc_rst_n of %0.0f ns from %0.2f symbols after tx frame %0d's last preamble symbol",
+                         low_ns, offset, frame);
+
+        #(start - $realtime - 1000.0);
+        read_status();
+        if (sync_state(status) != 3) begin
+            fail($sformatf("bench: not in sync ahead of %s (STATUS 0x%08h)", what, status));
+            return;
+        end
+        gaps_allowed = 1'b1;
+        gap_frames.push_back(frame);
+        #(start - $realtime);
+        note(what);
+        adc_rst_n = 1'b0;
+        #(low_ns);
+        adc_rst_n = 1'b1;
+        gap_end = arriving_symbol();
+
+        // Sync dropped
+        dropped = 1'b0;
+        while (!dropped && arriving_symbol() < gap_end + 32) begin
+            read_status();
+            dropped = sync_state(status) != 3;
+            ahb.idle(20);
+        end
+        if (!dropped) begin
+            fail($sformatf("frame sync stays in sync after %s", what));
+        end
+
+        // Sync again by the second preamble
+        deadline = source.slot_start(frame + 2) + longint'(sync_window) + 40;
+        forever begin
+            read_status();
+            if (sync_state(status) == 3) begin
+                break;
+            end
+            if (arriving_symbol() > deadline) begin
+                fail($sformatf("no sync by the second preamble after %s (STATUS 0x%08h)", what, status));
+                return;
+            end
+            ahb.idle(100);
+        end
+        note($sformatf("in sync again at tx symbol %0d of tx frame %0d", source.position_of(arriving_symbol()),
+                       source.frame_of(arriving_symbol())));
+        carry_on = 1'b1;
+    endtask
+
+    // adc_rst_n in sync around the end of a preamble: at its minimum length from one symbol
+    // before the last preamble symbol's centre to four after it, and for 28 samples from
+    // symbol 70 of the preamble on
+    task automatic test_adc_gap_preamble();
+        real  short_starts [6] = '{-1.0, 0.0, 1.0, 2.0, 3.0, 4.0};
+        real  long_starts [3] = '{70.6, 72.6, 76.7};
+        logic carry_on;
+        default_settings();
+        preamble_length = 96;
+        slot_length = 5;
+        bin_step = 32'h1555;
+        random_offset(1, 14);
+        sync_threshold = 504;
+        lock_window = 8;
+        sync_window = 64;
+        miss_limit = 3;
+        plusarg_settings();
+        open_run();
+        start_up();
+        wait_sync(acquisition_us());
+        wait_frames(1, frame_us() * 3);
+
+        carry_on = 1'b1;
+        foreach (short_starts[i]) begin
+            if (carry_on) begin
+                adc_gap_at_preamble(short_starts[i], 4.0 * adc_period, carry_on);
+            end
+        end
+        foreach (long_starts[i]) begin
+            if (carry_on) begin
+                adc_gap_at_preamble(long_starts[i] - real'(preamble_symbols() - 1), 1917.0, carry_on);
+            end
+        end
+
+        // Frames after the last gap follow on
+        if (gap_frames.size() > 0) begin
+            wait_frame_count(gap_frames[$] + 1, "after the last gap");
+        end
+        gaps_allowed = 1'b0;
+        wait_frames(1, frame_us() * 2);
+        finish_run();
+        foreach (gap_frames[g]) begin
+            if (!exact_frames.exists(gap_frames[g] + 1) && !exact_frames.exists(gap_frames[g] + 2)) begin
+                fail($sformatf("neither of the two frames after the gap in tx frame %0d drains exact", gap_frames[g]));
+            end
+        end
+        if (gap_frames.size() != 9) begin
+            fail($sformatf("bench: %0d of the 9 gaps made", gap_frames.size()));
+        end
+        if (frames_unchecked != 0 || mismatches != 0) begin
+            fail($sformatf("%0d frames not exact, %0d mismatches with the original banking", frames_unchecked, mismatches));
+        end
+    endtask
+
     task automatic run_test();
         case (test)
             "workload":         test_workload();
@@ -3195,6 +3340,7 @@ module tdmr_tb;
             "acquisition":      test_acquisition();
             "exact_rails":      test_exact_rails();
             "preamble_above_96": test_preamble_above_96();
+            "adc_gap_preamble": test_adc_gap_preamble();
             default:            fail($sformatf("no test named %s", test));
         endcase
     endtask
