@@ -94,7 +94,6 @@ module tdmr (
     logic [7:0]   channel_enable;
     logic         resync;
     logic         adc_in_reset;
-    logic         frame_resync;
 
     // Status and events
     logic         locked;
@@ -147,10 +146,6 @@ module tdmr (
         .adc_in_reset(adc_in_reset)
     );
 
-    // Samples are lost while the ADC domain's reset holds the FIFO, so frame
-    // sync drops the frame timing it counted before the gap and hunts again.
-    assign frame_resync = resync | adc_in_reset;
-
     // Matched filter and timing recovery
     tdmr_timing u_timing (
         .clk         (clk),
@@ -193,7 +188,8 @@ module tdmr (
         .preamble_length     (preamble_length),
         .slot_length         (slot_length),
         .preamble            (preamble),
-        .resync              (frame_resync),
+        .resync              (resync),
+        .samples_lost        (adc_in_reset),
         .carrier_valid       (carrier_valid),
         .carrier_i           (carrier_i),
         .carrier_q           (carrier_q),

@@ -2,7 +2,8 @@
 // Once the carrier loop is locked, a metric at or above the threshold becomes the
 // candidate, a larger one inside the window replaces it, and a full window without
 // one confirms it. In sync, the flywheel checks the metric once a frame, takes the
-// quadrant on a hit and drops sync after miss_limit misses in a row.
+// quadrant on a hit and drops sync after miss_limit misses in a row. After samples
+// are lost, frame sync hunts again only once the correlation window has refilled.
 module tdmr_frame_sync (
     input  logic        clk,
     input  logic        rst_n,
@@ -19,6 +20,7 @@ module tdmr_frame_sync (
     input  logic [6:0]  preamble_length,
     input  logic [11:0] slot_length,
     input  logic        resync,
+    input  logic        samples_lost,
     output logic        candidate,
     output logic        confirm,
     output logic        in_sync,
@@ -76,6 +78,29 @@ module tdmr_frame_sync (
         end
     end
 
+    // Refill after lost samples
+    // Frame sync stays in HUNT while the ADC domain's reset holds the FIFO and for
+    // P + 16 metrics after it, so no peak carries the timing of symbols made before
+    // the gap. Those are the P symbols of the correlator's window, up to seven whose
+    // matched-filter taps reach back before the gap, one metric in flight, and
+    // eight to spare while the timing loop pulls in.
+    logic [7:0] refill_count;
+    logic       refilling;
+    logic       restart;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refill_count <= '0;
+        end else if (samples_lost) begin
+            refill_count <= 8'(preamble_length) + 8'd16;
+        end else if (metric_valid && refilling) begin
+            refill_count <= refill_count - 8'd1;
+        end
+    end
+
+    assign refilling = refill_count != 8'd0;
+    assign restart = resync || samples_lost || refilling;
+
     // Decisions
     logic        above;
     logic        larger;
@@ -104,7 +129,7 @@ module tdmr_frame_sync (
             if (!enable || !locked) begin
                 state <= WAIT_LOCK;
                 sync_lost <= state == SYNCED;
-            end else if (resync) begin
+            end else if (restart) begin
                 state <= HUNT;
                 sync_lost <= state == SYNCED;
             end else if (state == WAIT_LOCK) begin
@@ -129,7 +154,7 @@ module tdmr_frame_sync (
     end
 
     // Candidate, window, position and flywheel: load on each metric while
-    // locked, out of WAIT_LOCK and without a resync.
+    // locked, out of WAIT_LOCK and without a restart.
     // The gate also opens while the block is disabled, which includes reset.
     // At power-on the core reset may start low without an edge, and simulation
     // then resets these registers only on an edge of their clock; the host
@@ -138,7 +163,7 @@ module tdmr_frame_sync (
     logic decision_enable;
     logic decision_clock;
 
-    assign decision_load = enable && locked && !resync && state != WAIT_LOCK && metric_valid;
+    assign decision_load = enable && locked && !restart && state != WAIT_LOCK && metric_valid;
     assign decision_enable = !enable || decision_load;
 
     tdmr_clock_gate u_decision_gate (
@@ -149,7 +174,7 @@ module tdmr_frame_sync (
     );
 
     a_decision_gate: assert property (@(posedge clk) disable iff (!rst_n)
-        (enable && locked && !resync && state != WAIT_LOCK && metric_valid) |-> decision_enable)
+        (enable && locked && !restart && state != WAIT_LOCK && metric_valid) |-> decision_enable)
         else $error("frame sync: candidate, window, position or flywheel loads with its gate closed");
 
     always_ff @(posedge decision_clock or negedge rst_n) begin

@@ -85,6 +85,7 @@ module acquisition_tb;
         .slot_length         (slot_length),
         .preamble            (preamble),
         .resync              (resync),
+        .samples_lost        (1'b0),
         .carrier_valid       (carrier_valid),
         .carrier_i           (carrier_i),
         .carrier_q           (carrier_q),
