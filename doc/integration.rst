@@ -312,7 +312,7 @@ reset at the first ``hclk`` edge after ``hresetn`` rises.
    * - ``adc_rst_n``
      - 272 ns (4 periods of ``adc_clk``)
      - the ADC input register and both halves of the ADC FIFO
-     - the core, which sees a gap in the samples, may stay locked and finds the frame again, and delivers no frame with symbols from both sides of the gap
+     - the core, which sees a gap in the samples and may stay locked; it finds sync again at the first preamble that starts more than 16 symbols after the gap and delivers no frame with symbols from both sides of it
    * - ``hresetn``
      - 80 ns (4 periods of ``hclk``)
      - the AHB slave, both halves of the bridge and the interrupt synchronizer

@@ -404,10 +404,22 @@ Once in sync, the flywheel expects a peak every ``P + 96 * S`` symbols. A
 metric of at least ``SYNC_THRESHOLD`` at the expected symbol is a hit and
 updates q for the frame that follows. A miss leaves q as it was. After
 ``MISS_LIMIT`` consecutive misses sync is lost and frame sync hunts again. On
-a loss of lock sync is lost and frame sync waits for lock. While ``adc_rst_n``
-holds the FIFO's core half in reset, samples are lost and the symbol count
-from the peak no longer matches the frame, so frame sync drops sync or its
-candidate and hunts again, and the demux discards the frame in progress.
+a loss of lock sync is lost and frame sync waits for lock.
+
+While ``adc_rst_n`` holds the FIFO's core half in reset, samples are lost and
+the symbol count from the peak no longer matches the frame. Frame sync drops
+sync or its candidate, and the demux discards the frame in progress. Symbols
+made before the gap are still in the matched filter and the correlator's
+window when samples return, and a peak over them would carry their timing.
+Frame sync therefore takes no candidate until ``P + 16`` correlator outputs
+after the FIFO leaves reset: the P symbols of the window, up to seven whose
+filter taps reach back before the gap, one output in flight and eight to
+spare while the timing loop pulls in. Sync is then found at the first
+preamble that starts more than 16 symbols after the gap, since its peak then
+comes after correlator output ``P + 16``. For example, a gap of 272 ns one
+symbol after frame k's preamble loses frame k, and frame k + 1 is the first
+delivered. A gap in the last 16 symbols before a preamble loses that
+preamble's frame as well.
 
 Soft-symbol buffer
 ~~~~~~~~~~~~~~~~~~
@@ -618,7 +630,7 @@ domain does not change them while they are sampled.
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
      - the ADC register and both halves of the FIFO
-     - the core, which sees a gap in the samples; the loops keep running and may stay locked, and frame sync hunts again, so no frame is delivered with symbols from both sides of the gap
+     - the core, which sees a gap in the samples; the loops keep running and may stay locked, and frame sync finds sync again at the first preamble that starts more than 16 symbols after the gap, so no frame is delivered with symbols from both sides of it
    * - ``hresetn``
      - 4 periods of ``hclk`` (80 ns)
      - the AHB slave, both halves of the bridge, the interrupt synchronizer
