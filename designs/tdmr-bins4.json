@@ -97,7 +97,7 @@
       "+test=acquisition",
       "+test=exact_rails",
       "+test=preamble_above_96",
-      "+test=adc_gap_preamble +watchdog_us=15000"
+      "+test=adc_gap_preamble"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3202,8 +3202,8 @@ module tdmr_tb;
     endtask
 
     // adc_rst_n low for low_ns from offset symbols after the centre of the last preamble symbol,
-    // in sync and two frames or more after the last gap. No frame is excused, so each frame after
-    // the gap must drain exact or not at all.
+    // in sync and two frames or more after the last gap. Frame sync must be in sync again on the
+    // next frame's preamble, the first to start more than 16 symbols after the gap.
     task automatic adc_gap_at_preamble(input real offset, input real low_ns, output logic carry_on);
         int      frame;
         realtime preamble_end;
@@ -3256,15 +3256,18 @@ module tdmr_tb;
             fail($sformatf("frame sync stays in sync after %s", what));
         end
 
-        // Sync again by the second preamble
-        deadline = source.slot_start(frame + 2) + longint'(sync_window) + 40;
+        // Sync again on the next preamble
+        // Frame sync confirms a window after the peak on that preamble's last symbol, and 40 more
+        // symbols cover the correlator's latency and the polling. Sync on the preamble after it
+        // comes a frame later.
+        deadline = source.slot_start(frame + 1) + longint'(sync_window) + 40;
         forever begin
             read_status();
             if (sync_state(status) == 3) begin
                 break;
             end
             if (arriving_symbol() > deadline) begin
-                fail($sformatf("no sync by the second preamble after %s (STATUS 0x%08h)", what, status));
+                fail($sformatf("no sync on tx frame %0d's preamble after %s (STATUS 0x%08h)", frame + 1, what, status));
                 return;
             end
             ahb.idle(100);
@@ -3276,7 +3279,8 @@ module tdmr_tb;
 
     // adc_rst_n in sync around the end of a preamble: at its minimum length from one symbol
     // before the last preamble symbol's centre to four after it, and for 28 samples from
-    // symbol 70 of the preamble on
+    // symbol 70 of the preamble on. The frame after each gap must drain exact, and every frame
+    // that drains must be exact.
     task automatic test_adc_gap_preamble();
         real  short_starts [6] = '{-1.0, 0.0, 1.0, 2.0, 3.0, 4.0};
         real  long_starts [3] = '{70.6, 72.6, 76.7};
@@ -3316,8 +3320,9 @@ module tdmr_tb;
         wait_frames(1, frame_us() * 2);
         finish_run();
         foreach (gap_frames[g]) begin
-            if (!exact_frames.exists(gap_frames[g] + 1) && !exact_frames.exists(gap_frames[g] + 2)) begin
-                fail($sformatf("neither of the two frames after the gap in tx frame %0d drains exact", gap_frames[g]));
+            if (!exact_frames.exists(gap_frames[g] + 1)) begin
+                fail($sformatf("tx frame %0d, the first after the gap in tx frame %0d, does not drain exact",
+                               gap_frames[g] + 1, gap_frames[g]));
             end
         end
         if (gap_frames.size() != 9) begin
