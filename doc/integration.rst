@@ -158,9 +158,9 @@ stripes and must reach every one of them, since the block's own figure
 assumes all 21 of each rail held at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail, from the pads to
-the block's cells. Run 016 measured 0.049% (0.59 mV) on the worse rail of
-``tdmr`` at the typical corner on the workload, 10.56 mW, and 0.058%
-(0.70 mV) on the worse rail of ``tdmr-bins4``, 11.67 mW (release 1.1 drew
+the block's cells. Run 017 measured 0.047% (0.57 mV) on the worse rail of
+``tdmr`` at the typical corner on the workload, 10.64 mW, and 0.052%
+(0.63 mV) on the worse rail of ``tdmr-bins4``, 12.13 mW (release 1.1 drew
 17.5 mW and release 1.0.1 36.4 mW). Most registers sit behind clock gates, so the block's current
 steps with the data rate: it draws more while the correlator searches and a
 drain runs than between symbols. The
@@ -201,10 +201,11 @@ at the start of a search with nine spare cells and new wires on 28 nets.
 Release 1.2 is a full-layer revision that takes that change into the RTL, so
 its ECO stage, patch and configuration are not part of this release's build.
 They stand in ``eco/release-1.1.1``, outside the build and CI, and run at
-tag ``v1.1.1`` (``17d7e90``), as the pattern for the next ECO. Release 1.3.1
-is a full-layer revision as well: its two mends touch the register file, the
-correlator, the ADC FIFO and the top in both configurations, and the flow
-rebuilds each layout from synthesis in minutes.
+tag ``v1.1.1`` (``17d7e90``), as the pattern for the next ECO. Releases
+1.3.1 and 1.3.2 are full-layer revisions as well. Their mends touch the
+register file, the correlator, the ADC FIFO, frame sync and the top in both
+configurations, and the flow rebuilds each layout from synthesis in
+minutes.
 
 The next ECO is made the same way, in three parts. A patch to
 ``rtl/`` is applied by make to a copy, and that copy is synthesized with

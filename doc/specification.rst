@@ -48,16 +48,16 @@ of each configuration is about 8% over its estimate.
      - 2
      - 8
      - 31,000
-     - 29,890
+     - 30,217
      - 35,000
-     - 6,521
+     - 6,529
    * - ``tdmr-bins4``
      - 4
      - 4
      - 38,000 to 39,000
-     - 38,826
+     - 38,944
      - 42,000
-     - 8,297
+     - 8,305
 
 Each bin beyond bin 0 has 888 flops, 768 in its four delay-line banks and 120
 behind its clock gate. The two
@@ -1451,13 +1451,13 @@ from the two configurations' synthesis, with one point of the L being
    * - added in all
      - 181,213
      - 4.89
-   * - ``tdmr`` placed (run 016)
+   * - ``tdmr`` placed (run 017)
      -
      - 51.6
    * - ``tdmr-bins4`` placed, predicted
      -
      - 56.5
-   * - ``tdmr-bins4`` placed, measured (run 016)
+   * - ``tdmr-bins4`` placed, measured (run 017)
      -
      - 56.9
 

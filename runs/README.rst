@@ -141,6 +141,14 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - none
      - 0 router violations, 0 DRC markers
      - 739,709; 945,879
+   * - 017 release 1.3.2, both configurations
+     - frame sync holds off for P + 16 correlator outputs after an ADC-domain reset, both layouts from synthesis in the same flow, full sign-off of both; 199 and 35 tracks over the adjusted capacity at global route
+     - +1.375 (``tdmr``, an SRAM read); +1.335 (``tdmr-bins4``)
+     - 0
+     - +0.070; +0.066
+     - none
+     - 0 router violations, 0 DRC markers
+     - 739,402; 947,659
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
@@ -149,6 +157,7 @@ Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``009_power_before_gating.rst``, ``010_clock_gating.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
 ``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``,
-``015_release_1.3.rst``, ``016_release_1.3.1.rst``.
+``015_release_1.3.rst``, ``016_release_1.3.1.rst``,
+``017_release_1.3.2.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off runs, one
-set for each configuration, from the development builds of run 016.
+set for each configuration, from the development builds of run 017.

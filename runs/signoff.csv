@@ -4,34 +4,34 @@ tdmr,bench_sample_cycles,6.9974
 tdmr,bench_search_passes,8
 tdmr,bench_search_symbols,4345.5
 tdmr,bench_symbol_cycles,55.982
-tdmr,cell_area_um2,739709
+tdmr,cell_area_um2,739402
 tdmr,core_area_um2,4.90959e+06
 tdmr,die_area_um2,4.94539e+06
-tdmr,excepted_endpoints,10186
+tdmr,excepted_endpoints,10202
 tdmr,exceptions,16
-tdmr,hold_slack_ns,0.093432
+tdmr,hold_slack_ns,0.069541
 tdmr,max_delays_ns,9.708
 tdmr,period_ns,9.708
-tdmr,power_mw,10.5602
-tdmr,setup_slack_ns,1.39352
-tdmr,synth_cells,31820
-tdmr,timed_endpoints,34298
-tdmr,wire_length_um,3.81369e+06
+tdmr,power_mw,10.6418
+tdmr,setup_slack_ns,1.37512
+tdmr,synth_cells,31934
+tdmr,timed_endpoints,34346
+tdmr,wire_length_um,3.64005e+06
 tdmr-bins4,bench_drain_cycles_per_word,1
 tdmr-bins4,bench_sample_cycles,6.9974
 tdmr-bins4,bench_search_passes,4
 tdmr-bins4,bench_search_symbols,2173.6
 tdmr-bins4,bench_symbol_cycles,55.979
-tdmr-bins4,cell_area_um2,945879
+tdmr-bins4,cell_area_um2,947659
 tdmr-bins4,core_area_um2,4.90959e+06
 tdmr-bins4,die_area_um2,4.94539e+06
-tdmr-bins4,excepted_endpoints,10266
+tdmr-bins4,excepted_endpoints,10282
 tdmr-bins4,exceptions,16
-tdmr-bins4,hold_slack_ns,0.082018
+tdmr-bins4,hold_slack_ns,0.066388
 tdmr-bins4,max_delays_ns,9.708
 tdmr-bins4,period_ns,9.708
-tdmr-bins4,power_mw,11.6681
-tdmr-bins4,setup_slack_ns,1.36613
-tdmr-bins4,synth_cells,41107
-tdmr-bins4,timed_endpoints,41502
-tdmr-bins4,wire_length_um,4.52935e+06
+tdmr-bins4,power_mw,12.1259
+tdmr-bins4,setup_slack_ns,1.3351
+tdmr-bins4,synth_cells,41134
+tdmr-bins4,timed_endpoints,41550
+tdmr-bins4,wire_length_um,5.3175e+06
