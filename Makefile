@@ -836,7 +836,8 @@ $(UNIT)/%.pass: FORCE
 # the acquisition bench's test with a 16-symbol preamble. Then release 1.1.1's
 # acquisition RTL, whose bin 0 derotated tracking's first symbol with the last
 # pass's phasor, in the quadrant test. That release still has a test_mode
-# port, so a copy of the bench ties it low.
+# port and no samples_lost, so a copy of the bench ties test_mode low and
+# leaves samples_lost out.
 unit-tests-selftest: SIMULATION_THREADS := 1
 unit-tests-selftest:
 	@mkdir -p $(CHECKS)/selftest
@@ -851,8 +852,10 @@ unit-tests-selftest:
 	@tail -1 $(CHECKS)/selftest/uncapped_window.txt
 	@echo "the unit benches reject a window of a whole frame"
 	@$(MAKE) -s --no-print-directory $(BIN_PHASE_RELEASED)/files.f
-	@sed -E "s/^( *\.scan_en +\(1'b0\),)$$/\1 .test_mode(1'b0),/" tests/unit/acquisition_tb.sv > $(CHECKS)/selftest/acquisition_tb_released.sv
+	@sed -E -e "s/^( *\.scan_en +\(1'b0\),)$$/\1 .test_mode(1'b0),/" -e '/^ *\.samples_lost +\(/d' \
+		tests/unit/acquisition_tb.sv > $(CHECKS)/selftest/acquisition_tb_released.sv
 	@grep -q "test_mode" $(CHECKS)/selftest/acquisition_tb_released.sv || { echo "the bench copy has no test_mode"; exit 1; }
+	@! grep -q "samples_lost" $(CHECKS)/selftest/acquisition_tb_released.sv || { echo "the bench copy still drives samples_lost"; exit 1; }
 	@sed -e 's|^rtl/|$(BIN_PHASE_RELEASED)/rtl/|' -e 's|^tests/unit/acquisition_tb.sv$$|$(CHECKS)/selftest/acquisition_tb_released.sv|' \
 		tests/unit/acquisition.f > $(CHECKS)/selftest/acquisition_released.f
 	@if $(call unit_bench,acquisition.quadrant on release 1.1.1,$(CHECKS)/selftest/released_quadrant.log,acquisition_tb,$(CHECKS)/selftest/acquisition_released.f,+test=quadrant +seed=1 +bins=$(CORR_BINS)) \
