@@ -122,4 +122,44 @@ against 4.53 m; its global-route usage rose the same way. The mutant
 survivors are those of release 1.3.1, the same mutants in each
 configuration's draw.
 
-Not run in development: the handoff, which runs after the release run.
+Found on the way
+----------------
+
+The first CI run of the release candidate (``ffd71d0``) failed
+``unit-tests-selftest``. Its copy of the acquisition bench for release
+1.1.1's RTL still connected the new ``samples_lost`` input, so the
+simulator stopped on ``tdmr_acquisition has no port samples_lost`` and the
+self-test reported that the bench failed for another reason. The copy now
+drops that connection and checks that it did (``1c80f62``), and the
+self-test again rejects both bad cases in both configurations. The release
+run already started on ``ffd71d0`` was stopped and started again on the
+mended commit.
+
+Release run
+-----------
+
+From a clean clone of ``1c80f62`` with an empty ``build/``, ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` built both configurations from synthesis
+and signed both off in 34 minutes, beside the CI run, each with its own
+checks passing::
+
+    SIGNOFF PASS tdmr: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tdmr-bins4: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every sign-off figure equals the development run's except the bench's
+simulation time (60.2 s and 48.6 s against 55.4 s and 44.0 s). Every
+self-test outside the own checks (floorplan, spares, endpoints, scan,
+unknowns, loop, replay, slips and unit benches) rejected its bad cases for
+both configurations. ``make -j8 handoff`` then built both 21-file packages
+from the release run's databases in about 36 minutes and read every view
+back. No Liberty figure of either package flatters its block, and the
+largest pessimism of any port group is 13.3 ps in ``tdmr`` and 13.4 ps in
+``tdmr-bins4``. ``make handoff-selftest`` rejected all nine bad cases of
+each package. The new clock trees reach the registers at ``clk`` (slow
+corner, ``make clock-arrivals``)::
+
+    tdmr:       clk at slow_1p08V_125C: 6236 register clock pins, 1.663 to 1.902 ns, mean 1.831 ns; 6 without an arrival
+    tdmr-bins4: clk at slow_1p08V_125C: 8012 register clock pins, 1.404 to 1.933 ns, mean 1.774 ns; 6 without an arrival
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``1c80f62``
+in 23.2 minutes beside the release run.
