@@ -162,4 +162,6 @@ corner, ``make clock-arrivals``)::
     tdmr-bins4: clk at slow_1p08V_125C: 8012 register clock pins, 1.404 to 1.933 ns, mean 1.774 ns; 6 without an arrival
 
 ``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``1c80f62``
-in 23.2 minutes beside the release run.
+in 23.2 minutes beside the release run, and on a clean clone of
+``6a7a5ab``, the commit that records this release, in 10.9 minutes with
+nothing else running.
