@@ -41,6 +41,7 @@ module tdmr (
     // Reset synchronizers
     logic core_rst_n;
     logic adc_domain_rst_n;
+    logic count_rst_n;
     logic hclk_rst_n;
 
     tdmr_reset_sync u_core_reset (
@@ -55,6 +56,14 @@ module tdmr (
         .rst_n_in (adc_rst_n),
         .test_mode(test_mode),
         .rst_n_out(adc_domain_rst_n)
+    );
+
+    // The core reset also clears the ADC sample count, which adc_rst_n leaves running
+    tdmr_reset_sync u_count_reset (
+        .clk      (adc_clk),
+        .rst_n_in (rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(count_rst_n)
     );
 
     tdmr_reset_sync u_hclk_reset (
@@ -131,6 +140,7 @@ module tdmr (
     tdmr_input u_input (
         .adc_clk     (adc_clk),
         .adc_rst_n   (adc_domain_rst_n),
+        .count_rst_n (count_rst_n),
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),

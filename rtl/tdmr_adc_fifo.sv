@@ -1,16 +1,18 @@
-// ADC to core sample FIFO, 8 words of 20 bits.
+// ADC to core sample FIFO, 8 words of 23 bits.
 // The write half runs on adc_clk and writes the ADC register's word on every
 // edge, and the read half takes each word out of the write half's registers
 // once the synchronized Gray write pointer shows it. A reset of either domain
 // resets both halves, and samples are dropped until the read half is known to
-// be out of reset and while the FIFO is full.
+// be out of reset and while the FIFO is full. Each word carries the ADC
+// sample count modulo eight, and the read half puts a zero sample in place of
+// each one dropped, so the core keeps the symbol phase across the gap.
 module tdmr_adc_fifo (
     input  logic        adc_clk,
     input  logic        adc_rst_n,
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
-    input  logic [19:0] write_data,
+    input  logic [22:0] write_data,
     output logic        read_valid,
     output logic [19:0] read_data,
     output logic        adc_in_reset
@@ -62,7 +64,7 @@ module tdmr_adc_fifo (
     logic [3:0]  write_binary_next;
     logic        full;
     logic        write_enable;
-    logic [19:0] memory [8];
+    logic [22:0] memory [8];
 
     tdmr_sync #(
         .WIDTH      (1),
@@ -108,11 +110,15 @@ module tdmr_adc_fifo (
     end
 
     // Read half
-    logic [3:0] write_gray_in_core;
-    logic [3:0] read_binary;
-    logic [3:0] read_binary_next;
-    logic [2:0] spacing;
-    logic       read_enable;
+    logic [3:0]  write_gray_in_core;
+    logic [3:0]  read_binary;
+    logic [3:0]  read_binary_next;
+    logic [2:0]  spacing;
+    logic        read_enable;
+    logic [22:0] word;
+    logic        waiting;
+    logic        emit;
+    logic        in_step;
 
     tdmr_sync #(
         .WIDTH      (4),
@@ -125,10 +131,12 @@ module tdmr_adc_fifo (
         .q    (write_gray_in_core)
     );
 
-    // Reads are kept six cycles apart, because synchronizer settling can
-    // show two writes only five core cycles apart.
-    assign read_enable = (write_gray_in_core != read_gray) & (spacing == 3'd0);
+    // A word is taken once the previous one has left. Samples leave at least
+    // six cycles apart, because synchronizer settling can show two writes
+    // only five core cycles apart.
+    assign read_enable = (write_gray_in_core != read_gray) & ~waiting;
     assign read_binary_next = read_binary + 4'd1;
+    assign emit = waiting & (spacing == 3'd0);
 
     always_ff @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
@@ -136,13 +144,19 @@ module tdmr_adc_fifo (
             read_binary <= 4'd0;
             read_gray <= 4'd0;
             spacing <= 3'd0;
+            waiting <= 1'b0;
             read_valid <= 1'b0;
         end else begin
             read_ready <= 1'b1;
-            read_valid <= read_enable;
+            read_valid <= emit;
             if (read_enable) begin
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
+                waiting <= 1'b1;
+            end else if (emit && in_step) begin
+                waiting <= 1'b0;
+            end
+            if (emit) begin
                 spacing <= 3'd5;
             end else if (spacing != 3'd0) begin
                 spacing <= spacing - 3'd1;
@@ -152,7 +166,32 @@ module tdmr_adc_fifo (
 
     always_ff @(posedge clk) begin
         if (read_enable) begin
-            read_data <= memory[read_binary[2:0]];
+            word <= memory[read_binary[2:0]];
+        end
+    end
+
+    // Sample count
+    // The expected count is kept through the ADC domain's reset, and a core
+    // reset lets the first word set it. A word that comes early is held while
+    // zero samples make up the difference.
+    logic [2:0] expected_count;
+    logic       counting;
+
+    assign in_step = ~counting | (word[22:20] == expected_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_count <= 3'd0;
+            counting <= 1'b0;
+        end else if (emit) begin
+            expected_count <= in_step ? word[22:20] + 3'd1 : expected_count + 3'd1;
+            counting <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (emit) begin
+            read_data <= in_step ? word[19:0] : 20'd0;
         end
     end
 

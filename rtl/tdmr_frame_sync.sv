@@ -83,7 +83,7 @@ module tdmr_frame_sync (
     // P + 16 metrics after it, so no peak carries the timing of symbols made before
     // the gap. Those are the P symbols of the correlator's window, up to seven whose
     // matched-filter taps reach back before the gap, one metric in flight, and
-    // eight to spare while the timing loop pulls in.
+    // eight to spare while the loops settle from the symbols that mix both sides.
     logic [7:0] refill_count;
     logic       refilling;
     logic       restart;

@@ -6,6 +6,7 @@
 module tdmr_input (
     input  logic       adc_clk,
     input  logic       adc_rst_n,
+    input  logic       count_rst_n,
     input  logic       clk,
     input  logic       rst_n,
     input  logic       scan_en,
@@ -21,14 +22,27 @@ module tdmr_input (
     output logic       adc_in_reset
 );
 
+    // Sample count
+    // It runs through adc_rst_n, which only the core reset's own synchronizer
+    // in this domain clears, so the read half can count the samples lost.
+    logic [2:0] sample_count;
+
+    always_ff @(posedge adc_clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
+            sample_count <= 3'd0;
+        end else begin
+            sample_count <= sample_count + 3'd1;
+        end
+    end
+
     // ADC register
-    logic [19:0] adc_sample;
+    logic [22:0] adc_sample;
 
     always_ff @(posedge adc_clk or negedge adc_rst_n) begin
         if (!adc_rst_n) begin
-            adc_sample <= 20'd0;
+            adc_sample <= 23'd0;
         end else begin
-            adc_sample <= {adc_q, adc_i};
+            adc_sample <= {sample_count, adc_q, adc_i};
         end
     end
 

@@ -43,8 +43,8 @@ reason = "bridge request and acknowledge toggles and FIFO Gray pointers through 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage"]
-reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+to = ["u_core_reset.stage", "u_count_reset.stage"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizers, one on clk for the core and one on adc_clk for the ADC sample count"
 
 [[crossing]]
 scheme = "reset"
@@ -60,7 +60,7 @@ reason = "each half of a crossing learns the other half's reset and ready levels
 [[crossing]]
 scheme = "qualified"
 from = ["u_input.u_fifo.memory"]
-to = ["u_input.u_fifo.read_data"]
+to = ["u_input.u_fifo.word"]
 reason = "FIFO words are read from the write side's registers only once the synchronized write pointer shows them"
 
 [[crossing]]
