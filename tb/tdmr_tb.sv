@@ -618,6 +618,7 @@ module tdmr_tb;
     int          frame_index = 0;
     int          last_frame = -1000;
     logic        content_checked = 1'b0;
+    int          frame_faults = 0;
     logic        low_snr = 1'b0;
     int          frames_done = 0;
     int          frames_exact = 0;
@@ -841,6 +842,7 @@ module tdmr_tb;
             model_start <= 1'b1;
         end
         frame_words = 0;
+        frame_faults = 0;
         frame_first_cycle = cycle;
         frame_ready_low = 0;
         for (int k = 0; k < 8; k++) begin
@@ -882,14 +884,15 @@ module tdmr_tb;
         logic [7:0] active;
         int entry_words;
         frames_done++;
-        if (content_checked) begin
-            frames_exact++;
-            exact_frames[frame_index] = 1'b1;
-        end else begin
-            frames_unchecked++;
-        end
         if (frame_words != frame_expected_words) begin
             fail($sformatf("tx frame %0d gave %0d words, expected %0d", frame_index, frame_words, frame_expected_words));
+            frame_faults++;
+        end
+        if (content_checked && frame_faults == 0) begin
+            frames_exact++;
+            exact_frames[frame_index] = 1'b1;
+        end else if (!content_checked) begin
+            frames_unchecked++;
         end
         if (frame_ready_low == 0 && frame_words > 0) begin
             real per_word;
@@ -932,7 +935,9 @@ module tdmr_tb;
                 end
             end
         end
-        if (content_checked) begin
+        if (content_checked && frame_faults > 0) begin
+            note($sformatf("tx frame %0d drained: %0d words, %0d of them wrong", frame_index, frame_words, frame_faults));
+        end else if (content_checked) begin
             note($sformatf("tx frame %0d drained: %0d words, contents exact", frame_index, frame_words));
         end else begin
             note($sformatf("tx frame %0d drained: %0d words, contents not checked", frame_index, frame_words));
@@ -974,8 +979,10 @@ module tdmr_tb;
                     expected = expected_words[frame_words];
                     if (out_data[31:30] != expected[31:30]) begin
                         fail($sformatf("tx frame %0d word %0d flags %b, expected %b", frame_index, frame_words, out_data[31:30], expected[31:30]));
+                        frame_faults++;
                     end else if (content_checked && out_data[29:0] != expected[29:0]) begin
                         fail($sformatf("tx frame %0d word %0d is 0x%08h, expected 0x%08h", frame_index, frame_words, out_data, expected));
+                        frame_faults++;
                     end
                     if (low_snr) begin
                         int k;
