@@ -97,7 +97,8 @@
       "+test=acquisition",
       "+test=exact_rails",
       "+test=preamble_above_96",
-      "+test=adc_gap_preamble"
+      "+test=adc_gap_preamble",
+      "+test=adc_gap_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -617,6 +617,7 @@ module tdmr_tb;
     int          frame_expected_words = 0;
     int          frame_index = 0;
     int          last_frame = -1000;
+    int          last_drained = -1000;
     logic        content_checked = 1'b0;
     int          frame_faults = 0;
     logic        low_snr = 1'b0;
@@ -628,6 +629,7 @@ module tdmr_tb;
     int          overrun_expected = 0;
     logic        unchecked_frames [int];
     logic        exact_frames [int];
+    logic        drained_frames [int];
     logic [31:0] expected_words [MAX_WORDS];
     logic        previous_valid = 1'b0;
     logic        previous_ready = 1'b0;
@@ -830,6 +832,7 @@ module tdmr_tb;
             fail($sformatf("tx frame %0d drains again", candidate));
         end
         last_frame = candidate;
+        drained_frames[candidate] = 1'b1;
 
         compare_cycles = !queued_behind;
         if (!queued_behind) begin
@@ -884,6 +887,7 @@ module tdmr_tb;
         logic [7:0] active;
         int entry_words;
         frames_done++;
+        last_drained = frame_index;
         if (frame_words != frame_expected_words) begin
             fail($sformatf("tx frame %0d gave %0d words, expected %0d", frame_index, frame_words, frame_expected_words));
             frame_faults++;
@@ -3192,38 +3196,167 @@ module tdmr_tb;
         end
     endtask
 
-    // adc_rst_n gaps against a preamble's end
-    int gap_frames [$];
+    // adc_rst_n gaps in sync
+    int      gap_frames [$];
+    int      last_sync_frame = -1000;
+    int      gap_edges = 0;
+    int      gap_edge_counts [$];
+    string   gap_reports [$];
 
-    // Time at which the device registers the centre sample of tx frame j's last preamble symbol.
-    // The source makes sample m - 1 at the adc_clk edge after which its count reads m, and the
-    // ADC register takes it at the next edge.
-    task automatic preamble_end_time(input int frame, output realtime at);
+    always @(posedge adc_clk) begin
+        if (!adc_rst_n) begin
+            gap_edges <= gap_edges + 1;
+        end
+    end
+
+    // Time at which the device registers the centre sample of tx symbol n. The source makes
+    // sample m - 1 at the adc_clk edge after which its count reads m, and the ADC register takes
+    // it at the next edge.
+    task automatic symbol_centre_time(input longint n, output realtime at);
         longint centre;
         realtime taken;
         @(posedge adc_clk);
         taken = $realtime;
         #1.0;
-        centre = 8 * (source.slot_start(frame) - 1) + longint'($rtoi(8.0 * source.timing + 0.5));
+        centre = 8 * n + longint'($rtoi(8.0 * source.timing + 0.5));
         at = taken + real'(centre - source.sample + 2) * adc_period;
     endtask
 
+    task automatic preamble_end_time(input int frame, output realtime at);
+        symbol_centre_time(source.slot_start(frame) - 1, at);
+    endtask
+
+    task automatic preamble_start_time(input int frame, output realtime at);
+        symbol_centre_time(source.slot_start(frame) - longint'(preamble_symbols()), at);
+    endtask
+
+    // After adc_rst_n alone the timing loop is unsettled for at least 256 symbols, and frame sync
+    // takes no preamble that starts within 16 symbols of it settling. The bench measures a
+    // preamble's start at the ADC from the rise of adc_rst_n, while the loop counts from the
+    // FIFO's release and sees the preamble three symbols later, through the matched filter, so a
+    // margin of six symbols is left below the boundary.
+    localparam real SETTLED_SYMBOLS = 272.0;
+    localparam real SETTLED_MARGIN = 6.0;
+
+    // Bench bound on the pull-in: sync by the third preamble past the boundary
+    localparam int SETTLED_PREAMBLES = 3;
+
+    // Checks after adc_rst_n alone, with tx frame gap_frame holding the gap. Sync is dropped, no
+    // preamble that starts within the settling time gives sync or drains, sync returns by the
+    // bench's bound, and the frame that gave it drains exact.
+    task automatic resync_after_adc_gap(input int gap_frame, input realtime gap_end, input string what,
+                                        output logic carry_on);
+        longint  gap_symbol;
+        realtime first_start;
+        real     after [$];
+        int      beyond;
+        int      last_allowed;
+        longint  deadline;
+        logic    dropped;
+        logic    found;
+        int      sync_frame;
+        int      index;
+        string   starts;
+
+        carry_on = 1'b0;
+        gap_symbol = arriving_symbol();
+
+        // Sync dropped
+        dropped = 1'b0;
+        while (!dropped && arriving_symbol() < gap_symbol + 32) begin
+            read_status();
+            dropped = sync_state(status) != 3;
+            ahb.idle(20);
+        end
+        if (!dropped) begin
+            fail($sformatf("frame sync stays in sync after %s", what));
+        end
+
+        // Preamble starts after the gap
+        preamble_start_time(gap_frame + 1, first_start);
+        beyond = 0;
+        while (beyond < SETTLED_PREAMBLES) begin
+            after.push_back((first_start - gap_end) / (8.0 * adc_period) + real'(after.size() * source.frame_length()));
+            if (after[$] > SETTLED_SYMBOLS) begin
+                beyond++;
+            end
+        end
+        last_allowed = gap_frame + after.size();
+
+        // Sync again
+        // Frame sync confirms a window after the peak on a preamble's last symbol, and 40 more
+        // symbols cover the correlator's latency and the polling
+        deadline = source.slot_start(last_allowed) + longint'(sync_window) + 40;
+        found = 1'b0;
+        forever begin
+            read_status();
+            if (sync_state(status) == 3) begin
+                found = 1'b1;
+                break;
+            end
+            if (arriving_symbol() > deadline) begin
+                break;
+            end
+            ahb.idle(100);
+        end
+        if (!found) begin
+            fail($sformatf("no sync by tx frame %0d's preamble, %0.1f symbols after %s (STATUS 0x%08h)",
+                           last_allowed, after[$], what, status));
+            gap_reports.push_back($sformatf("%s: no sync by %0.1f symbols", what, after[$]));
+            return;
+        end
+        sync_frame = source.frame_of(arriving_symbol() - longint'(sync_window));
+        index = sync_frame - gap_frame - 1;
+        if (index < 0) begin
+            fail($sformatf("in sync on tx frame %0d after %s, which holds the gap", sync_frame, what));
+            carry_on = 1'b1;
+            return;
+        end
+        starts = "";
+        for (int i = 0; i <= index; i++) begin
+            starts = {starts, $sformatf("%s%0.1f", i > 0 ? ", " : "", after[i])};
+        end
+        note($sformatf("in sync again on tx frame %0d's preamble; preambles after the gap from %s symbols",
+                       sync_frame, starts));
+        gap_reports.push_back($sformatf("%s: sync on tx frame %0d, preamble %0d after the gap; preambles from %s symbols",
+                                        what, sync_frame, index + 1, starts));
+        if (after[index] < SETTLED_SYMBOLS - SETTLED_MARGIN) begin
+            fail($sformatf("sync on tx frame %0d's preamble, which starts %0.1f symbols after %s, within %0.0f",
+                           sync_frame, after[index], what, SETTLED_SYMBOLS));
+        end
+
+        // The frame that gave sync drains exact, and none of those before it whose preamble came too soon
+        deadline = source.slot_start(sync_frame + 1) + 64;
+        while (last_drained < sync_frame && arriving_symbol() < deadline) begin
+            ahb.idle(50);
+        end
+        if (!drained_frames.exists(sync_frame)) begin
+            fail($sformatf("tx frame %0d, the first after sync returns, never drained (%s)", sync_frame, what));
+        end else if (!exact_frames.exists(sync_frame)) begin
+            fail($sformatf("tx frame %0d, the first after sync returns, does not drain exact (%s)", sync_frame, what));
+        end
+        foreach (after[i]) begin
+            if (after[i] < SETTLED_SYMBOLS - SETTLED_MARGIN && drained_frames.exists(gap_frame + 1 + i)) begin
+                fail($sformatf("tx frame %0d drains, its preamble starts %0.1f symbols after %s",
+                               gap_frame + 1 + i, after[i], what));
+            end
+        end
+        last_sync_frame = sync_frame;
+        carry_on = 1'b1;
+    endtask
+
     // adc_rst_n low for low_ns from offset symbols after the centre of the last preamble symbol,
-    // in sync and two frames or more after the last gap. Frame sync must be in sync again on the
-    // next frame's preamble, the first to start more than 16 symbols after the gap.
+    // in sync and after the frame that last gave sync. The gap's own frame is lost.
     task automatic adc_gap_at_preamble(input real offset, input real low_ns, output logic carry_on);
         int      frame;
         realtime preamble_end;
         realtime start;
-        longint  gap_end;
-        longint  deadline;
-        logic    dropped;
         string   what;
 
         carry_on = 1'b0;
         frame = source.frame_of(source.symbol);
-        if (gap_frames.size() > 0 && frame < gap_frames[$] + 2) begin
-            frame = gap_frames[$] + 2;
+        if (frame < last_sync_frame + 1) begin
+            frame = last_sync_frame + 1;
         end
         forever begin
             preamble_end_time(frame, preamble_end);
@@ -3250,44 +3383,14 @@ module tdmr_tb;
         adc_rst_n = 1'b0;
         #(low_ns);
         adc_rst_n = 1'b1;
-        gap_end = arriving_symbol();
-
-        // Sync dropped
-        dropped = 1'b0;
-        while (!dropped && arriving_symbol() < gap_end + 32) begin
-            read_status();
-            dropped = sync_state(status) != 3;
-            ahb.idle(20);
-        end
-        if (!dropped) begin
-            fail($sformatf("frame sync stays in sync after %s", what));
-        end
-
-        // Sync again on the next preamble
-        // Frame sync confirms a window after the peak on that preamble's last symbol, and 40 more
-        // symbols cover the correlator's latency and the polling. Sync on the preamble after it
-        // comes a frame later.
-        deadline = source.slot_start(frame + 1) + longint'(sync_window) + 40;
-        forever begin
-            read_status();
-            if (sync_state(status) == 3) begin
-                break;
-            end
-            if (arriving_symbol() > deadline) begin
-                fail($sformatf("no sync on tx frame %0d's preamble after %s (STATUS 0x%08h)", frame + 1, what, status));
-                return;
-            end
-            ahb.idle(100);
-        end
-        note($sformatf("in sync again at tx symbol %0d of tx frame %0d", source.position_of(arriving_symbol()),
-                       source.frame_of(arriving_symbol())));
-        carry_on = 1'b1;
+        resync_after_adc_gap(frame, $realtime, what, carry_on);
     endtask
 
     // adc_rst_n in sync around the end of a preamble: at its minimum length from one symbol
     // before the last preamble symbol's centre to four after it, and for 28 samples from
-    // symbol 70 of the preamble on. The frame after each gap must drain exact, and every frame
-    // that drains must be exact.
+    // symbol 70 of the preamble on. The next preamble starts more than 272 symbols after each gap,
+    // so sync may return on it once the timing loop has settled. The frame that gives sync must
+    // drain exact, and so must every frame that drains.
     task automatic test_adc_gap_preamble();
         real  short_starts [6] = '{-1.0, 0.0, 1.0, 2.0, 3.0, 4.0};
         real  long_starts [3] = '{70.6, 72.6, 76.7};
@@ -3320,20 +3423,130 @@ module tdmr_tb;
         end
 
         // Frames after the last gap follow on
-        if (gap_frames.size() > 0) begin
-            wait_frame_count(gap_frames[$] + 1, "after the last gap");
-        end
         gaps_allowed = 1'b0;
         wait_frames(1, frame_us() * 2);
         finish_run();
-        foreach (gap_frames[g]) begin
-            if (!exact_frames.exists(gap_frames[g] + 1)) begin
-                fail($sformatf("tx frame %0d, the first after the gap in tx frame %0d, does not drain exact",
-                               gap_frames[g] + 1, gap_frames[g]));
-            end
+        foreach (gap_reports[g]) begin
+            $display("GAP %s", gap_reports[g]);
         end
         if (gap_frames.size() != 9) begin
             fail($sformatf("bench: %0d of the 9 gaps made", gap_frames.size()));
+        end
+        if (frames_unchecked != 0 || mismatches != 0) begin
+            fail($sformatf("%0d frames not exact, %0d mismatches with the original banking", frames_unchecked, mismatches));
+        end
+    endtask
+
+    // adc_rst_n low for low_ns from `ahead` symbols before the centre of a preamble's first
+    // symbol, in the frame after the one that last gave sync, which must drain whole first
+    task automatic adc_gap_before_preamble(input real ahead, input real low_ns, output logic carry_on);
+        int      frame;
+        realtime preamble_start;
+        realtime start;
+        int      edges;
+        string   what;
+
+        carry_on = 1'b0;
+        frame = source.frame_of(source.symbol) + 1;
+        if (frame < last_sync_frame + 2) begin
+            frame = last_sync_frame + 2;
+        end
+        forever begin
+            preamble_start_time(frame, preamble_start);
+            // A quarter sample after the edge, as for the gaps at a preamble's end
+            start = preamble_start - ahead * 8.0 * adc_period + adc_period / 4.0;
+            if (start > $realtime + 2000.0) begin
+                break;
+            end
+            frame++;
+        end
+
+        #(start - $realtime - 1000.0);
+        read_status();
+        if (sync_state(status) != 3) begin
+            fail($sformatf("bench: not in sync ahead of the gap before tx frame %0d's preamble (STATUS 0x%08h)",
+                           frame, status));
+            return;
+        end
+        gaps_allowed = 1'b1;
+        gap_frames.push_back(frame - 1);
+        #(start - $realtime);
+        gap_edges = 0;
+        adc_rst_n = 1'b0;
+        #(low_ns);
+        adc_rst_n = 1'b1;
+        edges = gap_edges;
+        gap_edge_counts.push_back(edges);
+        what = $sformatf("adc_rst_n of %0.0f ns (%0d adc_clk edges) from %0.1f symbols before tx frame %0d's preamble",
+                         low_ns, edges, ahead, frame);
+        note(what);
+        resync_after_adc_gap(frame - 1, $realtime, what, carry_on);
+    endtask
+
+    // adc_rst_n alone in sync, 17 to 300 symbols ahead of a preamble, for 4 to 11 adc_clk periods
+    // and so every count of lost samples modulo eight. A count that is not a multiple of eight steps
+    // the timing loop's phase by up to half a symbol, and sync must wait for the loop to settle.
+    task automatic test_adc_gap_timing();
+        real  ahead [9];
+        real  low_ns [9];
+        logic carry_on;
+        logic [7:0] residues;
+
+        // Gaps 0 and 1 repeat two that failed on release 1.3.2, gap 0 with this configuration's own figures
+        ahead[0] = CORR_BINS == 4 ? 18.9 : 18.1;
+        low_ns[0] = CORR_BINS == 4 ? 378.0 : 395.0;
+        ahead[1] = 28.5;
+        low_ns[1] = 895.0;
+        ahead[2] = 62.0;
+        low_ns[2] = 4.3 * adc_period;
+        ahead[3] = 101.0;
+        low_ns[3] = 6.6 * adc_period;
+        ahead[4] = 139.5;
+        low_ns[4] = 7.2 * adc_period;
+        ahead[5] = 181.0;
+        low_ns[5] = 8.5 * adc_period;
+        ahead[6] = 218.5;
+        low_ns[6] = 9.4 * adc_period;
+        ahead[7] = 252.0;
+        low_ns[7] = 10.7 * adc_period;
+        ahead[8] = 296.0;
+        low_ns[8] = 11.1 * adc_period;
+
+        default_settings();
+        preamble_length = 96;
+        slot_length = 5;
+        bin_step = 32'h1555;
+        random_offset(1, 14);
+        sync_threshold = 504;
+        lock_window = 8;
+        sync_window = 64;
+        miss_limit = 3;
+        source.amplitude = 178.0;
+        source.noise_on = 1'b0;
+        plusarg_settings();
+        open_run();
+        start_up();
+        wait_sync(acquisition_us());
+
+        carry_on = 1'b1;
+        foreach (ahead[i]) begin
+            if (carry_on) begin
+                adc_gap_before_preamble(ahead[i], low_ns[i], carry_on);
+            end
+        end
+        finish_run();
+        foreach (gap_reports[g]) begin
+            $display("GAP %s", gap_reports[g]);
+        end
+
+        residues = '0;
+        foreach (gap_edge_counts[g]) begin
+            residues[gap_edge_counts[g] % 8] = 1'b1;
+        end
+        if (gap_frames.size() != 9) begin
+            fail($sformatf("bench: %0d of the 9 gaps made", gap_frames.size()));
+        end else if (residues != 8'hFF) begin
+            fail($sformatf("bench: the gaps' adc_clk edge counts modulo 8 cover only %b", residues));
         end
         if (frames_unchecked != 0 || mismatches != 0) begin
             fail($sformatf("%0d frames not exact, %0d mismatches with the original banking", frames_unchecked, mismatches));
@@ -3353,6 +3566,7 @@ module tdmr_tb;
             "exact_rails":      test_exact_rails();
             "preamble_above_96": test_preamble_above_96();
             "adc_gap_preamble": test_adc_gap_preamble();
+            "adc_gap_timing":   test_adc_gap_timing();
             default:            fail($sformatf("no test named %s", test));
         endcase
     endtask
