@@ -3230,33 +3230,32 @@ module tdmr_tb;
         symbol_centre_time(source.slot_start(frame) - longint'(preamble_symbols()), at);
     endtask
 
-    // After adc_rst_n alone the timing loop is unsettled for at least 256 symbols, and frame sync
-    // takes no preamble that starts within 16 symbols of it settling. The bench measures a
-    // preamble's start at the ADC from the rise of adc_rst_n, while the loop counts from the
-    // FIFO's release and sees the preamble three symbols later, through the matched filter, so a
-    // margin of six symbols is left below the boundary.
-    localparam real SETTLED_SYMBOLS = 272.0;
-    localparam real SETTLED_MARGIN = 6.0;
+    // Frame sync takes no candidate until P + 16 correlator outputs after the FIFO leaves reset, so
+    // sync returns on the first preamble that starts more than 16 symbols after the gap.
+    localparam real GAP_BOUNDARY = 16.0;
 
-    // Bench bound on the pull-in: sync by the third preamble past the boundary
-    localparam int SETTLED_PREAMBLES = 3;
+    // The bench measures a preamble's start from the rise of adc_rst_n at the pins, while frame sync
+    // counts outputs from the FIFO's release a few samples later, and the matched filter and the
+    // zero samples move the peak by a few more. A preamble that starts within a symbol of the
+    // boundary is not judged, and a gap placed so is a bench fault.
+    localparam real GAP_MARGIN = 1.0;
 
-    // Checks after adc_rst_n alone, with tx frame gap_frame holding the gap. Sync is dropped, no
-    // preamble that starts within the settling time gives sync or drains, sync returns by the
-    // bench's bound, and the frame that gave it drains exact.
+    // Later preambles watched for sync once the expected one has passed
+    localparam int GAP_LATE_PREAMBLES = 2;
+
+    // Checks after adc_rst_n alone, with tx frame gap_frame holding the gap
     task automatic resync_after_adc_gap(input int gap_frame, input realtime gap_end, input string what,
                                         output logic carry_on);
         longint  gap_symbol;
         realtime first_start;
-        real     after [$];
-        int      beyond;
-        int      last_allowed;
+        real     after [GAP_LATE_PREAMBLES + 2];
+        int      expected;
+        int      check_from;
         longint  deadline;
         logic    dropped;
         logic    found;
         int      sync_frame;
-        int      index;
-        string   starts;
+        string   verdict;
 
         carry_on = 1'b0;
         gap_symbol = arriving_symbol();
@@ -3274,19 +3273,23 @@ module tdmr_tb;
 
         // Preamble starts after the gap
         preamble_start_time(gap_frame + 1, first_start);
-        beyond = 0;
-        while (beyond < SETTLED_PREAMBLES) begin
-            after.push_back((first_start - gap_end) / (8.0 * adc_period) + real'(after.size() * source.frame_length()));
-            if (after[$] > SETTLED_SYMBOLS) begin
-                beyond++;
+        expected = -1;
+        foreach (after[i]) begin
+            after[i] = (first_start - gap_end) / (8.0 * adc_period) + real'(i * source.frame_length());
+            if (expected < 0 && after[i] > GAP_BOUNDARY) begin
+                expected = i;
+            end
+            if (after[i] > GAP_BOUNDARY - GAP_MARGIN && after[i] <= GAP_BOUNDARY + GAP_MARGIN) begin
+                fail($sformatf("bench: tx frame %0d's preamble starts %0.2f symbols after %s, within %0.0f of the %0.0f-symbol boundary",
+                               gap_frame + 1 + i, after[i], what, GAP_MARGIN, GAP_BOUNDARY));
             end
         end
-        last_allowed = gap_frame + after.size();
+        expected += gap_frame + 1;
 
-        // Sync again
+        // Sync on the expected preamble
         // Frame sync confirms a window after the peak on a preamble's last symbol, and 40 more
         // symbols cover the correlator's latency and the polling
-        deadline = source.slot_start(last_allowed) + longint'(sync_window) + 40;
+        deadline = source.slot_start(expected) + longint'(sync_window) + 40;
         found = 1'b0;
         forever begin
             read_status();
@@ -3300,45 +3303,62 @@ module tdmr_tb;
             ahb.idle(100);
         end
         if (!found) begin
-            fail($sformatf("no sync by tx frame %0d's preamble, %0.1f symbols after %s (STATUS 0x%08h)",
-                           last_allowed, after[$], what, status));
-            gap_reports.push_back($sformatf("%s: no sync by %0.1f symbols", what, after[$]));
+            fail($sformatf("no sync on tx frame %0d's preamble, which starts %0.1f symbols after %s (STATUS 0x%08h)",
+                           expected, after[expected - gap_frame - 1], what, status));
+
+            // Where sync returns, for the log
+            deadline = source.slot_start(expected + GAP_LATE_PREAMBLES) + longint'(sync_window) + 40;
+            forever begin
+                read_status();
+                if (sync_state(status) == 3) begin
+                    found = 1'b1;
+                    break;
+                end
+                if (arriving_symbol() > deadline) begin
+                    break;
+                end
+                ahb.idle(100);
+            end
+        end
+        if (!found) begin
+            fail($sformatf("no sync by tx frame %0d's preamble after %s", expected + GAP_LATE_PREAMBLES, what));
+            gap_reports.push_back($sformatf("%s: no sync by tx frame %0d", what, expected + GAP_LATE_PREAMBLES));
             return;
         end
         sync_frame = source.frame_of(arriving_symbol() - longint'(sync_window));
-        index = sync_frame - gap_frame - 1;
-        if (index < 0) begin
-            fail($sformatf("in sync on tx frame %0d after %s, which holds the gap", sync_frame, what));
-            carry_on = 1'b1;
-            return;
+        if (sync_frame < expected) begin
+            fail($sformatf("in sync on tx frame %0d after %s, expected tx frame %0d", sync_frame, what, expected));
         end
-        starts = "";
-        for (int i = 0; i <= index; i++) begin
-            starts = {starts, $sformatf("%s%0.1f", i > 0 ? ", " : "", after[i])};
+        if (sync_frame > gap_frame && sync_frame - gap_frame - 1 < $size(after)) begin
+            verdict = $sformatf("preamble %0d after the gap, starting %0.1f symbols after it",
+                                sync_frame - gap_frame, after[sync_frame - gap_frame - 1]);
+        end else begin
+            verdict = "not a preamble after the gap";
         end
-        note($sformatf("in sync again on tx frame %0d's preamble; preambles after the gap from %s symbols",
-                       sync_frame, starts));
-        gap_reports.push_back($sformatf("%s: sync on tx frame %0d, preamble %0d after the gap; preambles from %s symbols",
-                                        what, sync_frame, index + 1, starts));
-        if (after[index] < SETTLED_SYMBOLS - SETTLED_MARGIN) begin
-            fail($sformatf("sync on tx frame %0d's preamble, which starts %0.1f symbols after %s, within %0.0f",
-                           sync_frame, after[index], what, SETTLED_SYMBOLS));
-        end
+        note($sformatf("in sync again on tx frame %0d's preamble, %s", sync_frame, verdict));
+        gap_reports.push_back($sformatf("%s: sync on tx frame %0d (%s), expected tx frame %0d",
+                                        what, sync_frame, verdict, expected));
 
-        // The frame that gave sync drains exact, and none of those before it whose preamble came too soon
+        // Frames drained since the last sync
         deadline = source.slot_start(sync_frame + 1) + 64;
         while (last_drained < sync_frame && arriving_symbol() < deadline) begin
             ahb.idle(50);
         end
-        if (!drained_frames.exists(sync_frame)) begin
-            fail($sformatf("tx frame %0d, the first after sync returns, never drained (%s)", sync_frame, what));
-        end else if (!exact_frames.exists(sync_frame)) begin
-            fail($sformatf("tx frame %0d, the first after sync returns, does not drain exact (%s)", sync_frame, what));
-        end
-        foreach (after[i]) begin
-            if (after[i] < SETTLED_SYMBOLS - SETTLED_MARGIN && drained_frames.exists(gap_frame + 1 + i)) begin
-                fail($sformatf("tx frame %0d drains, its preamble starts %0.1f symbols after %s",
-                               gap_frame + 1 + i, after[i], what));
+        check_from = last_sync_frame > -1000 ? last_sync_frame : gap_frame;
+        for (int frame = check_from; frame <= sync_frame; frame++) begin
+            if (frame == gap_frame) begin
+                if (drained_frames.exists(frame)) begin
+                    fail($sformatf("tx frame %0d drains, and it holds %s", frame, what));
+                end
+            end else if (frame > gap_frame && frame < expected) begin
+                if (drained_frames.exists(frame)) begin
+                    fail($sformatf("tx frame %0d drains, and its preamble starts %0.1f symbols after %s",
+                                   frame, after[frame - gap_frame - 1], what));
+                end
+            end else if (!drained_frames.exists(frame)) begin
+                fail($sformatf("tx frame %0d never drained (%s)", frame, what));
+            end else if (!exact_frames.exists(frame)) begin
+                fail($sformatf("tx frame %0d does not drain exact (%s)", frame, what));
             end
         end
         last_sync_frame = sync_frame;
@@ -3388,9 +3408,8 @@ module tdmr_tb;
 
     // adc_rst_n in sync around the end of a preamble: at its minimum length from one symbol
     // before the last preamble symbol's centre to four after it, and for 28 samples from
-    // symbol 70 of the preamble on. The next preamble starts more than 272 symbols after each gap,
-    // so sync may return on it once the timing loop has settled. The frame that gives sync must
-    // drain exact, and so must every frame that drains.
+    // symbol 70 of the preamble on. The next preamble starts about 480 symbols after each gap,
+    // so sync returns on it and that frame drains exact.
     task automatic test_adc_gap_preamble();
         real  short_starts [6] = '{-1.0, 0.0, 1.0, 2.0, 3.0, 4.0};
         real  long_starts [3] = '{70.6, 72.6, 76.7};
@@ -3483,34 +3502,35 @@ module tdmr_tb;
         resync_after_adc_gap(frame - 1, $realtime, what, carry_on);
     endtask
 
-    // adc_rst_n alone in sync, 17 to 300 symbols ahead of a preamble, for 4 to 11 adc_clk periods
-    // and so every count of lost samples modulo eight. A count that is not a multiple of eight steps
-    // the timing loop's phase by up to half a symbol, and sync must wait for the loop to settle.
+    // adc_rst_n alone in sync, 17 to 300 symbols ahead of a preamble, for 4 to 14 adc_clk periods
+    // and so every count of lost samples modulo eight. Sync returns on that preamble.
     task automatic test_adc_gap_timing();
-        real  ahead [9];
-        real  low_ns [9];
+        real  ahead [10];
+        real  low_ns [10];
         logic carry_on;
         logic [7:0] residues;
 
-        // Gaps 0 and 1 repeat two that failed on release 1.3.2, gap 0 with this configuration's own figures
-        ahead[0] = CORR_BINS == 4 ? 18.9 : 18.1;
-        low_ns[0] = CORR_BINS == 4 ? 378.0 : 395.0;
-        ahead[1] = 28.5;
-        low_ns[1] = 895.0;
-        ahead[2] = 62.0;
-        low_ns[2] = 4.3 * adc_period;
-        ahead[3] = 101.0;
-        low_ns[3] = 6.6 * adc_period;
-        ahead[4] = 139.5;
-        low_ns[4] = 7.2 * adc_period;
-        ahead[5] = 181.0;
-        low_ns[5] = 8.5 * adc_period;
-        ahead[6] = 218.5;
-        low_ns[6] = 9.4 * adc_period;
-        ahead[7] = 252.0;
-        low_ns[7] = 10.7 * adc_period;
-        ahead[8] = 296.0;
-        low_ns[8] = 11.1 * adc_period;
+        // Gaps 0 to 2 repeat placements that failed on release 1.3.2, gap 0 in tdmr and gap 1 in tdmr-bins4
+        ahead[0] = 18.1;
+        low_ns[0] = 395.0;
+        ahead[1] = 18.9;
+        low_ns[1] = 378.0;
+        ahead[2] = 28.5;
+        low_ns[2] = 895.0;
+        ahead[3] = 62.0;
+        low_ns[3] = 4.3 * adc_period;
+        ahead[4] = 101.0;
+        low_ns[4] = 6.6 * adc_period;
+        ahead[5] = 139.5;
+        low_ns[5] = 7.2 * adc_period;
+        ahead[6] = 181.0;
+        low_ns[6] = 8.5 * adc_period;
+        ahead[7] = 218.5;
+        low_ns[7] = 9.4 * adc_period;
+        ahead[8] = 252.0;
+        low_ns[8] = 10.7 * adc_period;
+        ahead[9] = 296.0;
+        low_ns[9] = 11.1 * adc_period;
 
         default_settings();
         preamble_length = 96;
@@ -3534,6 +3554,10 @@ module tdmr_tb;
                 adc_gap_before_preamble(ahead[i], low_ns[i], carry_on);
             end
         end
+
+        // Frames after the last gap follow on
+        gaps_allowed = 1'b0;
+        wait_frames(1, frame_us() * 2);
         finish_run();
         foreach (gap_reports[g]) begin
             $display("GAP %s", gap_reports[g]);
@@ -3543,8 +3567,8 @@ module tdmr_tb;
         foreach (gap_edge_counts[g]) begin
             residues[gap_edge_counts[g] % 8] = 1'b1;
         end
-        if (gap_frames.size() != 9) begin
-            fail($sformatf("bench: %0d of the 9 gaps made", gap_frames.size()));
+        if (gap_frames.size() != $size(ahead)) begin
+            fail($sformatf("bench: %0d of the %0d gaps made", gap_frames.size(), $size(ahead)));
         end else if (residues != 8'hFF) begin
             fail($sformatf("bench: the gaps' adc_clk edge counts modulo 8 cover only %b", residues));
         end
