@@ -4,8 +4,8 @@
 // once the synchronized Gray write pointer shows it. A reset of either domain
 // resets both halves, and samples are dropped until the read half is known to
 // be out of reset and while the FIFO is full. Each word carries the ADC
-// sample count modulo eight, and the read half puts a zero sample in place of
-// each one dropped, so the core keeps the symbol phase across the gap.
+// sample count modulo eight, and after lost samples the read half drops words
+// until a whole number of symbols is lost, so the core keeps the symbol phase.
 module tdmr_adc_fifo (
     input  logic        adc_clk,
     input  logic        adc_rst_n,
@@ -131,12 +131,12 @@ module tdmr_adc_fifo (
         .q    (write_gray_in_core)
     );
 
-    // A word is taken once the previous one has left. Samples leave at least
-    // six cycles apart, because synchronizer settling can show two writes
-    // only five core cycles apart.
+    // A word is taken once the previous one has left or been dropped. Samples
+    // leave at least six cycles apart, because synchronizer settling can show
+    // two writes only five core cycles apart.
     assign read_enable = (write_gray_in_core != read_gray) & ~waiting;
     assign read_binary_next = read_binary + 4'd1;
-    assign emit = waiting & (spacing == 3'd0);
+    assign emit = waiting & in_step & (spacing == 3'd0);
 
     always_ff @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
@@ -153,7 +153,7 @@ module tdmr_adc_fifo (
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
                 waiting <= 1'b1;
-            end else if (emit && in_step) begin
+            end else if (emit || !in_step) begin
                 waiting <= 1'b0;
             end
             if (emit) begin
@@ -170,10 +170,17 @@ module tdmr_adc_fifo (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (emit) begin
+            read_data <= word[19:0];
+        end
+    end
+
     // Sample count
-    // The expected count is kept through the ADC domain's reset, and a core
-    // reset lets the first word set it. A word that comes early is held while
-    // zero samples make up the difference.
+    // The count of the last sample taken is kept through the ADC domain's
+    // reset, and a core reset lets the first word set it. It moves only with
+    // read_valid, because a reset of the read half can clear read_valid in the
+    // cycle that it rises. A word whose count is not the next one is dropped.
     logic [2:0] expected_count;
     logic       counting;
 
@@ -183,15 +190,9 @@ module tdmr_adc_fifo (
         if (!rst_n) begin
             expected_count <= 3'd0;
             counting <= 1'b0;
-        end else if (emit) begin
-            expected_count <= in_step ? word[22:20] + 3'd1 : expected_count + 3'd1;
+        end else if (read_valid) begin
+            expected_count <= word[22:20] + 3'd1;
             counting <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (emit) begin
-            read_data <= in_step ? word[19:0] : 20'd0;
         end
     end
 
