@@ -310,12 +310,12 @@ reset at the first ``hclk`` edge after ``hresetn`` rises.
      - what keeps running
    * - ``rst_n``
      - 272 ns (4 periods of ``adc_clk``)
-     - the whole core with its registers, the core half of the AHB bridge (its request and acknowledge toggles aside) and both halves of the ADC FIFO
+     - the whole core with its registers, the core half of the AHB bridge (its request and acknowledge toggles aside), both halves of the ADC FIFO and the ADC sample count
      - the AHB slave, which answers ERROR, and the ADC pins, whose samples are dropped
    * - ``adc_rst_n``
      - 272 ns (4 periods of ``adc_clk``)
      - the ADC input register and both halves of the ADC FIFO
-     - the core, which sees a gap in the samples and may stay locked; it finds sync again at the first preamble that starts more than 16 symbols after the gap and delivers no frame with symbols from both sides of it
+     - the core, which sees a gap of a whole number of symbols while ``adc_clk`` runs, and may stay locked; it finds sync again at the first preamble that starts more than 16 symbols after ``adc_rst_n`` rises at the latest and delivers no frame with symbols from both sides of the gap
    * - ``hresetn``
      - 80 ns (4 periods of ``hclk``)
      - the AHB slave, both halves of the bridge and the interrupt synchronizer

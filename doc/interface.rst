@@ -386,7 +386,7 @@ Where requests meet
    * - ``hclk`` stopped over a core reset with no transfer in progress
      - no transfer is repeated; a transfer in the first two ``hclk`` edges after the restart may end with ERROR, a write in it done whole or not at all
    * - ADC samples while either FIFO half is in reset
-     - dropped; after ``adc_rst_n`` alone, the frame in progress is discarded and frame sync finds sync again at the first preamble that starts more than 16 symbols after the gap
+     - dropped, with up to seven more after the gap so that a whole number of symbols is lost; after ``adc_rst_n`` alone, the frame in progress is discarded and frame sync finds sync again at the first preamble that starts more than 16 symbols after ``adc_rst_n`` rises at the latest (a preamble that starts fewer than 13 symbols after it is lost)
    * - ``CONTROL`` written 0 and then 1 within one symbol, or a lock or sync timeout, while the correlator turns its banks
      - a new search starts at the next correlator output, and every bin starts it at phase 0 with its first symbol entered as zero (release 1.1.1; in release 1.1 the gated bins kept their phase and every bin its last phasor)
 

@@ -148,14 +148,28 @@ Input stage
 ~~~~~~~~~~~
 
 ``adc_i`` and ``adc_q`` are two's complement and are registered on every
-rising edge of ``adc_clk``. Each sample is written into an 8-entry FIFO of
-20-bit words. Its pointers are 4-bit Gray counts, and each crosses through a
-three-stage synchronizer. The core reads a word once the synchronized write
-pointer shows it, straight from the write side's registers. A sample that finds
-the FIFO full is dropped. The core reads a word in the cycle after it becomes
-visible, but never within six cycles of the previous read, because synchronizer
-settling can show two writes five cycles apart. The FIFO cannot fill in normal
-operation.
+rising edge of ``adc_clk``, together with a 3-bit count of those edges. Each
+sample is written with its count into an 8-entry FIFO of 23-bit words. Its
+pointers are 4-bit Gray counts, and each crosses through a three-stage
+synchronizer. The core takes a word into a holding register in the cycle after
+the synchronized write pointer shows it, straight from the write side's
+registers, and passes samples on no closer than six cycles apart, because
+synchronizer settling can show two writes five cycles apart. A sample that
+finds the FIFO full is dropped. The FIFO cannot fill in normal operation.
+
+The count keeps the sample phase across lost samples. It runs through
+``adc_rst_n`` and is cleared only by a core reset, through a reset
+synchronizer of its own on ``adc_clk``. The core passes on a word only if its
+count is one more than that of the last sample it passed. A word with another
+count follows samples that were dropped while ``adc_rst_n`` held the FIFO, or
+while it was full, and the core drops it and the words after it until the
+count matches again. The samples lost then make up a whole number of symbols
+(eight samples each), so the samples after the gap keep their place in the
+symbol and the timing loop keeps its phase. For example, a gap of 13
+``adc_clk`` periods that loses 15 samples of the signal makes the core drop
+one more word, so that two symbols go missing. The first word after a core
+reset sets the count. Words are dropped two cycles apart, faster than they
+arrive, so the FIFO does not fill.
 
 DC removal keeps one estimate per rail with 8 fraction bits,
 ``dc <= dc + (((x << 8) - dc) >>> k)``, and gives ``y = x - (dc >>> 8)``,
@@ -408,18 +422,33 @@ a loss of lock sync is lost and frame sync waits for lock.
 
 While ``adc_rst_n`` holds the FIFO's core half in reset, samples are lost and
 the symbol count from the peak no longer matches the frame. Frame sync drops
-sync or its candidate, and the demux discards the frame in progress. Symbols
-made before the gap are still in the matched filter and the correlator's
-window when samples return, and a peak over them would carry their timing.
-Frame sync therefore takes no candidate until ``P + 16`` correlator outputs
-after the FIFO leaves reset: the P symbols of the window, up to seven whose
-filter taps reach back before the gap, one output in flight and eight to
-spare while the timing loop pulls in. Sync is then found at the first
-preamble that starts more than 16 symbols after the gap, since its peak then
-comes after correlator output ``P + 16``. For example, a gap of 272 ns one
+sync or its candidate, and the demux discards the frame in progress. The
+FIFO drops samples after the gap until a whole number of symbols is lost
+(see `Input stage`_), so the timing loop keeps its phase and need not pull in
+again.
+Without them, a count lost that is not a multiple of eight would step the
+phase by up to half a symbol, and at the reset gains the loop can then hang
+near the detector's null and ring for several hundred symbols while
+decisions are wrong. Symbols made before the gap are still in the matched
+filter and the correlator's window when samples return, and a peak over them
+would carry their timing. Frame sync therefore takes no candidate until
+``P + 16`` correlator outputs after the FIFO leaves reset: the P symbols of
+the window, up to seven whose filter taps reach back before the gap, one
+output in flight and eight to spare while the loops settle from the outputs
+that mix both sides of the gap. A preamble gives sync only if its last
+symbol's correlator output comes after output ``P + 16``. The core half
+leaves reset about 0.3 symbols after ``adc_rst_n`` rises, and the matched
+filter delays each symbol's output by three symbols, so the hold ends at the
+output of the symbol about 14.3 symbols after the rising edge. The first
+preamble that starts more than 16 symbols after ``adc_rst_n`` rises
+therefore always gives sync, and a preamble that starts fewer than 13
+symbols after it never does. In between, the outcome depends on the phases
+of the clocks and of the symbol timing. For example, a gap of 272 ns one
 symbol after frame k's preamble loses frame k, and frame k + 1 is the first
-delivered. A gap in the last 16 symbols before a preamble loses that
-preamble's frame as well.
+delivered, and a gap in the last 13 symbols before a preamble loses that
+preamble's frame as well. This holds while ``adc_clk`` runs through the
+reset, as its minimum length requires, since the count that keeps the phase
+counts ``adc_clk`` edges.
 
 Soft-symbol buffer
 ~~~~~~~~~~~~~~~~~~
@@ -600,7 +629,8 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released
-through a two-stage reset synchronizer on its own clock. The domain leaves
+through a two-stage reset synchronizer on its own clock. The core reset has a
+second synchronizer on ``adc_clk``, for the ADC sample count alone. The domain leaves
 reset on the second rising edge of its clock after its reset pin rises, and
 that edge is the end of the reset wherever this page or the interface counts
 from it. The AHB slave's own registers are the one exception, described
@@ -625,12 +655,12 @@ domain does not change them while they are sampled.
      - what keeps running
    * - ``rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
-     - the whole core, register file included, the core half of the bridge (its toggle synchronizer and acknowledge aside) and both halves of the FIFO
+     - the whole core, register file included, the core half of the bridge (its toggle synchronizer and acknowledge aside), both halves of the FIFO and the ADC sample count
      - the AHB slave answers ERROR; ADC samples are dropped
    * - ``adc_rst_n``
      - 4 periods of ``adc_clk`` (272 ns)
      - the ADC register and both halves of the FIFO
-     - the core, which sees a gap in the samples; the loops keep running and may stay locked, and frame sync finds sync again at the first preamble that starts more than 16 symbols after the gap, so no frame is delivered with symbols from both sides of it
+     - the ADC sample count, and the core, which sees a gap of a whole number of symbols; the loops keep running and may stay locked, and frame sync finds sync again at the first preamble that starts more than 16 symbols after the gap at the latest, so no frame is delivered with symbols from both sides of it
    * - ``hresetn``
      - 4 periods of ``hclk`` (80 ns)
      - the AHB slave, both halves of the bridge, the interrupt synchronizer
@@ -732,7 +762,7 @@ Clock-domain crossings
    * - crossing
      - scheme
    * - ADC samples to core
-     - asynchronous FIFO, Gray pointers through three-stage synchronizers, words read from the write side's registers
+     - asynchronous FIFO, Gray pointers through three-stage synchronizers, words read from the write side's registers into a holding register
    * - AHB to core and back
      - toggle request and acknowledge through three-stage synchronizers, address, write data and read data held for the whole handshake
    * - interrupt
