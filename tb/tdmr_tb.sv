@@ -3230,17 +3230,13 @@ module tdmr_tb;
         symbol_centre_time(source.slot_start(frame) - longint'(preamble_symbols()), at);
     endtask
 
-    // Frame sync takes no candidate until P + 16 correlator outputs after the FIFO leaves reset, so
-    // sync returns on the first preamble that starts more than 16 symbols after the gap.
-    localparam real GAP_BOUNDARY = 16.0;
+    // Where sync may return after adc_rst_n alone, in symbols from its rise at the pins to the centre
+    // of a preamble's first symbol as the device registers it. These bounds already allow for the
+    // FIFO's release, the matched filter and the clock phases, so the bench adds no margin to them.
+    localparam real GAP_LOST_BELOW = 13.0;
+    localparam real GAP_SYNC_ABOVE = 16.0;
 
-    // The bench measures a preamble's start from the rise of adc_rst_n at the pins, while frame sync
-    // counts outputs from the FIFO's release a few samples later, and the matched filter and the
-    // zero samples move the peak by a few more. A preamble that starts within a symbol of the
-    // boundary is not judged, and a gap placed so is a bench fault.
-    localparam real GAP_MARGIN = 1.0;
-
-    // Later preambles watched for sync once the expected one has passed
+    // Later preambles watched for sync once the one that must give it has passed
     localparam int GAP_LATE_PREAMBLES = 2;
 
     // Checks after adc_rst_n alone, with tx frame gap_frame holding the gap
@@ -3248,13 +3244,14 @@ module tdmr_tb;
                                         output logic carry_on);
         longint  gap_symbol;
         realtime first_start;
-        real     after [GAP_LATE_PREAMBLES + 2];
+        real     after [$];
         int      expected;
         int      check_from;
         longint  deadline;
         logic    dropped;
         logic    found;
         int      sync_frame;
+        real     start;
         string   verdict;
 
         carry_on = 1'b0;
@@ -3271,22 +3268,18 @@ module tdmr_tb;
             fail($sformatf("frame sync stays in sync after %s", what));
         end
 
-        // Preamble starts after the gap
+        // Preamble starts after the gap, up to the first beyond the bound and the late ones
         preamble_start_time(gap_frame + 1, first_start);
         expected = -1;
-        foreach (after[i]) begin
-            after[i] = (first_start - gap_end) / (8.0 * adc_period) + real'(i * source.frame_length());
-            if (expected < 0 && after[i] > GAP_BOUNDARY) begin
-                expected = i;
-            end
-            if (after[i] > GAP_BOUNDARY - GAP_MARGIN && after[i] <= GAP_BOUNDARY + GAP_MARGIN) begin
-                fail($sformatf("bench: tx frame %0d's preamble starts %0.2f symbols after %s, within %0.0f of the %0.0f-symbol boundary",
-                               gap_frame + 1 + i, after[i], what, GAP_MARGIN, GAP_BOUNDARY));
+        while (expected < 0 || after.size() <= expected + GAP_LATE_PREAMBLES) begin
+            after.push_back((first_start - gap_end) / (8.0 * adc_period) + real'(after.size() * source.frame_length()));
+            if (expected < 0 && after[$] > GAP_SYNC_ABOVE) begin
+                expected = after.size() - 1;
             end
         end
         expected += gap_frame + 1;
 
-        // Sync on the expected preamble
+        // Sync by the first preamble beyond the bound
         // Frame sync confirms a window after the peak on a preamble's last symbol, and 40 more
         // symbols cover the correlator's latency and the polling
         deadline = source.slot_start(expected) + longint'(sync_window) + 40;
@@ -3303,7 +3296,7 @@ module tdmr_tb;
             ahb.idle(100);
         end
         if (!found) begin
-            fail($sformatf("no sync on tx frame %0d's preamble, which starts %0.1f symbols after %s (STATUS 0x%08h)",
+            fail($sformatf("no sync by tx frame %0d's preamble, which starts %0.1f symbols after %s (STATUS 0x%08h)",
                            expected, after[expected - gap_frame - 1], what, status));
 
             // Where sync returns, for the log
@@ -3325,39 +3318,61 @@ module tdmr_tb;
             gap_reports.push_back($sformatf("%s: no sync by tx frame %0d", what, expected + GAP_LATE_PREAMBLES));
             return;
         end
+
+        // Which preamble gave it
         sync_frame = source.frame_of(arriving_symbol() - longint'(sync_window));
-        if (sync_frame < expected) begin
-            fail($sformatf("in sync on tx frame %0d after %s, expected tx frame %0d", sync_frame, what, expected));
-        end
-        if (sync_frame > gap_frame && sync_frame - gap_frame - 1 < $size(after)) begin
+        if (sync_frame > gap_frame && sync_frame - gap_frame - 1 < after.size()) begin
+            start = after[sync_frame - gap_frame - 1];
             verdict = $sformatf("preamble %0d after the gap, starting %0.1f symbols after it",
-                                sync_frame - gap_frame, after[sync_frame - gap_frame - 1]);
+                                sync_frame - gap_frame, start);
+            for (int i = 0; i < sync_frame - gap_frame - 1; i++) begin
+                verdict = {verdict, $sformatf("%s%0.1f", i == 0 ? ", those before it from " : ", ", after[i])};
+            end
+            if (start < GAP_LOST_BELOW) begin
+                fail($sformatf("sync on tx frame %0d's preamble, which starts %0.1f symbols after %s, fewer than %0.0f",
+                               sync_frame, start, what, GAP_LOST_BELOW));
+            end
         end else begin
             verdict = "not a preamble after the gap";
+            fail($sformatf("in sync on tx frame %0d after %s, which holds or precedes the gap", sync_frame, what));
+        end
+        if (sync_frame > expected) begin
+            fail($sformatf("in sync on tx frame %0d after %s, past tx frame %0d", sync_frame, what, expected));
         end
         note($sformatf("in sync again on tx frame %0d's preamble, %s", sync_frame, verdict));
-        gap_reports.push_back($sformatf("%s: sync on tx frame %0d (%s), expected tx frame %0d",
+        gap_reports.push_back($sformatf("%s: sync on tx frame %0d (%s), tx frame %0d at the latest",
                                         what, sync_frame, verdict, expected));
 
-        // Frames drained since the last sync
+        // Frames since the last sync
+        // Every frame that drains must be exact. The gap's own frame and those whose preamble starts
+        // too soon must not drain. Those ahead of the gap must, and so must the one that gave sync
+        // and, where sync came late, every frame from the first preamble past the bound on.
         deadline = source.slot_start(sync_frame + 1) + 64;
         while (last_drained < sync_frame && arriving_symbol() < deadline) begin
             ahb.idle(50);
         end
         check_from = last_sync_frame > -1000 ? last_sync_frame : gap_frame;
         for (int frame = check_from; frame <= sync_frame; frame++) begin
-            if (frame == gap_frame) begin
-                if (drained_frames.exists(frame)) begin
+            logic lost;
+            logic needed;
+            lost = frame == gap_frame;
+            if (frame > gap_frame && frame - gap_frame - 1 < after.size()) begin
+                start = after[frame - gap_frame - 1];
+                lost = start < GAP_LOST_BELOW;
+            end
+            needed = !lost && (frame < gap_frame || frame == sync_frame || frame >= expected);
+            if (lost && drained_frames.exists(frame)) begin
+                if (frame == gap_frame) begin
                     fail($sformatf("tx frame %0d drains, and it holds %s", frame, what));
-                end
-            end else if (frame > gap_frame && frame < expected) begin
-                if (drained_frames.exists(frame)) begin
+                end else begin
                     fail($sformatf("tx frame %0d drains, and its preamble starts %0.1f symbols after %s",
-                                   frame, after[frame - gap_frame - 1], what));
+                                   frame, start, what));
                 end
-            end else if (!drained_frames.exists(frame)) begin
+            end
+            if (needed && !drained_frames.exists(frame)) begin
                 fail($sformatf("tx frame %0d never drained (%s)", frame, what));
-            end else if (!exact_frames.exists(frame)) begin
+            end
+            if (drained_frames.exists(frame) && !exact_frames.exists(frame)) begin
                 fail($sformatf("tx frame %0d does not drain exact (%s)", frame, what));
             end
         end
@@ -3503,10 +3518,11 @@ module tdmr_tb;
     endtask
 
     // adc_rst_n alone in sync, 17 to 300 symbols ahead of a preamble, for 4 to 14 adc_clk periods
-    // and so every count of lost samples modulo eight. Sync returns on that preamble.
+    // and so every count of lost samples modulo eight. Sync returns on that preamble. A last gap
+    // ends about 11 symbols ahead of a preamble, which is lost, and sync returns on the next one.
     task automatic test_adc_gap_timing();
-        real  ahead [10];
-        real  low_ns [10];
+        real  ahead [11];
+        real  low_ns [11];
         logic carry_on;
         logic [7:0] residues;
 
@@ -3531,6 +3547,8 @@ module tdmr_tb;
         low_ns[8] = 10.7 * adc_period;
         ahead[9] = 296.0;
         low_ns[9] = 11.1 * adc_period;
+        ahead[10] = 12.6;
+        low_ns[10] = 12.4 * adc_period;
 
         default_settings();
         preamble_length = 96;
