@@ -12,6 +12,7 @@ module tdmr_input_tb;
     logic       clk = 1'b0;
     logic       adc_rst_n = 1'b0;
     logic       rst_n = 1'b0;
+    logic       count_rst_n;
     logic [9:0] adc_i = 10'd0;
     logic [9:0] adc_q = 10'd0;
     logic [3:0] dc_shift = 4'd0;
@@ -21,9 +22,18 @@ module tdmr_input_tb;
     logic [9:0] sample_i;
     logic [9:0] sample_q;
 
+    // The core reset clears the ADC sample count, as at the top
+    tdmr_reset_sync u_count_reset (
+        .clk      (adc_clk),
+        .rst_n_in (rst_n),
+        .test_mode(1'b0),
+        .rst_n_out(count_rst_n)
+    );
+
     tdmr_input dut (
         .adc_clk     (adc_clk),
         .adc_rst_n   (adc_rst_n),
+        .count_rst_n (count_rst_n),
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (1'b0),
