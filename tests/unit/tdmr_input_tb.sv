@@ -115,8 +115,13 @@ module tdmr_input_tb;
         presented_q[presented] = $signed(adc_q);
         presented = presented + 1;
         #1;
-        adc_i = 10'(draw(offset_i));
-        adc_q = 10'(draw(offset_q));
+        if (kind == 3) begin
+            adc_i = 10'(1 + presented % 500);
+            adc_q = 10'(presented / 500);
+        end else begin
+            adc_i = 10'(draw(offset_i));
+            adc_q = 10'(draw(offset_q));
+        end
     end
 
     // Model
@@ -159,6 +164,10 @@ module tdmr_input_tb;
     int  cycle = 0;
     int  last_cycle = -100;
     int  saturated = 0;
+    bit  gap_open = 0;
+    int  gaps_checked = 0;
+    int  last_index = -1;
+    int  last_output = 0;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -166,35 +175,69 @@ module tdmr_input_tb;
             int expected_i;
             int expected_q;
             int index;
+            int found;
             if (cycle - last_cycle < 6) begin
                 $error("samples %0d cycles apart", cycle - last_cycle);
                 errors = errors + 1;
             end
             last_cycle = cycle;
-            if (start < 0) begin
-                for (int n = presented - 1; n >= 0 && start < 0; n--) begin
+
+            // First real sample after an ADC reset alone
+            // Zero samples stand for the samples lost, so the samples out since
+            // the last one before the gap must equal the ADC edges since it,
+            // modulo eight.
+            if (gap_open && (sample_i != 10'd0 || sample_q != 10'd0)) begin
+                found = -1;
+                for (int n = presented - 1; n > last_index && found < 0; n--) begin
                     if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
-                        start = n;
+                        found = n;
                     end
                 end
-                if (start < 0) begin
-                    $error("first output %0d %0d was never presented", $signed(sample_i), $signed(sample_q));
+                if (found < 0) begin
+                    $error("output %0d %0d after the gap was never presented", $signed(sample_i), $signed(sample_q));
                     errors = errors + 1;
-                    start = 0;
+                end else begin
+                    if (outputs - last_output > 8 || ((outputs - last_output - (found - last_index)) & 7) != 0) begin
+                        $error("sample %0d after %0d: %0d samples out for %0d ADC edges across the gap",
+                               found, last_index, outputs - last_output, found - last_index);
+                        errors = errors + 1;
+                    end
+                    start = found - outputs;
                 end
+                gap_open = 0;
+                gaps_checked = gaps_checked + 1;
             end
-            index = start + outputs;
-            model(presented_i[index], presented_q[index], expected_i, expected_q);
-            if (expected_q == 511 || expected_q == -512) begin
-                saturated = saturated + 1;
+
+            if (gap_open) begin
+                outputs = outputs + 1;
+            end else begin
+                if (start < 0) begin
+                    for (int n = presented - 1; n >= 0 && start < 0; n--) begin
+                        if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
+                            start = n;
+                        end
+                    end
+                    if (start < 0) begin
+                        $error("first output %0d %0d was never presented", $signed(sample_i), $signed(sample_q));
+                        errors = errors + 1;
+                        start = 0;
+                    end
+                end
+                index = start + outputs;
+                model(presented_i[index], presented_q[index], expected_i, expected_q);
+                if (expected_q == 511 || expected_q == -512) begin
+                    saturated = saturated + 1;
+                end
+                if ($signed(sample_i) != expected_i || $signed(sample_q) != expected_q) begin
+                    $error("sample %0d (shift %0d, gain %0d, phase %0d): %0d %0d, expected %0d %0d",
+                           index, dc_shift, $signed(iq_gain), $signed(iq_phase),
+                           $signed(sample_i), $signed(sample_q), expected_i, expected_q);
+                    errors = errors + 1;
+                end
+                last_index = index;
+                last_output = outputs;
+                outputs = outputs + 1;
             end
-            if ($signed(sample_i) != expected_i || $signed(sample_q) != expected_q) begin
-                $error("sample %0d (shift %0d, gain %0d, phase %0d): %0d %0d, expected %0d %0d",
-                       index, dc_shift, $signed(iq_gain), $signed(iq_phase),
-                       $signed(sample_i), $signed(sample_q), expected_i, expected_q);
-                errors = errors + 1;
-            end
-            outputs = outputs + 1;
         end
     end
 
@@ -243,11 +286,25 @@ module tdmr_input_tb;
         settings(0, 0, 0);
         segment(40);
 
-        if (errors == 0 && outputs > 3000 && saturated > 0) begin
-            $display("%0d samples checked, %0d with Q saturated", outputs, saturated);
+        // ADC resets alone, at identity and with a ramp that tells the
+        // samples apart and never gives the zero sample's 0, 0
+        kind = 3;
+        segment(20);
+        for (int periods = 4; periods < 12; periods++) begin
+            #((random() % 1000) * adc_period / 100.0);
+            adc_rst_n = 1'b0;
+            repeat (periods) @(posedge adc_clk);
+            #1;
+            adc_rst_n = 1'b1;
+            gap_open = 1;
+            segment(40);
+        end
+
+        if (errors == 0 && outputs > 3000 && saturated > 0 && gaps_checked == 8) begin
+            $display("%0d samples checked, %0d with Q saturated, %0d gaps", outputs, saturated, gaps_checked);
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors, %0d samples, %0d saturated", errors, outputs, saturated);
+            $display("BENCH FAIL: %0d errors, %0d samples, %0d saturated, %0d gaps", errors, outputs, saturated, gaps_checked);
         end
         $finish;
     end
