@@ -50,9 +50,10 @@ module tdmr_adc_fifo_tb;
         scan_test = $test$plusargs("test_mode");
         state = 32'(seed) * 32'd2654435761 + 32'd1;
         // A 40 ns ADC clock outruns the read half's one sample every six
-        // cycles, so the FIFO stays full and drops words all the time. Such a
-        // run has no latency or steady-flow check, but the zero samples must
-        // still make up every gap between two real samples.
+        // cycles, so the FIFO stays full and the write half drops words all the
+        // time. Such a run has no latency or steady-flow check, but the samples
+        // must still come in order, with a multiple of eight lost between any
+        // two, each the first word written with the next count.
         if (fast_adc) begin
             adc_period = 40.0;
         end
@@ -78,18 +79,22 @@ module tdmr_adc_fifo_tb;
     // Each ADC edge takes a new sequence number, which is also its sample.
     // The count is that number less the first one after the last core reset,
     // so it runs through adc_rst_n as the ADC domain's count does. The numbers
-    // start at 1, because a real sample of 0 would look like one of the zero
-    // samples that the read half puts in for lost samples.
+    // start at 1, so that a cleared word never passes for a sample.
+    // The bench reads the write half's enable to know which words went in,
+    // because the first word written after a gap depends on the FIFO's own
+    // synchronizers.
     localparam int SAMPLES = 1 << 16;
 
     int  sequence_number = 1;
     int  count_origin = 1;
     real taken_at [SAMPLES];
     bit  taken_in_reset [SAMPLES];
+    bit  written [SAMPLES];
 
     always @(posedge adc_clk) begin
         taken_at[sequence_number] = $realtime;
         taken_in_reset[sequence_number] = !adc_rst_n || !rst_n;
+        written[sequence_number] = dut.write_enable === 1'b1;
         #1;
         sequence_number = sequence_number + 1;
         if (!rst_n) begin
@@ -106,9 +111,9 @@ module tdmr_adc_fifo_tb;
     int  boundary = 0;
     real boundary_from = 0.0;
     bit  contiguous = 0;
-    int  zeros_since_reset = 0;
     bit  counting = 0;
-    int  zeros = 0;
+    bit  gap_open = 0;
+    int  gap_drops = 0;
 
     task automatic adc_reset(input int periods);
         adc_rst_n = 1'b0;
@@ -116,7 +121,7 @@ module tdmr_adc_fifo_tb;
         boundary = sequence_number;
         boundary_from = $realtime + 3.0 * clk_period;
         contiguous = 0;
-        zeros_since_reset = 0;
+        gap_open = 1;
         repeat (periods) @(posedge adc_clk);
         #0.5;
         adc_rst_n = 1'b1;
@@ -129,9 +134,8 @@ module tdmr_adc_fifo_tb;
         boundary = sequence_number;
         boundary_from = $realtime;
         contiguous = 0;
-        zeros_since_reset = 0;
         counting = 0;
-        zeros = 0;
+        gap_open = 0;
         repeat (periods) @(posedge clk);
         #0.5;
         rst_n = 1'b1;
@@ -141,14 +145,12 @@ module tdmr_adc_fifo_tb;
     // Output checks
     int  errors = 0;
     int  received = 0;
-    int  real_received = 0;
-    int  zero_samples = 0;
-    int  gaps_counted = 0;
+    int  losses_checked = 0;
     int  last_value = -1;
     int  last_read_cycle = -100;
     int  cycle = 0;
     real last_output_time = 0.0;
-    int  zeros_before_gap = 0;
+    bit  [7:0] gap_drops_seen = '0;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -158,21 +160,32 @@ module tdmr_adc_fifo_tb;
         return start >= 0.0 && now > start + grace && (finish < start || now < finish);
     endfunction
 
+    // Samples that a read-half reset cleared in the cycle read_valid rose
+    int  cleared = 0;
+    bit  emitted = 0;
+
+    always @(posedge clk) begin
+        if (emitted && read_valid !== 1'b1 && rst_n) begin
+            cleared = cleared + 1;
+        end
+        emitted = dut.emit === 1'b1;
+    end
+
+    // A word that was written while both resets were high
+    function automatic bit available(input int number);
+        return written[number] && !taken_in_reset[number];
+    endfunction
+
     always @(posedge clk) begin
         if (read_valid) begin
             int  value;
             int  lost;
-            int  expected_zeros;
+            int  floor;
+            int  first;
+            int  dropped;
             real latency;
             value = int'(read_data);
             received = received + 1;
-
-            // The read half drops a held word when the ADC domain's reset
-            // reaches it, so zero samples passed for that word before the gap
-            // are counted apart from those passed after it.
-            if (adc_reset_end > last_output_time) begin
-                zeros_before_gap = zeros;
-            end
             last_output_time = $realtime;
             if (cycle - last_read_cycle < 6) begin
                 $error("outputs %0d cycles apart", cycle - last_read_cycle);
@@ -187,79 +200,87 @@ module tdmr_adc_fifo_tb;
                 errors = errors + 1;
             end
 
-            // Zero samples
+            // Source of the sample
             if ($isunknown(read_data)) begin
                 $error("output %b is unknown", read_data);
                 errors = errors + 1;
-            end else if (value == 0) begin
-                zero_samples = zero_samples + 1;
-                zeros_since_reset = zeros_since_reset + 1;
-                zeros = zeros + 1;
-                if (!counting) begin
-                    $error("zero sample before the first sample after a core reset");
-                    errors = errors + 1;
-                end
+            end else if (value < 1 || value >= sequence_number || !written[value]) begin
+                $error("output %0d was never written", value);
+                errors = errors + 1;
+            end else if (taken_in_reset[value]) begin
+                $error("output %0d was taken while a reset was low", value);
+                errors = errors + 1;
+            end else if (value <= last_value) begin
+                $error("output %0d repeats or goes back after %0d", value, last_value);
+                errors = errors + 1;
             end else begin
-                real_received = real_received + 1;
-
-                // Source of the sample
-                if (value >= sequence_number + 1) begin
-                    $error("output %0d was never written", value);
-                    errors = errors + 1;
-                end else if (taken_in_reset[value]) begin
-                    $error("output %0d was taken while a reset was low", value);
-                    errors = errors + 1;
-                end else begin
-                    // Its write pointer needs two core edges to cross, and a
-                    // FIFO that keeps up holds a word for a few cycles only,
-                    // plus six for each zero sample since the last reset.
-                    latency = $realtime - taken_at[value];
-                    if (latency < 2.5 * clk_period) begin
-                        $error("output %0d read %.1f ns after it was taken", value, latency);
-                        errors = errors + 1;
-                    end
-                    if (!fast_adc && latency > (12.0 + 6.0 * zeros_since_reset) * clk_period) begin
-                        $error("output %0d waited %.1f ns in the FIFO", value, latency);
-                        errors = errors + 1;
-                    end
-                end
-
-                // Order
-                if (value <= last_value) begin
-                    $error("output %0d repeats or goes back after %0d", value, last_value);
-                    errors = errors + 1;
-                end
                 if (value <= boundary && $realtime > boundary_from) begin
                     $error("output %0d is older than the last reset (%0d)", value, boundary);
                     errors = errors + 1;
                 end
                 if (contiguous && !fast_adc && value != last_value + 1) begin
-                    $error("output %0d after %0d: samples lost in steady flow, %0d zero samples since the last reset",
-                           value, last_value, zeros_since_reset);
+                    $error("output %0d after %0d: samples lost in steady flow", value, last_value);
                     errors = errors + 1;
                 end
 
-                // Count of zero samples
-                // Outputs since the last real sample, zeros included, must
-                // equal the ADC edges since it, modulo eight.
+                // Samples lost
+                // Words still in the FIFO at a reset are lost with it, so the
+                // search for the first word with the next count starts at the
+                // reset. After a core reset the first word sets the count.
                 lost = value - last_value - 1;
-                expected_zeros = zeros_before_gap + ((lost - zeros_before_gap) & 7);
-                if (counting && zeros != expected_zeros) begin
-                    $error("output %0d after %0d: %0d zero samples for %0d lost, expected %0d",
-                           value, last_value, zeros, lost, expected_zeros);
+                if (counting && lost % 8 != 0) begin
+                    $error("output %0d after %0d: %0d samples lost, not a multiple of eight",
+                           value, last_value, lost);
+                    errors = errors + 1;
+                end
+                floor = (value > boundary && boundary > last_value) ? boundary : last_value;
+                first = floor + 1;
+                dropped = 0;
+                while (first < value && !(available(first) && (!counting || (first - last_value) % 8 == 1))) begin
+                    dropped = dropped + int'(available(first));
+                    first = first + 1;
+                end
+                if (first != value && counting) begin
+                    $error("output %0d after %0d: word %0d, written earlier with the next count, was dropped",
+                           value, last_value, first);
+                    errors = errors + 1;
+                end else if (first != value) begin
+                    $error("output %0d after a core reset: word %0d was written first", value, first);
                     errors = errors + 1;
                 end
                 if (counting && lost > 0) begin
-                    gaps_counted = gaps_counted + 1;
+                    losses_checked = losses_checked + 1;
+                end
+                if (gap_open && value > boundary) begin
+                    gap_open = 0;
+                    gap_drops = dropped;
+                    if (counting) begin
+                        gap_drops_seen[dropped % 8] = 1'b1;
+                    end
                 end
 
-                counting = 1;
-                zeros = 0;
-                zeros_before_gap = 0;
-                last_value = value;
-                if (adc_rst_n && rst_n) begin
-                    contiguous = 1;
+                // Latency
+                // The write pointer needs three core edges to cross and the
+                // word one more in the holding register, so a sample leaves 5
+                // to 6 cycles after its ADC edge. A dropped word holds the read
+                // half for two cycles.
+                latency = $realtime - taken_at[value];
+                if (latency < 4.5 * clk_period) begin
+                    $error("output %0d read %.1f ns after it was taken", value, latency);
+                    errors = errors + 1;
                 end
+                if (!fast_adc && latency > (8.0 + 2.0 * dropped) * clk_period) begin
+                    $error("output %0d waited %.1f ns in the FIFO", value, latency);
+                    errors = errors + 1;
+                end
+            end
+
+            if (!$isunknown(read_data) && value > last_value) begin
+                counting = 1;
+                last_value = value;
+            end
+            if (adc_rst_n && rst_n) begin
+                contiguous = 1;
             end
         end
     end
@@ -269,10 +290,8 @@ module tdmr_adc_fifo_tb;
         real start;
         real first;
         int  earlier;
-        int  earlier_zeros;
         start = $realtime;
         earlier = received;
-        earlier_zeros = zero_samples;
         first = -1.0;
         repeat (200) begin
             @(posedge adc_clk);
@@ -284,8 +303,23 @@ module tdmr_adc_fifo_tb;
             $error("%s: only %0d samples in 200 ADC periods", what, received - earlier);
             errors = errors + 1;
         end
-        $display("%s: %0d samples in 200 ADC periods, %0d of them zero, the first %.1f ns after the release",
-                 what, received - earlier, zero_samples - earlier_zeros, first - start);
+        $display("%s: %0d samples in 200 ADC periods, the first %.1f ns after the release",
+                 what, received - earlier, first - start);
+    endtask
+
+    // ADC reset alone, whose first sample after must meet the count
+    int  lone_gaps = 0;
+
+    task automatic lone_gap(input int periods, input string what);
+        adc_reset(periods);
+        expect_flow(what);
+        lone_gaps = lone_gaps + 1;
+        if (gap_open || !counting) begin
+            $error("%s: no sample after the gap was checked against the count", what);
+            errors = errors + 1;
+        end else begin
+            $display("%s: words dropped after the gap: %0d", what, gap_drops);
+        end
     endtask
 
     task automatic random_wait();
@@ -304,22 +338,35 @@ module tdmr_adc_fifo_tb;
         // In test mode the tester holds both resets together
         if (!scan_test) begin
             random_wait();
-            adc_reset(4 + random() % 4);
-            expect_flow("ADC reset alone");
+            lone_gap(4 + random() % 4, "ADC reset alone");
 
             random_wait();
             core_reset(28 + random() % 40);
             expect_flow("core reset alone");
 
             random_wait();
-            adc_reset(4);
-            expect_flow("ADC reset alone, shortest");
+            lone_gap(4, "ADC reset alone, shortest");
 
             // Gaps of eight lengths in a row
+            // Each starts just after an ADC edge, so that the same words are
+            // lost at both ends and the words dropped after the gaps take
+            // every value from 0 to 7.
             for (int periods = 4; periods < 12; periods++) begin
                 random_wait();
-                adc_reset(periods);
-                expect_flow($sformatf("ADC reset alone, %0d periods", periods));
+                @(posedge adc_clk);
+                #0.5;
+                lone_gap(periods, $sformatf("ADC reset alone, %0d periods", periods));
+            end
+
+            // Gaps 0 to 7 core cycles after a sample
+            // One of them resets the read half in the cycle that read_valid
+            // rises, and that sample must not move the count.
+            for (int delay = 0; delay < 8; delay++) begin
+                random_wait();
+                @(posedge clk iff read_valid);
+                repeat (delay) @(posedge clk);
+                #0.5;
+                lone_gap(4, $sformatf("ADC reset alone, %0d cycles after a sample", delay));
             end
 
             random_wait();
@@ -351,17 +398,27 @@ module tdmr_adc_fifo_tb;
         join
         expect_flow("both resets, core first");
 
-        // Every run but test mode must have counted zero samples across gaps
-        $display("%0d samples received, %0d of them zero, %0d taken, %0d gaps counted",
-                 received, zero_samples, sequence_number - 1, gaps_counted);
-        if (!scan_test && (gaps_counted == 0 || zero_samples == 0)) begin
-            $error("no zero samples were checked against a gap");
+        // Every run but test mode must have checked losses against the count
+        $display("%0d samples received, %0d taken, %0d losses checked, %0d ADC gaps alone",
+                 received, sequence_number - 1, losses_checked, lone_gaps);
+        $display("samples cleared by a read-half reset as read_valid rose: %0d", cleared);
+        $display("words dropped after the gaps: %b (bit n for n words)", gap_drops_seen);
+        if (!scan_test && losses_checked == 0) begin
+            $error("no lost samples were checked against the count");
             errors = errors + 1;
         end
-        if (errors == 0 && real_received > 500) begin
+        if (!scan_test && cleared == 0) begin
+            $error("no read-half reset cleared a sample in the cycle read_valid rose");
+            errors = errors + 1;
+        end
+        if (!scan_test && !fast_adc && gap_drops_seen != 8'hff) begin
+            $error("the gaps did not need every number of dropped words from 0 to 7");
+            errors = errors + 1;
+        end
+        if (errors == 0 && received > 500) begin
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors, %0d samples", errors, real_received);
+            $display("BENCH FAIL: %0d errors, %0d samples", errors, received);
         end
         $finish;
     end
