@@ -167,7 +167,6 @@ module tdmr_input_tb;
     bit  gap_open = 0;
     int  gaps_checked = 0;
     int  last_index = -1;
-    int  last_output = 0;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -182,11 +181,11 @@ module tdmr_input_tb;
             end
             last_cycle = cycle;
 
-            // First real sample after an ADC reset alone
-            // Zero samples stand for the samples lost, so the samples out since
-            // the last one before the gap must equal the ADC edges since it,
-            // modulo eight.
-            if (gap_open && (sample_i != 10'd0 || sample_q != 10'd0)) begin
+            // First sample after an ADC reset alone
+            // The FIFO drops words after the gap until a whole number of
+            // symbols is lost, so this sample must come one ADC edge after a
+            // multiple of eight from the last one before the gap.
+            if (gap_open) begin
                 found = -1;
                 for (int n = presented - 1; n > last_index && found < 0; n--) begin
                     if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
@@ -197,9 +196,9 @@ module tdmr_input_tb;
                     $error("output %0d %0d after the gap was never presented", $signed(sample_i), $signed(sample_q));
                     errors = errors + 1;
                 end else begin
-                    if (outputs - last_output > 8 || ((outputs - last_output - (found - last_index)) & 7) != 0) begin
-                        $error("sample %0d after %0d: %0d samples out for %0d ADC edges across the gap",
-                               found, last_index, outputs - last_output, found - last_index);
+                    if ((found - last_index) % 8 != 1) begin
+                        $error("sample %0d after %0d: %0d ADC edges across the gap, not one more than a multiple of eight",
+                               found, last_index, found - last_index);
                         errors = errors + 1;
                     end
                     start = found - outputs;
@@ -208,36 +207,31 @@ module tdmr_input_tb;
                 gaps_checked = gaps_checked + 1;
             end
 
-            if (gap_open) begin
-                outputs = outputs + 1;
-            end else begin
+            if (start < 0) begin
+                for (int n = presented - 1; n >= 0 && start < 0; n--) begin
+                    if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
+                        start = n;
+                    end
+                end
                 if (start < 0) begin
-                    for (int n = presented - 1; n >= 0 && start < 0; n--) begin
-                        if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
-                            start = n;
-                        end
-                    end
-                    if (start < 0) begin
-                        $error("first output %0d %0d was never presented", $signed(sample_i), $signed(sample_q));
-                        errors = errors + 1;
-                        start = 0;
-                    end
-                end
-                index = start + outputs;
-                model(presented_i[index], presented_q[index], expected_i, expected_q);
-                if (expected_q == 511 || expected_q == -512) begin
-                    saturated = saturated + 1;
-                end
-                if ($signed(sample_i) != expected_i || $signed(sample_q) != expected_q) begin
-                    $error("sample %0d (shift %0d, gain %0d, phase %0d): %0d %0d, expected %0d %0d",
-                           index, dc_shift, $signed(iq_gain), $signed(iq_phase),
-                           $signed(sample_i), $signed(sample_q), expected_i, expected_q);
+                    $error("first output %0d %0d was never presented", $signed(sample_i), $signed(sample_q));
                     errors = errors + 1;
+                    start = 0;
                 end
-                last_index = index;
-                last_output = outputs;
-                outputs = outputs + 1;
             end
+            index = start + outputs;
+            model(presented_i[index], presented_q[index], expected_i, expected_q);
+            if (expected_q == 511 || expected_q == -512) begin
+                saturated = saturated + 1;
+            end
+            if ($signed(sample_i) != expected_i || $signed(sample_q) != expected_q) begin
+                $error("sample %0d (shift %0d, gain %0d, phase %0d): %0d %0d, expected %0d %0d",
+                       index, dc_shift, $signed(iq_gain), $signed(iq_phase),
+                       $signed(sample_i), $signed(sample_q), expected_i, expected_q);
+                errors = errors + 1;
+            end
+            last_index = index;
+            outputs = outputs + 1;
         end
     end
 
@@ -287,7 +281,7 @@ module tdmr_input_tb;
         segment(40);
 
         // ADC resets alone, at identity and with a ramp that tells the
-        // samples apart and never gives the zero sample's 0, 0
+        // samples apart
         kind = 3;
         segment(20);
         for (int periods = 4; periods < 12; periods++) begin
