@@ -837,8 +837,8 @@ $(UNIT)/%.pass: FORCE
 # acquisition RTL, whose bin 0 derotated tracking's first symbol with the last
 # pass's phasor, in the quadrant test. That release still has a test_mode
 # port and no samples_lost, so a copy of the bench ties test_mode low and
-# leaves samples_lost out. Last, the ADC FIFO with its read half passing every
-# word at once, so that no zero sample makes up the samples lost in a gap.
+# leaves samples_lost out. Last, the ADC FIFO without its count check, which
+# passes every word after a gap whatever number of samples was lost.
 unit-tests-selftest: SIMULATION_THREADS := 1
 unit-tests-selftest:
 	@mkdir -p $(CHECKS)/selftest
@@ -868,11 +868,11 @@ unit-tests-selftest:
 	@! cmp -s rtl/tdmr_adc_fifo.sv $(CHECKS)/selftest/tdmr_adc_fifo.sv || { echo "the fault was not made"; exit 1; }
 	@sed 's|^rtl/tdmr_adc_fifo.sv$$|$(CHECKS)/selftest/tdmr_adc_fifo.sv|' tests/unit/tdmr_adc_fifo_tb.f > $(CHECKS)/selftest/adc_fifo.f
 	@grep -q "^$(CHECKS)/selftest/tdmr_adc_fifo.sv$$" $(CHECKS)/selftest/adc_fifo.f || { echo "the file list kept the good FIFO"; exit 1; }
-	@if $(call unit_bench,adc_fifo.default without zero samples,$(CHECKS)/selftest/no_zero_samples.log,tdmr_adc_fifo_tb,$(CHECKS)/selftest/adc_fifo.f,) \
-		> $(CHECKS)/selftest/no_zero_samples.txt 2>&1; then echo "the unit benches passed a FIFO without zero samples"; exit 1; fi
-	@grep -F -f tests/cases/no_zero_samples.expect $(CHECKS)/selftest/no_zero_samples.log \
-		|| { echo "the unit benches failed the FIFO without zero samples for another reason:"; cat $(CHECKS)/selftest/no_zero_samples.txt; exit 1; }
-	@echo "the unit benches reject a FIFO that passes no zero samples"
+	@if $(call unit_bench,adc_fifo.default without the count check,$(CHECKS)/selftest/unchecked_count.log,tdmr_adc_fifo_tb,$(CHECKS)/selftest/adc_fifo.f,) \
+		> $(CHECKS)/selftest/unchecked_count.txt 2>&1; then echo "the unit benches passed a FIFO without its count check"; exit 1; fi
+	@grep -F -m1 -f tests/cases/unchecked_count.expect $(CHECKS)/selftest/unchecked_count.log \
+		|| { echo "the unit benches failed the FIFO without its count check for another reason:"; cat $(CHECKS)/selftest/unchecked_count.txt; exit 1; }
+	@echo "the unit benches reject a FIFO that passes every word after a gap"
 
 # Carrier cycle slips at Es/N0 4 dB, with the reset gains of CARRIER_GAINS
 # unless SLIP_GAINS names others. The first two cases seed the loop exactly,
