@@ -12,6 +12,7 @@ module tdmr_input_tb;
     logic       clk = 1'b0;
     logic       adc_rst_n = 1'b0;
     logic       rst_n = 1'b0;
+    logic       count_rst_n;
     logic [9:0] adc_i = 10'd0;
     logic [9:0] adc_q = 10'd0;
     logic [3:0] dc_shift = 4'd0;
@@ -21,9 +22,18 @@ module tdmr_input_tb;
     logic [9:0] sample_i;
     logic [9:0] sample_q;
 
+    // The core reset clears the ADC sample count, as at the top
+    tdmr_reset_sync u_count_reset (
+        .clk      (adc_clk),
+        .rst_n_in (rst_n),
+        .test_mode(1'b0),
+        .rst_n_out(count_rst_n)
+    );
+
     tdmr_input dut (
         .adc_clk     (adc_clk),
         .adc_rst_n   (adc_rst_n),
+        .count_rst_n (count_rst_n),
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (1'b0),
@@ -105,8 +115,13 @@ module tdmr_input_tb;
         presented_q[presented] = $signed(adc_q);
         presented = presented + 1;
         #1;
-        adc_i = 10'(draw(offset_i));
-        adc_q = 10'(draw(offset_q));
+        if (kind == 3) begin
+            adc_i = 10'(1 + presented % 500);
+            adc_q = 10'(presented / 500);
+        end else begin
+            adc_i = 10'(draw(offset_i));
+            adc_q = 10'(draw(offset_q));
+        end
     end
 
     // Model
@@ -149,6 +164,9 @@ module tdmr_input_tb;
     int  cycle = 0;
     int  last_cycle = -100;
     int  saturated = 0;
+    bit  gap_open = 0;
+    int  gaps_checked = 0;
+    int  last_index = -1;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -156,11 +174,39 @@ module tdmr_input_tb;
             int expected_i;
             int expected_q;
             int index;
+            int found;
             if (cycle - last_cycle < 6) begin
                 $error("samples %0d cycles apart", cycle - last_cycle);
                 errors = errors + 1;
             end
             last_cycle = cycle;
+
+            // First sample after an ADC reset alone
+            // The FIFO drops words after the gap until a whole number of
+            // symbols is lost, so this sample must come one ADC edge after a
+            // multiple of eight from the last one before the gap.
+            if (gap_open) begin
+                found = -1;
+                for (int n = presented - 1; n > last_index && found < 0; n--) begin
+                    if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
+                        found = n;
+                    end
+                end
+                if (found < 0) begin
+                    $error("output %0d %0d after the gap was never presented", $signed(sample_i), $signed(sample_q));
+                    errors = errors + 1;
+                end else begin
+                    if ((found - last_index) % 8 != 1) begin
+                        $error("sample %0d after %0d: %0d ADC edges across the gap, not one more than a multiple of eight",
+                               found, last_index, found - last_index);
+                        errors = errors + 1;
+                    end
+                    start = found - outputs;
+                end
+                gap_open = 0;
+                gaps_checked = gaps_checked + 1;
+            end
+
             if (start < 0) begin
                 for (int n = presented - 1; n >= 0 && start < 0; n--) begin
                     if (presented_i[n] == $signed(sample_i) && presented_q[n] == $signed(sample_q)) begin
@@ -184,6 +230,7 @@ module tdmr_input_tb;
                        $signed(sample_i), $signed(sample_q), expected_i, expected_q);
                 errors = errors + 1;
             end
+            last_index = index;
             outputs = outputs + 1;
         end
     end
@@ -233,11 +280,25 @@ module tdmr_input_tb;
         settings(0, 0, 0);
         segment(40);
 
-        if (errors == 0 && outputs > 3000 && saturated > 0) begin
-            $display("%0d samples checked, %0d with Q saturated", outputs, saturated);
+        // ADC resets alone, at identity and with a ramp that tells the
+        // samples apart
+        kind = 3;
+        segment(20);
+        for (int periods = 4; periods < 12; periods++) begin
+            #((random() % 1000) * adc_period / 100.0);
+            adc_rst_n = 1'b0;
+            repeat (periods) @(posedge adc_clk);
+            #1;
+            adc_rst_n = 1'b1;
+            gap_open = 1;
+            segment(40);
+        end
+
+        if (errors == 0 && outputs > 3000 && saturated > 0 && gaps_checked == 8) begin
+            $display("%0d samples checked, %0d with Q saturated, %0d gaps", outputs, saturated, gaps_checked);
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors, %0d samples, %0d saturated", errors, outputs, saturated);
+            $display("BENCH FAIL: %0d errors, %0d samples, %0d saturated, %0d gaps", errors, outputs, saturated, gaps_checked);
         end
         $finish;
     end
