@@ -202,10 +202,12 @@ Release 1.2 is a full-layer revision that takes that change into the RTL, so
 its ECO stage, patch and configuration are not part of this release's build.
 They stand in ``eco/release-1.1.1``, outside the build and CI, and run at
 tag ``v1.1.1`` (``17d7e90``), as the pattern for the next ECO. Releases
-1.3.1 and 1.3.2 are full-layer revisions as well. Their mends touch the
-register file, the correlator, the ADC FIFO, frame sync and the top in both
-configurations, and the flow rebuilds each layout from synthesis in
-minutes.
+1.3.1, 1.3.2 and 1.3.3 are full-layer revisions as well. Their mends touch
+the register file, the correlator, the input stage and ADC FIFO, frame sync
+and the top in both configurations, and the flow rebuilds each layout from
+synthesis in minutes. Release 1.3.3 alone adds 60 flops, among them a reset
+synchronizer on ``adc_clk`` and three bits in each FIFO word, which the 60
+spare flops could not have given with scan chains and clock tree intact.
 
 The next ECO is made the same way, in three parts. A patch to
 ``rtl/`` is applied by make to a copy, and that copy is synthesized with

@@ -41,28 +41,28 @@ of each configuration is about 8% over its estimate.
      - N
      - search passes
      - estimate (logic cells)
-     - at synthesis (logic cells)
+     - at synthesis in run 018 (logic cells)
      - ceiling
      - flops
    * - ``tdmr``
      - 2
      - 8
      - 31,000
-     - 30,217
+     - 30,189
      - 35,000
-     - 6,529
+     - 6,589
    * - ``tdmr-bins4``
      - 4
      - 4
      - 38,000 to 39,000
-     - 38,944
+     - 39,191
      - 42,000
-     - 8,305
+     - 8,365
 
 Each bin beyond bin 0 has 888 flops, 768 in its four delay-line banks and 120
 behind its clock gate. The two
-further bins of the derivative add exactly 1,776 flops and 7,160 other logic
-cells.
+further bins of the derivative add exactly 1,776 flops, and 7,226 other
+logic cells in run 018's synthesis.
 
 Clocks and rates
 ----------------
@@ -819,9 +819,9 @@ behind the lock window's gate. Frame sync's decision registers keep theirs,
 since the disabled receiver opens their gate without loading them.
 ``scan_en`` opens every gate, so shift clocks every flop.
 
-The table lists every gate. The duty is the share of the workload in which
-the gate's enable is high, on the routed netlist of run 014; the table is
-written by ``scripts/gate_table.py``.
+The table lists every gate of ``tdmr``. The duty is the share of the
+workload in which the gate's enable is high, on the routed netlist of run
+018; the table is written by ``scripts/gate_table.py``.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +838,7 @@ written by ``scripts/gate_table.py``.
      - hrdata
      - 8
      - ``inferred by synthesis``
-     - 0.034
+     - 0.036
    * - (synthesis)
      - clockgate$_10
      - address, write
@@ -850,19 +850,19 @@ written by ``scripts/gate_table.py``.
      - hrdata
      - 8
      - ``inferred by synthesis``
-     - 0.034
+     - 0.036
    * - (synthesis)
      - clockgate$_3
      - hrdata
      - 8
      - ``inferred by synthesis``
-     - 0.034
+     - 0.036
    * - (synthesis)
      - clockgate$_4
      - hrdata
      - 8
      - ``inferred by synthesis``
-     - 0.034
+     - 0.036
    * - (synthesis)
      - clockgate$_5
      - write_data
@@ -1370,7 +1370,8 @@ written by ``scripts/gate_table.py``.
 
 89 gates over 5995 register bits.
 
-The 89 gates clock 5,995 of the 6,521 register bits.
+The 89 gates clock 5,995 of the 6,589 flops of ``tdmr`` (run 018), and the
+other 594 run on the free clocks.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, the three
 functional clocks) and ``shift`` (both at 1, every clock at 50 ns). Each mode

@@ -149,6 +149,14 @@ wires estimated from placement. Area is standard-cell area without the macros.
      - none
      - 0 router violations, 0 DRC markers
      - 739,402; 947,659
+   * - 018 release 1.3.3, both configurations
+     - the ADC words carry a sample count and the FIFO drops words after an ADC-domain reset until a whole number of symbols is lost, both layouts from synthesis in the same flow, full sign-off of both; 539 and 281 tracks over the adjusted capacity at global route
+     - +1.371 (``tdmr``, an SRAM read); +1.217 (``tdmr-bins4``)
+     - 0
+     - +0.070; +0.100
+     - none
+     - 0 router violations, 0 DRC markers
+     - 747,072; 958,132
 
 Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``003_route_and_signoff.rst``, ``004_hold_and_clean_signoff.rst``,
@@ -158,6 +166,6 @@ Records: ``001_sizing.rst``, ``002_first_placement.rst``,
 ``011_release_1.1.rst``, ``012_release_1.1.1.rst``,
 ``013_release_1.1.1_signoff.rst``, ``014_release_1.2.rst``,
 ``015_release_1.3.rst``, ``016_release_1.3.1.rst``,
-``017_release_1.3.2.rst``.
+``017_release_1.3.2.rst``, ``018_release_1.3.3.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off runs, one
-set for each configuration, from the development builds of run 017.
+set for each configuration, from the development builds of run 018.
