@@ -542,7 +542,7 @@ LOOP_DELAY = --figure 'loop delay (\d+) cycles' --at-most 6
 
 OWN_CHECKS ?= check-floorplan check-cells check-cells-selftest check-scan check-xprop check-loop check-replay \
 	gate-timing gate-timing-selftest memory-hold read-path read-path-selftest check-half-swap bin-phase-rtl bin-phase-netlist \
-	check-read-select-reset check-carrier-gate $(if $(filter tdmr,$(CONFIG)),bin-phase-released)
+	check-read-select-reset check-count-reset check-carrier-gate $(if $(filter tdmr,$(CONFIG)),bin-phase-released)
 own-checks: $(OWN_CHECKS)
 
 SIGNOFF_SCRIPTS += scripts/own_checks.py
@@ -710,7 +710,50 @@ check-carrier-gate:
 		|| { echo "carrier gate: $$task did not fail"; exit 1; }; done
 	@cat $(CARRIER_GATE)/result.txt
 
-check-survivors: check-read-select-reset check-carrier-gate
+# ADC side of the input stage against one whose sample count never sees the
+# core reset. The count and the ADC register are cut out of tdmr_input, whose
+# other lines must not name the count and may pass the register only to the
+# FIFO. The harness builds the resets as the top does, and the checks below
+# fail if a connection it copies has changed or if an edit is not one line.
+COUNT_RESET = $(CHECKS)/count_reset
+COUNT_CUT = /^    \/\/ Sample count$$/,/^    \/\/ Clock crossing$$/
+
+.PHONY: check-count-reset
+check-count-reset:
+	@mkdir -p $(COUNT_RESET)
+	sed -n '$(COUNT_CUT){/Clock crossing/!p}' rtl/tdmr_input.sv > $(COUNT_RESET)/adc_register.svh
+	sed '$(COUNT_CUT)d' rtl/tdmr_input.sv > $(COUNT_RESET)/input_rest.sv
+	$(STRIP_ASSERTIONS) rtl/tdmr_adc_fifo.sv > $(COUNT_RESET)/tdmr_adc_fifo.sv
+	sed 's/^module tdmr_reset_sync (/module tdmr_reset_sync_mutant (/' rtl/tdmr_reset_sync.sv \
+		> $(COUNT_RESET)/reset_sync_renamed.sv
+	sed "s/ : stage\[1\];/ : 1'b1;/" $(COUNT_RESET)/reset_sync_renamed.sv > $(COUNT_RESET)/reset_sync_mutant.sv
+	sed "s/counting <= 1'b0;/counting <= 1'b1;/" $(COUNT_RESET)/tdmr_adc_fifo.sv > $(COUNT_RESET)/fifo_broken.sv
+	@test $$(grep -c 'always_ff' $(COUNT_RESET)/adc_register.svh) = 2 \
+		&& grep -q 'sample_count <= sample_count + ' $(COUNT_RESET)/adc_register.svh \
+		&& grep -q 'adc_sample <= {sample_count, adc_q, adc_i};' $(COUNT_RESET)/adc_register.svh \
+		|| { echo "count reset: the cut misses the count or the ADC register"; exit 1; }
+	@! grep -q 'sample_count' $(COUNT_RESET)/input_rest.sv \
+		&& test "$$(grep 'adc_sample' $(COUNT_RESET)/input_rest.sv | tr -d ' ')" = '.write_data(adc_sample),' \
+		|| { echo "count reset: tdmr_input uses the count or the ADC register outside the cut"; exit 1; }
+	@grep -v '^#' tests/formal/count_reset.wiring | while read file instance port; do \
+		sed -n "/ $$instance (/,/);/p" $$file | tr -d ' ' | grep -qxF -- "$$port" \
+			|| { echo "count reset: $$file no longer has $$port in $$instance"; exit 1; }; done
+	@! grep -q 'assert property' $(COUNT_RESET)/tdmr_adc_fifo.sv || { echo "count reset: an assertion is left"; exit 1; }
+	@test $$(diff rtl/tdmr_reset_sync.sv $(COUNT_RESET)/reset_sync_renamed.sv | grep -c '^>') = 1 \
+		&& test $$(diff $(COUNT_RESET)/reset_sync_renamed.sv $(COUNT_RESET)/reset_sync_mutant.sv | grep -c '^[<>]') = 2 \
+		|| { echo "count reset: the mutant is not one edit"; exit 1; }
+	@test $$(diff $(COUNT_RESET)/tdmr_adc_fifo.sv $(COUNT_RESET)/fifo_broken.sv | grep -c '^[<>]') = 2 \
+		|| { echo "count reset: the broken FIFO is not one edit"; exit 1; }
+	sed 's|COUNT_RESET_DIR|$(COUNT_RESET)|' tests/formal/count_reset.sby > $(COUNT_RESET)/count_reset.sby
+	sby -f -j 2 --prefix $(COUNT_RESET)/run $(COUNT_RESET)/count_reset.sby > $(COUNT_RESET)/sby.log 2>&1 \
+		|| { tail -20 $(COUNT_RESET)/sby.log; exit 1; }
+	@grep -E "summary: (engine|successful| *failed assertion)|DONE" $(COUNT_RESET)/sby.log \
+		| sed -e 's/^SBY *[0-9:]* //' -e 's#$(COUNT_RESET)/run_##' > $(COUNT_RESET)/result.txt
+	@grep -q "^\[proof\] DONE (PASS" $(COUNT_RESET)/result.txt || { echo "count reset: no proof"; exit 1; }
+	@grep -q "^\[broken\] DONE (FAIL" $(COUNT_RESET)/result.txt || { echo "count reset: the broken case passed"; exit 1; }
+	@cat $(COUNT_RESET)/result.txt
+
+check-survivors: check-read-select-reset check-count-reset check-carrier-gate
 
 # The carrier loop with a register between the loop filter and the NCO
 check-loop-selftest:
