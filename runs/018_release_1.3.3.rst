@@ -156,5 +156,13 @@ shift mode. The twelve bench runs took 74 s in ``tdmr`` and 61 s in
 One new mutant survived in both configurations: ``u_count_reset.stage[1]``
 stuck at 1, so that the count is never cleared by a core reset. No port
 shows it, because the first word after a core reset sets the expected
-count and only differences between counts matter. The other survivors are
-those of release 1.3.2.
+count and only differences between counts matter. ``make
+check-count-reset`` now proves it: two copies of the ADC register and count,
+one with the mutant, feed the unmodified FIFO under free, independent clocks,
+and k-induction shows ``read_valid``, ``read_data`` and ``adc_in_reset``
+equal in every step, while a broken FIFO whose first word after a core
+reset does not set the count fails at step 27. The proof assumes each reset
+pin low over two edges of the far clock and both copies alike apart from
+their counts at the start, and leaves out the input stage after the FIFO,
+which never reads the count. The other survivors are those of release
+1.3.2.
