@@ -251,39 +251,41 @@ between them.
      - routed tree at the registers, slow (ns)
    * - ``clk``, ``tdmr``
      - 9.708 ns (103 MHz)
-     - 1.51 to 1.91 / 0.97 to 1.22 / 0.67 to 0.84
-     - 1.66 to 1.90, mean 1.83
+     - 1.53 to 1.96 / 0.97 to 1.26 / 0.65 to 0.85
+     - 1.68 to 1.95, mean 1.79
    * - ``clk``, ``tdmr-bins4``
      - 9.708 ns (103 MHz)
-     - 1.28 to 1.95 / 0.85 to 1.27 / 0.60 to 0.89
-     - 1.40 to 1.93, mean 1.77
+     - 1.45 to 1.85 / 0.93 to 1.19 / 0.63 to 0.82
+     - 1.59 to 1.84, mean 1.73
    * - ``adc_clk``, ``tdmr``
      - 67.93 ns (14.72 MHz)
-     - 0.49 to 0.56 / 0.32 to 0.37 / 0.23 to 0.26
-     - 0.54 to 0.55, mean 0.54
+     - 0.47 to 0.58 / 0.31 to 0.38 / 0.21 to 0.26
+     - 0.51 to 0.56, mean 0.55
    * - ``adc_clk``, ``tdmr-bins4``
      - 67.93 ns (14.72 MHz)
-     - 0.53 to 0.59 / 0.35 to 0.39 / 0.24 to 0.28
-     - 0.57 to 0.58, mean 0.58
+     - 0.61 to 0.73 / 0.40 to 0.48 / 0.27 to 0.33
+     - 0.67 to 0.72, mean 0.69
    * - ``hclk``, ``tdmr``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.65 to 0.73 / 0.41 to 0.47 / 0.29 to 0.33
-     - 0.70 to 0.72, mean 0.71
+     - 0.58 to 0.66 / 0.38 to 0.44 / 0.26 to 0.31
+     - 0.63 to 0.65, mean 0.64
    * - ``hclk``, ``tdmr-bins4``
      - 20 ns (50 MHz), 10 to 50 MHz allowed
-     - 0.70 to 0.80 / 0.47 to 0.53 / 0.33 to 0.37
-     - 0.77 to 0.78, mean 0.77
+     - 0.40 to 0.47 / 0.26 to 0.31 / 0.18 to 0.21
+     - 0.43 to 0.46, mean 0.44
 
 The insertion delays are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin's rising edge in the functional views, the
 earliest and the latest register with the 5% early and late derates of the
 block's sign-off, read at a clock slew of 0.02 ns at the pin. They grow by
 about 0.2 ns at 0.64 ns of slew. The chip's clock tree should treat each
-clock pin as one sink with that insertion delay. Release 1.3.2 builds both
-layouts anew, so its clock trees differ from release 1.3.1's: at ``clk`` (slow
-corner, routed mean) ``tdmr``'s is 0.06 ns later and the derivative's 0.10 ns
-later, and ``hclk`` reaches its registers about 0.3 ns later in both. A chip
-timed with release 1.3.1's views must take release 1.3.2's and time again,
+clock pin as one sink with that insertion delay. Release 1.3.3 builds both
+layouts anew, so its clock trees differ from release 1.3.2's: at ``clk``
+(slow corner, routed mean) both configurations' are 0.04 ns earlier, the
+derivative's ``adc_clk`` is 0.11 ns later, and ``hclk`` reaches its
+registers 0.07 ns earlier in ``tdmr`` and 0.33 ns earlier in the
+derivative. A chip timed with release 1.3.2's views must take release
+1.3.3's and time again,
 as must a chip that swaps one configuration's package for the other's. The
 timing arcs of the ports count from the block's clock pin and already
 include the internal tree, so the chip needs no other latency figure for

@@ -166,3 +166,32 @@ pin low over two edges of the far clock and both copies alike apart from
 their counts at the start, and leaves out the input stage after the FIFO,
 which never reads the count. The other survivors are those of release
 1.3.2.
+
+Release run
+-----------
+
+From a clean clone of ``1f83038`` with an empty ``build/``, ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` built both configurations from synthesis
+and signed both off in 31 minutes, each with its own checks passing::
+
+    SIGNOFF PASS tdmr: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tdmr-bins4: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every sign-off figure equals the development run's, and so do the mutant
+counts; the bench's simulation took 67 s and 56 s against 74 s and 61 s.
+Every self-test outside the own checks (floorplan, spares, endpoints, scan,
+unknowns, loop, replay, slips and unit benches) rejected its bad cases for
+both configurations on the development build of the same commit, and all
+40 unit bench runs passed for both. ``make -j8 handoff`` then built both
+packages (21 files and a manifest each) from the release run's databases in
+33 minutes and read every view back. No Liberty figure of either package
+flatters its block, and the largest pessimism of any port group is 10.8 ps
+in ``tdmr`` and 7.9 ps in ``tdmr-bins4``. ``make handoff-selftest``
+rejected all nine bad cases of each package. The new clock trees reach the
+registers at ``clk`` (slow corner, ``make clock-arrivals``)::
+
+    tdmr:       clk at slow_1p08V_125C: 6264 register clock pins, 1.684 to 1.949 ns, mean 1.793 ns; 6 without an arrival
+    tdmr-bins4: clk at slow_1p08V_125C: 8040 register clock pins, 1.593 to 1.839 ns, mean 1.731 ns; 6 without an arrival
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``1f83038``
+in 15 minutes beside the hand-off build.
