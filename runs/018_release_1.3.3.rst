@@ -167,6 +167,14 @@ their counts at the start, and leaves out the input stage after the FIFO,
 which never reads the count. The other survivors are those of release
 1.3.2.
 
+Found on the way
+----------------
+
+``signoff/pending``'s row on mutant survivors still described release
+1.3.2's draw at the release commit ``1f83038``. No check failed, so the row
+decided nothing in either sign-off; it now names release 1.3.3's survivors,
+the count reset's among them.
+
 Release run
 -----------
 
