@@ -158,9 +158,9 @@ stripes and must reach every one of them, since the block's own figure
 assumes all 21 of each rail held at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail, from the pads to
-the block's cells. Run 017 measured 0.047% (0.57 mV) on the worse rail of
-``tdmr`` at the typical corner on the workload, 10.64 mW, and 0.052%
-(0.63 mV) on the worse rail of ``tdmr-bins4``, 12.13 mW (release 1.1 drew
+the block's cells. Run 018 measured 0.057% (0.68 mV) on the worse rail of
+``tdmr`` at the typical corner on the workload, 10.71 mW, and 0.050%
+(0.60 mV) on the worse rail of ``tdmr-bins4``, 12.32 mW (release 1.1 drew
 17.5 mW and release 1.0.1 36.4 mW). Most registers sit behind clock gates, so the block's current
 steps with the data rate: it draws more while the correlator searches and a
 drain runs than between symbols. The

@@ -1482,19 +1482,19 @@ from the two configurations' synthesis, with one point of the L being
    * - added in all
      - 181,213
      - 4.89
-   * - ``tdmr`` placed (run 017)
+   * - ``tdmr`` placed (run 018)
      -
-     - 51.6
+     - 51.8
    * - ``tdmr-bins4`` placed, predicted
      -
-     - 56.5
-   * - ``tdmr-bins4`` placed, measured (run 017)
+     - 56.7
+   * - ``tdmr-bins4`` placed, measured (run 018)
      -
-     - 56.9
+     - 57.0
 
-That leaves 1.1 points below the floorplan check's ceiling of 58% for the
+That leaves 1.0 point below the floorplan check's ceiling of 58% for the
 clock trees and hold buffers that come after placement. The derivative's
-window in ``flow/floorplan.toml`` starts 2.5 points below the prediction, at
+window in ``flow/floorplan.toml`` starts 2.7 points below the prediction, at
 54%, and keeps 58% as its ceiling.
 
 SRAMs keep their orientation family (R0 or MX, never rotated), and all their
@@ -1541,7 +1541,8 @@ cell for every 100 logic cells. Their inputs sit on tie-low cells of their
 own and their outputs are open. They are placed after global placement and
 kept from repair under the names ``spare_*``, and the floorplan and scan
 checks count them: the spare flops are the only flops outside the scan
-chains. With them the placed cells take 52.3% of the L.
+chains. With them the placed cells take 51.8% of the L in ``tdmr`` and 57.0%
+in ``tdmr-bins4`` (run 018).
 
 Power grid
 ----------
