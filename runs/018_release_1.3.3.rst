@@ -202,4 +202,6 @@ registers at ``clk`` (slow corner, ``make clock-arrivals``)::
     tdmr-bins4: clk at slow_1p08V_125C: 8040 register clock pins, 1.593 to 1.839 ns, mean 1.731 ns; 6 without an arrival
 
 ``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``1f83038``
-in 15 minutes beside the hand-off build.
+in 15 minutes beside the hand-off build, and on a clean clone of
+``0f63cf5``, the commit that records this release, in 12.2 minutes with
+nothing else running.
